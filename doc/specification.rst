@@ -1,0 +1,425 @@
+Isbergues-CPR specification
+===========================
+
+Isbergues-CPR is one carrier phase recovery slice of a probabilistically shaped
+64QAM coherent DSP. The DSP runs 64 slices, 32 per polarization at 136 GBd. Each
+slice takes one word of four equalized symbols per cycle at 1.0625 GHz and
+returns one word of derotated symbols with a 10-bit phase per symbol, without
+stalls. Every block that a slice receives is phase-independent of the block
+before it.
+
+The slice works in two stages. A pilot stage measures the carrier phase on
+pilot words and interpolates a coarse phase for every symbol. A blind stage
+then tries a few test phases around that coarse phase and picks one refined
+phase per word. Symbols wait in four SRAMs until the pilot after them has been
+measured.
+
+The block is flat, in ASAP7, closed at 941 ps at SS (0.63 V, 100 C) with hold
+also at FF. The top module and the sign-off level are both named ``cpr_slice``.
+The reference model in ``model/`` is the executable form of this document. Where
+the two differ, the difference is a fault in one of them.
+
+Number formats
+--------------
+
+* A symbol has a signed 8-bit I and a signed 8-bit Q.
+* A phase is an unsigned 10-bit fraction of a turn (1024 units to a turn).
+  Phase arithmetic wraps modulo 1024. ``wrap(x)`` maps an integer to the signed
+  range -512 to 511 modulo 1024.
+* Sine and cosine are signed 1.8 numbers (9 bits, -256 to 255 for -1 to
+  255/256).
+* ``rnd8(x)`` divides an integer by 256 and rounds to nearest with ties away from
+  zero, ``sign(x) * floor((|x| + 128) / 256)``. ``rndn(x)`` is the same with
+  2^n in place of 256.
+* ``sat8(x)`` clamps to -128 to 127, and ``sat9(x)`` to -256 to 255.
+
+Every product in the slice rounds with ``rnd`` and saturates to its output
+width. Squared distances and sums are exact.
+
+Sine and cosine table
+~~~~~~~~~~~~~~~~~~~~~
+
+For 0 <= r <= 256, ``Q(r) = floor(256 * sin(2 pi r / 1024) + 0.5)``, so
+``Q(256) = 256``. For a phase p with quadrant ``h = p / 256`` and
+``r = p mod 256``:
+
+====  =======================
+h     SIN[p]
+====  =======================
+0     ``sat9(Q(r))``
+1     ``sat9(Q(256 - r))``
+2     ``sat9(-Q(r))``
+3     ``sat9(-Q(256 - r))``
+====  =======================
+
+``COS[p] = SIN[(p + 256) mod 1024]``. Note that ``COS[0]`` is 255, not 256, and
+that a rotation by phase 0 still leaves every 8-bit symbol unchanged, because
+``|x| / 256`` is below one half.
+
+Rotation
+~~~~~~~~
+
+Every rotation in the slice derotates a symbol ``(i, q)`` by a phase p:
+
+* ``i' = sat8(rnd8(i * COS[p] + q * SIN[p]))``
+* ``q' = sat8(rnd8(q * COS[p] - i * SIN[p]))``
+
+This is written ``rot(s, p)`` below. The sum of the two products is rounded
+once.
+
+Stream and blocks
+-----------------
+
+* A word is four symbols, lane 0 first in time. Lane k holds I in bits
+  [16k+15:16k+8] and Q in bits [16k+7:16k].
+* The 64QAM grid sits at odd multiples of 12 on each axis (plus or minus 12, 36,
+  60 and 84). The corner point has a radius of 119, so every point fits the
+  8-bit range at any carrier phase.
+* A block starts on a word with ``sym_in_start`` high. Words at block positions
+  0, P, 2P and so on are pilot words, where P is the pilot spacing in words.
+* All four symbols of a pilot word are QPSK pilots at plus or minus 36 on each
+  axis. Their signs come from the pilot sequence below, which restarts at every
+  block start.
+* ``sym_in_valid`` stays high through a block. A block ends at the word before
+  the next block start, or at its last valid word.
+
+A well-formed block ends on a pilot word, is at least P + 1 and at least 9 words
+long, and has no gap. Its length is then ``J * P + 1`` words for some ``J >= 1``,
+with pilots ``0`` to ``J``. Gaps of any length may fall between blocks.
+
+Malformed blocks
+~~~~~~~~~~~~~~~~
+
+A block that is shorter than P + 1 or 9 words, has a gap, or does not end on a
+pilot word is malformed. The slice then does the following.
+
+* It raises the sticky status bit ``short_block``.
+* The block ends at its last pilot word. Its words from the block start to that
+  pilot leave with ``sym_out_valid`` high and ``sym_out_start`` on the first,
+  with data and phases that are not specified.
+* Its words after that pilot leave with ``sym_out_valid`` low.
+* A valid word that belongs to no block (after a gap, or after a reset, with no
+  start since) is discarded the same way and also raises ``short_block``.
+* The well-formed blocks before and after it come out exactly as they would
+  without it.
+
+Pilot sequence
+~~~~~~~~~~~~~~
+
+The sequence is a PRBS7 with polynomial x^7 + x^6 + 1. A 7-bit state s is set to
+all ones at every block start. One step makes ``b = s[6] xor s[5]`` and then
+``s = {s[5:0], b}``. Each pilot word takes eight steps, b0 to b7, and only pilot
+words advance the state. In lane k, I is -36 when ``b(2k)`` is 1 and +36 when
+it is 0, and Q follows ``b(2k+1)`` the same way.
+
+Data path
+---------
+
+Pilot correlator
+~~~~~~~~~~~~~~~~
+
+For a pilot word with received symbols ``(i_k, q_k)`` and pilot signs
+``(u_k, v_k)`` (each +1 or -1):
+
+* ``X = sum over k of (i_k * u_k + q_k * v_k)``
+* ``Y = sum over k of (q_k * u_k - i_k * v_k)``
+
+X and Y are 12-bit signed. Their angle is taken by a CORDIC in vectoring mode
+with a 14-bit angle z (16 units of z to one phase unit).
+
+#. If X < 0, then ``X = -X``, ``Y = -Y`` and ``z = 8192``. Otherwise ``z = 0``.
+#. For i from 0 to 9: if Y >= 0, then ``X, Y, z = X + (Y >> i), Y - (X >> i),
+   z + A(i)``. Otherwise ``X, Y, z = X - (Y >> i), Y + (X >> i), z - A(i)``.
+   The shifts are arithmetic (floor), and z wraps modulo 16384.
+#. The pilot phase is ``((z + 8) mod 16384) >> 4``.
+
+``A(i) = floor(atan(2^-i) * 16384 / (2 pi) + 0.5)``, which is 2048, 1209, 639,
+324, 163, 81, 41, 20, 10 and 5.
+
+Interpolator
+~~~~~~~~~~~~
+
+Pilot j of a block sits at symbol position 4Pj, and ``ph(j)`` is its pilot
+phase. The symbol in lane l of the word at block position w sits at
+``n = 4w + l``, and is given a coarse phase from ``m = n + f``, where f is the
+signed offset in symbols.
+
+* If ``m < 0``, the coarse phase is ``ph(0)``.
+* If ``m >= 4PJ``, it is ``ph(J)``.
+* Otherwise, with ``j = floor(m / 4P)``, ``t = m - 4Pj`` and
+  ``d = wrap(ph(j + 1) - ph(j))``, it is ``(ph(j) + rnd(d * t / 4P)) mod 1024``,
+  where the division by 4P rounds to nearest with ties away from zero.
+
+J is the block's last pilot. For a malformed block, J is its last pilot before
+the break.
+
+Coarse derotator
+~~~~~~~~~~~~~~~~
+
+Each symbol is derotated by its coarse phase c, ``y = rot(r, c)``.
+
+Blind phase search
+~~~~~~~~~~~~~~~~~~
+
+B is the number of test phases, the ``TEST_PHASES`` parameter of ``cpr_slice``
+(6 to 12). With the test-phase step s, test phase b (0 to B - 1) is
+``theta(b) = (b - floor(B / 2)) * s mod 1024``.
+
+* Each coarse-derotated symbol is rotated by each test phase,
+  ``z(b) = rot(y, theta(b))``.
+* Each axis value v of ``z(b)`` is decided on the grid. Its amplitude index is
+  ``a = [|v| >= 24] + [|v| >= 48] + [|v| >= 72]``, its decision is
+  ``e = 12 + 24a`` with the sign of v (plus for v = 0), and its error is
+  ``v - e``.
+* The symbol metric is the sum of the two squared errors and the prior table's
+  entries for the two amplitude indices.
+* The word metric ``M(b, w)`` is the sum of the four symbol metrics.
+
+Window
+~~~~~~
+
+With window length W (1 to 8 words), ``a = floor(W / 2)`` and
+``c = W - 1 - a``, the window of word w holds the words ``w - c`` to ``w + a``
+that lie in the same block as w. Its sum for test phase b is
+``S(b, w) = sum of M(b, u)`` over those words. The window never reaches across a
+block edge, and a shorter window keeps the same centre.
+
+Minimum select and quadrant unwrap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The selected test phase is ``b* = `` the lowest b whose ``S(b, w)`` is the
+  smallest. Its phase is ``theta* = theta(b*)``.
+* The previous residual p is 0 for the first word of a block, and the residual
+  ``r(w - 1)`` of the word before otherwise.
+* With ``e = wrap(theta* - p)`` and ``k = floor((e + 128) / 256)``, the residual
+  is ``r(w) = (theta* - 256k) mod 1024`` and the quadrant is
+  ``q(w) = -k mod 4``.
+
+The test phases must span less than a quarter turn, ``(B - 1) * s <= 127``, or
+the unwrap could add a false quarter turn.
+
+Output
+~~~~~~
+
+* Each symbol leaves as ``quad(rot(y, theta*), q)``, where ``quad`` turns a
+  symbol by q quarter turns clockwise: ``(i, q)`` becomes ``(q, -i)`` for each
+  step, with the negation saturated (``-(-128)`` is 127).
+* Its phase is ``(c + r(w)) mod 1024``, with c its coarse phase.
+
+Sizes and ranges
+~~~~~~~~~~~~~~~~
+
+==========================  ===========  =======================================
+quantity                    bits         range
+==========================  ===========  =======================================
+X, Y                        12 signed    -1024 to 1024 (X after step 1)
+CORDIC X, Y                 14 signed    below 2400 in magnitude
+symbol metric               13           at most 2 * 44^2 + 2 * 255 = 4382
+word metric                 15           at most 17528
+window sum                  18           at most 140224
+==========================  ===========  =======================================
+
+Latency and the symbol buffer
+-----------------------------
+
+A word sampled at the input ports on clock edge n leaves on the output ports
+from edge ``n + E`` on, where ``E = D + L``.
+
+* D is the buffer delay, ``D = 4k + 4``: one edge into the input registers, one
+  into the write registers, and a residency of ``4k + 2`` cycles in the SRAM.
+* L is the refine latency, from the SRAM read edge to the output registers. It
+  is fixed at 22 cycles and does not depend on B, W or any other setting.
+
+With the default k of 8, E is 58 cycles.
+
+The buffer is four ``fakeram_256x64`` SRAMs behind ``cpr_sram``. Words are
+interleaved across banks, bank = address mod 4 and row = address / 4, for a
+circular buffer of 1,024 words. The write address advances on every cycle,
+valid or not, so the word written at address a is read ``4k + 2`` cycles later
+from address ``a - 4k - 2``. The bank being read is then always two banks away
+from the bank being written, and no bank sees two accesses in one cycle.
+
+Only symbols are stored. The valid and start flags of each word are rebuilt on
+the read side from the pilot queue. Each of its 32 entries holds a pilot's
+phase, its word address, and whether it is the first or last pilot of its block.
+
+Refine pipeline
+~~~~~~~~~~~~~~~
+
+Each row below is a refine-path stage, registered at its end. The stage-slack
+report gives the worst setup slack of each row, over its cycles.
+
+=====================  ===================================================  ======
+stage                  work                                                 cycles
+=====================  ===================================================  ======
+read                   SRAM read, bank select, coarse products                1
+coarse derotation      sum of products, then rounding and saturation          2
+test rotation          B rotations of each lane                               3
+metric                 decision and errors, squares and prior, symbol sum     3
+word sum               four lanes added for each test phase                   1
+window                 running sum, then four later words of the centred      5
+                       window
+minimum select         compare tree over B sums                               2
+quadrant unwrap        one-cycle loop                                         1
+output rotation        held coarse-derotated word turned by theta*            3
+output                 quadrant turn, phase sum, output registers             1
+=====================  ===================================================  ======
+
+The total is 22 cycles. A rotation takes three stages at 941 ps: the four
+products, the two sums, then rounding and saturation. The coarse derotation
+forms its products in the read stage, behind the bank select, so that no row is
+bare registers. The window's later cycles carry the accumulator loop, and the
+held word and phases travel beside the search through them.
+
+The two one-cycle loops are these.
+
+* Window. Each test phase has two accumulators, one for each block parity. Each
+  adds the entering word's metric and subtracts the leaving one's, where each
+  word carries its block parity. The parity changes only after a block of at
+  least 9 words. A block that starts after a shorter one reuses and clears that
+  block's accumulator, and the short block's words are marked so that they are
+  never subtracted, which keeps the neighbours exact.
+* Quadrant unwrap. The residual of one word is needed for the next, so the
+  10-bit subtract and the 2-bit quadrant add sit in one cycle.
+
+The test rotations are not carried to the output. The 64-bit coarse-derotated
+word and its four coarse phases travel beside the search, and the output stage
+rotates the word again by ``theta*`` with the same products and rounding, so
+the result is bit-exact.
+
+Two values are broadcast to every lane, the coarse phase base and the selected
+test phase. Their registers are duplicated per lane, and the flow clones any
+refine-path register that still drives more than 24 loads after placement.
+
+Configuration
+-------------
+
+Settings are written through a register ring on ``ring_clk``, daisy-chained
+through all 64 slices from ``ring_in`` to ``ring_out``. The fields, their bit
+positions in the ring's shift register, and their defaults are these.
+
+=====================  ========  =====================================  =========
+field                  bits      meaning                                default
+=====================  ========  =====================================  =========
+pilot spacing          [2:0]     P = 2^(3 + value) words, values 0-5    1 (P=16)
+buffer residency k     [10:3]    residency 4k + 2 cycles                8
+offset f               [22:11]   signed, in symbols                     0
+window length          [25:23]   W = value + 1 words                    7 (W=8)
+test-phase step s      [30:26]   in phase units                         8
+prior, amplitude 12    [38:31]   unsigned                               0
+prior, amplitude 36    [46:39]   unsigned                               2
+prior, amplitude 60    [54:47]   unsigned                               6
+prior, amplitude 84    [62:55]   unsigned                               14
+=====================  ========  =====================================  =========
+
+Setting envelope
+~~~~~~~~~~~~~~~~
+
+A setting is accepted only if all of the following hold, with D = 4k + 4 and
+the pilot lead ``G = 16``:
+
+* the pilot spacing value is 5 or less,
+* ``D >= P + ceil(max(f, 0) / 4) + G``, so that the pilot after a word has been
+  measured before the word is read,
+* ``D + ceil(max(-f, 0) / 4) <= 15 * (P + 1)``, so that the 32 queue entries
+  hold every pilot still needed, even for back-to-back blocks of P + 1 words,
+* ``(B - 1) * s <= 127``.
+
+G covers the correlator, the CORDIC and the interpolator ahead of the read
+stage. A pilot word sampled on edge t gives a phase that the interpolator can
+use for a word read on edge t + G or later. The densest legal pattern carries
+two pilots every P + 1 words, so D + f/4 words hold at most 30 pilots, and two
+entries are left for the pilots being measured.
+
+A setting outside the envelope is refused. The applied setting stays, and the
+sticky bit ``refused`` is set.
+
+Applying a setting
+~~~~~~~~~~~~~~~~~~
+
+An update crosses into the core by a request and acknowledge handshake.
+
+* ``ring_update`` copies the shift register's setting bits into the hold
+  registers and opens a request. The hold registers cannot change while a
+  request is open or the core's acknowledge of the previous one is still seen.
+  A ``ring_update`` at such a time is refused and sets ``refused``.
+* The core sees the request through a synchronizer, copies the hold registers
+  into a staging register, and checks the setting against the envelope. It
+  then computes the sine and cosine of the B test phases.
+* A refused setting is acknowledged at once.
+* A setting with the same k as the applied one is applied at the next block
+  start at the input ports. It travels with that block, so every unit switches
+  when the block's first word reaches it, and no block is processed with two
+  settings. It applies to every block that starts 64 or more core cycles after
+  the ``ring_update`` edge, and may apply to a block that starts earlier.
+* A setting that changes k waits until the slice is drained, with no valid word
+  in the input registers, the buffer or the refine pipeline, because the read
+  address jumps. Blocks that start while it waits use the old setting.
+* The request is acknowledged once the setting has reached every unit, so that
+  at most two settings are in flight at any time.
+* A request that falls before the core has applied it (by a ring reset) is
+  dropped, and the setting is not applied.
+
+Status bits
+~~~~~~~~~~~
+
+``ring_capture`` loads the status bits and the hold registers into the shift
+register. The status bits sit at shift-register positions [68:63].
+
+==========  =============  =====================================================
+bit         name           set by
+==========  =============  =====================================================
+63          late_pilot     a word needing a pilot that was not yet measured
+64          overflow       a pilot arriving with all 32 queue entries in use
+65          short_block    a malformed block or a word outside any block
+66          refused        a setting outside the envelope, or a ``ring_update``
+                           while a request is open
+67          pending        a request is open (not sticky)
+68          defaults       the defaults are applied and no setting has been
+                           applied since (not sticky)
+==========  =============  =====================================================
+
+Sticky bits are set in the core and cleared only by a core reset, except the
+ring's own ``refused`` copy for an update while a request is open, which a ring
+reset clears. The core bits reach the ring through synchronizers, so a bit that
+the core sets can be captured up to four ring cycles later.
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========  ============  =========
+clock      port         func          shift
+=========  ===========  ============  =========
+core       ``clk``      941 ps        10 ns
+ring       ``ring_clk`` 10 ns, async  10 ns
+=========  ===========  ============  =========
+
+* ``rst_n`` and ``ring_rst_n`` are asynchronous inputs, active low. Each passes a
+  two-flop synchronizer on its own clock, and every flop resets synchronously,
+  because the kit's scan flops have no asynchronous reset. The synchronized
+  reset is also ORed into every clock-gate enable, so that gated flops see it.
+* No port accepts a transfer while the logic behind it is in reset. A word or
+  ring command is accepted from the third edge after its reset is released and
+  ignored on the second. The DSP sends nothing until the fourth edge, because a
+  synchronizer can release one edge later in one slice than in the next.
+* A core reset alone clears the data path and the pilot queue, drops every word
+  in flight, returns the applied setting to the defaults and sets ``defaults``.
+  The ring keeps its hold registers, so a second ``ring_update`` applies the
+  same setting again.
+* A ring reset alone clears the shift register, the request and the ring's
+  status copies. It leaves the hold registers and the core's applied setting as
+  they are, and the core does not take the dropped request for an update.
+* The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is held at 1
+  and both clocks run at 100 MHz.
+
+Test
+~~~~
+
+The design has full scan, with eight chains on ``clk`` and one on
+``ring_clk``, so that no chain crosses a domain. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, and chain 8 is the ring's. Flops are swapped
+for scan flops after the floorplan and stitched by location after a first
+global placement. No chain ends on a synchronizer's first stage. Clock gates
+are the kit's ICG behind ``cpr_clock_gate``, with their test enable on
+``scan_en``. They gate the shadow registers, the pilot queue entries, the
+correlator and the refine pipeline when no valid word is in it.
