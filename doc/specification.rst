@@ -83,15 +83,16 @@ Stream and blocks
 * ``sym_in_valid`` stays high through a block. A block ends at the word before
   the next block start, or at its last valid word.
 
-A well-formed block ends on a pilot word, is at least P + 1 and at least 9 words
-long, and has no gap. Its length is then ``J * P + 1`` words for some ``J >= 1``,
+A well-formed block ends on a pilot word and is at least P + 1 and at least 9
+words long. A gap ends a block at its last valid word, and a valid word after a
+gap with no start belongs to no block. Its length is then ``J * P + 1`` words for some ``J >= 1``,
 with pilots ``0`` to ``J``. Gaps of any length may fall between blocks.
 
 Malformed blocks
 ~~~~~~~~~~~~~~~~
 
-A block that is shorter than P + 1 or 9 words, has a gap, or does not end on a
-pilot word is malformed. The slice then does the following.
+A block that is shorter than P + 1 or 9 words, or does not end on a pilot word,
+is malformed. The slice then does the following.
 
 * It raises the sticky status bit ``short_block``.
 * The block ends at its last pilot word. Its words from the block start to that
@@ -102,6 +103,7 @@ pilot word is malformed. The slice then does the following.
   start since) is discarded the same way and also raises ``short_block``.
 * The well-formed blocks before and after it come out exactly as they would
   without it.
+* ``late_pilot`` may also be set by it.
 
 Pilot sequence
 ~~~~~~~~~~~~~~
@@ -380,8 +382,9 @@ bit         name           set by
 ==========  =============  =====================================================
 
 Sticky bits are set in the core and cleared only by a core reset, except the
-ring's own ``refused`` copy for an update while a request is open, which a ring
-reset clears. The core bits reach the ring through synchronizers, so a bit that
+ring's own ``refused`` copy for an update while a request is open, which only a
+ring reset clears. A same-k setting waits for a block start, so with no further
+block it stays pending, and every ``ring_update`` meanwhile is refused. The core bits reach the ring through synchronizers, so a bit that
 the core sets can be captured up to four ring cycles later.
 
 Clocks, resets and modes

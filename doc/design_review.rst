@@ -1,0 +1,121 @@
+Isbergues-CPR design review
+===========================
+
+The plan was reviewed against the requirements before any design work, in
+passes on normal operation, on error and mode cases, and on the area, timing
+and power budgets. Each finding below came with a failing case worked through
+the plan. The plan was then fixed, and each row names the bench run or flow run
+that covers the fix. Bench runs are named by their ``+test=`` value and are
+described in the verification note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - On a grid at odd multiples of 16, the corner point (112, 112) has a
+       radius of 158. At 45 degrees it arrives as (0, 158), which 8 bits carry
+       only as (0, 127), and it slices to (80, 80) after derotation.
+     - high
+     - Grid at odd multiples of 12 (corner radius 119) and pilots at plus or
+       minus 36.
+     - ``corners``: corner points at 0, 22.5 and 45 degrees, against the model
+       and against the transmitted points
+   * - DR-2
+     - A two-stage 8 x 9 rotation puts five compressor levels, a 17-bit
+       adder and saturation in one stage, about 1,010 ps at SS.
+     - high
+     - Three stages per rotation: products, sums, then rounding and
+       saturation.
+     - placed timing at SS, worst paths of each rotation stage in the trial
+       run record
+   * - DR-3
+     - Bare delay stages (window look-ahead, padding) keep about 790 ps of
+       slack against near zero on the multiply stages, far beyond the 141 ps
+       spread allowed.
+     - high
+     - A reported stage is a row of the refine pipeline table, worst over its
+       cycles. L is 22 with no padding cycle, and the read row also takes the
+       bank select and the coarse products.
+     - stage-slack report on the placed and then the routed database
+   * - DR-4
+     - Choosing the output among the B test rotations carries 8 x 4 x 16 bits
+       through 11 stages, about 5,600 flops that no estimate held.
+     - medium-high
+     - Carry the coarse-derotated word and its phases, and rotate it again by
+       the selected test phase at the output, bit-exact.
+     - first synthesis cell count by unit, and every bench run against the
+       model
+   * - DR-5
+     - With a toggle synchronizer, a ring reset after one update flips the
+       toggle back and the core applies a setting that nobody sent. A second
+       update on the core edge of a deferred load mixes two settings. A
+       setting that waited for an idle slice never applied under traffic.
+     - high
+     - Request and acknowledge handshake with the hold registers frozen while
+       a request is open, a core staging register, apply at the next block
+       start travelling with the block, a change of k only when drained, and a
+       stated outcome for each reset alone.
+     - ``update``, ``core_reset``, ``ring_reset``
+   * - DR-6
+     - At P = 8 and an offset of +2047 symbols, the next pilot of a word is 519
+       words later, so 66 pilots are in flight against 32 entries. A negative
+       offset also needs old pilots. Back-to-back blocks of P + 1 words need 42
+       entries at P = 8 and D = 200.
+     - medium-high
+     - The setting envelope, ``D >= P + ceil(f / 4) + G`` and
+       ``D + ceil(-f / 4) <= 15(P + 1)``, checked when a setting is applied and
+       refused otherwise.
+     - ``envelope``: both ends with back-to-back shortest blocks, and one
+       setting just outside
+   * - DR-7
+     - With W = 8, a 9-word block A, a 1-word block B and a block C, the
+       alternating parity puts C on A's accumulator, and five words of A and C
+       differ from the model.
+     - medium
+     - The parity changes only after a block of at least 9 words. A block
+       after a short one reuses and clears that accumulator, and the short
+       block's words are never subtracted.
+     - ``short_block``: a short block between two well-formed blocks, the
+       neighbours checked word for word
+   * - DR-8
+     - Flops behind a closed clock gate miss the synchronous reset, so with no
+       traffic during reset the window accumulators keep old values and bias
+       later blocks.
+     - medium
+     - The synchronized reset is ORed into every clock-gate enable.
+     - ``idle_reset``, and the four-state simulation after reset
+   * - DR-9
+     - A two-flop synchronizer releases on the second or third edge, so a
+       ``ring_shift`` on the second edge moves some slices and not others.
+     - low-medium
+     - The slice accepts a transfer from the third edge after release, and
+       the DSP sends from the fourth.
+     - ``core_reset`` and ``ring_reset``: a transfer at the first accepted edge
+       and one edge earlier
+   * - DR-10
+     - With B = 8 and a step of 20 the test phases span 140 units, so a jump
+       from +60 to -80 unwraps to +176.
+     - low
+     - ``(B - 1) * s <= 127``, and a larger step is refused.
+     - ``step``: the largest legal step and one above it
+   * - DR-11
+     - An outline sized at 53% from the first synthesis and then swapped to
+       scan flops (0.36 against 0.29 um2) with hold buffers starts placement
+       near 61 to 64%.
+     - medium
+     - The utilization counts every flop as a scan flop and allows for hold
+       buffers.
+     - the floorplan check's utilization figure on the placed design, in CI
+   * - DR-12
+     - The 2 x 2 SRAM cluster is about 88 um tall with 2 um halos, and a
+       square outline sized by area gives an upper arm of about 81 um.
+     - low-medium
+     - The upper arm's height is set by the cluster, and the width follows
+       from the area.
+     - the floorplan check's macro, halo and keep-out items, in CI

@@ -1,0 +1,226 @@
+Isbergues-CPR verification
+==========================
+
+Reference model and bench vectors
+---------------------------------
+
+The reference model, ``model/cpr_model.py``, computes what the slice returns for
+a block, bit for bit, from the specification's number formats and data path. It
+needs Python 3.11 and its standard library only, and it takes the number of test
+phases B (``TEST_PHASES``, 6 to 12) as an argument. The bench never runs the
+model. It reads vectors that the generator writes from it beforehand, so the
+simulator needs no Python.
+
+Each unit of the data path has its own function, so that a unit's RTL can be
+compared on its own:
+
+==========================  ====================================================
+unit                        functions
+==========================  ====================================================
+sine and cosine table       ``sincos``, ``sine``
+rotation                    ``rot``, ``quarter_turns``
+pilot sequence              ``prbs_bits``, ``pilot_signs``, ``pilot_symbols``
+pilot correlator            ``correlate``, ``cordic_phase``, ``pilot_phase``
+interpolator                ``interpolate``
+blind phase search          ``test_phases``, ``decide``, ``symbol_metric``,
+                            ``word_metrics``
+window                      ``window_bounds``, ``window_sums``
+minimum select and unwrap   ``select``, ``unwrap``
+setting                     ``Setting`` (``pack``, ``unpack``), ``accepted``
+whole block                 ``process_block``, ``run_stream``
+==========================  ====================================================
+
+``process_block`` takes a well-formed block's 64-bit input words and a setting
+and returns one (data, phase) pair per word. ``run_stream`` applies it to a
+cycle stream under one setting and gives the output cycles, with no data for
+the words of a malformed block. The model holds no timing beyond
+``E = 4k + 26``, because the bench checks each block at its own start cycle
+plus E.
+
+We checked the model on clean blocks. With no noise and no carrier phase every
+block at P = 8, 16 and 32 comes out as it was sent, with all phases 0. The
+generator repeats that check every time it runs.
+
+Generating the vectors
+~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 tests/gen_cases.py --test-phases 8`` writes ``NAME.stim`` and
+``NAME.exp`` for every run into ``tests/cases/``. The files depend on B, so
+they must be written again whenever ``TEST_PHASES`` changes. Every run has its
+own fixed seed, and the output does not change from one call to the next.
+
+The traffic is built as follows.
+
+* Data symbols are PCS-64QAM points at odd multiples of 12 on each axis. Each
+  axis amplitude a is drawn with a weight of ``exp(-0.0003 a^2)``, so on each
+  axis the amplitude 84 is about eight times rarer than 12.
+* Pilot words carry the QPSK pilots of the pilot sequence at plus or minus 36.
+* Every block starts at a new random carrier phase. Within the block the phase
+  walks by 0.25 phase units per symbol (Gaussian) on top of a drift of 0.02
+  units per symbol.
+* Gaussian noise of 3 units per axis is added, and the result is rounded and
+  saturated to 8 bits.
+
+The generator asserts the format's invariants on every file it writes. It
+parses each line, checks that every start word has exactly one expected block,
+that an exact block has as many words as were driven, and that no two expected
+blocks of one alternative overlap at the output.
+
+Vector format
+~~~~~~~~~~~~~
+
+All values are hexadecimal, except counts, cycles and latencies, which are
+decimal. A line that starts with ``#`` is a comment, and the first line of each
+file says that it is generated. Cycle c is the cycle sampled on the (c + 1)-th
+rising edge of ``clk``, counted from the first core line of the ``.stim``.
+
+The ``.stim`` holds the commands of the core-side driver, in order:
+
+===================  ===========================================================
+line                 meaning
+===================  ===========================================================
+``w V S D``          one cycle with ``sym_in_valid`` V, ``sym_in_start`` S and
+                     ``sym_in_data`` D (64 bits)
+``i N``              N idle cycles
+``cr N``             ``rst_n`` low for N cycles with idle inputs. The next line
+                     is sampled on the first edge with ``rst_n`` high (e1), and
+                     words are accepted from e3
+``rr N A``           ``ring_rst_n`` low for N ring cycles. The next ring command
+                     starts on ring edge A after the release (3 is the first
+                     accepted edge)
+``rw H``             shift the 63-bit setting H in (69 bits, bit 0 first, bits
+                     [68:63] zero), then one cycle of ``ring_update``
+``ru``               one cycle of ``ring_update`` alone
+``rc E M``           one cycle of ``ring_capture``, then 69 shifts reading
+                     ``ring_out`` before each. The read value must equal E in
+                     the bits set in M (69 bits each)
+``end``              last line
+===================  ===========================================================
+
+Ring lines take no core cycles. The core-side driver queues each one when it
+reaches it, and the ring-side driver starts it at its next falling edge of
+``ring_clk`` once the previous command has finished and one idle ring cycle has
+passed.
+
+The ``.exp`` starts with ``k K``, the default residency. Then each block follows
+in order of its start cycle C, as ``b C KIND NALT`` and NALT alternatives. Each
+alternative is ``a LAT N`` (latency E and word count) followed by N lines of
+output data and phase (40 bits), or ``- -`` where the data is not checked.
+
+=====  =========================================================================
+kind   what the bench requires
+=====  =========================================================================
+x      one alternative appears complete, word for word
+m      one alternative's valid and start pattern appears, data not checked
+d      the block never appears. Its one alternative lists the words as ``- -``
+p      the block appears whole, as a prefix or not at all, and any word that
+       appears matches alternative 0
+=====  =========================================================================
+
+Where NALT is 2, alternative 0 holds the old setting and alternative 1 the new
+one. Once a block has matched alternative 1, every later two-way block must
+match it too, so each run has at most one update with two-way blocks.
+
+Timing rules
+~~~~~~~~~~~~
+
+The generator places every ring command in core time from the queue and the
+two clocks. Ring rising edges fall at 3.3 ns + 10 ns x n and core edges at
+0.941 ns x (c + 0.5), so the vectors hold only for a 941 ps core period. Each
+ring edge is known to within a few ring cycles, and every window below takes the
+earliest and latest case and adds 3 core cycles at each end.
+
+* A setting with the same k gets two alternatives for every block that starts
+  from its ``ring_update`` edge to 64 core cycles after it. Blocks before use
+  the old setting, and blocks after use the new one.
+* A setting that changes k is used from the first block after the slice has
+  been drained, with no valid input word in the last E + 8 cycles. We keep
+  blocks clear of that window, so none of them is two-way.
+* Around a core reset from cycle R to release cycle R + N, a block that starts
+  in that span or on R + N + 1 is d. A block that starts earlier and still has
+  an input or output word at R - 2 or later is p. A block that starts on
+  R + N + 2 (e3) or later is checked normally, with the defaults.
+* A capture masks every bit whose value may change in the four ring cycles
+  before it. A core status bit is taken as set anywhere from its cause to E + 40
+  cycles later, and a refused setting from the ``ring_update`` edge to 64 cycles
+  later. After a ring reset, the ring's status copies may read 0 for four ring
+  cycles. ``pending`` is checked only before the first update of a run, and
+  ``late_pilot`` is masked once a malformed block has been sent.
+* A capture that starts on ring edge 2 after a ring reset is ignored, so it reads
+  zeros.
+
+Runs
+~~~~
+
+Every run starts with ``cr 4``, ``rr 2 3`` and 12 idle cycles. A ring write
+takes about 750 core cycles, so a setting written at the start is in use from
+about cycle 870. Each run is about 500 to 2,500 core cycles long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - run
+     - contents
+     - finding
+   * - ``workload``
+     - About 900 words of back-to-back well-formed blocks (17 to 65 words)
+       with the default setting and valid in every cycle. The bench takes its
+       three figures from it.
+     - none
+   * - ``corners``
+     - Blocks of corner points (plus or minus 84 on both axes) and blocks of
+       all 64 points at carrier phases of 0, 22.5, 45, 135 and -22.5 degrees,
+       without noise and with noise of 2 units. The generator also asserts
+       that every output data symbol re-slices to the point that was sent.
+     - DR-1
+   * - ``envelope``
+     - Both ends of the envelope at P = 8 and k = 8 with back-to-back 9-word
+       blocks, first f = +45 (``D = P + ceil(f / 4) + 16``) and then f = -393
+       (``D + ceil(-f / 4) = 15 (P + 1)``). Then f = -397 must be refused. The
+       last blocks keep f = -393, and the capture shows ``refused``.
+     - DR-6
+   * - ``short_block``
+     - At P = 8 and W = 8, the blocks 9, 1 and 9 words long, a 5-word block
+       between well-formed ones, a block with a 3-cycle gap followed by stray
+       words, and a 13-word block that does not end on a pilot. The capture
+       shows ``short_block``.
+     - DR-7
+   * - ``update``
+     - A same-k setting written in mid-traffic with two-way blocks around it,
+       then ``ru`` while the request is still open. The capture shows
+       ``refused`` and the first setting in the hold registers.
+     - DR-5
+   * - ``core_reset``
+     - A core reset in the middle of a block (p blocks), a start on the second
+       edge after release (d) and a block after it, then an idle core reset
+       with a block on e3. ``ru`` then applies the held setting again, and the
+       capture before any block starts shows ``defaults`` and the held
+       setting.
+     - DR-5, DR-9
+   * - ``ring_reset``
+     - A k-changing setting held open by sustained traffic, then a ring reset.
+       Blocks after the next drain keep k = 8. A capture on ring edge 3 after
+       the reset returns the hold registers, and one on edge 2 after a second
+       ring reset reads zeros.
+     - DR-5, DR-9
+   * - ``idle_reset``
+     - Default traffic ending with a malformed block and stray words, an idle
+       gap, a core reset with no traffic, then blocks checked exactly.
+     - DR-8
+   * - ``step``
+     - The largest legal step, ``floor(127 / (B - 1))`` (18 at B = 8), then one
+       unit more, which is refused. The capture shows ``refused``.
+     - DR-10
+   * - ``spacing``
+     - P = 16 and W = 8 with gaps of 1 to 40 cycles, then P = 8 and W = 1, then
+       P = 256 with k = 67 (``D = 272``), a k change applied after a drain.
+     - DR-6
+   * - ``offset``
+     - f = +48 and then f = -100 at P = 8, in blocks of 2 to 6 pilot intervals,
+       with two-way blocks around the second update.
+     - DR-6
+
+The DR-1 check was seen to fail on a bad input. With the generator's grid set
+to odd multiples of 16, the ``corners`` run stopped with 198 words that did not
+re-slice, among them the corner blocks at 45 and 135 degrees.

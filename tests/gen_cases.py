@@ -1,0 +1,863 @@
+#!/usr/bin/env python3
+# Generates tests/cases/*.stim and *.exp from the reference model.
+# Run from the repository root: python3 tests/gen_cases.py --test-phases 8
+
+import argparse
+import math
+import random
+import re
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import cpr_model as model  # noqa: E402
+from model.cpr_model import DEFAULT_SETTING, Setting  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+CORE_PERIOD = 0.941
+RING_PERIOD = 10.0
+RING_FIRST_EDGE = 3.3
+RING_IN_CORE = RING_PERIOD / CORE_PERIOD
+SYNC_RING_CYCLES = 4      # core status to ring copy
+UPDATE_REACH = 64         # core cycles from ring_update edge to certain use
+MARGIN = 3                # core cycles added at each end of a window
+GRID = 12                 # constellation unit, odd multiples of it on each axis
+SHAPING = 0.0003          # Maxwell-Boltzmann weight exp(-SHAPING * a^2) per axis
+INFINITY = float("inf")
+
+
+# CHANNEL
+
+def shaped_level(rng):
+    amplitudes = [GRID * (2 * index + 1) for index in range(4)]
+    weights = [math.exp(-SHAPING * a * a) for a in amplitudes]
+    return rng.choices(amplitudes, weights)[0] * rng.choice((1, -1))
+
+
+def nearest_point(value):
+    index = min(max(round((abs(value) / GRID - 1) / 2), 0), 3)
+    level = GRID * (2 * index + 1)
+    return level if value >= 0 else -level
+
+
+@dataclass
+class Channel:
+    rng: random.Random
+    noise: float = 3.0        # per axis, in input units
+    walk: float = 0.25        # phase random walk per symbol, in phase units
+    drift: float = 0.02       # frequency offset, phase units per symbol
+
+    def send(self, symbol_words, phase=None, noise=None, walk=None, drift=None):
+        noise = self.noise if noise is None else noise
+        walk = self.walk if walk is None else walk
+        drift = self.drift if drift is None else drift
+        angle = self.rng.uniform(0, model.TURN) if phase is None else phase
+        words = []
+        for symbols in symbol_words:
+            received = []
+            for i, q in symbols:
+                radians = 2 * math.pi * angle / model.TURN
+                rotated_i = i * math.cos(radians) - q * math.sin(radians)
+                rotated_q = i * math.sin(radians) + q * math.cos(radians)
+                noisy_i = round(rotated_i + self.rng.gauss(0, noise)) if noise else round(rotated_i)
+                noisy_q = round(rotated_q + self.rng.gauss(0, noise)) if noise else round(rotated_q)
+                received.append((model.sat8(noisy_i), model.sat8(noisy_q)))
+                angle += drift + (self.rng.gauss(0, walk) if walk else 0.0)
+            words.append(model.pack_word(received))
+        return words
+
+
+# RING TIMING
+
+def ring_edge_position(edge):
+    """Ring rising edge in core-cycle coordinates (core cycle c samples at c)."""
+    return (RING_FIRST_EDGE + RING_PERIOD * edge) / CORE_PERIOD - 0.5
+
+
+def first_ring_edge_after(time):
+    """First ring rising edge whose preceding falling edge comes after `time` (ns)."""
+    return math.floor((time - RING_FIRST_EDGE + RING_PERIOD / 2) / RING_PERIOD) + 1
+
+
+@dataclass
+class RingCommand:
+    kind: str
+    args: tuple
+    line: int
+    first: tuple               # earliest and latest first active ring edge
+    ignored: bool = False      # started before the ring accepts commands
+    refused: bool = False      # update met an open request
+    expect: int = 0
+    mask: int = 0
+
+    def edge(self, offset=0):
+        return (ring_edge_position(self.first[0] + offset), ring_edge_position(self.first[1] + offset))
+
+    @property
+    def update(self):
+        return self.edge(69 if self.kind == "rw" else 0)
+
+
+@dataclass
+class Block:
+    start: int
+    words: list                # words driven with the block's flags
+    full: list                 # the whole block as planned
+    spacing: int
+    transmitted: list
+    malformed: bool = False
+    corner: bool = False
+    kind: str = "x"
+    settings: list = field(default_factory=list)
+
+    @property
+    def end(self):
+        return self.start + len(self.words) - 1
+
+
+@dataclass
+class Change:
+    low: float
+    high: float
+    value: object
+
+
+# RUN BUILDER
+
+class Run:
+    def __init__(self, name, test_phase_count, seed, **channel):
+        self.name = name
+        self.test_phase_count = test_phase_count
+        self.rng = random.Random(seed)
+        self.channel = Channel(self.rng, **channel)
+        self.lines = []
+        self.cycle = 0
+        self.valid = []
+        self.blocks = []
+        self.commands = []
+        self.resets = []
+        self.stray = []
+
+    # core side
+
+    def emit(self, valid, start, word):
+        self.lines.append(f"w {valid:d} {start:d} {word:016X}")
+        self.valid.append(bool(valid))
+        self.cycle += 1
+
+    def idle(self, count):
+        if count > 0:
+            self.lines.append(f"i {count}")
+            self.valid.extend([False] * count)
+            self.cycle += count
+
+    def idle_until(self, cycle):
+        self.idle(math.ceil(cycle) - self.cycle)
+
+    def core_reset(self, count):
+        self.lines.append(f"cr {count}")
+        self.resets.append((self.cycle, self.cycle + count))
+        self.valid.extend([False] * count)
+        self.cycle += count
+
+    def plan(self, length, spacing, data="shaped", **send):
+        transmitted = []
+        for w in range(length):
+            if w % spacing == 0:
+                transmitted.append(model.pilot_symbols(w // spacing))
+            elif data == "corner":
+                transmitted.append([(7 * GRID * self.rng.choice((1, -1)), 7 * GRID * self.rng.choice((1, -1)))
+                                    for _ in range(model.LANES)])
+            elif data == "uniform":
+                transmitted.append([(GRID * self.rng.choice((-7, -5, -3, -1, 1, 3, 5, 7)),
+                                     GRID * self.rng.choice((-7, -5, -3, -1, 1, 3, 5, 7)))
+                                    for _ in range(model.LANES)])
+            else:
+                transmitted.append([(shaped_level(self.rng), shaped_level(self.rng))
+                                    for _ in range(model.LANES)])
+        return self.channel.send(transmitted, **send), transmitted
+
+    def block(self, length, spacing, data="shaped", cut=None, gap=0, corner=False, **send):
+        """Drive one block. With `cut`, only its first words carry the block's flags, and the rest follow
+        `gap` idle cycles later as stray words."""
+        words, transmitted = self.plan(length, spacing, data, **send)
+        sent = words if cut is None else words[:cut]
+        block = Block(self.cycle, sent, words, spacing, transmitted, corner=corner)
+        block.malformed = not model.well_formed(len(sent), spacing)
+        self.blocks.append(block)
+        for index, word in enumerate(sent):
+            self.emit(1, index == 0, word)
+        if cut is not None and gap:
+            self.idle(gap)
+            for word in words[cut:]:
+                self.stray.append(self.cycle)
+                self.emit(1, 0, word)
+        return block
+
+    def traffic(self, until, spacing, pilots=(1, 2, 3, 4), gaps=(0,)):
+        """Well-formed blocks of random pilot counts until the cycle `until` is reached."""
+        while self.cycle < until:
+            self.block(self.rng.choice(pilots) * spacing + 1, spacing)
+            self.idle(self.rng.choice(gaps))
+
+    # ring side
+
+    def ring(self, kind, *args):
+        early = first_ring_edge_after(CORE_PERIOD * (self.cycle - 1) - 0.1)
+        late = first_ring_edge_after(CORE_PERIOD * (self.cycle + 1)) + 1
+        previous = self.commands[-1] if self.commands else None
+        ignored = False
+        if previous is None:
+            first = (early, late)
+        elif previous.kind == "rr":
+            count, accept_edge = previous.args
+            release = (previous.first[0] + count - 1, previous.first[1] + count - 1)
+            if late <= release[0] + accept_edge:
+                first = (release[0] + accept_edge, release[1] + accept_edge)
+                ignored = accept_edge < 3
+            elif early >= release[1] + 3:
+                first = (early, late)
+            else:
+                raise AssertionError(f"{self.name}: command after a ring reset has no certain start")
+        else:
+            length = 70 if previous.kind in ("rw", "rc") else 1
+            first = (max(early, previous.first[0] + length + 1), max(late, previous.first[1] + length + 2))
+        command = RingCommand(kind, args, len(self.lines), first, ignored)
+        if ignored and kind != "rc":
+            raise AssertionError(f"{self.name}: only a capture may fall before the ring accepts commands")
+        self.commands.append(command)
+        self.lines.append(None)
+        return command
+
+    def ring_reset(self, count, accept_edge):
+        command = self.ring("rr", count, accept_edge)
+        self.lines[command.line] = f"rr {count} {accept_edge}"
+        return command
+
+    def ring_write(self, setting):
+        command = self.ring("rw", setting)
+        self.lines[command.line] = f"rw {setting.pack():016X}"
+        return command
+
+    def ring_update(self):
+        command = self.ring("ru")
+        self.lines[command.line] = "ru"
+        return command
+
+    def ring_capture(self):
+        return self.ring("rc")
+
+    def start(self):
+        self.core_reset(4)
+        self.ring_reset(2, 3)
+        self.idle(12)
+
+    def update_window(self, command):
+        low, high = command.update
+        return low - MARGIN, high + UPDATE_REACH + MARGIN
+
+    # expectations
+
+    def drained_after(self, cycle, latency):
+        """First cycle from `cycle` on with no valid input word in the last latency + 8 cycles."""
+        quiet = latency + 8
+        position = max(0, math.ceil(cycle))
+        while True:
+            window = self.valid[max(0, position - quiet + 1):position + 1]
+            if not any(window):
+                return position
+            position += 1
+
+    def first_start_from(self, cycle):
+        for block in self.blocks:
+            if block.start >= cycle:
+                return block.start
+        return INFINITY
+
+    def resolve(self):
+        """Ring acceptance, setting windows and status timelines."""
+        self.transitions = []
+        self.status = {bit: [] for bit in range(63, 69)}
+        self.ring_refused = []
+        for reset_start, reset_end in self.resets:
+            self.transitions.append(Change(reset_start, reset_end + 2, DEFAULT_SETTING))
+            self.status[model.STATUS_DEFAULTS].append(Change(reset_start, reset_end + MARGIN, 1))
+            for bit in (63, 64, 65, 66):
+                self.status[bit].append(Change(reset_start, reset_end + MARGIN, 0))
+        ring_resets = [c.edge()[0] for c in self.commands if c.kind == "rr"]
+        requests = []
+        shift = 0
+
+        for command in self.commands:
+            if command.kind in ("rr", "rc"):
+                shift = 0
+                continue
+            if command.kind == "rw":
+                shift = command.args[0].pack()
+            update_low, update_high = command.update
+
+            # ring side: an open request refuses the update
+            states = set()
+            for request in requests:
+                if request.high < update_low:
+                    states.add(False)
+                elif request.low > update_high:
+                    states.add(True)
+                else:
+                    raise AssertionError(f"{self.name}: update at line {command.line} may meet an open request")
+            if True in states:
+                command.refused = True
+                self.ring_refused.append(command)
+                continue
+            staged = Setting.unpack(shift)
+            current = self.settings_at(update_low)[-1]
+
+            # core side: refused, same residency, or wait for a drain
+            if not model.accepted(staged, self.test_phase_count):
+                self.status[model.STATUS_REFUSED].append(Change(update_low, update_high + UPDATE_REACH, 1))
+                requests.append(Change(update_low + 1, update_high + UPDATE_REACH + 8 * RING_IN_CORE, None))
+                self.check_resets(update_low, update_high + UPDATE_REACH)
+                continue
+            if staged.residency == current.residency:
+                window = (update_low - MARGIN, update_high + UPDATE_REACH + MARGIN)
+                first_use = self.first_start_from(update_low)
+                applied = (first_use, self.first_start_from(window[1]) + staged.latency + 8)
+            else:
+                first_use = self.drained_after(update_low, current.latency)
+                drained = self.drained_after(update_high + 4, current.latency)
+                window = (update_low - MARGIN, drained + UPDATE_REACH + MARGIN)
+                applied = (first_use, drained + UPDATE_REACH + staged.latency)
+
+            dropped = min((edge for edge in ring_resets if edge > update_high), default=INFINITY)
+            if dropped <= applied[1]:
+                if dropped + 2 * RING_IN_CORE >= first_use:
+                    raise AssertionError(f"{self.name}: ring reset may meet the application of a setting")
+                requests.append(Change(dropped, dropped + 20 * RING_IN_CORE, None))
+                continue
+            self.check_resets(update_low, applied[1])
+            if any(change.low < window[1] and window[0] < change.high for change in self.transitions):
+                raise AssertionError(f"{self.name}: update at line {command.line} overlaps another window")
+            self.transitions.append(Change(window[0], window[1], staged))
+            self.status[model.STATUS_DEFAULTS].append(Change(applied[0], applied[1], 0))
+            requests.append(Change(update_low + staged.latency, applied[1] + 100 + 8 * RING_IN_CORE, None))
+
+        self.transitions.sort(key=lambda change: change.low)
+
+    def check_resets(self, low, high):
+        for reset_start, _ in self.resets:
+            if low - 8 <= reset_start <= high:
+                raise AssertionError(f"{self.name}: core reset while a setting is staged")
+
+    def settings_at(self, cycle):
+        """Settings that a block starting at `cycle` may use, the old one first."""
+        settings = [DEFAULT_SETTING]
+        for change in sorted(self.transitions, key=lambda change: change.low):
+            if cycle >= change.high:
+                settings = [change.value]
+            elif cycle >= change.low:
+                settings = [settings[-1], change.value]
+        return settings
+
+    def classify(self):
+        windows = set()
+        for block in self.blocks:
+            settings = self.settings_at(block.start)
+            if len(settings) == 2 and settings[0] == settings[1]:
+                settings = settings[:1]
+            block.kind = "m" if block.malformed else "x"
+            for reset_start, reset_end in self.resets:
+                latest = block.end + max(s.latency for s in settings)
+                if reset_start <= block.start <= reset_end + 1:
+                    block.kind = "d"
+                    settings = [DEFAULT_SETTING]
+                elif block.start < reset_start and latest >= reset_start - 2:
+                    block.kind = "p"
+            block.settings = settings
+            if len(settings) == 2:
+                windows.add(next(c.low for c in self.transitions if c.low <= block.start < c.high))
+            if block.kind == "p" and len(settings) != 1:
+                raise AssertionError(f"{self.name}: block at {block.start} is p with two settings")
+            if block.malformed and block.kind == "p":
+                raise AssertionError(f"{self.name}: malformed block at {block.start} next to a reset")
+            for setting in settings:
+                if block.kind == "x" and not model.well_formed(len(block.words), setting.spacing):
+                    raise AssertionError(f"{self.name}: block at {block.start} not well-formed at P={setting.spacing}")
+
+        # Once a block matches the new setting, later two-way blocks must too, so allow one window.
+        if len(windows) > 1:
+            raise AssertionError(f"{self.name}: blocks fall in {len(windows)} update windows")
+
+        # short_block evidence
+        longest = max(s.latency for b in self.blocks for s in b.settings)
+        for block in self.blocks:
+            if block.malformed or block.kind == "d":
+                last = block.end + block.settings[-1].latency + 40
+                self.status[model.STATUS_SHORT_BLOCK].append(Change(block.start, last, 1))
+        for cycle in self.stray:
+            self.status[model.STATUS_SHORT_BLOCK].append(Change(cycle, cycle + longest + 40, 1))
+        for bit in self.status:
+            self.status[bit].sort(key=lambda change: change.low)
+
+    def possible(self, bit, first, last):
+        initial = 1 if bit == model.STATUS_DEFAULTS else 0
+        state = initial
+        values = set()
+        for change in self.status[bit]:
+            if change.high < first:
+                state = change.value
+            elif change.low <= last:
+                values.add(change.value)
+        values.add(state)
+        return values
+
+    def expect_captures(self):
+        for command in self.commands:
+            if command.kind != "rc":
+                continue
+            full = (1 << model.RING_BITS) - 1
+            if command.ignored:
+                command.expect, command.mask = 0, full
+                continue
+            capture_low, capture_high = command.edge()
+            expect = 0
+            mask = 0
+            hold = self.hold_at(command)
+            if hold is not None:
+                expect |= hold
+                mask |= (1 << 63) - 1
+
+            earlier = self.commands[:self.commands.index(command)]
+            previous_resets = [c for c in earlier if c.kind == "rr"]
+            last_ring_reset = previous_resets[-1] if previous_resets else None
+            anomalies = [b.start for b in self.blocks if b.malformed or b.kind == "d"] + self.stray
+            for bit in (model.STATUS_LATE_PILOT, model.STATUS_OVERFLOW, model.STATUS_SHORT_BLOCK,
+                        model.STATUS_REFUSED, model.STATUS_DEFAULTS):
+                values = self.possible(bit, capture_low - SYNC_RING_CYCLES * RING_IN_CORE - MARGIN, capture_high)
+                if last_ring_reset is not None:
+                    release = ring_edge_position(last_ring_reset.first[1] + last_ring_reset.args[0])
+                    if capture_low - release < (SYNC_RING_CYCLES + 1) * RING_IN_CORE:
+                        values.add(0)
+                if bit == model.STATUS_REFUSED:
+                    ring_values = self.ring_refused_values(command, last_ring_reset)
+                    values = {a | r for a in values for r in ring_values}
+                if bit == model.STATUS_LATE_PILOT and any(start < capture_high for start in anomalies):
+                    values = {0, 1}
+                if len(values) == 1:
+                    mask |= 1 << bit
+                    expect |= values.pop() << bit
+
+            updates = [c for c in earlier if c.kind in ("rw", "ru")]
+            if not updates:
+                mask |= 1 << model.STATUS_PENDING
+            command.expect, command.mask = expect, mask
+
+    def hold_at(self, capture):
+        hold = None
+        shift = 0
+        for command in self.commands:
+            if command is capture:
+                return hold
+            if command.kind in ("rr", "rc"):
+                shift = 0
+            elif command.kind == "rw":
+                shift = command.args[0].pack()
+            if command.kind in ("rw", "ru") and not command.refused:
+                hold = shift
+        return hold
+
+    def ring_refused_values(self, capture, last_ring_reset):
+        earlier = self.commands[:self.commands.index(capture)]
+        if last_ring_reset is not None:
+            earlier = earlier[earlier.index(last_ring_reset) + 1:]
+        refusals = [command for command in earlier if command in self.ring_refused]
+        if not refusals:
+            return {0}
+        # Whether a core reset also clears the ring's own copy is left open, so accept either then.
+        refused_at = refusals[-1].update[0]
+        if any(refused_at < start < capture.edge()[1] for start, _ in self.resets):
+            return {0, 1}
+        return {1}
+
+    # output files
+
+    def finish(self):
+        self.lines.append("end")
+        self.resolve()
+        self.classify()
+        self.expect_captures()
+        for command in self.commands:
+            if command.kind == "rc":
+                self.lines[command.line] = f"rc {command.expect:018X} {command.mask:018X}"
+        self.check_corners()
+
+    def alternatives(self, block):
+        result = []
+        for setting in block.settings:
+            if block.kind in ("x", "p"):
+                rows = model.process_block(block.full, setting, self.test_phase_count)
+                if block.kind == "x":
+                    rows = rows[:len(block.words)]
+                result.append((setting.latency, [f"{data:016X} {phase:010X}" for data, phase in rows]))
+            else:
+                count = model.output_words(len(block.words), setting.spacing)
+                if block.kind == "d":
+                    count = len(block.words)
+                result.append((setting.latency, ["- -"] * count))
+        return result
+
+    def check_corners(self):
+        """Outputs of the noise-light corner blocks must re-slice to the transmitted points."""
+        failures = []
+        for block in self.blocks:
+            if not block.corner:
+                continue
+            for setting in block.settings:
+                rows = model.process_block(block.full, setting, self.test_phase_count)
+                for w, (data, _) in enumerate(rows):
+                    sliced = [(nearest_point(i), nearest_point(q)) for i, q in model.unpack_word(data)]
+                    if w % setting.spacing and sliced != block.transmitted[w]:
+                        failures.append((block.start, w, sliced, block.transmitted[w]))
+        if failures:
+            starts = sorted({start for start, *_ in failures})
+            start, w, sliced, sent = failures[0]
+            raise AssertionError(f"{self.name}: {len(failures)} words in blocks {starts} do not re-slice, "
+                                 f"first at block {start} word {w}: {sliced} for {sent}")
+
+    def write(self, folder, command_line):
+        header = f"# generated by tests/gen_cases.py ({command_line}), do not edit"
+        stim = [header] + self.lines
+        expected = [header, f"k {DEFAULT_SETTING.residency}"]
+        for block in self.blocks:
+            alternatives = self.alternatives(block)
+            expected.append(f"b {block.start} {block.kind} {len(alternatives)}")
+            for latency, rows in alternatives:
+                expected.append(f"a {latency} {len(rows)}")
+                expected.extend(rows)
+        (folder / f"{self.name}.stim").write_text("\n".join(stim) + "\n")
+        (folder / f"{self.name}.exp").write_text("\n".join(expected) + "\n")
+        return stim, expected
+
+
+# RUNS
+
+def workload(test_phase_count):
+    run = Run("workload", test_phase_count, seed=11)
+    run.start()
+    run.traffic(run.cycle + 900, 16)
+    return run
+
+
+def corners(test_phase_count):
+    run = Run("corners", test_phase_count, seed=12, noise=0.0, walk=0.0, drift=0.0)
+    run.start()
+    for phase in (0, 64, 128, 384, 960):
+        run.block(33, 16, data="corner", corner=True, phase=phase)
+        run.block(33, 16, data="uniform", corner=True, phase=phase)
+        run.block(33, 16, data="uniform", corner=True, phase=phase, noise=2.0)
+    return run
+
+
+def envelope(test_phase_count):
+    run = Run("envelope", test_phase_count, seed=13)
+    positive = Setting(spacing_code=0, offset=45)
+    negative = Setting(spacing_code=0, offset=-393)
+    outside = Setting(spacing_code=0, offset=-397)
+    assert positive.buffer_delay == positive.spacing + model.ceil_div(positive.offset, 4) + model.PILOT_LEAD
+    assert negative.buffer_delay + model.ceil_div(-negative.offset, 4) == 15 * (negative.spacing + 1)
+    assert model.accepted(positive, test_phase_count) and model.accepted(negative, test_phase_count)
+    assert not model.accepted(outside, test_phase_count)
+
+    run.start()
+    first = run.ring_write(positive)
+    second = run.ring_write(negative)
+    third = run.ring_write(outside)
+    run.traffic(run.update_window(first)[0], 16)
+    run.idle_until(run.update_window(first)[1])
+    run.traffic(run.update_window(first)[1] + 150, 8, pilots=(1,))
+
+    run.idle_until(run.update_window(second)[0] - 150)
+    run.traffic(run.update_window(second)[1] + 150, 8, pilots=(1,))
+
+    run.idle_until(third.update[0] - 100)
+    run.traffic(run.update_window(third)[1] + 100, 8, pilots=(1,))
+    run.ring_capture()
+    run.idle(20)
+    return run
+
+
+def short_block(test_phase_count):
+    run = Run("short_block", test_phase_count, seed=14)
+    run.start()
+    write = run.ring_write(Setting(spacing_code=0))
+    run.traffic(run.update_window(write)[0], 16)
+    run.idle_until(run.update_window(write)[1])
+
+    run.block(9, 8)
+    run.block(1, 8)
+    run.block(9, 8)
+
+    run.block(17, 8)
+    run.block(5, 8)
+    run.block(9, 8)
+
+    run.block(25, 8, cut=12, gap=3)
+    run.idle(4)
+    run.block(17, 8)
+    run.block(13, 8)
+    run.block(9, 8)
+    run.block(25, 8)
+    run.idle(100)
+    run.ring_capture()
+    run.idle(20)
+    return run
+
+
+def update(test_phase_count):
+    run = Run("update", test_phase_count, seed=15)
+    run.start()
+    first = Setting(window_code=3, step=6, offset=8, prior_12=1, prior_36=3, prior_60=8, prior_84=16)
+    write = run.ring_write(first)
+    run.ring_update()
+    run.ring_capture()
+    run.traffic(run.update_window(write)[1] + 200, 16)
+    return run
+
+
+def core_reset(test_phase_count):
+    run = Run("core_reset", test_phase_count, seed=16)
+    held = Setting(window_code=3, step=7, prior_12=1, prior_36=2, prior_60=5, prior_84=12)
+    run.start()
+    write = run.ring_write(held)
+    run.traffic(run.update_window(write)[0], 16)
+    run.idle_until(run.update_window(write)[1])
+    run.traffic(run.cycle + 200, 16)
+
+    # reset in the middle of a block, then a start one cycle early
+    cut = run.block(49, 16, cut=30)
+    cut.malformed = False
+    run.core_reset(4)
+    run.idle(1)
+    run.block(17, 16)
+    run.block(17, 16)
+    run.traffic(run.cycle + 150, 16)
+
+    # idle reset, then a start at the first accepted cycle
+    run.idle(20)
+    run.core_reset(4)
+    run.idle(2)
+    run.block(33, 16)
+    run.traffic(run.cycle + 100, 16)
+
+    run.idle(80)
+    again = run.ring_update()
+    capture = run.ring_capture()
+    run.idle_until(capture.edge()[1] + 2)
+    run.traffic(run.update_window(again)[1] + 150, 16)
+    return run
+
+
+def ring_reset(test_phase_count):
+    run = Run("ring_reset", test_phase_count, seed=17)
+    run.start()
+    write = run.ring_write(Setting(residency=12))
+    run.traffic(write.update[1] + 150, 16)
+    run.ring_reset(2, 3)
+    run.ring_capture()
+    run.traffic(run.cycle + 150, 16)
+
+    run.idle(200)
+    run.traffic(run.cycle + 200, 16)
+    run.idle(20)
+    run.ring_reset(2, 2)
+    run.ring_capture()
+    run.traffic(run.cycle + 100, 16)
+    return run
+
+
+def idle_reset(test_phase_count):
+    run = Run("idle_reset", test_phase_count, seed=18)
+    run.start()
+    run.traffic(run.cycle + 300, 16)
+    run.block(33, 16, cut=20, gap=2)
+    run.idle(100)
+    run.core_reset(4)
+    run.idle(20)
+    run.traffic(run.cycle + 300, 16)
+    return run
+
+
+def step(test_phase_count):
+    run = Run("step", test_phase_count, seed=19, walk=0.6)
+    largest = model.MAX_TEST_SPAN // (test_phase_count - 1)
+    wide = Setting(step=largest)
+    over = Setting(step=largest + 1)
+    assert model.accepted(wide, test_phase_count) and not model.accepted(over, test_phase_count)
+    run.start()
+    write = run.ring_write(wide)
+    refuse = run.ring_write(over)
+    run.traffic(run.update_window(write)[1] + 250, 16)
+    run.idle_until(refuse.update[0] - 100)
+    run.traffic(run.update_window(refuse)[1] + 150, 16)
+    run.ring_capture()
+    run.idle(20)
+    return run
+
+
+def spacing(test_phase_count):
+    run = Run("spacing", test_phase_count, seed=20)
+    eight = Setting(spacing_code=0, window_code=0)
+    widest = Setting(spacing_code=5, residency=67)
+    run.start()
+    first = run.ring_write(eight)
+    second = run.ring_write(widest)
+    run.traffic(run.update_window(first)[0], 16, gaps=(1, 2, 5, 17, 40))
+    run.idle_until(run.update_window(first)[1])
+    run.traffic(second.update[0] - 150, 8, pilots=(1, 2, 3), gaps=(0, 1, 3, 9, 30))
+
+    # residency change waits for the drain
+    run.idle_until(second.update[1] + 4 + DEFAULT_SETTING.latency + 8 + UPDATE_REACH + 2 * MARGIN)
+    run.block(257, 256)
+    run.block(257, 256)
+    run.idle(7)
+    run.block(257, 256)
+    return run
+
+
+def offset(test_phase_count):
+    run = Run("offset", test_phase_count, seed=21)
+    positive = Setting(spacing_code=0, offset=48)
+    negative = Setting(spacing_code=0, offset=-100)
+    run.start()
+    first = run.ring_write(positive)
+    second = run.ring_write(negative)
+    run.traffic(run.update_window(first)[0], 16)
+    run.idle_until(run.update_window(first)[1])
+    run.traffic(run.update_window(second)[1] + 200, 8, pilots=(2, 3, 4, 6))
+    return run
+
+
+RUNS = (workload, corners, envelope, short_block, update, core_reset, ring_reset, idle_reset, step, spacing, offset)
+
+
+# MODEL CHECK
+
+def check_identity(test_phase_count):
+    """With no noise and no carrier phase every block must come out as sent, at phase 0."""
+    rng = random.Random(1)
+    for spacing_code in (0, 1, 2):
+        setting = Setting(spacing_code=spacing_code)
+        for length in (setting.spacing + 1, 3 * setting.spacing + 1):
+            sent = []
+            for w in range(length):
+                if w % setting.spacing == 0:
+                    sent.append(model.pilot_symbols(w // setting.spacing))
+                else:
+                    sent.append([(rng.choice(model.GRID_LEVELS) * rng.choice((1, -1)),
+                                  rng.choice(model.GRID_LEVELS) * rng.choice((1, -1)))
+                                 for _ in range(model.LANES)])
+            rows = model.process_block([model.pack_word(symbols) for symbols in sent], setting, test_phase_count)
+            for symbols, (data, phase) in zip(sent, rows):
+                assert model.unpack_word(data) == symbols and phase == 0, "model changes a clean block"
+
+
+# FORMAT CHECK
+
+STIM_PATTERNS = (
+    re.compile(r"w [01] [01] [0-9A-F]{16}"),
+    re.compile(r"i [1-9][0-9]*"),
+    re.compile(r"cr [1-9][0-9]*"),
+    re.compile(r"rr [1-9][0-9]* [0-9]+"),
+    re.compile(r"rw [0-7][0-9A-F]{15}"),
+    re.compile(r"ru"),
+    re.compile(r"rc [0-9A-F]{18} [0-9A-F]{18}"),
+    re.compile(r"end"),
+)
+
+
+def check_files(name, stim, expected):
+    """Assert the invariants of the vector format on one run's files."""
+    assert stim[0].startswith("# ") and expected[0].startswith("# "), name
+    lines = stim[1:]
+    assert lines[0].startswith("cr ") and lines[1].startswith("rr "), name
+    assert lines[-1] == "end" and lines.count("end") == 1, name
+    cycles = []
+    for line in lines:
+        assert any(pattern.fullmatch(line) for pattern in STIM_PATTERNS), f"{name}: bad line {line!r}"
+        fields = line.split()
+        if fields[0] == "w":
+            cycles.append((fields[1] == "1", fields[2] == "1"))
+        elif fields[0] in ("i", "cr"):
+            cycles.extend([(False, False)] * int(fields[1]))
+        elif fields[0] == "rc":
+            value, mask = int(fields[1], 16), int(fields[2], 16)
+            assert mask < 1 << model.RING_BITS and value & ~mask == 0, f"{name}: {line}"
+        assert not (cycles and cycles[-1][1] and not cycles[-1][0]), f"{name}: start without valid"
+    starts = [c for c, (valid, start) in enumerate(cycles) if valid and start]
+
+    assert re.fullmatch(r"k [0-9]+", expected[1]), name
+    row = 2
+    seen = []
+    busy = {}
+    while row < len(expected):
+        header = expected[row].split()
+        assert header[0] == "b" and len(header) == 4 and header[2] in "xmdp", f"{name}: {expected[row]}"
+        start, kind, count = int(header[1]), header[2], int(header[3])
+        assert 1 <= count <= 2 and (kind != "p" or count == 1), f"{name}: block {start}"
+        assert not seen or start > seen[-1], f"{name}: block {start} out of order"
+        assert cycles[start] == (True, True), f"{name}: block {start} has no start word"
+        seen.append(start)
+        row += 1
+        run_length = 1
+        while start + run_length < len(cycles) and cycles[start + run_length] == (True, False):
+            run_length += 1
+        for alternative in range(count):
+            latency, words = (int(value) for value in expected[row].split()[1:])
+            assert expected[row].startswith("a ") and (latency - 26) % 4 == 0 and 26 <= latency <= 4 * 255 + 26
+            row += 1
+            for line in expected[row:row + words]:
+                if kind in "md":
+                    assert line == "- -", f"{name}: block {start}"
+                else:
+                    assert re.fullmatch(r"[0-9A-F]{16} [0-9A-F]{10}", line), f"{name}: block {start}"
+            if kind == "x":
+                assert words == run_length, f"{name}: block {start} has {words} words, sent {run_length}"
+            if kind in "xm":
+                for cycle in range(start + latency, start + latency + words):
+                    owner = busy.setdefault((alternative, cycle), start)
+                    assert owner == start, f"{name}: blocks {owner} and {start} overlap at the output"
+            row += words
+    assert seen == starts, f"{name}: start words and expected blocks differ"
+    return len(cycles)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench vectors from the reference model.")
+    parser.add_argument("--test-phases", type=int, required=True, help="TEST_PHASES (B), 6 to 12")
+    parser.add_argument("--only", nargs="+", help="write only these runs")
+    args = parser.parse_args()
+    if not 6 <= args.test_phases <= 12:
+        parser.error("--test-phases must lie from 6 to 12")
+
+    check_identity(args.test_phases)
+    CASES.mkdir(parents=True, exist_ok=True)
+    command_line = f"--test-phases {args.test_phases}"
+    for builder in RUNS:
+        if args.only and builder.__name__ not in args.only:
+            continue
+        run = builder(args.test_phases)
+        run.finish()
+        stim, expected = run.write(CASES, command_line)
+        cycles = check_files(run.name, stim, expected)
+        kinds = "".join(block.kind for block in run.blocks)
+        two_way = sum(len(block.settings) == 2 for block in run.blocks)
+        print(f"{run.name:12s} {cycles:5d} cycles {len(run.blocks):4d} blocks "
+              f"x{kinds.count('x')} m{kinds.count('m')} d{kinds.count('d')} p{kinds.count('p')} "
+              f"two-way {two_way} ring {len(run.commands)}")
+
+
+if __name__ == "__main__":
+    main()
