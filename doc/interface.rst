@@ -171,13 +171,16 @@ edge, which leaves one edge for a synchronizer that releases late.
   has words in the slice when the reset is asserted leaves as a prefix or not at
   all. Words that arrive after the release and before the next block start
   belong to no block and are dropped. An open request is handled after the
-  release like a new one. A request that was already acknowledged is not
-  applied again, so the host repeats ``ring_update`` to apply HOLD once more.
-  This takes HOLD back only while SR still holds the setting, as after the
-  write itself or after a capture that was not shifted out.
+  release like a new one, so a setting whose acknowledge the ring had not yet
+  seen is applied again. That shows as ``pending`` still set after the reset.
+  Otherwise the host applies HOLD again by ``ring_capture`` followed by
+  ``ring_update`` on a later edge, since an update copies SR and the capture
+  puts HOLD back into SR in every slice of the chain at once.
 * A ring reset alone drops an open request. The core does not apply a request
   that it has not yet applied when the request falls, and it keeps its applied
-  setting.
+  setting. A block that starts within 3 core cycles of the fall may still take
+  the setting. A capture on the third or fourth ring edge after the release
+  reads the core's status bits as 0, because their synchronizers restart.
 
 Scan
 ----

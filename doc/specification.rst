@@ -102,7 +102,9 @@ is malformed. The slice then does the following.
 * A valid word that belongs to no block (after a gap, or after a reset, with no
   start since) is discarded the same way and also raises ``short_block``.
 * The well-formed blocks before and after it come out exactly as they would
-  without it.
+  without it, as long as the pilot queue does not overflow. A run of many short
+  blocks can fill the queue, and the well-formed blocks among them then lose
+  pilots and are malformed too.
 * ``late_pilot`` may also be set by it.
 
 Pilot sequence
@@ -168,7 +170,10 @@ B is the number of test phases, the ``TEST_PHASES`` parameter of ``cpr_slice``
 ``theta(b) = (b - floor(B / 2)) * s mod 1024``.
 
 * Each coarse-derotated symbol is rotated by each test phase,
-  ``z(b) = rot(y, theta(b))``.
+  ``z(b) = rot(y, theta(b))``. Rotations by ``theta`` and ``-theta`` can share
+  their four products, because ``SIN[-p] = -SIN[p]`` and ``COS[-p] = COS[p]``
+  hold for every ``|p| < 246``, and the envelope keeps every test phase within
+  that range.
 * Each axis value v of ``z(b)`` is decided on the grid. Its amplitude index is
   ``a = [|v| >= 24] + [|v| >= 48] + [|v| >= 72]``, its decision is
   ``e = 12 + 24a`` with the sign of v (plus for v = 0), and its error is
@@ -197,8 +202,13 @@ Minimum select and quadrant unwrap
   is ``r(w) = (theta* - 256k) mod 1024`` and the quadrant is
   ``q(w) = -k mod 4``.
 
-The test phases must span less than a quarter turn, ``(B - 1) * s <= 127``, or
-the unwrap could add a false quarter turn.
+The test phases must stay distinct modulo a quarter turn, ``(B - 1) * s <=
+255``. The grid and the prior table are symmetric under a quarter turn, so the
+search cannot tell ``theta`` from ``theta + 256`` and the unwrap picks the
+representative nearest the previous residual. With a span of 127 or less the
+selected phases of two words differ by less than 128, so the unwrap never acts.
+With a wider span it keeps the residual continuous when the phase drifts past
+the edge of the search.
 
 Output
 ~~~~~~
@@ -325,7 +335,9 @@ the pilot lead ``G = 16``:
   measured before the word is read,
 * ``D + ceil(max(-f, 0) / 4) <= 15 * (P + 1)``, so that the 32 queue entries
   hold every pilot still needed, even for back-to-back blocks of P + 1 words,
-* ``(B - 1) * s <= 127``.
+* ``D + ceil(max(-f, 0) / 4) + P <= 1024``, so that the 10-bit word addresses of
+  the pilots in the queue are never ambiguous,
+* ``(B - 1) * s <= 255``.
 
 G covers the correlator, the CORDIC and the interpolator ahead of the read
 stage. A pilot word sampled on edge t gives a phase that the interpolator can
@@ -350,17 +362,29 @@ An update crosses into the core by a request and acknowledge handshake.
   then computes the sine and cosine of the B test phases.
 * A refused setting is acknowledged at once.
 * A setting with the same k as the applied one is applied at the next block
-  start at the input ports. It travels with that block, so every unit switches
+  start at the input ports, if the queue can hold the pilots of both settings,
+  ``D + ceil(max(-f_old, -f_new, 0) / 4) <= 15 * (min(P_old, P_new) + 1)``.
+  Otherwise it waits for a drain like a change of k, because the old blocks'
+  pilots and the new ones share the queue. It travels with that block, so every unit switches
   when the block's first word reaches it, and no block is processed with two
   settings. It applies to every block that starts 64 or more core cycles after
   the ``ring_update`` edge, and may apply to a block that starts earlier.
 * A setting that changes k waits until the slice is drained, with no valid word
   in the input registers, the buffer or the refine pipeline, because the read
-  address jumps. Blocks that start while it waits use the old setting.
-* The request is acknowledged once the setting has reached every unit, so that
-  at most two settings are in flight at any time.
+  address jumps. Blocks that start while it waits use the old setting. Once the
+  slice is drained, the 64-cycle rule above holds for it too.
+* The request is acknowledged once the setting has reached every unit. The
+  core takes no new request before its last applied setting has reached every
+  unit, so that at most two settings are in flight at any time. A request that
+  falls and rises again meanwhile (a ring reset, then a new update) is taken as
+  a new request afterwards.
 * A request that falls before the core has applied it (by a ring reset) is
-  dropped, and the setting is not applied.
+  dropped, and the setting is not applied. The fall reaches the core through its
+  synchronizer, so a block that starts within 3 core cycles of it may still use
+  the setting.
+* A pilot that arrives with all 32 queue entries in use is dropped and sets
+  ``overflow``, and its block is then malformed. Inside the envelope this cannot
+  happen with well-formed blocks.
 
 Status bits
 ~~~~~~~~~~~
@@ -385,7 +409,9 @@ Sticky bits are set in the core and cleared only by a core reset, except the
 ring's own ``refused`` copy for an update while a request is open, which only a
 ring reset clears. A same-k setting waits for a block start, so with no further
 block it stays pending, and every ``ring_update`` meanwhile is refused. The core bits reach the ring through synchronizers, so a bit that
-the core sets can be captured up to four ring cycles later.
+the core sets can be captured up to four ring cycles later. After a ring reset
+the synchronizers start empty, so a capture on the third or fourth edge after
+its release reads the core's bits as 0.
 
 Clocks, resets and modes
 ------------------------
