@@ -25,8 +25,9 @@ interpolator                ``interpolate``
 blind phase search          ``test_phases``, ``decide``, ``symbol_metric``,
                             ``word_metrics``
 window                      ``window_bounds``, ``window_sums``
-minimum select and unwrap   ``select``, ``unwrap``
-setting                     ``Setting`` (``pack``, ``unpack``), ``accepted``
+minimum select and unwrap   ``select``, ``unwrap``, ``search_block``
+setting                     ``Setting`` (``pack``, ``unpack``), ``accepted``,
+                            ``largest_step``, ``shares_queue``, ``needs_drain``
 whole block                 ``process_block``, ``run_stream``
 ==========================  ====================================================
 
@@ -60,11 +61,17 @@ The traffic is built as follows.
   units per symbol.
 * Gaussian noise of 3 units per axis is added, and the result is rounded and
   saturated to 8 bits.
+* In the ``step`` run each block also carries a phase excursion, a half sine
+  of 170 or 200 units that is zero on the block's two pilots, 256 words apart.
+  The pilots cannot see it, so the residual after the coarse derotation passes
+  the edge of the search in mid-block.
 
 The generator asserts the format's invariants on every file it writes. It
 parses each line, checks that every start word has exactly one expected block,
 that an exact block has as many words as were driven, and that no two expected
-blocks of one alternative overlap at the output.
+blocks of one alternative overlap at the output. In the ``step`` run it also
+asserts that the unwrap acts, with a nonzero quadrant on some words, and prints
+how many.
 
 Vector format
 ~~~~~~~~~~~~~
@@ -128,14 +135,31 @@ The generator places every ring command in core time from the queue and the
 two clocks. Ring rising edges fall at 3.3 ns + 10 ns x n and core edges at
 0.941 ns x (c + 0.5), so the vectors hold only for a 941 ps core period. Each
 ring edge is known to within a few ring cycles, and every window below takes the
-earliest and latest case and adds 3 core cycles at each end.
+earliest and latest case and adds 3 core cycles at each end. Where a rule leaves
+the outcome open, the generator stops with an error rather than guess, and we
+move the traffic.
 
-* A setting with the same k gets two alternatives for every block that starts
-  from its ``ring_update`` edge to 64 core cycles after it. Blocks before use
-  the old setting, and blocks after use the new one.
-* A setting that changes k is used from the first block after the slice has
-  been drained, with no valid input word in the last E + 8 cycles. We keep
-  blocks clear of that window, so none of them is two-way.
+* A setting with the same k, whose pilots can share the queue with those of the
+  applied setting, gets two alternatives for every block that starts from its
+  ``ring_update`` edge to 64 core cycles after it. Blocks before use the old
+  setting, and blocks after use the new one.
+* A setting that changes k, or that fails the queue-sharing rule, waits for a
+  drain. We take the slice as possibly drained E - 4 cycles after the last
+  valid input word and as certainly drained after E + 8. An idle gap between
+  these lengths stops the generator while such a setting waits. Every block
+  before the gap that applies it uses the old setting and every block after it
+  the new one, so none is two-way.
+* A block that starts within 64 cycles of the update on a drained slice could
+  take either setting, and one that takes the old setting would make the new one
+  wait for the next drain. The generator keeps starts out of that span.
+* The core takes a request only once its last applied setting has reached every
+  unit, and the windows above then count from that time instead of the update
+  edge.
+* The request closes within 10 ring cycles after the core's acknowledge. A
+  same-k setting is acknowledged once the first block that uses it has left the
+  outputs, and a setting applied on a drained slice at once, so an update about
+  20 ring cycles later is accepted. An update that may meet a closing request
+  stops the generator.
 * Around a core reset from cycle R to release cycle R + N, a block that starts
   in that span or on R + N + 1 is d. A block that starts earlier and still has
   an input or output word at R - 2 or later is p. A block that starts on
@@ -143,18 +167,18 @@ earliest and latest case and adds 3 core cycles at each end.
 * A capture masks every bit whose value may change in the four ring cycles
   before it. A core status bit is taken as set anywhere from its cause to E + 40
   cycles later, and a refused setting from the ``ring_update`` edge to 64 cycles
-  later. After a ring reset, the ring's status copies may read 0 for four ring
-  cycles. ``pending`` is checked only before the first update of a run, and
+  later. ``pending`` is checked only before the first update of a run, and
   ``late_pilot`` is masked once a malformed block has been sent.
-* A capture that starts on ring edge 2 after a ring reset is ignored, so it reads
-  zeros.
+* A capture on ring edge 3 or 4 after a ring reset is checked to read every
+  status bit as 0, because the synchronizers restart and the reset clears the
+  request. One that starts on edge 2 is ignored and reads zeros.
 
 Runs
 ~~~~
 
 Every run starts with ``cr 4``, ``rr 2 3`` and 12 idle cycles. A ring write
 takes about 750 core cycles, so a setting written at the start is in use from
-about cycle 870. Each run is about 500 to 2,500 core cycles long.
+about cycle 870. Each run is about 500 to 3,000 core cycles long.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +201,10 @@ about cycle 870. Each run is about 500 to 2,500 core cycles long.
    * - ``envelope``
      - Both ends of the envelope at P = 8 and k = 8 with back-to-back 9-word
        blocks, first f = +45 (``D = P + ceil(f / 4) + 16``) and then f = -393
-       (``D + ceil(-f / 4) = 15 (P + 1)``). Then f = -397 must be refused. The
-       last blocks keep f = -393, and the capture shows ``refused``.
+       (``D + ceil(-f / 4) = 15 (P + 1)``). The second change sits exactly on
+       the queue-sharing limit, so it is applied at a block start. Then
+       f = -397 must be refused. The last blocks keep f = -393, and the capture
+       shows ``refused``.
      - DR-6
    * - ``short_block``
      - At P = 8 and W = 8, the blocks 9, 1 and 9 words long, a 5-word block
@@ -201,26 +227,47 @@ about cycle 870. Each run is about 500 to 2,500 core cycles long.
    * - ``ring_reset``
      - A k-changing setting held open by sustained traffic, then a ring reset.
        Blocks after the next drain keep k = 8. A capture on ring edge 3 after
-       the reset returns the hold registers, and one on edge 2 after a second
-       ring reset reads zeros.
+       the reset returns the hold registers with every status bit 0, and one
+       on edge 2 after a second ring reset reads zeros.
      - DR-5, DR-9
    * - ``idle_reset``
      - Default traffic ending with a malformed block and stray words, an idle
        gap, a core reset with no traffic, then blocks checked exactly.
      - DR-8
    * - ``step``
-     - The largest legal step, ``floor(127 / (B - 1))`` (18 at B = 8), then one
-       unit more, which is refused. The capture shows ``refused``.
+     - P = 256 and k = 67 with the largest legal step,
+       ``min(31, floor(255 / (B - 1)))``. At B = 8 every 5-bit step is legal,
+       and s = 31 gives a span of 217, so the unwrap can act. The k change is
+       applied on an idle slice, and a ``ru`` 19 ring cycles after it is
+       accepted, which the capture shows with ``refused`` clear. Four blocks
+       of 257 words with excursions of plus and minus 170 and 200 units
+       follow, and at B = 8 the quadrant is nonzero on 503 of their 1,028
+       words. From B = 10 on, a step one unit above the limit is written
+       next and refused, and a last capture shows ``refused``. Below B = 10
+       no 5-bit step lies above the limit, so the refusal is not tested.
      - DR-10
    * - ``spacing``
      - P = 16 and W = 8 with gaps of 1 to 40 cycles, then P = 8 and W = 1, then
        P = 256 with k = 67 (``D = 272``), a k change applied after a drain.
+       Then k = 192 at P = 256, which only the address rule refuses
+       (``D + P = 1028``). The capture shows ``refused``, and the last
+       blocks keep k = 67.
      - DR-6
    * - ``offset``
-     - f = +48 and then f = -100 at P = 8, in blocks of 2 to 6 pilot intervals,
-       with two-way blocks around the second update.
+     - f = -500 at P = 16, with two-way blocks around its update, then
+       f = +48 at P = 8. The second setting keeps k but fails the
+       queue-sharing rule against the first (161 words against 135), so it
+       waits while P = 16 traffic with gaps of up to 40 cycles goes on past
+       its update, and it is applied in an idle gap of E + 30 cycles.
      - DR-6
 
 The DR-1 check was seen to fail on a bad input. With the generator's grid set
 to odd multiples of 16, the ``corners`` run stopped with 198 words that did not
-re-slice, among them the corner blocks at 45 and 135 degrees.
+re-slice, among them the corner blocks at 45 and 135 degrees. The unwrap check
+stopped the ``step`` run when its excursions were set to 0 ("the unwrap never
+acts in 4 blocks"). With the queue-sharing rule left out of the model, the
+``offset`` vectors failed in the simulator at the first block after the second
+update's 64-cycle span, which the model had given the new setting. An RTL copy
+that acknowledged a setting on a drained slice only after the next block had
+left the outputs failed the ``step`` run at its first capture, with ``pending``
+and ``refused`` set.

@@ -9,7 +9,8 @@ MIN_BLOCK_WORDS = 9
 PILOT_LEAD = 16           # G, in cycles
 QUEUE_PILOT_PAIRS = 15    # 30 free queue entries, two pilots per shortest block
 REFINE_LATENCY = 22       # L, SRAM read to output registers
-MAX_TEST_SPAN = 127       # (B - 1) * s must stay below a quarter turn
+MAX_TEST_SPAN = 255       # (B - 1) * s, test phases distinct modulo a quarter turn
+ADDRESS_WORDS = 1024      # 10-bit word addresses of the buffer and the pilot queue
 
 STATUS_LATE_PILOT = 63
 STATUS_OVERFLOW = 64
@@ -338,9 +339,28 @@ def accepted(setting, test_phase_count):
         return False
     if delay < spacing + ceil_div(max(setting.offset, 0), 4) + PILOT_LEAD:
         return False
-    if delay + ceil_div(max(-setting.offset, 0), 4) > QUEUE_PILOT_PAIRS * (spacing + 1):
+    trailing = ceil_div(max(-setting.offset, 0), 4)
+    if delay + trailing > QUEUE_PILOT_PAIRS * (spacing + 1):
+        return False
+    if delay + trailing + spacing > ADDRESS_WORDS:
         return False
     return (test_phase_count - 1) * setting.step <= MAX_TEST_SPAN
+
+
+def largest_step(test_phase_count):
+    """Largest test-phase step inside the envelope, limited by the 5-bit field."""
+    return min(31, MAX_TEST_SPAN // (test_phase_count - 1))
+
+
+def shares_queue(old, new):
+    """True if a same-k setting can follow `old` at the next block start, its pilots sharing the queue."""
+    trailing = ceil_div(max(-old.offset, -new.offset, 0), 4)
+    return new.buffer_delay + trailing <= QUEUE_PILOT_PAIRS * (min(old.spacing, new.spacing) + 1)
+
+
+def needs_drain(old, new):
+    """True if `new` must wait for a drained slice after `old`, for a change of k or a shared queue too small."""
+    return new.residency != old.residency or not shares_queue(old, new)
 
 
 # BLOCKS
@@ -370,21 +390,28 @@ def coarse_block(words, setting):
     return coarse, derotated
 
 
+def search_block(derotated, setting, test_phase_count):
+    """Selected test phase, residual and quadrant of every word, from its coarse-derotated symbols."""
+    thetas = test_phases(test_phase_count, setting.step)
+    metrics = [word_metrics(word, thetas, setting.prior) for word in derotated]
+    sums = window_sums(metrics, setting.window)
+    selected = []
+    residual = 0
+    for word_sums in sums:
+        theta = thetas[select(word_sums)]
+        residual, quadrant = unwrap(theta, residual)
+        selected.append((theta, residual, quadrant))
+    return selected
+
+
 def process_block(words, setting, test_phase_count):
     """Output (data, phase) pairs of a well-formed block, given its 64-bit input words."""
     if not well_formed(len(words), setting.spacing):
         raise ValueError(f"block of {len(words)} words is not well-formed at P={setting.spacing}")
     coarse, derotated = coarse_block(words, setting)
-    thetas = test_phases(test_phase_count, setting.step)
-    metrics = [word_metrics(word, thetas, setting.prior) for word in derotated]
-    sums = window_sums(metrics, setting.window)
-
     outputs = []
-    residual = 0
-    for w, word in enumerate(derotated):
-        theta = thetas[select(sums[w])]
-        residual, quadrant = unwrap(theta, residual)
-        data = pack_word([quarter_turns(rot(y, theta), quadrant) for y in word])
+    for w, (theta, residual, quadrant) in enumerate(search_block(derotated, setting, test_phase_count)):
+        data = pack_word([quarter_turns(rot(y, theta), quadrant) for y in derotated[w]])
         phase = pack_phases([(c + residual) % TURN for c in coarse[w]])
         outputs.append((data, phase))
     return outputs

@@ -7,7 +7,7 @@ import math
 import random
 import re
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -25,6 +25,9 @@ RING_IN_CORE = RING_PERIOD / CORE_PERIOD
 SYNC_RING_CYCLES = 4      # core status to ring copy
 UPDATE_REACH = 64         # core cycles from ring_update edge to certain use
 MARGIN = 3                # core cycles added at each end of a window
+DRAIN_EARLY = 4           # core cycles before E after the last word at which the slice may be drained
+DRAIN_LATE = 8            # and after E at which it certainly is
+ACK_RING_CYCLES = 10      # ring cycles from the core's acknowledge until an update is taken again
 GRID = 12                 # constellation unit, odd multiples of it on each axis
 SHAPING = 0.0003          # Maxwell-Boltzmann weight exp(-SHAPING * a^2) per axis
 INFINITY = float("inf")
@@ -51,16 +54,20 @@ class Channel:
     walk: float = 0.25        # phase random walk per symbol, in phase units
     drift: float = 0.02       # frequency offset, phase units per symbol
 
-    def send(self, symbol_words, phase=None, noise=None, walk=None, drift=None):
+    def send(self, symbol_words, phase=None, noise=None, walk=None, drift=None, excursion=0.0):
+        """Received words of a block. An excursion is a half-sine phase bump, in phase units, that peaks
+        halfway between the block's first and last word and is zero on both."""
         noise = self.noise if noise is None else noise
         walk = self.walk if walk is None else walk
         drift = self.drift if drift is None else drift
         angle = self.rng.uniform(0, model.TURN) if phase is None else phase
+        bump_length = model.LANES * max(len(symbol_words) - 1, 1)
         words = []
-        for symbols in symbol_words:
+        for w, symbols in enumerate(symbol_words):
             received = []
-            for i, q in symbols:
-                radians = 2 * math.pi * angle / model.TURN
+            for lane, (i, q) in enumerate(symbols):
+                bump = excursion * math.sin(math.pi * min(model.LANES * w + lane, bump_length) / bump_length)
+                radians = 2 * math.pi * (angle + bump) / model.TURN
                 rotated_i = i * math.cos(radians) - q * math.sin(radians)
                 rotated_q = i * math.sin(radians) + q * math.cos(radians)
                 noisy_i = round(rotated_i + self.rng.gauss(0, noise)) if noise else round(rotated_i)
@@ -111,6 +118,7 @@ class Block:
     transmitted: list
     malformed: bool = False
     corner: bool = False
+    unwrap: bool = False
     kind: str = "x"
     settings: list = field(default_factory=list)
 
@@ -141,6 +149,7 @@ class Run:
         self.commands = []
         self.resets = []
         self.stray = []
+        self.notes = []
 
     # core side
 
@@ -181,12 +190,12 @@ class Run:
                                     for _ in range(model.LANES)])
         return self.channel.send(transmitted, **send), transmitted
 
-    def block(self, length, spacing, data="shaped", cut=None, gap=0, corner=False, **send):
+    def block(self, length, spacing, data="shaped", cut=None, gap=0, corner=False, unwrap=False, **send):
         """Drive one block. With `cut`, only its first words carry the block's flags, and the rest follow
         `gap` idle cycles later as stray words."""
         words, transmitted = self.plan(length, spacing, data, **send)
         sent = words if cut is None else words[:cut]
-        block = Block(self.cycle, sent, words, spacing, transmitted, corner=corner)
+        block = Block(self.cycle, sent, words, spacing, transmitted, corner=corner, unwrap=unwrap)
         block.malformed = not model.well_formed(len(sent), spacing)
         self.blocks.append(block)
         for index, word in enumerate(sent):
@@ -262,15 +271,34 @@ class Run:
 
     # expectations
 
-    def drained_after(self, cycle, latency):
-        """First cycle from `cycle` on with no valid input word in the last latency + 8 cycles."""
-        quiet = latency + 8
-        position = max(0, math.ceil(cycle))
-        while True:
-            window = self.valid[max(0, position - quiet + 1):position + 1]
-            if not any(window):
-                return position
-            position += 1
+    def idle_runs(self):
+        """Runs of cycles with no valid input word, as (first, last), the last run open-ended."""
+        runs = []
+        first = None
+        for cycle, valid in enumerate(self.valid):
+            if not valid and first is None:
+                first = cycle
+            elif valid and first is not None:
+                runs.append((first, cycle - 1))
+                first = None
+        runs.append((len(self.valid) if first is None else first, INFINITY))
+        return runs
+
+    def drain_point(self, begin, latency):
+        """Where a setting that waits for a drain is applied, from the cycles `begin` at which the core
+        takes it: (earliest and latest cycle of the application, first block start that uses it)."""
+        for first, last in self.idle_runs():
+            if last < begin[0] - MARGIN or last - first < latency - DRAIN_EARLY:
+                continue
+            # A start within the 64-cycle reach may take either setting, and one that takes the old
+            # setting makes the new one wait for the next drain, so no start may fall there.
+            possible = max(first + latency - DRAIN_EARLY, begin[0])
+            certain = max(first + latency + DRAIN_LATE, begin[1] + UPDATE_REACH + MARGIN)
+            if certain > last:
+                raise AssertionError(f"{self.name}: idle cycles {first} to {last} may or may not apply the "
+                                     f"setting taken at {begin[0]:.0f}")
+            return possible, certain, last + 1
+        raise AssertionError(f"{self.name}: no drain after {begin[0]:.0f}")
 
     def first_start_from(self, cycle):
         for block in self.blocks:
@@ -278,18 +306,31 @@ class Run:
                 return block.start
         return INFINITY
 
+    def applied_setting(self, low, high):
+        """The setting applied from cycle `low` to `high`, which no application may cross."""
+        setting = DEFAULT_SETTING
+        for change in sorted(self.applications, key=lambda change: change.low):
+            if change.high < low:
+                setting = change.value
+            elif change.low <= high:
+                raise AssertionError(f"{self.name}: setting taken at {low:.0f} while another is applied")
+        return setting
+
     def resolve(self):
         """Ring acceptance, setting windows and status timelines."""
         self.transitions = []
+        self.applications = []
         self.status = {bit: [] for bit in range(63, 69)}
         self.ring_refused = []
         for reset_start, reset_end in self.resets:
             self.transitions.append(Change(reset_start, reset_end + 2, DEFAULT_SETTING))
+            self.applications.append(Change(reset_start, reset_end + 2, DEFAULT_SETTING))
             self.status[model.STATUS_DEFAULTS].append(Change(reset_start, reset_end + MARGIN, 1))
             for bit in (63, 64, 65, 66):
                 self.status[bit].append(Change(reset_start, reset_end + MARGIN, 0))
         ring_resets = [c.edge()[0] for c in self.commands if c.kind == "rr"]
-        requests = []
+        requests = []              # each as the window in which it closes on the ring side
+        settled = (-INFINITY, -INFINITY)
         shift = 0
 
         for command in self.commands:
@@ -313,37 +354,43 @@ class Run:
                 command.refused = True
                 self.ring_refused.append(command)
                 continue
+
+            # The core takes the request only once its last applied setting has reached every unit.
+            begin = (max(update_low, settled[0]), max(update_high, settled[1]))
             staged = Setting.unpack(shift)
-            current = self.settings_at(update_low)[-1]
-
-            # core side: refused, same residency, or wait for a drain
-            if not model.accepted(staged, self.test_phase_count):
-                self.status[model.STATUS_REFUSED].append(Change(update_low, update_high + UPDATE_REACH, 1))
-                requests.append(Change(update_low + 1, update_high + UPDATE_REACH + 8 * RING_IN_CORE, None))
-                self.check_resets(update_low, update_high + UPDATE_REACH)
-                continue
-            if staged.residency == current.residency:
-                window = (update_low - MARGIN, update_high + UPDATE_REACH + MARGIN)
-                first_use = self.first_start_from(update_low)
-                applied = (first_use, self.first_start_from(window[1]) + staged.latency + 8)
-            else:
-                first_use = self.drained_after(update_low, current.latency)
-                drained = self.drained_after(update_high + 4, current.latency)
-                window = (update_low - MARGIN, drained + UPDATE_REACH + MARGIN)
-                applied = (first_use, drained + UPDATE_REACH + staged.latency)
-
+            current = self.applied_setting(*begin)
             dropped = min((edge for edge in ring_resets if edge > update_high), default=INFINITY)
-            if dropped <= applied[1]:
-                if dropped + 2 * RING_IN_CORE >= first_use:
-                    raise AssertionError(f"{self.name}: ring reset may meet the application of a setting")
+
+            # core side: refused, at the next block start, or after a drain
+            if not model.accepted(staged, self.test_phase_count):
+                self.status[model.STATUS_REFUSED].append(Change(begin[0], begin[1] + UPDATE_REACH, 1))
+                close = (begin[0] + 1, begin[1] + UPDATE_REACH + ACK_RING_CYCLES * RING_IN_CORE)
+                requests.append(Change(*close, None))
+                self.check_resets(begin[0], begin[1] + UPDATE_REACH)
+                continue
+            if not model.needs_drain(current, staged):
+                window = (begin[0] - MARGIN, begin[1] + UPDATE_REACH + MARGIN)
+                applied = (self.first_start_from(window[0]), self.first_start_from(window[1]))
+                reached = (applied[0] + staged.latency - MARGIN, applied[1] + staged.latency + 8)
+            else:
+                possible, certain, switch = self.drain_point(begin, current.latency)
+                window = (switch, switch)
+                applied = (possible, certain)
+                reached = (possible, certain + MARGIN)
+
+            if dropped < applied[0] - 2 * RING_IN_CORE:
                 requests.append(Change(dropped, dropped + 20 * RING_IN_CORE, None))
                 continue
-            self.check_resets(update_low, applied[1])
+            if dropped <= reached[1]:
+                raise AssertionError(f"{self.name}: ring reset may meet the application of a setting")
+            self.check_resets(begin[0], reached[1])
             if any(change.low < window[1] and window[0] < change.high for change in self.transitions):
                 raise AssertionError(f"{self.name}: update at line {command.line} overlaps another window")
             self.transitions.append(Change(window[0], window[1], staged))
+            self.applications.append(Change(applied[0], applied[1], staged))
             self.status[model.STATUS_DEFAULTS].append(Change(applied[0], applied[1], 0))
-            requests.append(Change(update_low + staged.latency, applied[1] + 100 + 8 * RING_IN_CORE, None))
+            requests.append(Change(reached[0], reached[1] + ACK_RING_CYCLES * RING_IN_CORE, None))
+            settled = reached
 
         self.transitions.sort(key=lambda change: change.low)
 
@@ -433,6 +480,11 @@ class Run:
             earlier = self.commands[:self.commands.index(command)]
             previous_resets = [c for c in earlier if c.kind == "rr"]
             last_ring_reset = previous_resets[-1] if previous_resets else None
+
+            # Right after a ring reset the status synchronizers are still empty and no request is open.
+            if earlier and earlier[-1] is last_ring_reset and last_ring_reset.args[1] in (3, 4):
+                command.expect, command.mask = expect, mask | full ^ ((1 << 63) - 1)
+                continue
             anomalies = [b.start for b in self.blocks if b.malformed or b.kind == "d"] + self.stray
             for bit in (model.STATUS_LATE_PILOT, model.STATUS_OVERFLOW, model.STATUS_SHORT_BLOCK,
                         model.STATUS_REFUSED, model.STATUS_DEFAULTS):
@@ -493,6 +545,7 @@ class Run:
             if command.kind == "rc":
                 self.lines[command.line] = f"rc {command.expect:018X} {command.mask:018X}"
         self.check_corners()
+        self.check_unwrap()
 
     def alternatives(self, block):
         result = []
@@ -526,6 +579,24 @@ class Run:
             start, w, sliced, sent = failures[0]
             raise AssertionError(f"{self.name}: {len(failures)} words in blocks {starts} do not re-slice, "
                                  f"first at block {start} word {w}: {sliced} for {sent}")
+
+    def check_unwrap(self):
+        """The blocks that drift past the edge of the search must turn some words by a quarter turn."""
+        checked = [block for block in self.blocks if block.unwrap]
+        if not checked:
+            return
+        turned = 0
+        words = 0
+        for block in checked:
+            assert block.kind == "x" and len(block.settings) == 1, f"{self.name}: block {block.start}"
+            setting = block.settings[0]
+            _, derotated = model.coarse_block(block.full, setting)
+            quadrants = [q for _, _, q in model.search_block(derotated, setting, self.test_phase_count)]
+            turned += sum(q != 0 for q in quadrants)
+            words += len(quadrants)
+        if turned == 0:
+            raise AssertionError(f"{self.name}: the unwrap never acts in {len(checked)} blocks")
+        self.notes.append(f"q != 0 on {turned} of {words} words at s = {checked[0].settings[0].step}")
 
     def write(self, folder, command_line):
         header = f"# generated by tests/gen_cases.py ({command_line}), do not edit"
@@ -691,18 +762,32 @@ def idle_reset(test_phase_count):
 
 
 def step(test_phase_count):
-    run = Run("step", test_phase_count, seed=19, walk=0.6)
-    largest = model.MAX_TEST_SPAN // (test_phase_count - 1)
-    wide = Setting(step=largest)
-    over = Setting(step=largest + 1)
-    assert model.accepted(wide, test_phase_count) and not model.accepted(over, test_phase_count)
+    run = Run("step", test_phase_count, seed=19)
+    largest = model.largest_step(test_phase_count)
+    wide = Setting(spacing_code=5, residency=67, step=largest)
+    assert model.accepted(wide, test_phase_count) and (test_phase_count - 1) * largest > model.MAX_TEST_SPAN // 2
     run.start()
     write = run.ring_write(wide)
-    refuse = run.ring_write(over)
-    run.traffic(run.update_window(write)[1] + 250, 16)
-    run.idle_until(refuse.update[0] - 100)
-    run.traffic(run.update_window(refuse)[1] + 150, 16)
+    run.traffic(write.update[0] - 150, 16)
+
+    # The residency change is applied on an idle slice, so its request closes at once and a repeat is taken.
+    run.idle_until(write.update[1] + UPDATE_REACH + ACK_RING_CYCLES * RING_IN_CORE + 2 * MARGIN)
+    run.ring_update()
     run.ring_capture()
+
+    # bumps past both edges of the search
+    for excursion in (170, -170, 200, -200):
+        run.block(257, 256, unwrap=True, excursion=excursion)
+
+    # Only from B = 10 on does the 5-bit step reach past the span limit.
+    if largest < 31:
+        over = replace(wide, step=largest + 1)
+        assert not model.accepted(over, test_phase_count)
+        refuse = run.ring_write(over)
+        run.idle_until(refuse.update[0] - 100)
+        run.block(257, 256, unwrap=True, excursion=170)
+        assert run.cycle > refuse.update[1] + UPDATE_REACH + 4 * RING_IN_CORE + MARGIN
+        run.ring_capture()
     run.idle(20)
     return run
 
@@ -711,32 +796,47 @@ def spacing(test_phase_count):
     run = Run("spacing", test_phase_count, seed=20)
     eight = Setting(spacing_code=0, window_code=0)
     widest = Setting(spacing_code=5, residency=67)
+    unaddressable = Setting(spacing_code=5, residency=192)
+    assert not model.accepted(unaddressable, test_phase_count)
+    assert unaddressable.buffer_delay + unaddressable.spacing == model.ADDRESS_WORDS + 4
+    assert model.accepted(replace(unaddressable, residency=191), test_phase_count)
     run.start()
     first = run.ring_write(eight)
     second = run.ring_write(widest)
+    third = run.ring_write(unaddressable)
     run.traffic(run.update_window(first)[0], 16, gaps=(1, 2, 5, 17, 40))
     run.idle_until(run.update_window(first)[1])
     run.traffic(second.update[0] - 150, 8, pilots=(1, 2, 3), gaps=(0, 1, 3, 9, 30))
 
     # residency change waits for the drain
-    run.idle_until(second.update[1] + 4 + DEFAULT_SETTING.latency + 8 + UPDATE_REACH + 2 * MARGIN)
+    run.idle_until(second.update[1] + UPDATE_REACH + 2 * MARGIN)
     run.block(257, 256)
     run.block(257, 256)
     run.idle(7)
+    run.block(257, 256)
+
+    # refused by the address rule alone, and P = 256 stays
+    run.idle_until(third.update[0] - 100)
+    run.block(257, 256)
+    run.idle_until(third.update[1] + UPDATE_REACH + 4 * RING_IN_CORE + MARGIN)
+    run.ring_capture()
     run.block(257, 256)
     return run
 
 
 def offset(test_phase_count):
     run = Run("offset", test_phase_count, seed=21)
-    positive = Setting(spacing_code=0, offset=48)
-    negative = Setting(spacing_code=0, offset=-100)
+    trailing = Setting(offset=-500)
+    leading = Setting(spacing_code=0, offset=48)
+    assert not model.needs_drain(DEFAULT_SETTING, trailing) and model.needs_drain(trailing, leading)
     run.start()
-    first = run.ring_write(positive)
-    second = run.ring_write(negative)
-    run.traffic(run.update_window(first)[0], 16)
-    run.idle_until(run.update_window(first)[1])
-    run.traffic(run.update_window(second)[1] + 200, 8, pilots=(2, 3, 4, 6))
+    run.ring_write(trailing)
+    second = run.ring_write(leading)
+    run.traffic(second.update[1] + UPDATE_REACH + 200, 16, pilots=(1, 2, 3, 4), gaps=(0, 0, 3, 17, 40))
+
+    # The P = 8 setting waits for this drain, because the old pilots would not fit the queue beside it.
+    run.idle(DEFAULT_SETTING.latency + 30)
+    run.traffic(run.cycle + 250, 8, pilots=(2, 3, 4, 6))
     return run
 
 
@@ -857,6 +957,8 @@ def main():
         print(f"{run.name:12s} {cycles:5d} cycles {len(run.blocks):4d} blocks "
               f"x{kinds.count('x')} m{kinds.count('m')} d{kinds.count('d')} p{kinds.count('p')} "
               f"two-way {two_way} ring {len(run.commands)}")
+        for note in run.notes:
+            print(f"{'':12s} {note}")
 
 
 if __name__ == "__main__":
