@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before any design work, in
 passes on normal operation, on error and mode cases, and on the area, timing
 and power budgets. Each finding below came with a failing case worked through
 the plan. The plan was then fixed, and each row names the bench run or flow run
-that covers the fix. Bench runs are named by their ``+test=`` value and are
+that covers the fix. The specification that followed changed the architecture
+in places (the pilot lead, the refine stage split), so it was reviewed again in
+the same way from the requirements and the specification alone. Its findings
+are DR-13 to DR-22. Bench runs are named by their ``+test=`` value and are
 described in the verification note.
 
 .. list-table::
@@ -102,8 +105,14 @@ described in the verification note.
      - With B = 8 and a step of 20 the test phases span 140 units, so a jump
        from +60 to -80 unwraps to +176.
      - low
-     - ``(B - 1) * s <= 127``, and a larger step is refused.
-     - ``step``: the largest legal step and one above it
+     - First fixed by ``(B - 1) * s <= 127``, which DR-15 found to make the
+       unwrap unreachable. The limit is now ``(B - 1) * s <= 255``. The grid and
+       prior are symmetric under a quarter turn, so +176 is the representative
+       nearest the previous residual, and the specification states it as the
+       outcome.
+     - ``step``: the largest legal step with the residual driven past the edge
+       of the search. Below B = 10 no 5-bit step exceeds the limit, so the
+       refusal is tested only from B = 10 up
    * - DR-11
      - An outline sized at 53% from the first synthesis and then swapped to
        scan flops (0.36 against 0.29 um2) with hold buffers starts placement
@@ -119,3 +128,78 @@ described in the verification note.
      - The upper arm's height is set by the cluster, and the width follows
        from the area.
      - the floorplan check's macro, halo and keep-out items, in CI
+   * - DR-13
+     - Old setting P = 32, f = -1024, new setting P = 8, f = 0, both at
+       D = 132 and each inside the envelope. After a same-k switch the old
+       block's pilots 3 to 12 and 29 new pilots need 39 queue entries.
+     - high
+     - A same-k setting applies at a block start only if
+       ``D + ceil(max(-f_old, -f_new, 0) / 4) <= 15(min(P_old, P_new) + 1)``,
+       and otherwise waits for a drain.
+     - ``offset``: f = +48 at P = 8 after P = 16 traffic, held until an idle gap
+   * - DR-14
+     - Unplaced estimates put the read row (SRAM access, bank select, an
+       8 x 9 product) at 835 to 883 ps and the output row near 300 ps, a
+       spread of about 570 ps against the 141 ps allowed.
+     - high
+     - The read row takes only the upper half of each coarse product, so
+       that the SRAM path stays short. The remaining balance is left to placed
+       and routed timing, where the rows are measured rather than estimated.
+     - placed timing by refine stage in the trial run record, then the
+       stage-slack report on the routed database
+   * - DR-15
+     - With ``(B - 1) * s <= 127`` every pair of selected phases differs by less
+       than 128, so k is always 0 and the unwrap and quadrant turn never change
+       an output. Every mutant in them survives.
+     - medium
+     - Span limit raised to 255 (see DR-10).
+     - ``step``: q is nonzero on 503 of 1,028 words at B = 8
+   * - DR-16
+     - "Repeat ``ring_update`` to apply HOLD again" fails after a read-out,
+       because an update copies SR, which then holds the upstream slice's
+       setting.
+     - medium
+     - The interface note gives ``ring_capture`` and then ``ring_update`` on a
+       later edge, which puts HOLD back in every slice at once.
+     - not covered by a bench run yet
+   * - DR-17
+     - A ring reset drops REQUEST just after S1 is applied. S2 is then accepted
+       and applied while blocks of S0 and S1 are still in flight, three
+       settings against two banks.
+     - medium
+     - The core takes no new request before its last setting has reached every
+       unit, and a request that falls and rises meanwhile is a new one.
+     - not covered by a bench run yet
+   * - DR-18
+     - 33 one-word blocks at the defaults fill the pilot queue, and the next
+       well-formed block loses its first pilot.
+     - medium
+     - The specification states that neighbours stay exact only while the queue
+       does not overflow, and that a dropped pilot makes its block malformed.
+     - not covered by a bench run yet
+   * - DR-19
+     - A core reset 1 ns after the acknowledge can clear it before the ring
+       samples it, and a ring reset can meet a block start inside the
+       synchronizer's delay. Both outcomes were stated as certain.
+     - low-medium
+     - Both outcomes stated as they are: the setting is applied again if
+       ``pending`` is still set, and a block starting within 3 core cycles of
+       the fall may use either setting.
+     - not covered by a bench run yet
+   * - DR-20
+     - A capture on the third or fourth ring edge after a ring reset reads the
+       core's status bits as 0, which no document stated.
+     - low
+     - Outcome stated.
+     - ``ring_reset``: a capture at the first accepted edge
+   * - DR-21
+     - A k change on a drained slice had no bound on which block first uses it.
+     - low
+     - The 64-cycle rule holds for it once the slice is drained.
+     - ``step`` and ``spacing``: k changes after an idle gap
+   * - DR-22
+     - At P = 256, k = 255 and f = -2048 the queue spans about 1,792 words, so
+       two pilots can share a 10-bit word address.
+     - low
+     - Envelope rule ``D + ceil(max(-f, 0) / 4) + P <= 1024``.
+     - ``spacing``: k = 192 at P = 256, refused by that rule alone

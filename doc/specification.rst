@@ -372,12 +372,15 @@ An update crosses into the core by a request and acknowledge handshake.
 * A setting that changes k waits until the slice is drained, with no valid word
   in the input registers, the buffer or the refine pipeline, because the read
   address jumps. Blocks that start while it waits use the old setting. Once the
-  slice is drained, the 64-cycle rule above holds for it too.
+  slice is drained, the 64-cycle rule above holds for it too. A block that
+  starts within those 64 cycles may still take the old setting, and the slice
+  is then no longer drained, so the setting waits for the next drain.
 * The request is acknowledged once the setting has reached every unit. The
   core takes no new request before its last applied setting has reached every
   unit, so that at most two settings are in flight at any time. A request that
   falls and rises again meanwhile (a ring reset, then a new update) is taken as
-  a new request afterwards.
+  a new request afterwards, and its 64 cycles count from the moment the core
+  takes it.
 * A request that falls before the core has applied it (by a ring reset) is
   dropped, and the setting is not applied. The fall reaches the core through its
   synchronizer, so a block that starts within 3 core cycles of it may still use
