@@ -59,7 +59,19 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=corners",
+      "+test=envelope",
+      "+test=short_block",
+      "+test=update",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=idle_reset",
+      "+test=step",
+      "+test=spacing",
+      "+test=offset"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
