@@ -1,6 +1,6 @@
 // Carrier phase recovery slice: pilot stage, blind phase search and the register ring.
 module cpr_slice #(
-  parameter int TEST_PHASES = 8
+  parameter int TEST_PHASES = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
