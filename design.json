@@ -70,7 +70,8 @@
       "+test=idle_reset",
       "+test=step",
       "+test=spacing",
-      "+test=offset"
+      "+test=offset",
+      "+test=overflow"
     ],
     "timescale": "1ns/1ps"
   },

@@ -178,7 +178,7 @@ Runs
 
 Every run starts with ``cr 4``, ``rr 2 3`` and 12 idle cycles. A ring write
 takes about 750 core cycles, so a setting written at the start is in use from
-about cycle 870. Each run is about 500 to 3,000 core cycles long.
+about cycle 870. Each run is about 500 to 4,000 core cycles long.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +260,18 @@ about cycle 870. Each run is about 500 to 3,000 core cycles long.
        waits while P = 16 traffic with gaps of up to 40 cycles goes on past
        its update, and it is applied in an idle gap of E + 30 cycles.
      - DR-6
+   * - ``overflow``
+     - P = 32 and k = 100 with f = +96 and a drift of 0.1 units per symbol,
+       which leaves most words on test phase 0. A same-k setting is applied
+       at a block start, and a ring reset follows while the old blocks are
+       still in the buffer. The ``ru`` after it loads the cleared shift
+       register and is refused. Then forty 1-word blocks fill the pilot
+       queue, and a 545-word block after them loses its first pilot. Both are
+       p from the thirty-first 1-word block on, with their words unchecked. A
+       k change taken meanwhile is applied in the idle gap after the long
+       block, once the rest of its pilots have been dropped. The capture
+       shows ``overflow``, ``short_block`` and ``refused``.
+     - none
 
 The DR-1 check was seen to fail on a bad input. With the generator's grid set
 to odd multiples of 16, the ``corners`` run stopped with 198 words that did not
@@ -270,4 +282,148 @@ acts in 4 blocks"). With the queue-sharing rule left out of the model, the
 update's 64-cycle span, which the model had given the new setting. An RTL copy
 that acknowledged a setting on a drained slice only after the next block had
 left the outputs failed the ``step`` run at its first capture, with ``pending``
-and ``refused`` set.
+and ``refused`` set. The ``overflow`` run was seen to fail on two RTL mutants.
+In one the dropped pilots stay in the queue, so the k change waits past its gap.
+In the other the refused setting is written into the busy bank, and the old
+blocks lose test phase 0.
+
+Own checks
+----------
+
+Sign-off covers the bench, equivalence, timing, the electrical checks and the
+layout. Three scripts of our own cover what it does not measure. Each runs from
+the repository root through a target in ``scripts/checks.mk``, prints its
+figures and exits with 1 on a miss. A missing input, a line it cannot read, a
+tool that crashes or a time-out is a failure too.
+
+=========================  ========================================  ==========================================
+target                     scripts                                   limit
+=========================  ========================================  ==========================================
+``make scan_shift``        ``scan_shift.py``, ``scan_shift_tb.sv``   every chain shifts at its traced length
+``make reset_x``           ``reset_x.py``, ``reset_x_tb.sv``         no control output unknown after reset
+``make layout_figures``    ``report_layout.tcl``,                    SLVT at most 25% of cells, refine fanout
+                           ``layout_figures.py``                     at most 24, stage slacks within 141 ps
+=========================  ========================================  ==========================================
+
+``make own_checks`` runs all three on ``build/flow``. ``CHECK_NETLIST``,
+``CHECK_DB``, ``CHECK_START_DB`` and ``CHECK_SPEF`` point them at another stage,
+such as the routed database with its extracted parasitics. Their output goes to
+``build/checks``.
+
+Scan shift
+~~~~~~~~~~
+
+The cell models are written at run time from the kit's Liberty functions by
+Yosys (``read_liberty``, then ``write_verilog``). The clock gate and the SRAM
+take the models in ``tb/models``, and cells that have no pins in the netlist
+(taps, fill) get empty modules.
+
+The script first traces each chain in the netlist, from ``scan_in[n]`` through
+buffers and inverters to ``scan_out[n]``, and counts its flops and inversions.
+Every SDFHx1 inverts, because it has only QN. We require that:
+
+* each chain ends on its own scan output,
+* every scan flop lies on exactly one chain,
+* chains 0 to 7 hold only flops clocked from ``clk``, and chain 8 only flops
+  clocked from ``ring_clk``.
+
+The harness then holds ``scan_en`` at 1 and shifts random bits into all nine
+inputs at 10 ns, first with ``clk`` alone running and then with ``ring_clk``
+alone. The run is four-state, so an unknown bit matches nothing. A chain's
+measured length is the smallest delay after which every output bit equals the
+input bit, true or inverted. It must equal the traced flop count, with the
+traced inversion, and the chain must hold still while the other clock runs. A
+chain that strays into the other domain stops shifting and fails.
+
+Reset X
+~~~~~~~
+
+The harness drives every input to a known value and starts the slice from an
+unknown state, with ``rst_n`` low for 8 core cycles and ``ring_rst_n`` low for 4
+ring cycles. It sends two blocks of 17 words and checks ``sym_out_valid`` and
+``sym_out_start`` before every core edge from the release on, for 1,000 core
+cycles. On the ring side it checks ``ring_out`` for 12 ring cycles after the
+release. A capture then reads the status bits [68:63], which carry the request
+(``pending``), ``defaults`` and the core's sticky bits, and every one must be
+known. The hold registers in bits [62:0] are read but not judged, because they
+have no reset.
+
+The same harness runs on the RTL of ``design.json`` and on the netlist, the
+latter with the cell models of the scan shift.
+
+Layout figures
+~~~~~~~~~~~~~~
+
+The router runs ``report_layout.tcl`` twice, on the floorplan database for its
+area alone and on the placed or routed database with the functional
+constraints. ``layout_figures.py`` reads both reports and prints each figure as
+``FIGURE name value``, then a ``MISS`` line for each miss.
+
+=================================  ================================================  ============
+figure                             measured as                                       limit
+=================================  ================================================  ============
+``slvt_share_pct``                 SLVT cells among cells with a Liberty view        25
+``clock_skew_CLOCK_ps``            spread of clock arrival over the clock's flops    none
+``refine_fanout_max``              most pins that a refine-path register reaches     24
+                                   through buffers and inverters
+``refine_net_fanout_max``          most pins on a refine-path register's own net     none
+``stage_slack_ROW_ps``             worst setup slack at the D pins of the row        none
+``stage_slack_spread_ps``          best row less worst row                           141
+``utilization_start_pct``          cell area over the free L area, floorplan         none
+``utilization_final_pct``          the same in the given database                    none
+=================================  ================================================  ============
+
+The refine-path registers are those under ``u_derotator``, ``u_test_rotator``,
+``u_metric``, ``u_window``, ``u_min_select`` and ``u_output``. Synthesis puts an
+inverter behind most flops, because the scan flop has only QN, and that
+inverter drives the real loads. The fanout therefore counts through buffers and
+inverters, so that neither the inverter nor a repair buffer tree hides a
+broadcast register. The pins on the register's own net are printed beside it.
+
+Each register belongs to the row of the specification's refine pipeline table
+whose cycles include the cycle in which it loads, counting the SRAM read edge as
+cycle 0. The script holds this as a table of name patterns, agreed with the RTL:
+
+* the rotator's products, sums and rounded results load in the first, second
+  and third cycle of their row,
+* flag, held-word, coarse-phase, residual and quadrant pipes map by their index,
+* every register of ``u_window`` is in the window row, because its older line
+  positions only keep words for the subtraction,
+* ``u_output.lane_sin`` and ``lane_cos`` load in cycle 18, which is the
+  quadrant unwrap's.
+
+A register that no pattern matches is a miss, so a renamed or added stage
+register is seen at once.
+
+Until a clock tree is built, one clock net reaches thousands of pins and
+propagated latencies mean nothing. The script then keeps the clocks ideal and
+reports no skew. It takes the tree as built once the largest clock net has at
+most 200 pins. Without ``CHECK_SPEF`` the parasitics are estimated from the
+placement.
+
+The starting utilization counts the cells of the floorplan database, scan flops
+included, so it reads below the 53% for which the outline was sized with an
+allowance for hold buffers. The floorplan check holds that target.
+
+How each was seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Scan shift. In a copy of the placed netlist, the SI pin of
+  ``u_window.accumulator[100]`` was moved to that flop's own D net
+  (``_060548_`` in the netlist of that run)::
+
+      sed '/\\u_window.accumulator\[100\]\$_SDFF_PP0_ /,/;/s/\.SI([^)]*)/.SI(_060548_)/' \
+        build/flow/3_place.v > build/checks/scan_broken.v
+
+  Chain 1 then traced only 35 flops, 1,243 scan flops lay on no chain, and in
+  the simulation the pattern never came out of ``scan_out[1]``. The other eight
+  chains passed, and the script exited with 1.
+* Reset X. With ``valid_pipe <= '0`` taken out of a copy of
+  ``cpr_output.sv``, the RTL run found ``sym_out_valid`` unknown in 24 core
+  cycles after the release and exited with 1. The netlist run passed.
+* Layout figures. The placed database misses on its own. Its stage slacks
+  spread over 279 ps (test rotation 21 ps, output 300 ps), and 139 refine-path
+  registers reach more than 24 pins, most of them the derotated word and the
+  held word that feed the multipliers. A report cut off after 5,000 lines
+  stopped the script as ending early, and a register renamed in the report was
+  flagged as mapping to no stage.

@@ -119,6 +119,7 @@ class Block:
     malformed: bool = False
     corner: bool = False
     unwrap: bool = False
+    lost: bool = False         # may lose its pilots to a full queue
     kind: str = "x"
     settings: list = field(default_factory=list)
 
@@ -149,6 +150,7 @@ class Run:
         self.commands = []
         self.resets = []
         self.stray = []
+        self.overflows = []        # cycles from which a pilot is certainly dropped
         self.notes = []
 
     # core side
@@ -190,12 +192,13 @@ class Run:
                                     for _ in range(model.LANES)])
         return self.channel.send(transmitted, **send), transmitted
 
-    def block(self, length, spacing, data="shaped", cut=None, gap=0, corner=False, unwrap=False, **send):
+    def block(self, length, spacing, data="shaped", cut=None, gap=0, corner=False, unwrap=False, lost=False,
+              **send):
         """Drive one block. With `cut`, only its first words carry the block's flags, and the rest follow
         `gap` idle cycles later as stray words."""
         words, transmitted = self.plan(length, spacing, data, **send)
         sent = words if cut is None else words[:cut]
-        block = Block(self.cycle, sent, words, spacing, transmitted, corner=corner, unwrap=unwrap)
+        block = Block(self.cycle, sent, words, spacing, transmitted, corner=corner, unwrap=unwrap, lost=lost)
         block.malformed = not model.well_formed(len(sent), spacing)
         self.blocks.append(block)
         for index, word in enumerate(sent):
@@ -331,6 +334,7 @@ class Run:
         ring_resets = [c.edge()[0] for c in self.commands if c.kind == "rr"]
         requests = []              # each as the window in which it closes on the ring side
         settled = (-INFINITY, -INFINITY)
+        fell = False               # the last applied request fell before its setting reached every unit
         shift = 0
 
         for command in self.commands:
@@ -355,8 +359,11 @@ class Run:
                 self.ring_refused.append(command)
                 continue
 
-            # The core takes the request only once its last applied setting has reached every unit.
+            # The core takes the request only once its last applied setting has reached every unit. After a
+            # ring reset in that span the slice may take it at once, so the window starts at the update.
             begin = (max(update_low, settled[0]), max(update_high, settled[1]))
+            if fell:
+                begin = (update_low, begin[1])
             staged = Setting.unpack(shift)
             current = self.applied_setting(*begin)
             dropped = min((edge for edge in ring_resets if edge > update_high), default=INFINITY)
@@ -381,15 +388,22 @@ class Run:
             if dropped < applied[0] - 2 * RING_IN_CORE:
                 requests.append(Change(dropped, dropped + 20 * RING_IN_CORE, None))
                 continue
-            if dropped <= reached[1]:
+            if dropped <= applied[1] + MARGIN:
                 raise AssertionError(f"{self.name}: ring reset may meet the application of a setting")
+            fell = dropped <= reached[1]
             self.check_resets(begin[0], reached[1])
             if any(change.low < window[1] and window[0] < change.high for change in self.transitions):
                 raise AssertionError(f"{self.name}: update at line {command.line} overlaps another window")
             self.transitions.append(Change(window[0], window[1], staged))
             self.applications.append(Change(applied[0], applied[1], staged))
             self.status[model.STATUS_DEFAULTS].append(Change(applied[0], applied[1], 0))
-            requests.append(Change(reached[0], reached[1] + ACK_RING_CYCLES * RING_IN_CORE, None))
+            if fell:
+                # The reset clears the request, and the core drops any acknowledge before the ring is
+                # released, so an update right after the release is taken.
+                release = next(c for c in self.commands if c.kind == "rr" and c.edge()[0] == dropped)
+                requests.append(Change(dropped, release.edge(release.args[0])[1], None))
+            else:
+                requests.append(Change(reached[0], reached[1] + ACK_RING_CYCLES * RING_IN_CORE, None))
             settled = reached
 
         self.transitions.sort(key=lambda change: change.low)
@@ -423,12 +437,14 @@ class Run:
                     settings = [DEFAULT_SETTING]
                 elif block.start < reset_start and latest >= reset_start - 2:
                     block.kind = "p"
+            if block.lost:
+                block.kind = "p"
             block.settings = settings
             if len(settings) == 2:
                 windows.add(next(c.low for c in self.transitions if c.low <= block.start < c.high))
             if block.kind == "p" and len(settings) != 1:
                 raise AssertionError(f"{self.name}: block at {block.start} is p with two settings")
-            if block.malformed and block.kind == "p":
+            if block.malformed and block.kind == "p" and not block.lost:
                 raise AssertionError(f"{self.name}: malformed block at {block.start} next to a reset")
             for setting in settings:
                 if block.kind == "x" and not model.well_formed(len(block.words), setting.spacing):
@@ -441,11 +457,13 @@ class Run:
         # short_block evidence
         longest = max(s.latency for b in self.blocks for s in b.settings)
         for block in self.blocks:
-            if block.malformed or block.kind == "d":
+            if block.malformed or block.lost or block.kind == "d":
                 last = block.end + block.settings[-1].latency + 40
                 self.status[model.STATUS_SHORT_BLOCK].append(Change(block.start, last, 1))
         for cycle in self.stray:
             self.status[model.STATUS_SHORT_BLOCK].append(Change(cycle, cycle + longest + 40, 1))
+        for cycle in self.overflows:
+            self.status[model.STATUS_OVERFLOW].append(Change(cycle, cycle + longest + 40, 1))
         for bit in self.status:
             self.status[bit].sort(key=lambda change: change.low)
 
@@ -485,7 +503,7 @@ class Run:
             if earlier and earlier[-1] is last_ring_reset and last_ring_reset.args[1] in (3, 4):
                 command.expect, command.mask = expect, mask | full ^ ((1 << 63) - 1)
                 continue
-            anomalies = [b.start for b in self.blocks if b.malformed or b.kind == "d"] + self.stray
+            anomalies = [b.start for b in self.blocks if b.malformed or b.lost or b.kind == "d"] + self.stray
             for bit in (model.STATUS_LATE_PILOT, model.STATUS_OVERFLOW, model.STATUS_SHORT_BLOCK,
                         model.STATUS_REFUSED, model.STATUS_DEFAULTS):
                 values = self.possible(bit, capture_low - SYNC_RING_CYCLES * RING_IN_CORE - MARGIN, capture_high)
@@ -550,7 +568,9 @@ class Run:
     def alternatives(self, block):
         result = []
         for setting in block.settings:
-            if block.kind in ("x", "p"):
+            if block.lost:
+                result.append((setting.latency, ["- -"] * len(block.words)))
+            elif block.kind in ("x", "p"):
                 rows = model.process_block(block.full, setting, self.test_phase_count)
                 if block.kind == "x":
                     rows = rows[:len(block.words)]
@@ -840,7 +860,49 @@ def offset(test_phase_count):
     return run
 
 
-RUNS = (workload, corners, envelope, short_block, update, core_reset, ring_reset, idle_reset, step, spacing, offset)
+def overflow(test_phase_count):
+    run = Run("overflow", test_phase_count, seed=22, drift=0.1)
+    # The offset and the drift leave a residual near -10 after the coarse derotation, so that most words
+    # select test phase 0 (-6) and depend on that bank entry.
+    leading = Setting(spacing_code=2, residency=100, step=2, offset=96)
+    other = replace(leading, step=4, window_code=3, prior_36=3)
+    short = Setting()
+    assert model.accepted(leading, test_phase_count) and not model.needs_drain(leading, other)
+    assert model.needs_drain(other, short)
+    run.start()
+    run.ring_write(leading)
+    second = run.ring_write(other)
+    run.idle_until(second.update[0] - 350)
+    run.traffic(run.update_window(second)[1] + 2 * 65, 32, pilots=(1, 2))
+
+    # A ring reset after the same-k setting is applied, while the old blocks are still in the buffer,
+    # then an update of the cleared shift register, which the envelope refuses.
+    run.ring_reset(2, 3)
+    run.ring_update()
+    run.traffic(run.cycle + 300, 32, pilots=(1, 2))
+    third = run.ring_write(short)
+
+    # Forty one-word blocks fill the queue, and the long block after them loses its first pilot. The
+    # residency change is taken meanwhile and waits for the drain after it.
+    run.idle(other.latency + 40)
+    assert run.cycle < third.update[0] - MARGIN
+    for index in range(40):
+        run.block(1, 32, lost=index >= 30)
+    run.overflows.append(run.cycle - 8)
+    run.block(17 * 32 + 1, 32, lost=True)
+    assert run.cycle > third.update[1]
+
+    # Its later pilots are dropped as their words go by, and the slice must then drain.
+    run.idle(other.latency + 80)
+    run.traffic(run.cycle + 300, 16, pilots=(1, 2, 3, 4))
+    run.idle(20)
+    run.ring_capture()
+    run.idle(20)
+    return run
+
+
+RUNS = (workload, corners, envelope, short_block, update, core_reset, ring_reset, idle_reset, step, spacing, offset,
+        overflow)
 
 
 # MODEL CHECK
@@ -921,6 +983,8 @@ def check_files(name, stim, expected):
             for line in expected[row:row + words]:
                 if kind in "md":
                     assert line == "- -", f"{name}: block {start}"
+                elif kind == "p" and line == "- -":
+                    pass
                 else:
                     assert re.fullmatch(r"[0-9A-F]{16} [0-9A-F]{10}", line), f"{name}: block {start}"
             if kind == "x":
