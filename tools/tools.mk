@@ -1,0 +1,11 @@
+# SYNTHESIS
+SYNTH = gatesyn tools/synth.tcl
+
+# LAYOUT
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# SIMULATION
+SIM = poppy sim
+
+# EQUIVALENCE
+EQUIV = python3 tools/equiv.py
