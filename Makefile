@@ -1,0 +1,110 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+TOP := cpr_slice
+TEST_PHASES := $(shell sed -n 's/.*parameter int TEST_PHASES = \([0-9]*\).*/\1/p' rtl/cpr_slice.sv)
+THREADS := 4
+FLOW_DIR ?= build/flow
+
+include tools/tools.mk
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Logic comes from LVT and SLVT, flops from LVT alone. The SRAM's view is read last, since the first
+# Liberty file sets the units.
+kit_logic = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+LIB_FILES := $(call kit_logic,LVT,SS) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(call kit_logic,SLVT,SS) $(LIB_DIR)/fakeram_256x64.lib
+
+# Flops without a scan twin, the scan flops themselves (placed by the scan swap) and the larger clock
+# gates are barred. The kit's fractional-drive cells are barred for pin access, as in its own flow.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+export TOP TEST_PHASES THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAKE_TRACKS LIB_FILES DONT_USE_CELLS
+
+# DESIGN
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+FUNC_SDC := constraints/cpr_slice_func.sdc
+SHIFT_SDC := constraints/cpr_slice_shift.sdc
+FLOW_SDC := constraints/cpr_slice_flow.sdc
+SIGNOFF := signoff/cpr_slice.toml
+
+STAMP := python3 flow/stamp.py
+LOGS := $(FLOW_DIR)/logs
+REPORTS := $(FLOW_DIR)/reports
+SYNTH_DIR := $(FLOW_DIR)/1_synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth floorplan place check early equiv bench ci
+
+# SYNTHESIS
+synth:
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(SYNTH_DIR) \
+	$(STAMP) $(FLOW_DIR)/1_synth.sha256 \
+	  --inputs $(RTL_FILES) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --values "TEST_PHASES=$(TEST_PHASES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+	  --outputs $(NETLIST) \
+	  -- $(SYNTH) 2>&1 | tee $(LOGS)/1_synth.log
+
+# FLOORPLAN
+FLOORPLAN_VARS := $(FLOW_DIR)/2_floorplan_vars.tcl
+
+floorplan: synth
+	NETLIST=$(NETLIST) FLOORPLAN_VARS=$(FLOORPLAN_VARS) RESULTS_DIR=$(FLOW_DIR) \
+	$(STAMP) $(FLOW_DIR)/2_floorplan.sha256 \
+	  --inputs $(NETLIST) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+	    $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(MAKE_TRACKS) \
+	  --outputs $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def \
+	  -- bash -o pipefail -c 'python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(LIB_FILES) \
+	    --macro-lef $(ADDITIONAL_LEFS) --output $(FLOORPLAN_VARS) && $(PNR) flow/floorplan.tcl' \
+	  2>&1 | tee $(LOGS)/2_floorplan.log
+
+# PLACEMENT
+place: floorplan
+	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) \
+	$(STAMP) $(FLOW_DIR)/3_place.sha256 \
+	  --inputs $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(FUNC_SDC) \
+	    $(LIB_FILES) $(PLATFORM_DIR)/setRC.tcl \
+	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+	  --outputs $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v \
+	  -- $(PNR) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+
+# CHECKS
+check: place
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --vars $(FLOORPLAN_VARS) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/cpr_slice.limits.toml \
+	  --scripts flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
+
+early: place
+	signoff run $(SIGNOFF) --early $(FLOW_DIR)/3_place.def
+
+equiv: place
+	RTL_FILES="$(RTL_FILES)" NETLIST=$(FLOW_DIR)/3_place.v STAGES_DIR=$(SYNTH_DIR)/stages \
+	EQUIV_DIR=$(FLOW_DIR)/4_equiv \
+	$(STAMP) $(FLOW_DIR)/4_equiv.sha256 \
+	  --inputs $(RTL_FILES) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages tools/equiv.py $(LIB_FILES) \
+	  -- $(EQUIV) 2>&1 | tee $(LOGS)/4_equiv.log
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+ci: bench place check equiv early
+
+include flow/backend.mk

@@ -1,0 +1,178 @@
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set sdc_file $::env(SDC_FILE)
+file mkdir $reports_dir
+
+# READ DESIGN
+# The slow corner is read first, since the first Liberty file sets the units.
+define_corners ss tt ff
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(TT_LIB_FILES) {
+  read_liberty -corner tt $lib
+}
+foreach lib $::env(FF_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+read_db $results_dir/3_4_clone.odb
+read_sdc $sdc_file
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(THREADS)
+
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# Clock nets are routed on M4 to M7, so their estimate takes M5 instead of the platform's average.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, apart from the registers that
+# launch into them. Their clock pins are taken off here and hung on the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm clk]
+    lappend srams [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
+  }
+}
+set sram_domain {}
+foreach sram $srams {
+  foreach iterm [[lindex $sram 1] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sram_domain [$iterm getInst]
+    }
+  }
+}
+puts "cts: [llength $srams] SRAM clock pins taken off, [llength $sram_domain] flops share their net"
+
+# TREES
+set tree_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+set_propagated_clock [all_clocks]
+
+# SRAM TAPS
+# Each SRAM gets a buffer of its own near the leaf buffer closest to its clock pin. The buffer is fed
+# one level above that leaf, since the 25 fF clock pin makes it slower than a leaf, and on the leaf's
+# own net it clocked the SRAMs 25 ps after their write registers at the fast corner.
+set leaves {}
+foreach inst $sram_domain {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+foreach sram $srams {
+  set inst [lindex $sram 0]
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set nearest NULL
+  set best Inf
+  foreach leaf [dict values $leaves] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq "NULL"} {
+    error "no leaf of the register tree for [$inst getName]"
+  }
+  set feed_net [[$nearest findITerm A] getNet]
+  foreach iterm [$feed_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feed_net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
+  set tap [odb::dbInst_create $block [$nearest getMaster] clock_tap_$name]
+  set tap_net [odb::dbNet_create $block clock_tap_${name}_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $feed_net
+  [$tap findITerm Y] connect $tap_net
+  $clock_pin connect $tap_net
+  $tap setLocation $pin_x $pin_y
+  $tap setPlacementStatus PLACED
+  puts "cts: [$inst getName] clocked beside [$nearest getName], [expr {$best / [$block getDbUnitsPerMicron]}] um away"
+}
+global_connect
+detailed_placement
+
+# TREE REPORT
+estimate_parasitics -placement
+report_cts -out_file $reports_dir/4_cts_tree.rpt
+report_clock_skew -digits 1 > $reports_dir/4_cts_skew.rpt
+report_clock_latency -digits 1 >> $reports_dir/4_cts_skew.rpt
+foreach sram $srams {
+  set pin [get_pins "[[lindex $sram 0] getName]/clk"]
+  puts [format "cts: %s clock arrival %.1f" [[lindex $sram 0] getName] [get_property $pin arrival_max_rise]]
+}
+report_clock_skew -digits 1
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets now count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $sdc_file
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+# Setup repair rebuilds no cones of logic. A rebuilt select cone read the cloned registers twice over
+# and broke their load limit.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_remap -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# SCAN ENABLE TREE
+set scan_enable [[$block findBTerm scan_en] getNet]
+set direct 0
+foreach iterm [$scan_enable getITerms] {
+  if {![$iterm isOutputSignal]} {
+    incr direct
+  }
+}
+if {$direct > 16} {
+  error "scan_en drives $direct pins without a buffer tree"
+}
+puts "cts: scan_en drives $direct pins, the rest through its buffer tree"
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -digits 1 >> $reports_dir/4_cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $reports_dir/4_cts_hold.rpt
+foreach corner {ss tt ff} {
+  puts "corner $corner"
+  report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# CLOCK PIN SLEW
+# The limit of 60 ps holds at the typical corner. It is set for this check alone, so that no repair
+# chases it at the slow corner.
+set_max_transition -clock_path 60 [all_clocks]
+set slew_report $reports_dir/4_cts_clock_slew.rpt
+report_check_types -max_slew -scenes tt -violators > $slew_report
+report_check_types -max_slew -scenes tt -max_count 5
+set channel [open $slew_report]
+set slew_misses [regexp -all {VIOLATED} [read $channel]]
+close $channel
+if {$slew_misses > 0} {
+  error "$slew_misses pins break the clock slew limit at the typical corner, see $slew_report"
+}
+
+report_design_area
+
+write_db $results_dir/4_cts.odb

@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+"""Size the L outline of cpr_slice from the synthesized netlist and place the SRAM cluster."""
+import argparse
+import gzip
+import math
+import re
+import sys
+
+# PDK GRID
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+M4_PITCH = 0.048
+
+# FLOORPLAN TARGETS
+UTILIZATION = 0.53
+CORE_MARGIN = 1.08  # four rows, twenty sites
+HALO = 2.0
+STACK_GAP = 0.96  # keeps the lower SRAM's top VDD pin clear of the upper one's bottom VSS pin on M4
+CHANNEL = 14.0  # between the two columns' pin edges
+
+# ALLOWANCES
+PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_(ASAP7_75t_\w+)$")
+SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
+HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
+KIT_AREAS = {"SDFHx1_ASAP7_75t_L": 0.3645, "DFFHQNx1_ASAP7_75t_L": 0.2916, HOLD_BUFFER: 0.0729}  # without Liberty
+HOLD_BUFFERS_PER_SRAM_INPUT = 5
+HOLD_BUFFERS_PER_FLOP = 0.3  # shift paths QN to SI are short, and about one in four needs a buffer at FF
+
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
+            "supply0", "supply1", "tri", "parameter", "localparam", "defparam"}
+
+
+def read_liberty_areas(paths):
+    areas = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            name = None
+            for line in handle:
+                match = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+                if match:
+                    name = match.group(1)
+                    continue
+                match = re.match(r"\s*area\s*:\s*([0-9.eE+-]+)", line)
+                if match and name:
+                    areas.setdefault(name, float(match.group(1)))
+                    name = None
+    return areas
+
+
+def read_netlist_masters(path, top):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    body = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule\b", text, re.S)
+    if not body:
+        sys.exit(f"floorplan: module {top} not found in {path}")
+    masters = {}
+    for statement in body.group(1).split(";"):
+        match = re.match(r"\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*(?:\[[^\]]*\]\s*)?\(",
+                         statement, re.S)
+        if match and match.group(1) not in KEYWORDS:
+            masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+    return masters
+
+
+def read_macro(path, name):
+    text = open(path).read()
+    body = re.search(r"MACRO\s+" + re.escape(name) + r"\b(.*?)END\s+" + re.escape(name) + r"\b", text, re.S)
+    if not body:
+        sys.exit(f"floorplan: macro {name} not found in {path}")
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body.group(1))
+    inputs = 0
+    for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body.group(1), re.S):
+        if re.search(r"DIRECTION\s+INPUT", pin.group(2)) and not re.search(r"USE\s+CLOCK", pin.group(2)) \
+                and pin.group(1) != "clk":
+            inputs += 1
+    return float(size.group(1)), float(size.group(2)), inputs
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def snap_down(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist")
+    parser.add_argument("--top", default="cpr_slice")
+    parser.add_argument("--liberty", nargs="+", default=[])
+    parser.add_argument("--cell-area", type=float, help="standard cell area in um2, instead of the netlist")
+    parser.add_argument("--flops", type=int, help="flop count, with --cell-area")
+    parser.add_argument("--macro-lef", required=True)
+    parser.add_argument("--macro", default="fakeram_256x64")
+    parser.add_argument("--macros", type=int, default=4, help="SRAM count, with --cell-area")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    macro_width, macro_height, macro_inputs = read_macro(args.macro_lef, args.macro)
+    areas = read_liberty_areas(args.liberty)
+
+    # CELL AREA
+    if args.cell_area is not None:
+        if args.flops is None:
+            sys.exit("floorplan: --cell-area needs --flops")
+        areas = {**KIT_AREAS, **areas}
+        cell_area = args.cell_area
+        flops = args.flops
+        scan_growth = flops * (areas["SDFHx1_ASAP7_75t_L"] - areas["DFFHQNx1_ASAP7_75t_L"])
+        macros = args.macros
+    else:
+        if not args.netlist or not args.liberty:
+            sys.exit("floorplan: give --netlist and --liberty, or --cell-area and --flops")
+        masters = read_netlist_masters(args.netlist, args.top)
+        macros = masters.pop(args.macro, 0)
+        missing = sorted(name for name in list(masters) + [HOLD_BUFFER] if name not in areas)
+        if missing:
+            sys.exit("floorplan: no Liberty area for " + " ".join(missing))
+        cell_area = sum(areas[name] * count for name, count in masters.items())
+        flops = 0
+        scan_growth = 0.0
+        for name, count in masters.items():
+            plain = PLAIN_FLOP.match(name)
+            if plain:
+                twin = f"SDFHx{plain.group(1)}_{plain.group(2)}"
+                if twin not in areas:
+                    sys.exit(f"floorplan: no Liberty area for the scan flop {twin}")
+                scan_growth += (areas[twin] - areas[name]) * count
+            if plain or SCAN_FLOP.match(name):
+                flops += count
+    buffer_area = areas[HOLD_BUFFER]
+    hold_area = buffer_area * (HOLD_BUFFERS_PER_SRAM_INPUT * macro_inputs * macros
+                               + HOLD_BUFFERS_PER_FLOP * flops)
+    counted_area = cell_area + scan_growth + hold_area
+    free_area_needed = counted_area / UTILIZATION
+
+    # SRAM CLUSTER
+    column_width = macro_width + 2 * HALO
+    cluster_width = 2 * macro_width + CHANNEL + 2 * HALO
+    cluster_height = 2 * macro_height + STACK_GAP + 2 * HALO
+    blocked_area = macros / 2 * column_width * cluster_height if macros else 0.0
+
+    # OUTLINE
+    # The upper arm must hold the cluster, and the width then follows from the free area.
+    arm_height = snap_up(cluster_height + CORE_MARGIN, ROW_HEIGHT)
+    square_height = math.sqrt((free_area_needed + blocked_area) * 4 / 3)
+    height = 2 * max(arm_height, snap_up(square_height / 2, ROW_HEIGHT))
+    margin = CORE_MARGIN
+    width = (free_area_needed + blocked_area + 2 * margin * (height - 2 * margin)) / (0.75 * height - 2 * margin)
+    width = max(width, 2 * (cluster_width + 2 * margin))
+    width = snap_up(width, 2 * SITE_WIDTH)
+    core_area = (width - 2 * margin) * (height - 2 * margin) - width * height / 4
+    free_area = core_area - blocked_area
+    utilization = counted_area / free_area
+
+    # SRAM SLOTS
+    # The east column abuts the notch keep-out, so that the channel opens at the inner corner.
+    east_x = snap_down(width / 2 - margin - HALO - macro_width, SITE_WIDTH)
+    west_x = snap_down(east_x - CHANNEL - macro_width, SITE_WIDTH)
+    upper_y = snap_down(height - margin - HALO - macro_height, M4_PITCH)
+    lower_y = snap_down(upper_y - STACK_GAP - macro_height, M4_PITCH)
+    slots = [(west_x, lower_y, "MY"), (east_x, lower_y, "R0"), (west_x, upper_y, "MY"), (east_x, upper_y, "R0")]
+    if lower_y - HALO < height / 2 or west_x - HALO < margin:
+        sys.exit("floorplan: the SRAM cluster does not fit the upper arm")
+
+    values = [
+        ("die_width", f"{width:.3f}"),
+        ("die_height", f"{height:.3f}"),
+        ("core_margin", f"{margin:.3f}"),
+        ("notch_x", f"{width / 2:.3f}"),
+        ("notch_y", f"{height / 2:.3f}"),
+        ("macro_halo", f"{HALO:.3f}"),
+        ("channel_width", f"{CHANNEL:.3f}"),
+        ("macro_slots", "{" + " ".join(f"{{{x:.3f} {y:.3f} {o}}}" for x, y, o in slots) + "}"),
+        ("cell_area", f"{cell_area:.1f}"),
+        ("scan_growth", f"{scan_growth:.1f}"),
+        ("hold_allowance", f"{hold_area:.1f}"),
+        ("counted_area", f"{counted_area:.1f}"),
+        ("free_area", f"{free_area:.1f}"),
+        ("flops", str(flops)),
+        ("utilization_target", f"{UTILIZATION:.3f}"),
+        ("utilization", f"{utilization:.4f}"),
+        ("hold_buffers_per_sram_input", str(HOLD_BUFFERS_PER_SRAM_INPUT)),
+        ("hold_buffers_per_flop", str(HOLD_BUFFERS_PER_FLOP)),
+        ("signal_layers", "M2-M7"),
+        ("clock_layers", "M4-M7"),
+    ]
+    with open(args.output, "w") as handle:
+        for key, value in values:
+            handle.write(f"set {key} {value}\n")
+    for key, value in values:
+        print(f"{key:28s} {value}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,24 @@
+set tech_lef $::env(TECH_LEF)
+set cell_lefs $::env(SC_LEF)
+set macro_lefs $::env(ADDITIONAL_LEFS)
+set def_file [file normalize $::env(PICTURE_DEF)]
+set picture [file normalize $::env(PICTURE)]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $def_file
+
+# DISPLAY
+# The grid and the upper layers are hidden so that the placement reads at 600 pixels. At that width a
+# cell is under a pixel high, and only the detailed view still draws it.
+set display {}
+foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8 V9} {
+  lappend display -display_option [list Layers/$layer false]
+}
+lappend display -display_option {Nets/Power false} -display_option {Nets/Ground false}
+lappend display -display_option {Instances/Physical/* false}
+lappend display -display_option [list "Misc/Detailed view" true]
+
+save_image -width 600 {*}$display $picture

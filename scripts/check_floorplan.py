@@ -1,0 +1,505 @@
+#!/usr/bin/env python3
+"""Hold a placed cpr_slice DEF and the flow's settings to the floorplan and scan targets."""
+import argparse
+import re
+import sys
+import tomllib
+
+sys.setrecursionlimit(100000)
+
+SRAM = "fakeram_256x64"
+UTILIZATION = 0.53
+START_TOLERANCE = 0.005  # outline rounding to rows and sites
+REPAIR_ALLOWANCE = 0.05  # buffers that placement repair adds before the DEF is written
+CORE_CHAINS = 8
+RING_CHAIN = 8
+ASYNCHRONOUS_PORTS = {"rst_n", "ring_rst_n"}
+SOUTH_PORTS = re.compile(r"^(clk|rst_n|ring_\w+|scan_\w+)(\[\d+\])?$")
+PIN_LAYERS = {"M4", "M5"}
+SUPPLY_LAYERS = {"M8", "M9"}
+NON_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, text):
+        print(("ok    " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+
+
+# LEF
+def read_lef(paths):
+    macros = {}
+    layers = []
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^LAYER\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            if re.search(r"TYPE\s+ROUTING", match.group(2)) and match.group(1) not in layers:
+                layers.append(match.group(1))
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            pins = {}
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                xs = [float(x) for x in re.findall(r"RECT\s+([\d.-]+)", pin.group(2))]
+                pins[pin.group(1)] = {
+                    "direction": direction.group(1) if direction else "INOUT",
+                    "use": use.group(1) if use else "SIGNAL",
+                    "x": sum(xs) / len(xs) if xs else 0.0,
+                }
+            kind = re.search(r"CLASS\s+([\w ]+?)\s*;", body)
+            macros.setdefault(match.group(1), {
+                "width": float(size.group(1)) if size else 0.0,
+                "height": float(size.group(2)) if size else 0.0,
+                "class": kind.group(1) if kind else "",
+                "pins": pins,
+            })
+    return macros, layers
+
+
+# DEF
+def section(text, name):
+    match = re.search(r"^" + name + r"\b.*?;(.*?)^END\s+" + name, text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    design["dbu"] = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    design["die"] = die
+    design["rows"] = [(int(x), int(y), int(n), int(step))
+                      for x, y, n, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)",
+                                                      text, re.M)]
+    components = {}
+    for statement in section(text, "COMPONENTS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", match.group(3))
+        components[match.group(1)] = {
+            "master": match.group(2),
+            "placed": bool(place),
+            "x": int(place.group(2)) if place else 0,
+            "y": int(place.group(3)) if place else 0,
+            "orient": place.group(4) if place else "N",
+        }
+    design["components"] = components
+    pins = {}
+    for statement in section(text, "PINS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, body = match.groups()
+        entry = pins.setdefault(name, {"layers": set(), "places": [], "use": "SIGNAL", "net": None, "direction": "INPUT"})
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", body)
+        if direction:
+            entry["direction"] = direction.group(1)
+        use = re.search(r"\+\s+USE\s+(\w+)", body)
+        if use:
+            entry["use"] = use.group(1)
+        net = re.search(r"\+\s+NET\s+(\S+)", body)
+        if net:
+            entry["net"] = net.group(1)
+        entry["layers"].update(re.findall(r"\+\s+LAYER\s+(\S+)", body))
+        entry["places"] += [(int(x), int(y)) for _, x, y in
+                            re.findall(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)]
+    design["pins"] = pins
+    blockages = []
+    for statement in section(text, "BLOCKAGES").split(";"):
+        match = re.match(r"\s*-\s+(LAYER\s+(\S+)|PLACEMENT)(.*?)RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                         statement, re.S)
+        if match:
+            kind = match.group(2) if match.group(2) else "PLACEMENT"
+            blockages.append((kind, [int(v) for v in match.group(4, 5, 6, 7)]))
+    design["blockages"] = blockages
+    nets = {}
+    signal_layers = set()
+    for statement in section(text, "NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, body = match.groups()
+        head, _, wiring = body.partition("+")
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        signal_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", wiring))
+    design["nets"] = nets
+    design["signal_wire_layers"] = signal_layers
+    special = []
+    for statement in section(text, "SPECIALNETS").split(";"):
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)(?:\s+\+\s+SHAPE\s+\w+)?\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*\(\s*(\S+)\s+(\S+?)[\s)]",
+                                 statement):
+            layer, width, x0, y0, x1, y1 = match.groups()
+            x0, y0, width = int(x0), int(y0), int(width)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            half = width // 2
+            special.append((layer, [min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half]))
+    design["special_wires"] = special
+    return design
+
+
+def read_vars(path):
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\S+)\s+(.*\S)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def union_area(boxes):
+    xs = sorted({v for b in boxes for v in (b[0], b[2])})
+    ys = sorted({v for b in boxes for v in (b[1], b[3])})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def component_box(component, macro, dbu):
+    width = round(macro["width"] * dbu)
+    height = round(macro["height"] * dbu)
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--vars", required=True, help="numbers written by flow/floorplan.py")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--scripts", nargs="*", default=[], help="flow scripts whose routing layers are held")
+    args = parser.parse_args()
+
+    macros, layer_order = read_lef(args.lef)
+    design = read_def(args.def_file)
+    settings = read_vars(args.vars)
+    limits = tomllib.load(open(args.limits, "rb"))
+    report = Report()
+    dbu = design["dbu"]
+    um = lambda value: round(float(value) * dbu)
+
+    # OUTLINE AND NOTCH
+    width, height = um(settings["die_width"]), um(settings["die_height"])
+    margin = um(settings["core_margin"])
+    notch = [um(settings["notch_x"]), um(settings["notch_y"]), width, height]
+    keepout = [notch[0] - margin, notch[1] - margin, width, height]
+    report.check(design["die"] == [0, 0, width, height],
+                 f"die {design['die']} is the bounding box {width} x {height} of the settings")
+    report.check(abs(2 * notch[0] - width) <= 1 and abs(2 * notch[1] - height) <= 1,
+                 "notch is the top-right quarter of the bounding box")
+
+    inside = [c for c in design["components"].items() if c[1]["placed"]]
+    unknown = sorted({c["master"] for _, c in inside if c["master"] not in macros})
+    report.check(not unknown, "every master has a LEF" + (": missing " + " ".join(unknown[:5]) if unknown else ""))
+    in_notch = [name for name, c in inside if c["master"] in macros
+                and overlaps(component_box(c, macros[c["master"]], dbu), keepout)]
+    report.check(not in_notch, f"no instance in the notch keep-out ({len(in_notch)} found{': ' + in_notch[0] if in_notch else ''})")
+    unplaced = [name for name, c in design["components"].items() if not c["placed"]]
+    report.check(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
+    rows_in_notch = [r for r in design["rows"]
+                     if overlaps([r[0], r[1], r[0] + r[2] * r[3], r[1] + 1], keepout)]
+    report.check(not rows_in_notch, f"no row reaches into the notch keep-out ({len(rows_in_notch)} do)")
+    report.check(any(kind == "PLACEMENT" and covers(box, keepout) for kind, box in design["blockages"]),
+                 "a placement blockage covers the notch keep-out")
+    routing = [layer for layer in layer_order if re.match(r"^M[1-9]$", layer)]
+    open_layers = [layer for layer in routing
+                   if not any(kind == layer and covers(box, notch) for kind, box in design["blockages"])]
+    report.check(len(routing) == 9 and not open_layers,
+                 "routing obstructions cover the notch on M1 to M9" + (": open on " + " ".join(open_layers) if open_layers else ""))
+    supply_in_notch = [layer for layer, box in design["special_wires"] if overlaps(box, notch)]
+    report.check(not supply_in_notch, f"no supply wire in the notch ({len(supply_in_notch)} found)")
+
+    # PINS
+    def side(x, y):
+        distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+        if x > notch[0] and y > notch[1]:
+            return "notch"
+        if y > notch[1] and abs(x - notch[0]) < distances["east"]:
+            distances["notch"] = abs(x - notch[0])
+        if x > notch[0] and abs(y - notch[1]) < distances["north"]:
+            distances["notch"] = abs(y - notch[1])
+        return min(distances, key=distances.get)
+
+    misplaced = []
+    signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in signal_pins.items():
+        if not pin["places"]:
+            misplaced.append(f"{name} not placed")
+            continue
+        x, y = pin["places"][0]
+        where = side(x, y)
+        if name.startswith("sym_in_"):
+            wanted = where == "west" and y < notch[1] - margin
+            rule = "west edge of the lower arm"
+        elif name.startswith("sym_out_"):
+            wanted = where == "east" and y < notch[1] - margin
+            rule = "east edge of the lower arm"
+        elif name in ("clk", "rst_n"):
+            wanted = where == "south" and abs(x - width / 2) <= width / 8
+            rule = "south edge, middle"
+        elif SOUTH_PORTS.match(name):
+            wanted = where == "south" and x <= width / 3
+            rule = "south edge, west end"
+        else:
+            wanted = False
+            rule = "a port of no known interface"
+        if not wanted:
+            misplaced.append(f"{name} at ({x / dbu:.2f}, {y / dbu:.2f}) on the {where} side, not the {rule}")
+        if not pin["layers"] <= PIN_LAYERS:
+            misplaced.append(f"{name} on {' '.join(sorted(pin['layers']))}")
+    report.check(len(signal_pins) > 0 and not misplaced,
+                 f"{len(signal_pins)} signal pins on their sides on M4 or M5" + "".join("\n        " + m for m in misplaced[:20]))
+    supply_pins = [pin for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")]
+    report.check(supply_pins and all(pin["layers"] and pin["layers"] <= SUPPLY_LAYERS for pin in supply_pins),
+                 "supply pins only on M8 and M9")
+
+    # SRAMS
+    srams = {name: c for name, c in design["components"].items() if c["master"] == SRAM}
+    report.check(len(srams) == 4, f"{len(srams)} {SRAM} instances, 4 wanted")
+    halo = um(settings["macro_halo"])
+    upper_arm = [0, notch[1], notch[0], height]
+    boxes = {name: component_box(c, macros[SRAM], dbu) for name, c in srams.items()} if SRAM in macros else {}
+    if boxes:
+        channel = sum((box[0] + box[2]) / 2 for box in boxes.values()) / len(boxes)
+        pin_x = [p["x"] for p in macros[SRAM]["pins"].values() if p["use"] == "SIGNAL"]
+        pins_west = sum(pin_x) / len(pin_x) < macros[SRAM]["width"] / 2
+        for name, c in sorted(srams.items()):
+            box = boxes[name]
+            mirrored = c["orient"] in ("FN", "S")
+            faces = "west" if pins_west != mirrored else "east"
+            toward = "east" if (box[0] + box[2]) / 2 < channel else "west"
+            report.check(c["orient"] in ("N", "FN", "S", "FS") and faces == toward,
+                         f"{name} {c['orient']} has its pins on the {faces} edge, facing the channel to its {toward}")
+            halo_box = [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]
+            report.check(covers(upper_arm, [box[0], box[1] - halo, box[2], box[3]]) and not overlaps(halo_box, keepout),
+                         f"{name} and its halo lie in the upper-left arm")
+        west = [box for box in boxes.values() if (box[0] + box[2]) / 2 < channel]
+        east = [box for box in boxes.values() if (box[0] + box[2]) / 2 >= channel]
+        if west and east:
+            gap = min(box[0] for box in east) - max(box[2] for box in west)
+            report.check(gap >= 2 * halo and len(west) == len(east) == 2,
+                         f"two columns with a channel of {gap / dbu:.2f} um between their pin edges")
+            mouth = [max(box[2] for box in west), notch[1], min(box[0] for box in east), min(box[1] for box in boxes.values())]
+            blocked = [name for name, box in boxes.items() if overlaps(box, mouth)]
+            report.check(not blocked, "the channel opens down into the lower arm")
+        crowded = [name for name, c in design["components"].items()
+                   if c["master"] in macros and c["master"] != SRAM and c["placed"]
+                   and not NON_LOGIC.match(c["master"])
+                   and any(overlaps(component_box(c, macros[c["master"]], dbu),
+                                    [b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo]) for b in boxes.values())]
+        report.check(not crowded, f"no cell inside an SRAM halo ({len(crowded)} found)")
+
+    # UTILIZATION
+    # Free area is the core's L less the SRAMs and their halos. Counted area is every logic cell, the
+    # flops as scan flops, and the hold buffers that the SRAM inputs and shift paths will take.
+    core = (width - 2 * margin) * (height - 2 * margin) - (width - keepout[0] - margin) * (height - keepout[1] - margin)
+    blocked = union_area([[max(b[0] - halo, margin), max(b[1] - halo, margin),
+                           min(b[2] + halo, width - margin), min(b[3] + halo, height - margin)] for b in boxes.values()])
+    free_area = (core - blocked) / dbu ** 2
+    cell_area = 0.0
+    flops = 0
+    plain_flops = []
+    for name, c in design["components"].items():
+        macro = macros.get(c["master"])
+        if not macro or macro["class"].startswith("BLOCK") or NON_LOGIC.match(c["master"]):
+            continue
+        cell_area += macro["width"] * macro["height"]
+        if c["master"].startswith("SDFH"):
+            flops += 1
+        elif re.match(r"^(DFF|ASYNC_DFF|DHL|DLL|SDFL)", c["master"]):
+            plain_flops.append(name)
+    buffer = macros.get("BUFx2_ASAP7_75t_L", {"width": 0.27, "height": 0.27})
+    sram_inputs = sum(1 for name, p in macros[SRAM]["pins"].items()
+                      if p["direction"] == "INPUT" and name != "clk") if SRAM in macros else 0
+    hold = buffer["width"] * buffer["height"] * (
+        float(settings["hold_buffers_per_sram_input"]) * sram_inputs * len(srams)
+        + float(settings["hold_buffers_per_flop"]) * flops)
+    start = float(settings["counted_area"]) / free_area
+    placed = (cell_area + hold) / free_area
+    report.check(abs(float(settings["utilization_target"]) - UTILIZATION) < 1e-9
+                 and abs(start - UTILIZATION) <= START_TOLERANCE,
+                 f"starting utilization {start:.1%} ({float(settings['counted_area']):.0f} um2 counted from the netlist "
+                 f"in {free_area:.0f} um2 free), within {START_TOLERANCE:.1%} of {UTILIZATION:.0%}")
+    report.check(UTILIZATION - START_TOLERANCE <= placed <= UTILIZATION + REPAIR_ALLOWANCE,
+                 f"placed utilization {placed:.1%} ({cell_area:.0f} um2 of cells and {hold:.0f} um2 of hold buffers "
+                 f"to come), from {UTILIZATION - START_TOLERANCE:.1%} to {UTILIZATION + REPAIR_ALLOWANCE:.0%}")
+
+    # SCAN
+    report.check(not plain_flops, f"every register is a scan flop ({len(plain_flops)} are not"
+                 + (f", such as {plain_flops[0]})" if plain_flops else ")"))
+    pin_net = {}
+    loads = {}
+    drivers = {}
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            pin_net[(owner, pin)] = net
+            if owner == "PIN":
+                direction = "OUTPUT" if design["pins"].get(pin, {}).get("direction") == "INPUT" else "INPUT"
+            else:
+                master = macros.get(design["components"].get(owner, {}).get("master"), {"pins": {}})
+                direction = master["pins"].get(pin, {}).get("direction", "INOUT")
+            (drivers if direction == "OUTPUT" else loads).setdefault(net, []).append((owner, pin))
+
+    def single_input(owner):
+        master = macros.get(design["components"][owner]["master"])
+        inputs = [p for p, d in master["pins"].items() if d["direction"] == "INPUT" and d["use"] == "SIGNAL"]
+        return inputs[0] if len(inputs) == 1 else None
+
+    def source(net):
+        for _ in range(64):
+            found = drivers.get(net, [])
+            if len(found) != 1:
+                return None
+            owner, pin = found[0]
+            if owner == "PIN":
+                return ("PIN", pin)
+            master = design["components"][owner]["master"]
+            if master.startswith("ICG"):
+                net = pin_net.get((owner, "CLK"))
+                continue
+            follow = single_input(owner)
+            if follow is None:
+                return (owner, pin)
+            net = pin_net.get((owner, follow))
+        return None
+
+    # A shift path may pass buffers and inverters, as after hold repair.
+    def next_hops(net, port):
+        found = []
+        frontier = [net]
+        for _ in range(16):
+            following = []
+            for current in frontier:
+                for owner, pin in loads.get(current, []):
+                    if pin == "SI" or (owner == "PIN" and pin == port):
+                        found.append((owner, pin))
+                    elif owner != "PIN" and single_input(owner) == pin and \
+                            not design["components"][owner]["master"].startswith(("SDFH", "ICG")):
+                        following += [pin_net.get((owner, p)) for p, d in
+                                      macros[design["components"][owner]["master"]]["pins"].items()
+                                      if d["direction"] == "OUTPUT"]
+            frontier = [f for f in following if f]
+            if not frontier:
+                break
+        return found
+
+    scan_flops = [name for name, c in design["components"].items() if c["master"].startswith("SDFH")]
+    domain = {}
+    for name in scan_flops:
+        root = source(pin_net.get((name, "CLK")))
+        domain[name] = root[1] if root and root[0] == "PIN" else None
+    stray = [name for name, d in domain.items() if d not in ("clk", "ring_clk")]
+    report.check(not stray, f"{len(scan_flops)} scan flops, each clocked from clk or ring_clk ({len(stray)} not)")
+    enables = [name for name in scan_flops if source(pin_net.get((name, "SE"))) != ("PIN", "scan_en")]
+    report.check(not enables, f"every scan enable reaches scan_en ({len(enables)} do not)")
+
+    # A register whose data cone holds a reset port or the other domain must not end a chain.
+    cone_memo = {}
+
+    def cone_tags(net):
+        if net is None:
+            return set()
+        if net in cone_memo:
+            return cone_memo[net]
+        cone_memo[net] = set()
+        tags = set()
+        for owner, pin in drivers.get(net, []):
+            if owner == "PIN":
+                if pin in ASYNCHRONOUS_PORTS:
+                    tags.add("asynchronous")
+            elif owner in domain:
+                tags.add(domain[owner])
+            elif macros[design["components"][owner]["master"]]["class"].startswith("BLOCK"):
+                root = source(pin_net.get((owner, "clk")))
+                tags.add(root[1] if root else None)
+            else:
+                master = macros[design["components"][owner]["master"]]
+                for input_pin, data in master["pins"].items():
+                    if data["direction"] == "INPUT" and data["use"] == "SIGNAL":
+                        tags |= cone_tags(pin_net.get((owner, input_pin)))
+        cone_memo[net] = tags
+        return tags
+
+    first_stages = {name for name in scan_flops
+                    if cone_tags(pin_net.get((name, "D"))) - {domain[name]}}
+    seen = {}
+    lengths = []
+    for n in range(RING_CHAIN + 1):
+        wanted = "ring_clk" if n == RING_CHAIN else "clk"
+        net = pin_net.get(("PIN", f"scan_in[{n}]"))
+        chain = []
+        problem = None
+        for _ in range(len(scan_flops) + 1):
+            hops = next_hops(net, f"scan_out[{n}]")
+            if len(hops) != 1:
+                problem = "branches" if hops else "stops"
+                break
+            owner, _ = hops[0]
+            if owner == "PIN":
+                break
+            chain.append(owner)
+            seen.setdefault(owner, []).append(n)
+            net = pin_net.get((owner, "QN"))
+        else:
+            problem = "loops"
+        domains = {domain.get(name) for name in chain}
+        text = f"chain {n}: {len(chain)} flops on {wanted}"
+        ok = problem is None and bool(chain) and domains == {wanted}
+        if problem:
+            text += f", {problem} after {len(chain)} flops"
+        elif domains != {wanted}:
+            text += ", mixes " + " ".join(sorted(str(d) for d in domains))
+        if chain and chain[-1] in first_stages:
+            ok = False
+            text += f", ends on the synchronizer first stage {chain[-1]}"
+        report.check(ok, text)
+        if n < CORE_CHAINS:
+            lengths.append(len(chain))
+    report.check(lengths and max(lengths) - min(lengths) <= 1, f"clk chains balanced to one flop ({min(lengths)} to {max(lengths)})")
+    missing = [name for name in scan_flops if name not in seen]
+    doubled = [name for name, chains in seen.items() if len(chains) > 1]
+    report.check(not missing and not doubled,
+                 f"every scan flop in exactly one chain ({len(missing)} in none, {len(doubled)} in several)")
+
+    # ROUTING LAYERS
+    top = limits["routing"]["top_layer"]
+    top_supply = limits["routing"]["top_supply_layer"]
+    rank = {layer: index for index, layer in enumerate(layer_order)}
+    high_wires = sorted(layer for layer in design["signal_wire_layers"] if rank.get(layer, 99) > rank[top])
+    report.check(not high_wires, f"no signal wire above {top}" + (": " + " ".join(high_wires) if high_wires else ""))
+    ranges = [settings["signal_layers"], settings["clock_layers"]]
+    for script in args.scripts:
+        for match in re.finditer(r"set_routing_layers\s+(.*)", open(script).read()):
+            ranges += [r for r in re.findall(r"-(?:signal|clock)\s+(\S+)", match.group(1)) if not r.startswith("$")]
+    bad = [r for r in ranges if "-" not in r or rank.get(r.split("-")[1], 99) > rank[top]]
+    report.check(len(ranges) >= 2 and not bad, f"routing layer settings end at {top} or below: {' '.join(sorted(set(ranges)))}")
+    supply_layers = {layer for layer, _ in design["special_wires"]}
+    report.check(top_supply in supply_layers and all(rank.get(l, 99) <= rank[top_supply] for l in supply_layers),
+                 f"the grid reaches {top_supply} and goes no higher")
+
+    print(f"{report.failures} failed" if report.failures else "floorplan and scan targets met")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,33 @@
+CHECKS_DIR := build/checks
+CHECK_NETLIST ?= $(FLOW_DIR)/3_place.v
+CHECK_START_DB ?= $(FLOW_DIR)/2_floorplan.odb
+CHECK_DB ?= $(FLOW_DIR)/3_place.odb
+CHECK_SPEF ?=
+
+.PHONY: own_checks scan_shift reset_x layout_figures
+
+own_checks: scan_shift reset_x layout_figures
+
+# SCAN SHIFT
+scan_shift:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --simulator "$(SIM)" --build $(CHECKS_DIR)/scan \
+	  2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+
+# RESET
+reset_x:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/reset_x.py --rtl $(RTL_FILES) --netlist $(CHECK_NETLIST) --simulator "$(SIM)" \
+	  --build $(CHECKS_DIR)/reset 2>&1 | tee $(CHECKS_DIR)/reset_x.log
+
+# LAYOUT FIGURES
+# The floorplan database gives the starting utilization, so it is read without constraints.
+layout_figures:
+	@mkdir -p $(CHECKS_DIR)/layout
+	rm -f $(CHECKS_DIR)/layout/start.txt $(CHECKS_DIR)/layout/final.txt
+	LAYOUT_DB=$(CHECK_START_DB) LAYOUT_DUMP=$(CHECKS_DIR)/layout/start.txt SDC_FILE= \
+	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(CHECKS_DIR)/layout/start.log 2>&1
+	LAYOUT_DB=$(CHECK_DB) LAYOUT_DUMP=$(CHECKS_DIR)/layout/final.txt SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(CHECK_SPEF) \
+	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(CHECKS_DIR)/layout/final.log 2>&1
+	python3 scripts/layout_figures.py --start $(CHECKS_DIR)/layout/start.txt --final $(CHECKS_DIR)/layout/final.txt \
+	  2>&1 | tee $(CHECKS_DIR)/layout_figures.log

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+PERIOD_PS = 941.0
+SLVT_SHARE_LIMIT = 0.25
+FANOUT_LIMIT = 24
+STAGE_SPREAD_LIMIT_PS = 0.15 * PERIOD_PS
+
+# REFINE PIPELINE
+# Cycles count from the SRAM read edge, so the output registers load in cycle 22.
+ROWS = [
+    ("read", 1, 1),
+    ("coarse_derotation", 2, 3),
+    ("test_rotation", 4, 6),
+    ("metric", 7, 9),
+    ("word_sum", 10, 10),
+    ("window", 11, 15),
+    ("minimum_select", 16, 17),
+    ("quadrant_unwrap", 18, 18),
+    ("output_rotation", 19, 21),
+    ("output", 22, 22),
+]
+
+# A register belongs to the row of the cycle in which it loads. Each entry gives that cycle, or for
+# a pipe the cycle of its lowest bit and the bits that one cycle holds. The window's delay line and
+# accumulators are its row as a whole, because the older line positions only keep words for the
+# subtraction. The output's sine and cosine registers load in the unwrap's cycle.
+STAGE_REGISTERS = [
+    (r"u_derotator\.(valid|start|bank)_pipe\[(?P<index>\d+)\]", 1, 1),
+    (r"u_derotator\.coarse_pipe\[(?P<index>\d+)\]", 1, 40),
+    (r"u_derotator\.g_lane\[\d+\]\.u_rotator\.g_split\.(upper|lower)\[", 1, None),
+    (r"u_derotator\.g_lane\[\d+\]\.u_rotator\.sum_[iq]\[", 2, None),
+    (r"u_derotator\.g_lane\[\d+\]\.u_rotator\.rotated\[", 3, None),
+
+    (r"u_test_rotator\.(valid|start|bank)_pipe\[(?P<index>\d+)\]", 4, 1),
+    (r"u_test_rotator\.centre_pipe\[(?P<index>\d+)\]", 4, 64),
+    (r"u_test_rotator\.g_offset\[\d+\]\.g_lane\[\d+\]\.u_rotator\.product\[", 4, None),
+    (r"u_test_rotator\.g_offset\[\d+\]\.g_lane\[\d+\]\.u_rotator\.sum_[iq]\[", 5, None),
+    (r"u_test_rotator\.g_offset\[\d+\]\.g_lane\[\d+\]\.u_rotator\.rotated\[", 6, None),
+
+    (r"u_metric\.(valid|start|bank)_pipe\[(?P<index>\d+)\]", 7, 1),
+    (r"u_metric\.(amplitude|distance)\[", 7, None),
+    (r"u_metric\.(square_sum|prior_sum)\[", 8, None),
+    (r"u_metric\.symbol_metric\[", 9, None),
+    (r"u_metric\.word_metric\[", 10, None),
+
+    (r"u_window\.", "window", None),
+
+    (r"u_min_select\.(valid|start)_pipe\[(?P<index>\d+)\]", 16, 1),
+    (r"u_min_select\.stage_node\[", 16, None),
+    (r"u_min_select\.(select_index|theta_star)\[", 17, None),
+    (r"u_min_select\.(residual|quadrant)\[", 18, None),
+
+    (r"u_output\.(valid|start|bank)_pipe\[(?P<index>\d+)\]", 0, 1),
+    (r"u_output\.word_pipe\[(?P<index>\d+)\]", 4, 64),
+    (r"u_output\.coarse_pipe\[(?P<index>\d+)\]", 4, 40),
+    (r"u_output\.(lane_sin|lane_cos)\[", 18, None),
+    (r"u_output\.residual_pipe\[(?P<index>\d+)\]", 19, 40),
+    (r"u_output\.quadrant_pipe\[(?P<index>\d+)\]", 19, 8),
+    (r"u_output\.g_lane\[\d+\]\.u_rotator\.product\[", 19, None),
+    (r"u_output\.g_lane\[\d+\]\.u_rotator\.sum_[iq]\[", 20, None),
+    (r"u_output\.g_lane\[\d+\]\.u_rotator\.rotated\[", 21, None),
+    (r"u_output\.(sym_out_data|sym_out_phase)\[", 22, None),
+]
+STAGE_PATTERNS = [(re.compile(pattern), first, width) for pattern, first, width in STAGE_REGISTERS]
+
+
+def stage_row(name):
+    for pattern, first, width in STAGE_PATTERNS:
+        match = pattern.match(name)
+        if not match:
+            continue
+        if isinstance(first, str):
+            return first
+        cycle = first
+        if width is not None:
+            cycle += int(match.group("index")) // width
+        for row, low, high in ROWS:
+            if low <= cycle <= high:
+                return row
+        return None
+    return None
+
+
+def read_dump(path, need_timing):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"layout figures: cannot read {path}: {error}")
+    dump = {"masters": {}, "registers": [], "skew": {}, "tree": None, "area": None, "worst": None}
+    ended = False
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        try:
+            if kind == "database" and len(fields) == 2:
+                dump["database"] = fields[1]
+            elif kind == "master" and len(fields) == 5:
+                dump["masters"][fields[1]] = (int(fields[2]), float(fields[3]), fields[4] == "1")
+            elif kind == "area" and len(fields) == 4:
+                dump["area"] = tuple(float(value) for value in fields[1:])
+            elif kind == "clock_tree" and len(fields) == 3:
+                dump["tree"] = (fields[1] == "1", int(fields[2]))
+            elif kind == "worst_slack" and len(fields) == 2:
+                dump["worst"] = float(fields[1])
+            elif kind == "skew" and len(fields) == 3:
+                dump["skew"][fields[1]] = float(fields[2])
+            elif kind == "register" and len(fields) == 5:
+                slack = None if fields[2] == "INF" else float(fields[2])
+                dump["registers"].append((fields[1], slack, int(fields[3]), int(fields[4])))
+            elif kind == "end" and len(fields) == 1:
+                ended = True
+            else:
+                raise ValueError
+        except ValueError:
+            sys.exit(f"layout figures: {path}:{number}: cannot read '{line}'")
+    if not ended:
+        sys.exit(f"layout figures: {path} ends early, so the router's report did not finish")
+    if dump["area"] is None or not dump["masters"]:
+        sys.exit(f"layout figures: {path} has no cells or no area")
+    if need_timing and (dump["tree"] is None or dump["worst"] is None or not dump["registers"]):
+        sys.exit(f"layout figures: {path} has no timing, so it was not written with the constraints")
+    return dump
+
+
+def utilization(dump):
+    _, free_area, logic_area = dump["area"]
+    if free_area <= 0:
+        sys.exit("layout figures: no free area in the core")
+    return logic_area / free_area
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True, help="router report of the floorplan database")
+    parser.add_argument("--final", required=True, help="router report of the placed or routed database")
+    args = parser.parse_args()
+
+    start = read_dump(args.start, need_timing=False)
+    final = read_dump(args.final, need_timing=True)
+    misses = []
+
+    # VT MIX
+    timed = {name: entry for name, entry in final["masters"].items() if entry[2]}
+    cells = sum(count for count, _, _ in timed.values())
+    slvt = sum(count for name, (count, _, _) in timed.items() if name.endswith("_SL"))
+    share = slvt / cells
+    print(f"FIGURE slvt_share_pct {100 * share:.1f}")
+    if share > SLVT_SHARE_LIMIT:
+        misses.append(f"SLVT share {100 * share:.1f}% of {cells} cells, above {100 * SLVT_SHARE_LIMIT:.0f}%")
+
+    print(f"note: worst setup slack {final['worst']:.1f} ps in the functional mode")
+
+    # CLOCK SKEW
+    tree_built, largest_net = final["tree"]
+    if tree_built:
+        for clock, skew in sorted(final["skew"].items()):
+            print(f"FIGURE clock_skew_{clock}_ps {skew:.1f}")
+    else:
+        print(f"note: no clock tree yet (one clock net reaches {largest_net} pins), so skew is not measured "
+              f"and slack is taken with ideal clocks")
+
+    # FANOUT
+    fanout = max(logical for _, _, _, logical in final["registers"])
+    net_fanout = max(direct for _, _, direct, _ in final["registers"])
+    print(f"FIGURE refine_fanout_max {fanout}")
+    print(f"FIGURE refine_net_fanout_max {net_fanout}")
+    for name, _, direct, logical in sorted(final["registers"], key=lambda entry: -entry[3]):
+        if logical > FANOUT_LIMIT:
+            misses.append(f"fanout of {name} is {logical} ({direct} on its own net), above {FANOUT_LIMIT}")
+
+    # STAGE SLACK
+    worst = {row: None for row, _, _ in ROWS}
+    worst_register = {}
+    unmapped = []
+    for name, slack, _, _ in final["registers"]:
+        row = stage_row(name)
+        if row is None:
+            unmapped.append(name)
+            continue
+        if slack is not None and (worst[row] is None or slack < worst[row]):
+            worst[row] = slack
+            worst_register[row] = name
+    for name in unmapped:
+        misses.append(f"register {name} maps to no refine-path stage")
+    for row, _, _ in ROWS:
+        if worst[row] is None:
+            misses.append(f"stage {row} has no timed register")
+        else:
+            print(f"FIGURE stage_slack_{row}_ps {worst[row]:.1f}")
+    timed_rows = [value for value in worst.values() if value is not None]
+    if timed_rows:
+        spread = max(timed_rows) - min(timed_rows)
+        print(f"FIGURE stage_slack_spread_ps {spread:.1f}")
+        if spread > STAGE_SPREAD_LIMIT_PS:
+            low = min(worst, key=lambda row: float("inf") if worst[row] is None else worst[row])
+            high = max(worst, key=lambda row: float("-inf") if worst[row] is None else worst[row])
+            misses.append(f"stage slacks spread over {spread:.1f} ps, above {STAGE_SPREAD_LIMIT_PS:.0f} ps "
+                          f"({low} {worst[low]:.1f} at {worst_register[low]}, "
+                          f"{high} {worst[high]:.1f} at {worst_register[high]})")
+
+    # UTILIZATION
+    print(f"FIGURE utilization_start_pct {100 * utilization(start):.1f}")
+    print(f"FIGURE utilization_final_pct {100 * utilization(final):.1f}")
+
+    for miss in misses:
+        print(f"MISS {miss}")
+    print(f"layout figures: {len(final['registers'])} refine-path registers in {final['database']}, "
+          f"{len(misses)} misses")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

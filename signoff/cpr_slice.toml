@@ -1,0 +1,46 @@
+include = "signoff/cpr_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth/cpr_slice.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request*"]
+reason = "the ring's update request is a level that the core synchronizes before it loads the staging register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack*", "u_config.late_pilot*", "u_config.overflow*", "u_config.short_block*", "u_config.refused*", "u_config.defaults*"]
+reason = "the core's acknowledge and sticky status bits are levels that the ring synchronizes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold*"]
+reason = "the hold registers stay frozen while a request is open, and the staging register loads them only after the request has passed its synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after a first global placement"
