@@ -5,7 +5,7 @@ SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 # SIMULATION
-SIM = poppy sim
+SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 
 # EQUIVALENCE
 EQUIV = python3 tools/equiv.py
