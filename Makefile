@@ -35,11 +35,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* D
 export TOP TEST_PHASES THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAKE_TRACKS LIB_FILES DONT_USE_CELLS
 
 # DESIGN
-ifneq ($(wildcard design.json),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-else
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
-endif
 FUNC_SDC := constraints/cpr_slice_func.sdc
 SHIFT_SDC := constraints/cpr_slice_shift.sdc
 FLOW_SDC := constraints/cpr_slice_flow.sdc
@@ -51,7 +47,7 @@ REPORTS := $(FLOW_DIR)/reports
 SYNTH_DIR := $(FLOW_DIR)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: synth floorplan place check early equiv bench ci
+.PHONY: synth floorplan place check early equiv bench ci signoff
 
 # SYNTHESIS
 synth:
@@ -108,3 +104,14 @@ bench:
 ci: bench place check equiv early
 
 include flow/backend.mk
+include scripts/checks.mk
+
+# SIGN-OFF
+# The command runs first and the own checks after it on the final database, and a miss in either
+# fails the target.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) own_checks CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_DB=$(FLOW_DIR)/6_final.odb \
+	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || status=1; \
+	exit $$status
