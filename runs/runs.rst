@@ -1,0 +1,25 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Timing is at SS with 5% OCV and 30 ps
+uncertainty (hold at FF), from the flow's own reports unless the run is a sign-off run. Cell area
+counts standard cells without taps, fill and SRAMs. A dash means the stage was not reached or the
+figure was not taken.
+
+======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
+run     what                                commit     stage        WNS (ps)   TNS      hold     overflow  DRC    area (um2)
+======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
+R1      trial synthesis, B = 8              7bb4232    synthesis    +1 (est.)  0        --       --        --     9,078
+R2      placement, B = 8                    7bb4232    placed       +3.5       0        +3.1     --        --     --
+R3      trial synthesis, B = 6              7bb4232    synthesis    +2 (est.)  0        --       --        --     7,809
+R4      placement, B = 6                    9ba8813    placed       -2.2       -2.2     +3.8     --        --     8,736
+R5      first routed pass, B = 6            9ba8813    routed       +28.9      0        +9.2     0         0      9,252
+R6      first full sign-off run             86096c4    sign-off     +34.7      0        +9.0     0         0      9,252
+======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
+
+Records
+-------
+
+* R1 to R4: "Trial synthesis and placement"
+* R5: "First routed pass"
+* R6: "First full sign-off run"
