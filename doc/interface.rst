@@ -9,30 +9,30 @@ arithmetic behind the data is in the specification.
 Ports
 -----
 
-=====================  ===  =====  ==========  ==========================================
-port                   dir  bits   clock       function
-=====================  ===  =====  ==========  ==========================================
-``clk``                in   1                  core clock, 941 ps
-``rst_n``              in   1      async       core reset, active low
-``sym_in_valid``       in   1      ``clk``     word valid
-``sym_in_start``       in   1      ``clk``     first word of a block
-``sym_in_data``        in   64     ``clk``     four symbols, lane k I at [16k+15:16k+8],
-                                               Q at [16k+7:16k]
-``sym_out_valid``      out  1      ``clk``     word valid, E cycles after the input
-``sym_out_start``      out  1      ``clk``     first word of a block
-``sym_out_data``       out  64     ``clk``     four derotated symbols, same layout
-``sym_out_phase``      out  40     ``clk``     phase of lane k at [10k+9:10k]
-``ring_clk``           in   1                  ring clock, 10 ns, asynchronous to ``clk``
-``ring_rst_n``         in   1      async       ring reset, active low
-``ring_in``            in   1      ``ring_clk`` serial data from the previous slice
-``ring_shift``         in   1      ``ring_clk`` shift the ring one place
-``ring_update``        in   1      ``ring_clk`` copy the ring into the hold registers
-``ring_capture``       in   1      ``ring_clk`` load status and hold registers into the ring
-``ring_out``           out  1      ``ring_clk`` serial data to the next slice
-``scan_en``            in   1                  scan shift enable, 0 in operation
-``scan_in``            in   9                  chain inputs, chain 8 on ``ring_clk``
-``scan_out``           out  9                  chain outputs
-=====================  ===  =====  ==========  ==========================================
+=====================  ===  =====  ============  ==========================================
+port                   dir  bits   clock         function
+=====================  ===  =====  ============  ==========================================
+``clk``                in   1                    core clock, 941 ps
+``rst_n``              in   1      async         core reset, active low
+``sym_in_valid``       in   1      ``clk``       word valid
+``sym_in_start``       in   1      ``clk``       first word of a block
+``sym_in_data``        in   64     ``clk``       four symbols, lane k I at [16k+15:16k+8],
+                                                 Q at [16k+7:16k]
+``sym_out_valid``      out  1      ``clk``       word valid, E cycles after the input
+``sym_out_start``      out  1      ``clk``       first word of a block
+``sym_out_data``       out  64     ``clk``       four derotated symbols, same layout
+``sym_out_phase``      out  40     ``clk``       phase of lane k at [10k+9:10k]
+``ring_clk``           in   1                    ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``         in   1      async         ring reset, active low
+``ring_in``            in   1      ``ring_clk``  serial data from the previous slice
+``ring_shift``         in   1      ``ring_clk``  shift the ring one place
+``ring_update``        in   1      ``ring_clk``  copy the ring into the hold registers
+``ring_capture``       in   1      ``ring_clk``  load status and hold registers into the ring
+``ring_out``           out  1      ``ring_clk``  serial data to the next slice
+``scan_en``            in   1                    scan shift enable, 0 in operation
+``scan_in``            in   9                    chain inputs, chain 8 on ``ring_clk``
+``scan_out``           out  9                    chain outputs
+=====================  ===  =====  ============  ==========================================
 
 Every input is sampled on the rising edge of its clock, and every output comes
 from a register on that edge. ``sym_out_*`` change only on ``clk``, and
