@@ -70,6 +70,8 @@ job = [
     "constants: {scan_en: 0}",
     "reset: {rst_n: 0, ring_rst_n: 0}",
     "reset_cycles: 8",
+    "settle_on: each_clock",
+    "unset_registers: chosen_after_reset",
     "hints: ['in/stages']",
     "budget_wall_s: 1800",
     "threads: " + os.environ["THREADS"],
