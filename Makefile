@@ -47,7 +47,7 @@ REPORTS := $(FLOW_DIR)/reports
 SYNTH_DIR := $(FLOW_DIR)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: synth floorplan place check early equiv bench ci signoff
+.PHONY: synth floorplan place check early equiv bench ci signoff picture
 
 # SYNTHESIS
 synth:
@@ -56,8 +56,8 @@ synth:
 	$(STAMP) $(FLOW_DIR)/1_synth.sha256 \
 	  --inputs $(RTL_FILES) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --values "TEST_PHASES=$(TEST_PHASES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
-	  --outputs $(NETLIST) \
-	  -- $(SYNTH) 2>&1 | tee $(LOGS)/1_synth.log
+	  --outputs $(NETLIST) --log $(LOGS)/1_synth.log \
+	  -- $(SYNTH)
 
 # FLOORPLAN
 FLOORPLAN_VARS := $(FLOW_DIR)/2_floorplan_vars.tcl
@@ -67,10 +67,9 @@ floorplan: synth
 	$(STAMP) $(FLOW_DIR)/2_floorplan.sha256 \
 	  --inputs $(NETLIST) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	    $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(MAKE_TRACKS) \
-	  --outputs $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def \
+	  --outputs $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def --log $(LOGS)/2_floorplan.log \
 	  -- bash -o pipefail -c 'python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(LIB_FILES) \
-	    --macro-lef $(ADDITIONAL_LEFS) --output $(FLOORPLAN_VARS) && $(PNR) flow/floorplan.tcl' \
-	  2>&1 | tee $(LOGS)/2_floorplan.log
+	    --macro-lef $(ADDITIONAL_LEFS) --output $(FLOORPLAN_VARS) && $(PNR) flow/floorplan.tcl'
 
 # PLACEMENT
 place: floorplan
@@ -79,8 +78,8 @@ place: floorplan
 	  --inputs $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(FUNC_SDC) \
 	    $(LIB_FILES) $(PLATFORM_DIR)/setRC.tcl \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
-	  --outputs $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v \
-	  -- $(PNR) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
+	  --outputs $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v --log $(LOGS)/3_place.log \
+	  -- $(PNR) flow/place.tcl
 
 # CHECKS
 check: place
@@ -96,7 +95,8 @@ equiv: place
 	EQUIV_DIR=$(FLOW_DIR)/4_equiv \
 	$(STAMP) $(FLOW_DIR)/4_equiv.sha256 \
 	  --inputs $(RTL_FILES) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages tools/equiv.py $(LIB_FILES) \
-	  -- $(EQUIV) 2>&1 | tee $(LOGS)/4_equiv.log
+	  --log $(LOGS)/4_equiv.log \
+	  -- $(EQUIV)
 
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
@@ -115,3 +115,10 @@ signoff: final
 	$(MAKE) own_checks CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_DB=$(FLOW_DIR)/6_final.odb \
 	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || status=1; \
 	exit $$status
+
+# PICTURE
+# The router draws no picture, so OpenROAD itself reads the routed DEF.
+picture: route
+	mkdir -p doc/images
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log

@@ -54,8 +54,10 @@ improve_placement
 optimize_mirroring
 check_placement -verbose
 
+# OUTPUT
 write_db $results_dir/3_place.odb
 write_def $results_dir/3_place.def
+
 # Taps and end caps have no function, so the netlist for the equivalence check leaves them out.
 set physical {}
 foreach inst [$block getInsts] {

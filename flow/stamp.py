@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--inputs", nargs="*", default=[])
     parser.add_argument("--values", nargs="*", default=[])
     parser.add_argument("--outputs", nargs="*", default=[])
+    parser.add_argument("--log", help="written only when the stage runs, so a kept stage keeps its log")
     words = sys.argv[1:]
     if "--" not in words or words.index("--") == len(words) - 1:
         sys.exit("stamp: give the stage's command after --")
@@ -48,9 +49,17 @@ def main():
     # A failed or interrupted stage leaves no stamp, so the next call runs it again.
     if os.path.exists(args.stamp):
         os.remove(args.stamp)
-    result = subprocess.run(command)
-    if result.returncode != 0:
-        return result.returncode
+    if args.log:
+        with open(args.log, "w") as log:
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            for line in process.stdout:
+                sys.stdout.write(line)
+                log.write(line)
+            returncode = process.wait()
+    else:
+        returncode = subprocess.run(command).returncode
+    if returncode != 0:
+        return returncode
     missing = [path for path in args.outputs if not os.path.exists(path)]
     if missing:
         print(f"{name}: the stage wrote no " + " ".join(missing), file=sys.stderr)
