@@ -271,10 +271,13 @@ metric                 decision and errors, squares and prior, symbol sum     3
 word sum               four lanes added for each test phase                   1
 window                 running sum, then four later words of the centred      5
                        window
-minimum select         compare tree over B sums                               2
-quadrant unwrap        one-cycle loop                                         1
-output rotation        held coarse-derotated word turned by theta*            3
-output                 quadrant turn, phase sum, output registers             1
+minimum select         compare tree over B sums, the last compare in two      2
+                       halves
+quadrant unwrap        pick of theta*, one-cycle loop, phase sum, selected    1
+                       sine and cosine
+output rotation        half products, whole products, sums                    3
+output                 rounding and saturation with the quadrant turn,        1
+                       output registers
 =====================  ===================================================  ======
 
 The total is 22 cycles. A rotation takes three stages at 941 ps: the four
@@ -282,6 +285,12 @@ products, the two sums, then rounding and saturation. The coarse derotation
 forms its products in the read stage, behind the bank select, so that no row is
 bare registers. The window's later cycles carry the accumulator loop, and the
 held word and phases travel beside the search through them.
+
+The last rows are arranged to carry about as much logic as the others. The
+last compare of the tree is registered as two halves cut at bit 9, which the
+unwrap joins in front of its pick of ``theta*``. The output rotation forms its
+products over two cycles, from the upper and lower parts of the sine and cosine
+as the read stage does, and the output row rounds and saturates.
 
 The two one-cycle loops are these.
 
@@ -292,12 +301,20 @@ The two one-cycle loops are these.
   block's accumulator, and the short block's words are marked so that they are
   never subtracted, which keeps the neighbours exact.
 * Quadrant unwrap. The residual of one word is needed for the next, so the
-  10-bit subtract and the 2-bit quadrant add sit in one cycle.
+  10-bit subtract and the 2-bit quadrant add sit in one cycle. The pick of
+  ``theta*`` comes before them, and the four phase sums ``c + r(w)`` are taken
+  behind them in the same cycle.
 
 The test rotations are not carried to the output. The 64-bit coarse-derotated
 word and its four coarse phases travel beside the search, and the output stage
 rotates the word again by ``theta*`` with the same products and rounding, so
 the result is bit-exact.
+
+The quadrant turn is folded into the rounding of the output row. An axis that
+the turn negates is rounded from the negated sum, which gives the same value
+because ``rnd`` is symmetric, and is then clamped to the range -127 to 127, as
+the saturated negation requires. With three turns I is negated twice and is
+clamped the same way.
 
 Two values are broadcast to every lane, the coarse phase base and the selected
 test phase. Their registers are duplicated per lane, and the flow clones any
@@ -419,12 +436,12 @@ its release reads the core's bits as 0.
 Clocks, resets and modes
 ------------------------
 
-=========  ===========  ============  =========
-clock      port         func          shift
-=========  ===========  ============  =========
-core       ``clk``      941 ps        10 ns
-ring       ``ring_clk`` 10 ns, async  10 ns
-=========  ===========  ============  =========
+=========  ============  ============  =========
+clock      port          func          shift
+=========  ============  ============  =========
+core       ``clk``       941 ps        10 ns
+ring       ``ring_clk``  10 ns, async  10 ns
+=========  ============  ============  =========
 
 * ``rst_n`` and ``ring_rst_n`` are asynchronous inputs, active low. Each passes a
   two-flop synchronizer on its own clock, and every flop resets synchronously,
@@ -455,3 +472,65 @@ global placement. No chain ends on a synchronizer's first stage. Clock gates
 are the kit's ICG behind ``cpr_clock_gate``, with their test enable on
 ``scan_en``. They gate the shadow registers, the pilot queue entries, the
 correlator and the refine pipeline when no valid word is in it.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W wide and H tall, and the top-right
+quarter (x above W/2 and y above H/2) belongs to the neighbouring slice's FEC
+staging. It is closed to cells and to wires on every layer.
+
+* The four SRAMs form a 2 x 2 cluster in the upper-left arm. The west column is
+  mirrored, so that every SRAM's pin edge faces a 14 um vertical channel
+  between the columns, and the channel opens downward into the lower arm at the
+  inner corner of the L. Only the 64-bit write and read streams and the SRAM
+  control cross its mouth.
+* The lower arm holds the data path from west to east: the input stage and the
+  correlator by the west pins, then the queue, interpolator and derotator below
+  the channel's mouth, then the search, and the output stage by the east pins.
+* Symbols enter on the west edge of the lower arm and leave on its east edge.
+  ``clk``, ``rst_n``, the ring and scan sit on the south edge.
+* Signals route on M2 to M7 (M1 for pin access only). The grid runs up to M9,
+  and the block's supply pins are its M8 and M9 straps, which the top feeds.
+
+Sizes
+~~~~~
+
+The upper arm's height is set by the cluster: two SRAMs of 42 um, a 0.96 um gap
+that keeps the lower SRAM's top rail clear of the upper one's bottom rail on
+M4, and 2 um halos give 88.96 um, and the core margin brings H/2 to 90.18 um on
+the row grid. The width then follows from the area:
+
+* The counted cell area is the synthesized cell area, plus the growth of every
+  flop into the scan flop it becomes (0.073 um2 each), plus hold buffers (five
+  on each SRAM input and 0.3 per flop for the shift paths).
+* The free area is the L's core less the SRAMs and their halos.
+* W is the smallest width at which the counted area fills 53% of the free area.
+
+At the trial netlist (B = 6) this gives:
+
+=========================  ============
+quantity                   value
+=========================  ============
+synthesized cell area      7,808.8 um2
+scan growth, 10,366 flops  755.7 um2
+hold-buffer allowance      334.6 um2
+counted area               8,899.1 um2
+free area                  16,802.4 um2
+starting utilization       53.0%
+W x H                      156.816 x 180.36 um
+bounding-box area          28,283 um2
+=========================  ============
+
+Clocking
+~~~~~~~~
+
+* ``clk`` enters on the south edge near the middle. Its tree is built with a
+  skew bound of 40 ps and buffers of one size, and its wires are estimated on
+  M5. The SRAM clock pins are taken off before the tree is built and hung one
+  level above the leaves after it, so that the SRAMs are not clocked after
+  their write registers.
+* ``ring_clk`` has its own small tree. The two clocks are asynchronous, and
+  every path between them passes a synchronizer or is qualified by one.
+* Clock gates sit at the roots of the gated groups, so each gated group has its
+  own branch of the tree.

@@ -10,9 +10,9 @@ module cpr_min_select #(
   input  logic                           window_bank,
   input  logic [TEST_PHASES*18-1:0]      window_sum,
   input  logic [1:0][TEST_PHASES*10-1:0] cfg_theta,
-  output logic [3:0]                     select_index,  // b*, one cycle ahead of the residual
-  output logic [39:0]                    residual,      // copy per lane, lane k at [10k+9:10k]
-  output logic [1:0]                     quadrant
+  output logic [3:0]                     select_index,  // b*, unregistered
+  output logic [9:0]                     residual,      // r(w), unregistered
+  output logic [1:0]                     quadrant       // q(w), unregistered
 );
 
   function automatic int level_width(input int level);
@@ -62,6 +62,11 @@ module cpr_min_select #(
     logic [9:0]  theta;
   } candidate_t;
 
+  typedef struct packed {
+    logic [3:0] index;
+    logic [9:0] theta;
+  } choice_t;
+
   localparam int STAGE_WIDTH = level_width(FIRST_LEVELS);
 
   candidate_t [TEST_PHASES-1:0] leaf;
@@ -97,11 +102,12 @@ module cpr_min_select #(
     stage_node <= first_tree[STAGE_WIDTH-1:0];
   end
 
+  // Every level but the last, which always has exactly two nodes.
   always_comb begin
     int width;
     second_tree = stage_node;
     width = STAGE_WIDTH;
-    for (int l = FIRST_LEVELS; l < LEVELS; l++) begin
+    for (int l = FIRST_LEVELS; l < LEVELS - 1; l++) begin
       for (int n = 0; n < (width + 1) / 2; n++) begin
         if (2 * n + 1 < width && second_tree[2*n+1].sum < second_tree[2*n].sum) begin
           second_tree[n] = second_tree[2*n+1];
@@ -113,30 +119,48 @@ module cpr_min_select #(
     end
   end
 
-  logic [9:0] theta_star;
+  // FINAL PICK
+  // The last compare is cut at bit 9. Its halves are registered with the two choices and
+  // joined in the unwrap cycle, in front of the pick and the loop.
+  choice_t [1:0] final_choice;
+  logic          upper_less;
+  logic          upper_equal;
+  logic          lower_less;
+  logic          final_right;
+  logic [9:0]    theta_star;
 
   always_ff @(posedge gated_clk) begin
-    select_index <= second_tree[0].index;
-    theta_star <= second_tree[0].theta;
+    for (int n = 0; n < 2; n++) begin
+      final_choice[n].index <= second_tree[n].index;
+      final_choice[n].theta <= second_tree[n].theta;
+    end
+    upper_less <= second_tree[1].sum[17:9] < second_tree[0].sum[17:9];
+    upper_equal <= second_tree[1].sum[17:9] == second_tree[0].sum[17:9];
+    lower_less <= second_tree[1].sum[8:0] < second_tree[0].sum[8:0];
   end
+
+  assign final_right = upper_less | (upper_equal & lower_less);
+  assign theta_star = final_right ? final_choice[1].theta : final_choice[0].theta;
+  assign select_index = final_right ? final_choice[1].index : final_choice[0].index;
 
   // QUADRANT UNWRAP
   // The residual is taken as theta* minus k quarter turns, with k the nearest quarter
-  // turn of theta* - p. The residual copies update in every cycle, because inside a
+  // turn of theta* - p. The loop register updates in every cycle, because inside a
   // well-formed block the word one cycle older is always the word before.
+  logic [9:0] previous_residual;
   logic [9:0] previous;
   logic [1:0] turns;
 
-  assign previous = start_pipe[1] ? 10'd0 : residual[9:0];
+  assign previous = start_pipe[1] ? 10'd0 : previous_residual;
   assign turns = 2'((theta_star + 10'd128 - previous) >> 8);
+  assign residual = {theta_star[9:8] - turns, theta_star[7:0]};
+  assign quadrant = 2'd0 - turns;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      residual <= '0;
-      quadrant <= '0;
+      previous_residual <= '0;
     end else begin
-      residual <= {4{theta_star[9:8] - turns, theta_star[7:0]}};
-      quadrant <= 2'd0 - turns;
+      previous_residual <= residual;
     end
   end
 

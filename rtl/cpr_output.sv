@@ -11,7 +11,7 @@ module cpr_output #(
   input  logic [63:0]                   derot_word,
   input  logic [39:0]                   derot_coarse,
   input  logic [3:0]                    select_index,
-  input  logic [39:0]                   residual,
+  input  logic [9:0]                    residual,
   input  logic [1:0]                    quadrant,
   input  logic [1:0][TEST_PHASES*9-1:0] cfg_tsin,
   input  logic [1:0][TEST_PHASES*9-1:0] cfg_tcos,
@@ -62,11 +62,11 @@ module cpr_output #(
 
   // HELD WORD AND COARSE PHASES
   logic [18:4][63:0] word_pipe;
-  logic [21:4][39:0] coarse_pipe;
+  logic [17:4][39:0] coarse_pipe;
 
   always_ff @(posedge gated_clk) begin
     word_pipe <= {word_pipe[17:4], derot_word};
-    coarse_pipe <= {coarse_pipe[20:4], derot_coarse};
+    coarse_pipe <= {coarse_pipe[16:4], derot_coarse};
   end
 
   // SELECTED SINE AND COSINE
@@ -86,63 +86,112 @@ module cpr_output #(
     end
   end
 
-  // One copy per lane, because each drives the partial products of two multipliers.
+  // One copy per lane, because each drives the partial products of four half multipliers.
   always_ff @(posedge gated_clk) begin
     lane_sin <= {4{select_sin}};
     lane_cos <= {4{select_cos}};
   end
 
-  // RESIDUAL AND QUADRANT
-  logic [21:19][39:0]     residual_pipe;
-  logic [21:19][3:0][1:0] quadrant_pipe;
+  // PHASE SUM AND QUADRANT
+  // The phase sum is taken in the unwrap cycle, straight from the loop's residual.
+  logic [21:18][39:0]     phase_pipe;
+  logic [21:18][3:0][1:0] quadrant_pipe;
 
   always_ff @(posedge gated_clk) begin
-    residual_pipe <= {residual_pipe[20:19], residual};
-    quadrant_pipe <= {quadrant_pipe[20:19], {4{quadrant}}};
+    for (int k = 0; k < 4; k++) begin
+      phase_pipe[18][10*k+:10] <= coarse_pipe[17][10*k+:10] + residual;
+    end
+    phase_pipe[21:19] <= phase_pipe[20:18];
+    quadrant_pipe <= {quadrant_pipe[20:18], {4{quadrant}}};
   end
 
   // OUTPUT ROTATION
-  logic [63:0] rotated;
+  // Each table value is cut into a signed upper part and an unsigned lower nibble, and
+  // the halves of a product are joined one cycle later. Product order: i * COS, q * SIN,
+  // q * COS, i * SIN.
+  logic [3:0][17:0] sum_i;
+  logic [3:0][17:0] sum_q;
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    cpr_rotator #(
-      .SIGNS (1)
-    ) u_rotator (
-      .clk       (gated_clk),
-      .symbol    (word_pipe[18][16*k+15:16*k]),
-      .sin_value (lane_sin[k]),
-      .cos_value (lane_cos[k]),
-      .rotated   (rotated[16*k+15:16*k])
-    );
-  end
+    logic signed [7:0] symbol_i;
+    logic signed [7:0] symbol_q;
+    logic signed [4:0] cos_upper;
+    logic signed [4:0] cos_lower;
+    logic signed [4:0] sin_upper;
+    logic signed [4:0] sin_lower;
+    logic [3:0][12:0]  upper;
+    logic [3:0][11:0]  lower;
+    logic [3:0][16:0]  product;
 
-  // QUADRANT TURN AND PHASE SUM
-  // Each quarter turn maps (i, q) to (q, -i) with a saturated negation, so three turns
-  // negate I twice and return -127 for -128.
-  function automatic logic [7:0] negate(input logic [7:0] value);
-    return (value == 8'h80) ? 8'h7f : 8'(-value);
-  endfunction
+    assign symbol_i = word_pipe[18][16*k+15:16*k+8];
+    assign symbol_q = word_pipe[18][16*k+7:16*k];
+    assign cos_upper = lane_cos[k][8:4];
+    assign cos_lower = {1'b0, lane_cos[k][3:0]};
+    assign sin_upper = lane_sin[k][8:4];
+    assign sin_lower = {1'b0, lane_sin[k][3:0]};
 
-  for (genvar k = 0; k < 4; k++) begin : g_turn
-    logic [7:0]  lane_i;
-    logic [7:0]  lane_q;
-    logic [15:0] turned;
-
-    assign lane_i = rotated[16*k+15:16*k+8];
-    assign lane_q = rotated[16*k+7:16*k];
-
-    always_comb begin
-      case (quadrant_pipe[21][k])
-        2'd0: turned = {lane_i, lane_q};
-        2'd1: turned = {lane_q, negate(lane_i)};
-        2'd2: turned = {negate(lane_i), negate(lane_q)};
-        default: turned = {negate(lane_q), negate(negate(lane_i))};
-      endcase
+    always_ff @(posedge gated_clk) begin
+      upper[0] <= 13'(symbol_i) * 13'(cos_upper);
+      upper[1] <= 13'(symbol_q) * 13'(sin_upper);
+      upper[2] <= 13'(symbol_q) * 13'(cos_upper);
+      upper[3] <= 13'(symbol_i) * 13'(sin_upper);
+      lower[0] <= 12'(symbol_i) * 12'(cos_lower);
+      lower[1] <= 12'(symbol_q) * 12'(sin_lower);
+      lower[2] <= 12'(symbol_q) * 12'(cos_lower);
+      lower[3] <= 12'(symbol_i) * 12'(sin_lower);
     end
 
     always_ff @(posedge gated_clk) begin
-      sym_out_data[16*k+15:16*k] <= turned;
-      sym_out_phase[10*k+9:10*k] <= coarse_pipe[21][10*k+9:10*k] + residual_pipe[21][10*k+9:10*k];
+      for (int n = 0; n < 4; n++) begin
+        product[n] <= 17'($signed(upper[n])) * 17'sd16 + 17'($signed(lower[n]));
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      sum_i[k] <= 18'($signed(product[0])) + 18'($signed(product[1]));
+      sum_q[k] <= 18'($signed(product[2])) - 18'($signed(product[3]));
+    end
+  end
+
+  // ROUNDING AND QUADRANT TURN
+  // Each quarter turn maps (i, q) to (q, -i) with a saturated negation. The turn is
+  // folded into the rounding: a negated axis is rounded from the negated sum, which
+  // gives the same value because rounding is symmetric, and is clamped at -127 instead
+  // of -128. Three turns negate I twice, so that axis is clamped at -127 as well.
+  function automatic logic [7:0] round_turn(input logic [17:0] value, input logic negate,
+                                            input logic symmetric);
+    logic signed [18:0] turned;
+    logic signed [18:0] biased;
+    logic signed [10:0] rounded;
+    turned = negate ? -19'($signed(value)) : 19'($signed(value));
+    // Ties go away from zero, so a negative value is biased by one less.
+    biased = turned + 19'sd127 + 19'(!turned[18]);
+    rounded = 11'(biased >>> 8);
+    if (rounded > 11'sd127) begin
+      return 8'h7f;
+    end
+    if (symmetric && rounded < -11'sd127) begin
+      return 8'h81;
+    end
+    if (rounded < -11'sd128) begin
+      return 8'h80;
+    end
+    return rounded[7:0];
+  endfunction
+
+  for (genvar k = 0; k < 4; k++) begin : g_turn
+    logic [1:0]  turns;
+    logic [17:0] source_i;
+    logic [17:0] source_q;
+
+    assign turns = quadrant_pipe[21][k];
+    assign source_i = turns[0] ? sum_q[k] : sum_i[k];
+    assign source_q = turns[0] ? sum_i[k] : sum_q[k];
+
+    always_ff @(posedge gated_clk) begin
+      sym_out_data[16*k+15:16*k+8] <= round_turn(source_i, turns[1], turns[1]);
+      sym_out_data[16*k+7:16*k] <= round_turn(source_q, ^turns, |turns);
+      sym_out_phase[10*k+9:10*k] <= phase_pipe[21][10*k+9:10*k];
     end
   end
 

@@ -273,7 +273,7 @@ module cpr_slice #(
   logic                          window_bank;
   logic [TEST_PHASES*18-1:0]     window_sum;
   logic [3:0]                    select_index;
-  logic [39:0]                   residual;
+  logic [9:0]                    residual;
   logic [1:0]                    quadrant;
 
   cpr_test_rotator #(

@@ -26,7 +26,8 @@ ROWS = [
 # A register belongs to the row of the cycle in which it loads. Each entry gives that cycle, or for
 # a pipe the cycle of its lowest bit and the bits that one cycle holds. The window's delay line and
 # accumulators are its row as a whole, because the older line positions only keep words for the
-# subtraction. The output's sine and cosine registers load in the unwrap's cycle.
+# subtraction. The output's sine and cosine registers and the first of its phase and quadrant
+# registers load in the unwrap's cycle.
 STAGE_REGISTERS = [
     (r"u_derotator\.(valid|start|bank)_pipe\[(?P<index>\d+)\]", 1, 1),
     (r"u_derotator\.coarse_pipe\[(?P<index>\d+)\]", 1, 40),
@@ -50,18 +51,18 @@ STAGE_REGISTERS = [
 
     (r"u_min_select\.(valid|start)_pipe\[(?P<index>\d+)\]", 16, 1),
     (r"u_min_select\.stage_node\[", 16, None),
-    (r"u_min_select\.(select_index|theta_star)\[", 17, None),
-    (r"u_min_select\.(residual|quadrant)\[", 18, None),
+    (r"u_min_select\.(final_choice\[|upper_less|upper_equal|lower_less)", 17, None),
+    (r"u_min_select\.previous_residual\[", 18, None),
 
     (r"u_output\.(valid|start|bank)_pipe\[(?P<index>\d+)\]", 0, 1),
     (r"u_output\.word_pipe\[(?P<index>\d+)\]", 4, 64),
     (r"u_output\.coarse_pipe\[(?P<index>\d+)\]", 4, 40),
     (r"u_output\.(lane_sin|lane_cos)\[", 18, None),
-    (r"u_output\.residual_pipe\[(?P<index>\d+)\]", 19, 40),
-    (r"u_output\.quadrant_pipe\[(?P<index>\d+)\]", 19, 8),
-    (r"u_output\.g_lane\[\d+\]\.u_rotator\.product\[", 19, None),
-    (r"u_output\.g_lane\[\d+\]\.u_rotator\.sum_[iq]\[", 20, None),
-    (r"u_output\.g_lane\[\d+\]\.u_rotator\.rotated\[", 21, None),
+    (r"u_output\.phase_pipe\[(?P<index>\d+)\]", 18, 40),
+    (r"u_output\.quadrant_pipe\[(?P<index>\d+)\]", 18, 8),
+    (r"u_output\.g_lane\[\d+\]\.(upper|lower)\[", 19, None),
+    (r"u_output\.g_lane\[\d+\]\.product\[", 20, None),
+    (r"u_output\.sum_[iq]\[", 21, None),
     (r"u_output\.(sym_out_data|sym_out_phase)\[", 22, None),
 ]
 STAGE_PATTERNS = [(re.compile(pattern), first, width) for pattern, first, width in STAGE_REGISTERS]
