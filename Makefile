@@ -98,8 +98,9 @@ equiv: place
 	  --log $(LOGS)/4_equiv.log \
 	  -- $(EQUIV)
 
+# The run has its own folder, so that it never empties a whole run's.
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 ci: bench place check equiv early
 
