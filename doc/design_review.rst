@@ -34,7 +34,9 @@ described in the verification note.
        adder and saturation in one stage, about 1,010 ps at SS.
      - high
      - Three stages per rotation: products, sums, then rounding and
-       saturation.
+       saturation. The output rotation later moved its rounding into the output
+       row and split its products over two cycles, to balance the stage slacks
+       (DR-14).
      - placed timing at SS, worst paths of each rotation stage in the trial
        run record
    * - DR-3

@@ -386,11 +386,14 @@ cycle 0. The script holds this as a table of name patterns, agreed with the RTL:
 
 * the rotator's products, sums and rounded results load in the first, second
   and third cycle of their row,
-* flag, held-word, coarse-phase, residual and quadrant pipes map by their index,
+* in ``u_output`` the half products, whole products and sums load in cycles 19,
+  20 and 21, and the output registers in cycle 22,
+* the minimum select's compare halves and final candidates load in cycle 17,
+  and the unwrap's loop register, phase sums, ``lane_sin`` and ``lane_cos`` in
+  cycle 18, the quadrant unwrap's,
+* flag, held-word, coarse-phase, phase and quadrant pipes map by their index,
 * every register of ``u_window`` is in the window row, because its older line
-  positions only keep words for the subtraction,
-* ``u_output.lane_sin`` and ``lane_cos`` load in cycle 18, which is the
-  quadrant unwrap's.
+  positions only keep words for the subtraction.
 
 A register that no pattern matches is a miss, so a renamed or added stage
 register is seen at once.
