@@ -507,20 +507,24 @@ the row grid. The width then follows from the area:
 * The free area is the L's core less the SRAMs and their halos.
 * W is the smallest width at which the counted area fills 53% of the free area.
 
-At the trial netlist (B = 6) this gives:
+The outline was frozen with the RTL, at B = 6, from this netlist:
 
-=========================  ============
+=========================  ==================
 quantity                   value
-=========================  ============
-synthesized cell area      7,808.8 um2
-scan growth, 10,366 flops  755.7 um2
-hold-buffer allowance      334.6 um2
-counted area               8,899.1 um2
-free area                  16,802.4 um2
+=========================  ==================
+synthesized cell area      7,967.9 um2
+scan growth, 10,575 flops  770.9 um2
+hold-buffer allowance      339.2 um2
+counted area               9,078.0 um2
+free area                  17,133.0 um2
 starting utilization       53.0%
-W x H                      156.816 x 180.36 um
-bounding-box area          28,283 um2
-=========================  ============
+W x H                      159.300 x 180.360 um
+bounding-box area          28,731 um2
+=========================  ==================
+
+The RTL is frozen. A later RTL change needs a reason from a report, a review or
+a failing test, written in its commit, and the outline is derived again by the
+same rule.
 
 Clocking
 ~~~~~~~~
