@@ -44,3 +44,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+[[retimed]]
+registers = ["u_test_rotator.*", "u_metric.*", "u_window.*", "u_min_select.*", "u_output.*"]
+reason = "the RTL check pairs the next states of none of these units' registers (R6, R7), while the equivalence check proves the whole placed netlist equal to the RTL and the bench passes on the synthesized and final netlists from random starts"
