@@ -15,7 +15,7 @@ source [file join [file dirname [info script]] loads.tcl]
 
 set block [ord::get_db_block]
 
-# CLONE HELPERS
+# CLONE PROCEDURES
 # The next flop of a scan chain, or the buffer in front of a scan output.
 proc is_chain_load {iterm} {
   if {[[$iterm getMTerm] getName] eq "SI"} {
