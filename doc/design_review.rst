@@ -155,7 +155,7 @@ described in the verification note.
        an output. Every mutant in them survives.
      - medium
      - Span limit raised to 255 (see DR-10).
-     - ``step``: q is nonzero on 503 of 1,028 words at B = 8
+     - ``step``: q is nonzero on 452 of 1,028 words at B = 6
    * - DR-16
      - "Repeat ``ring_update`` to apply HOLD again" fails after a read-out,
        because an update copies SR, which then holds the upstream slice's
@@ -163,7 +163,8 @@ described in the verification note.
      - medium
      - The interface note gives ``ring_capture`` and then ``ring_update`` on a
        later edge, which puts HOLD back in every slice at once.
-     - not covered by a bench run yet
+     - ``core_reset``: after an idle core reset, a capture cycle alone and an
+       update on a later edge apply HOLD again
    * - DR-17
      - A ring reset drops REQUEST just after S1 is applied. S2 is then accepted
        and applied while blocks of S0 and S1 are still in flight, three
@@ -171,14 +172,20 @@ described in the verification note.
      - medium
      - The core takes no new request before its last setting has reached every
        unit, and a request that falls and rises meanwhile is a new one.
-     - not covered by a bench run yet
+     - ``ring_reset``: at P = 64 and k = 239, three blocks that start after
+       S2's update and before S1 has reached every unit keep S1, and the
+       blocks of S0 still in flight stay exact
    * - DR-18
      - 33 one-word blocks at the defaults fill the pilot queue, and the next
        well-formed block loses its first pilot.
      - medium
      - The specification states that neighbours stay exact only while the queue
        does not overflow, and that a dropped pilot makes its block malformed.
-     - not covered by a bench run yet
+     - ``overflow`` in part: at P = 32 and k = 100 forty 1-word blocks
+       overflow the queue, the capture shows ``overflow``, and the blocks
+       after the drain are exact. The 545-word block that loses its first
+       pilot is checked only as a prefix, and the case at the defaults is not
+       run
    * - DR-19
      - A core reset 1 ns after the acknowledge can clear it before the ring
        samples it, and a ring reset can meet a block start inside the

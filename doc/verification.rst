@@ -45,7 +45,7 @@ generator repeats that check every time it runs.
 Generating the vectors
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``python3 tests/gen_cases.py --test-phases 8`` writes ``NAME.stim`` and
+``python3 tests/gen_cases.py --test-phases 6`` writes ``NAME.stim`` and
 ``NAME.exp`` for every run into ``tests/cases/``. The files depend on B, so
 they must be written again whenever ``TEST_PHASES`` changes. Every run has its
 own fixed seed, and the output does not change from one call to the next.
@@ -70,8 +70,9 @@ The generator asserts the format's invariants on every file it writes. It
 parses each line, checks that every start word has exactly one expected block,
 that an exact block has as many words as were driven, and that no two expected
 blocks of one alternative overlap at the output. In the ``step`` run it also
-asserts that the unwrap acts, with a nonzero quadrant on some words, and prints
-how many.
+asserts that the unwrap acts, with a nonzero quadrant on some words, and that
+the output rotation of a turned axis goes beyond 8 bits in both directions, and
+prints how often.
 
 Vector format
 ~~~~~~~~~~~~~
@@ -98,6 +99,7 @@ line                 meaning
 ``rw H``             shift the 63-bit setting H in (69 bits, bit 0 first, bits
                      [68:63] zero), then one cycle of ``ring_update``
 ``ru``               one cycle of ``ring_update`` alone
+``rk``               one cycle of ``ring_capture`` alone, with no shift
 ``rc E M``           one cycle of ``ring_capture``, then 69 shifts reading
                      ``ring_out`` before each. The read value must equal E in
                      the bits set in M (69 bits each)
@@ -154,7 +156,8 @@ move the traffic.
   wait for the next drain. The generator keeps starts out of that span.
 * The core takes a request only once its last applied setting has reached every
   unit, and the windows above then count from that time instead of the update
-  edge.
+  edge. This holds after a ring reset too, but a refused setting is then
+  expected from the update on, because the slice may refuse it at once.
 * The request closes within 10 ring cycles after the core's acknowledge. A
   same-k setting is acknowledged once the first block that uses it has left the
   outputs, and a setting applied on a drained slice at once, so an update about
@@ -178,7 +181,7 @@ Runs
 
 Every run starts with ``cr 4``, ``rr 2 3`` and 12 idle cycles. A ring write
 takes about 750 core cycles, so a setting written at the start is in use from
-about cycle 870. Each run is about 500 to 4,000 core cycles long.
+about cycle 870. Each run is about 500 to 6,000 core cycles long.
 
 .. list-table::
    :header-rows: 1
@@ -222,14 +225,25 @@ about cycle 870. Each run is about 500 to 4,000 core cycles long.
        edge after release (d) and a block after it, then an idle core reset
        with a block on e3. ``ru`` then applies the held setting again, and the
        capture before any block starts shows ``defaults`` and the held
-       setting.
-     - DR-5, DR-9
+       setting. After a second idle core reset a capture reads HOLD with
+       ``defaults`` set, and the ``ru`` after it copies the emptied shift
+       register, so the core refuses it and the blocks after it keep the
+       defaults. The last capture shows a zero HOLD with ``refused`` and
+       ``defaults``.
+     - DR-5, DR-9, DR-16
    * - ``ring_reset``
      - A k-changing setting held open by sustained traffic, then a ring reset.
        Blocks after the next drain keep k = 8. A capture on ring edge 3 after
        the reset returns the hold registers with every status bit 0, and one
-       on edge 2 after a second ring reset reads zeros.
-     - DR-5, DR-9
+       on edge 2 after a second ring reset reads zeros. Then P = 64 and
+       k = 239 (E = 982) are applied on an idle slice, and a same-k setting S1
+       is applied at the first block start after its 64-cycle span. A ring
+       reset 7 cycles into that block drops the request, and a setting S2 is
+       written at once. Its update comes about 180 cycles before S1 has
+       reached every unit, and the three blocks that start in that time must
+       keep S1. Blocks around S2's own span are two-way, and the capture at
+       the end shows S2 in the hold registers.
+     - DR-5, DR-9, DR-17
    * - ``idle_reset``
      - Default traffic ending with a malformed block and stray words, an idle
        gap, a core reset with no traffic, then blocks checked exactly.
@@ -241,8 +255,12 @@ about cycle 870. Each run is about 500 to 4,000 core cycles long.
        applied on an idle slice, and a ``ru`` 19 ring cycles after it is
        accepted, which the capture shows with ``refused`` clear. Four blocks
        of 257 words with excursions of plus and minus 170 and 200 units
-       follow, and at B = 8 the quadrant is nonzero on 503 of their 1,028
-       words. From B = 10 on, a step one unit above the limit is written
+       follow. In every sixteenth word with a nonzero quadrant one lane is
+       set to the corner of the input range that drives a turned axis of the
+       output rotation past 8 bits, so that the clamp to -127 to 127 acts. At
+       B = 6 the quadrant is nonzero on 452 of the 1,028 words, and 14 words
+       carry such an axis (7 above 127 and 7 below -128). From B = 10 on, a
+       step one unit above the limit is written
        next and refused, and a last capture shows ``refused``. Below B = 10
        no 5-bit step lies above the limit, so the refusal is not tested.
      - DR-10
@@ -273,6 +291,12 @@ about cycle 870. Each run is about 500 to 4,000 core cycles long.
        shows ``overflow``, ``short_block`` and ``refused``.
      - none
 
+``rc`` always shifts the register out, so a capture followed by an update on a
+later edge, with no shift between, is written as ``rk``. In ``core_reset`` it
+follows an idle core reset. The update then applies HOLD again, the blocks after
+it take the held setting, and the last capture shows it with ``defaults``
+clear.
+
 The DR-1 check was seen to fail on a bad input. With the generator's grid set
 to odd multiples of 16, the ``corners`` run stopped with 198 words that did not
 re-slice, among them the corner blocks at 45 and 135 degrees. The unwrap check
@@ -285,7 +309,13 @@ left the outputs failed the ``step`` run at its first capture, with ``pending``
 and ``refused`` set. The ``overflow`` run was seen to fail on two RTL mutants.
 In one the dropped pilots stay in the queue, so the k change waits past its gap.
 In the other the refused setting is written into the busy bank, and the old
-blocks lose test phase 0.
+blocks lose test phase 0. An RTL copy that clamps a turned axis at -128, as an
+unturned one, failed ``step`` with 6 errors, the first an output of ``80``
+where ``81`` was expected, while the ``step`` vectors without full-scale
+symbols passed on it. An RTL copy whose setting check does not wait for the
+busy bank failed ``ring_reset`` at the first block after S2's update, and the
+other eleven runs passed on it. With ``rk`` removed from ``core_reset``, the
+bench failed at the first block after the update.
 
 Own checks
 ----------

@@ -100,7 +100,7 @@ module cpr_slice_tb;
   end
 
   // STIMULUS
-  // ops: w word, i idle, c core reset, R ring reset, W ring write, U update, C capture
+  // ops: w word, i idle, c core reset, R ring reset, W ring write, U update, C capture, K capture alone
   byte         stim_op[$];
   longint      stim_count[$];
   logic [71:0] stim_first[$];
@@ -215,6 +215,9 @@ module cpr_slice_tb;
         ring_cycles += 72;
       end else if (op == "ru") begin
         stim_op.push_back("U");
+        ring_cycles += 3;
+      end else if (op == "rk") begin
+        stim_op.push_back("K");
         ring_cycles += 3;
       end else if (op == "rc") begin
         fields = $sscanf(line, "rc %h %h", first, second);
@@ -401,6 +404,12 @@ module cpr_slice_tb;
           ring_update = 1'b1;
           ring_step();
           ring_update = 1'b0;
+        end
+
+        "K": begin
+          ring_capture = 1'b1;
+          ring_step();
+          ring_capture = 1'b0;
         end
 
         "C": begin

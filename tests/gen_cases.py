@@ -47,6 +47,46 @@ def nearest_point(value):
     return level if value >= 0 else -level
 
 
+def rotation_sums(symbol, phase):
+    """Rounded I and Q of rot(symbol, phase) before the 8-bit saturation."""
+    i, q = symbol
+    sine, cosine = model.sincos(phase)
+    return model.rnd(i * cosine + q * sine), model.rnd(q * cosine - i * sine)
+
+
+def turned_axes(quadrant):
+    """Axes of rot(y, theta*) that the quadrant turn negates, 0 for I and 1 for Q."""
+    return ((), (0,), (0, 1), (0, 1))[quadrant]
+
+
+FULL_SCALE = tuple((i, q) for i in (127, -128) for q in (127, -128))
+
+
+def full_scale(setting, test_phase_count, every):
+    """Word rewrite that puts one lane of every `every`-th turned data word at a corner of the input range,
+    picked so that a turned axis of its output rotation overflows 8 bits, alternately up and down."""
+    def adjust(words):
+        words = list(words)
+        coarse, derotated = model.coarse_block(words, setting)
+        selected = model.search_block(derotated, setting, test_phase_count)
+        for w, (theta, _, quadrant) in enumerate(selected):
+            if w % setting.spacing == 0 or quadrant == 0 or w % every:
+                continue
+            lane = (w // every) % model.LANES
+            sign = 1 if (w // every) % 2 else -1
+            axes = turned_axes(quadrant)
+
+            def reach(symbol):
+                sums = rotation_sums(model.rot(symbol, coarse[w][lane]), theta)
+                return max(sign * sums[axis] for axis in axes)
+
+            symbols = model.unpack_word(words[w])
+            symbols[lane] = max(FULL_SCALE, key=reach)
+            words[w] = model.pack_word(symbols)
+        return words
+    return adjust
+
+
 @dataclass
 class Channel:
     rng: random.Random
@@ -120,6 +160,7 @@ class Block:
     corner: bool = False
     unwrap: bool = False
     lost: bool = False         # may lose its pilots to a full queue
+    saturate: bool = False     # carries full-scale symbols for the turned-axis clamp
     kind: str = "x"
     settings: list = field(default_factory=list)
 
@@ -193,16 +234,22 @@ class Run:
         return self.channel.send(transmitted, **send), transmitted
 
     def block(self, length, spacing, data="shaped", cut=None, gap=0, corner=False, unwrap=False, lost=False,
-              **send):
+              adjust=None, during=None, **send):
         """Drive one block. With `cut`, only its first words carry the block's flags, and the rest follow
-        `gap` idle cycles later as stray words."""
+        `gap` idle cycles later as stray words. `adjust` may rewrite the received words, and `during`
+        is a word index and an action taken after that word."""
         words, transmitted = self.plan(length, spacing, data, **send)
+        if adjust is not None:
+            words = adjust(words)
         sent = words if cut is None else words[:cut]
-        block = Block(self.cycle, sent, words, spacing, transmitted, corner=corner, unwrap=unwrap, lost=lost)
+        block = Block(self.cycle, sent, words, spacing, transmitted, corner=corner, unwrap=unwrap, lost=lost,
+                      saturate=adjust is not None)
         block.malformed = not model.well_formed(len(sent), spacing)
         self.blocks.append(block)
         for index, word in enumerate(sent):
             self.emit(1, index == 0, word)
+            if during is not None and index == during[0]:
+                during[1]()
         if cut is not None and gap:
             self.idle(gap)
             for word in words[cut:]:
@@ -262,6 +309,11 @@ class Run:
 
     def ring_capture(self):
         return self.ring("rc")
+
+    def ring_capture_alone(self):
+        command = self.ring("rk")
+        self.lines[command.line] = "rk"
+        return command
 
     def start(self):
         self.core_reset(4)
@@ -336,10 +388,16 @@ class Run:
         settled = (-INFINITY, -INFINITY)
         fell = False               # the last applied request fell before its setting reached every unit
         shift = 0
+        hold = None
 
         for command in self.commands:
             if command.kind in ("rr", "rc"):
                 shift = 0
+                continue
+            if command.kind == "rk":
+                if hold is None:
+                    raise AssertionError(f"{self.name}: capture at line {command.line} loads an unknown HOLD")
+                shift = hold
                 continue
             if command.kind == "rw":
                 shift = command.args[0].pack()
@@ -358,22 +416,22 @@ class Run:
                 command.refused = True
                 self.ring_refused.append(command)
                 continue
+            hold = shift
 
-            # The core takes the request only once its last applied setting has reached every unit. After a
-            # ring reset in that span the slice may take it at once, so the window starts at the update.
+            # The core takes the request only once its last applied setting has reached every unit, so no
+            # block sees a third setting. After a ring reset in that span the slice may refuse it at once.
             begin = (max(update_low, settled[0]), max(update_high, settled[1]))
-            if fell:
-                begin = (update_low, begin[1])
+            verdict = update_low if fell else begin[0]
             staged = Setting.unpack(shift)
             current = self.applied_setting(*begin)
             dropped = min((edge for edge in ring_resets if edge > update_high), default=INFINITY)
 
             # core side: refused, at the next block start, or after a drain
             if not model.accepted(staged, self.test_phase_count):
-                self.status[model.STATUS_REFUSED].append(Change(begin[0], begin[1] + UPDATE_REACH, 1))
-                close = (begin[0] + 1, begin[1] + UPDATE_REACH + ACK_RING_CYCLES * RING_IN_CORE)
+                self.status[model.STATUS_REFUSED].append(Change(verdict, begin[1] + UPDATE_REACH, 1))
+                close = (verdict + 1, begin[1] + UPDATE_REACH + ACK_RING_CYCLES * RING_IN_CORE)
                 requests.append(Change(*close, None))
-                self.check_resets(begin[0], begin[1] + UPDATE_REACH)
+                self.check_resets(verdict, begin[1] + UPDATE_REACH)
                 continue
             if not model.needs_drain(current, staged):
                 window = (begin[0] - MARGIN, begin[1] + UPDATE_REACH + MARGIN)
@@ -533,6 +591,8 @@ class Run:
                 return hold
             if command.kind in ("rr", "rc"):
                 shift = 0
+            elif command.kind == "rk":
+                shift = hold
             elif command.kind == "rw":
                 shift = command.args[0].pack()
             if command.kind in ("rw", "ru") and not command.refused:
@@ -564,6 +624,7 @@ class Run:
                 self.lines[command.line] = f"rc {command.expect:018X} {command.mask:018X}"
         self.check_corners()
         self.check_unwrap()
+        self.check_turned_saturation()
 
     def alternatives(self, block):
         result = []
@@ -617,6 +678,27 @@ class Run:
         if turned == 0:
             raise AssertionError(f"{self.name}: the unwrap never acts in {len(checked)} blocks")
         self.notes.append(f"q != 0 on {turned} of {words} words at s = {checked[0].settings[0].step}")
+
+    def check_turned_saturation(self):
+        """Blocks that carry full-scale symbols must overflow a turned axis at the output rotation, both ways."""
+        checked = [block for block in self.blocks if block.saturate]
+        if not checked:
+            return
+        high = low = words = 0
+        for block in checked:
+            assert block.kind == "x" and len(block.settings) == 1, f"{self.name}: block {block.start}"
+            setting = block.settings[0]
+            _, derotated = model.coarse_block(block.full, setting)
+            selected = model.search_block(derotated, setting, self.test_phase_count)
+            for symbols, (theta, _, quadrant) in zip(derotated, selected):
+                sums = [rotation_sums(y, theta)[axis] for y in symbols for axis in turned_axes(quadrant)]
+                high += sum(value > 127 for value in sums)
+                low += sum(value < -128 for value in sums)
+                words += any(value > 127 or value < -128 for value in sums)
+        if high == 0 or low == 0:
+            raise AssertionError(f"{self.name}: turned axes overflow {high} times above 127 and {low} times "
+                                 f"below -128")
+        self.notes.append(f"turned axis beyond 8 bits in {words} words, {high} above 127 and {low} below -128")
 
     def write(self, folder, command_line):
         header = f"# generated by tests/gen_cases.py ({command_line}), do not edit"
@@ -748,6 +830,19 @@ def core_reset(test_phase_count):
     capture = run.ring_capture()
     run.idle_until(capture.edge()[1] + 2)
     run.traffic(run.update_window(again)[1] + 150, 16)
+
+    # HOLD again after an idle core reset. A capture cycle alone puts HOLD back in SR, and the update
+    # on a later edge applies it.
+    run.idle(80)
+    run.core_reset(4)
+    run.ring_capture_alone()
+    repeat = run.ring_update()
+    run.idle(20)
+    run.traffic(run.update_window(repeat)[0], 16)
+    run.idle_until(run.update_window(repeat)[1])
+    run.traffic(run.cycle + 200, 16)
+    run.ring_capture()
+    run.idle(20)
     return run
 
 
@@ -766,6 +861,36 @@ def ring_reset(test_phase_count):
     run.ring_reset(2, 2)
     run.ring_capture()
     run.traffic(run.cycle + 100, 16)
+
+    # The largest residency at P = 64 keeps a setting in flight for longer than a ring reset and a write.
+    deep = Setting(spacing_code=3, residency=239)
+    first = replace(deep, window_code=3, step=6, prior_36=3, prior_60=8, prior_84=16)
+    second = replace(deep, window_code=5, step=5, prior_12=1, prior_84=12)
+    assert model.accepted(deep, test_phase_count) and deep.buffer_delay + deep.spacing == model.ADDRESS_WORDS
+    assert not model.needs_drain(deep, first) and not model.needs_drain(first, second)
+    base = run.ring_write(deep)
+    run.traffic(base.update[0] - 150, 16)
+    run.idle_until(base.update[1] + UPDATE_REACH + 2 * MARGIN)
+
+    # no start near the first update, so that the block after it certainly takes the setting
+    early = run.ring_write(first)
+    run.traffic(early.update[0] - MARGIN - 2 * deep.spacing - 2, 64, pilots=(1, 2))
+    run.idle_until(early.update[1] + UPDATE_REACH + MARGIN + 1)
+    applied = run.cycle
+    commands = []
+
+    # The reset drops the request before the setting has reached every unit, and the next update
+    # must wait for it. Starts keep coming, so a block would show a setting taken early.
+    def reset_and_write():
+        commands.append(run.ring_reset(2, 3))
+        commands.append(run.ring_write(second))
+
+    run.block(deep.spacing + 1, 64, during=(2 * MARGIN, reset_and_write))
+    late = commands[-1]
+    run.traffic(late.update[1] + MARGIN, 64, pilots=(1, 2))
+    run.traffic(applied + deep.latency + UPDATE_REACH + 400, 64, pilots=(1,))
+    run.ring_capture()
+    run.idle(20)
     return run
 
 
@@ -795,9 +920,10 @@ def step(test_phase_count):
     run.ring_update()
     run.ring_capture()
 
-    # bumps past both edges of the search
+    # bumps past both edges of the search, with full-scale symbols on turned words
+    clip = full_scale(wide, test_phase_count, every=16)
     for excursion in (170, -170, 200, -200):
-        run.block(257, 256, unwrap=True, excursion=excursion)
+        run.block(257, 256, unwrap=True, excursion=excursion, adjust=clip)
 
     # Only from B = 10 on does the 5-bit step reach past the span limit.
     if largest < 31:
@@ -935,6 +1061,7 @@ STIM_PATTERNS = (
     re.compile(r"rr [1-9][0-9]* [0-9]+"),
     re.compile(r"rw [0-7][0-9A-F]{15}"),
     re.compile(r"ru"),
+    re.compile(r"rk"),
     re.compile(r"rc [0-9A-F]{18} [0-9A-F]{18}"),
     re.compile(r"end"),
 )
