@@ -317,6 +317,34 @@ busy bank failed ``ring_reset`` at the first block after S2's update, and the
 other eleven runs passed on it. With ``rk`` removed from ``core_reset``, the
 bench failed at the first block after the update.
 
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks run the twelve runs above. At R8 they
+reached 99.5% of the RTL's lines and 98.1% of its branches, and caught 29 of the
+30 mutants drawn over all modules and 18 of the 20 drawn in control logic,
+against bars of 26 and 14. Three mutants survive. We compared the RTL with a
+patched copy of each on all twelve runs, cycle by cycle, and found no valid
+output word that differs.
+
+* ``cpr_pilot_queue.sv:70``, a bit of ``keep_ptr`` stuck at 0, marks up to two
+  free entries just behind the keep pointer as used. A valid word only reads
+  entries from the keep pointer up to about 15 ahead of it, so the stale entries
+  are never consulted for one, and only the outputs while ``sym_out_valid`` is
+  low differ.
+* ``cpr_pilot_queue.sv:104``, ``write_entry`` of entry 1 stuck at 1, rewrites that
+  entry's bank on a measure or a last-pilot mark. For a block of 9 or more words
+  the bank it writes is the block's own, and otherwise the block is a
+  single-pilot malformed one whose data is not specified. It can clear the
+  bank-busy flag a few cycles early, which moves an acknowledge only.
+* ``cpr_derotator.sv:27``, the derotator's clock-gate enable stuck at 1, keeps
+  stale words moving after a block ends. Only ``sym_out_data`` and
+  ``sym_out_phase`` change, and only while ``sym_out_valid`` is low.
+
+The specification leaves the data outputs unspecified while ``sym_out_valid`` is
+low, so no run can tell the first and third from the RTL, and the design is not
+changed to remove them.
+
 Own checks
 ----------
 
