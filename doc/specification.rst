@@ -428,10 +428,12 @@ bit         name           set by
 Sticky bits are set in the core and cleared only by a core reset, except the
 ring's own ``refused`` copy for an update while a request is open, which only a
 ring reset clears. A same-k setting waits for a block start, so with no further
-block it stays pending, and every ``ring_update`` meanwhile is refused. The core bits reach the ring through synchronizers, so a bit that
-the core sets can be captured up to four ring cycles later. After a ring reset
-the synchronizers start empty, so a capture on the third or fourth edge after
-its release reads the core's bits as 0.
+block it stays pending, and every ``ring_update`` meanwhile is refused.
+
+The core bits reach the ring through synchronizers, so a bit that the core sets
+can be captured up to four ring cycles later. After a ring reset the
+synchronizers start empty, so a capture on the third or fourth edge after its
+release reads the core's bits as 0.
 
 Clocks, resets and modes
 ------------------------
