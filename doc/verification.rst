@@ -320,8 +320,8 @@ bench failed at the first block after the update.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks run the twelve runs above. At R8 they
-reached 99.5% of the RTL's lines and 98.1% of its branches, and caught 29 of the
+Sign-off's coverage and mutant checks run the twelve runs above. At R9 they
+reached 99.5% of the RTL's lines and 98.3% of its branches, and caught 29 of the
 30 mutants drawn over all modules and 18 of the 20 drawn in control logic,
 against bars of 26 and 14. Three mutants survive. We compared the RTL with a
 patched copy of each on all twelve runs, cycle by cycle, and found no valid

@@ -33,3 +33,9 @@ Not applicable, with the command's reasons: ``antenna`` (the kit has no antenna 
 
 Three mutants survive, within the bars (29 of 30 and 18 of 20). Each changes only outputs while
 ``sym_out_valid`` is low, or the timing of an acknowledge, as the verification note explains.
+
+R9 repeated the same from a fresh clone of commit 3d5385f, after the ``core_reset``,
+``ring_reset`` and ``step`` runs were extended to cover DR-16, DR-17 and the turned-axis clamp and
+the bench learned to read a capture cycle alone. The layout and every layout and timing figure came
+out as in R8, the verdict was again SIGNOFF PASS with 29 checks passed, and every own check passed.
+Branch coverage rose from 98.1% to 98.3%, and the mutants caught stayed at 29 of 30 and 18 of 20.

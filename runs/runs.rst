@@ -17,6 +17,7 @@ R5      first routed pass, B = 6            9ba8813    routed       +28.9      0
 R6      first full sign-off run             86096c4    sign-off     +34.7      0        +9.0     0         0      9,252
 R7      rebalanced refine path, sign-off    ef24195    sign-off     +37.1      0        +7.5     0         0      9,423
 R8      sign-off from a clean checkout      1b5de1b    sign-off     +37.1      0        +7.5     0         0      9,423
+R9      R8 again with the extended runs     3d5385f    sign-off     +37.1      0        +7.5     0         0      9,423
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -26,7 +27,7 @@ Records
 * R5: "First routed pass"
 * R6: "First full sign-off run"
 * R7: "Rebalanced refine path, second sign-off run"
-* R8: "Sign-off from a clean checkout"
+* R8 and R9: "Sign-off from a clean checkout"
 
 ``runs/signoff.csv`` holds the main figures of R7 as the sign-off command's ``--record`` wrote
 them, and its ``record`` check holds later runs to them.
