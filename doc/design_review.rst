@@ -8,7 +8,9 @@ the plan. The plan was then fixed, and each row names the bench run or flow run
 that covers the fix. The specification that followed changed the architecture
 in places (the pilot lead, the refine stage split), so it was reviewed again in
 the same way from the requirements and the specification alone. Its findings
-are DR-13 to DR-22. Bench runs are named by their ``+test=`` value and are
+are DR-13 to DR-22. A later review of the plan against the requirements gave
+DR-23 to DR-27. Each was run as a directed case on the design as it stood, and
+only DR-24 failed there. Bench runs are named by their ``+test=`` value and are
 described in the verification note.
 
 .. list-table::
@@ -179,8 +181,10 @@ described in the verification note.
      - 33 one-word blocks at the defaults fill the pilot queue, and the next
        well-formed block loses its first pilot.
      - medium
-     - The specification states that neighbours stay exact only while the queue
-       does not overflow, and that a dropped pilot makes its block malformed.
+     - First, the specification stated that neighbours stay exact only while
+       the queue does not overflow. DR-24 then fixed the cause: a block without
+       a second pilot gives its entry back, so no traffic overflows the queue
+       inside the envelope.
      - ``overflow`` in part: at P = 32 and k = 100 forty 1-word blocks
        overflow the queue, the capture shows ``overflow``, and the blocks
        after the drain are exact. The 545-word block that loses its first
@@ -212,3 +216,64 @@ described in the verification note.
      - low
      - Envelope rule ``D + ceil(max(-f, 0) / 4) + P <= 1024``.
      - ``spacing``: k = 192 at P = 256, refused by that rule alone
+   * - DR-23
+     - Block A with W = 8 and block B with W = 1 back to back. If the window
+       switches its taps when B's first word arrives, A's accumulator adds
+       four of A's last words twice and never subtracts three, and the error
+       stays for every later block of that parity.
+     - medium
+     - None needed. Each accumulator is claimed by its block's first word and
+       keeps that block's entering and leaving positions until the block has
+       left the window. The specification now says so.
+     - ``update``: W from 8 to 1 and from 1 to 8 between back-to-back blocks,
+       with about 300 cycles of blocks of both parities after each change
+   * - DR-24
+     - At P = 8 and D = 132, a 9-word block, forty 1-word blocks and a
+       well-formed block back to back. Every start takes a queue entry, the
+       32 entries are full by about cycle 48 and none is freed before cycle
+       132, so the last block loses its pilots.
+     - medium
+     - A block that ends before its second pilot gives its entry back at its
+       end, and a start in that cycle takes it. Such a block leaves with valid
+       low. Blocks that keep entries are no denser than back-to-back blocks of
+       P + 1 words, so the envelope bounds the queue for any traffic. The
+       phase is written to the entry index carried through the correlator.
+     - ``overflow``: at P = 8 and k = 32, a 9-word block, forty 1-word blocks
+       and a 9-word block back to back, the same with idle cycles, and 8-word
+       blocks. The RTL before the fix lost the last block and set
+       ``overflow``
+   * - DR-25
+     - After a capture and a full read-out with zeros shifted in, a core reset
+       and a second ``ring_update`` copy the zeros into HOLD. k = 0 is refused,
+       and the setting is lost.
+     - low-medium
+     - As DR-16. The specification's reset section now gives the recovery as
+       ``ring_capture`` and then ``ring_update`` on a later edge, with no
+       shift between.
+     - ``core_reset``: after a read-out and a core reset, ``rk`` and ``ru``
+       apply HOLD again, and after a later read-out a ``ru`` alone loads zeros
+       and is refused
+   * - DR-26
+     - P = 256 and back-to-back 257-word blocks under S0. S1 applies at block
+       N and S2 is updated a few ring cycles after S1's acknowledge, 257
+       cycles later. Blocks from before N are still in the buffer, so with two
+       setting copies S2 would overwrite S1 before block N is read.
+     - medium
+     - None needed. S1 is acknowledged only once block N's first word has
+       left the outputs, and the core takes no new request before that, so at
+       most two settings are in flight, one in each bank.
+     - ``update``: P = 256 and k = 191 (D = 768, the largest at that P), S2
+       updated 6 cycles after S1's request can close, every block of S0, S1
+       and S2 exact
+   * - DR-27
+     - P = 8, f = 0 and D = 20 = P + 12. The pilot of word 8 is measured about
+       cycle 18, and two cycles are left for the queue read, the
+       interpolation and the sine lookup before word 0 is read.
+     - medium
+     - None needed. The envelope takes G = 16 in the specification, the RTL
+       and the model, and the RTL needs 11 of those cycles. D = 20 is refused
+       at P = 8, and D = 24 is accepted and exact.
+     - ``envelope``: k = 4 refused and k = 5 exact with ``late_pilot`` clear
+       at P = 8 and f = 0. Copies of the RTL and model with a smaller G pass at
+       a lead of 11 and set ``late_pilot`` at 10
+

@@ -51,7 +51,11 @@ back-pressure.
 * Between blocks ``sym_out_valid`` is low, and ``sym_out_data`` and
   ``sym_out_phase`` are not specified.
 * A malformed block leaves as the specification states: valid from its start to
-  its last pilot word, low after it.
+  its last pilot word, low after it. A block that ends before its second pilot
+  (shorter than P + 1 words) leaves with valid low throughout.
+* Malformed blocks never disturb the well-formed blocks around them, however
+  many there are, because a block without a second pilot gives its pilot queue
+  entry back when it ends.
 * The DSP must keep the stream within the setting's envelope. A block shorter
   than P + 1 or 9 words is malformed.
 
@@ -96,7 +100,8 @@ The status bits, in SR after a capture:
 bit     name           meaning
 ======  =============  =======================================================
 63      late_pilot     sticky, a word needed a pilot not yet measured
-64      overflow       sticky, a pilot found all 32 queue entries in use
+64      overflow       sticky, a pilot found all 32 queue entries in use,
+                       which the envelope rules out
 65      short_block    sticky, a malformed block or a word outside any block
 66      refused        sticky, a setting outside the envelope, or an update
                        while a request was open

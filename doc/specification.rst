@@ -95,16 +95,18 @@ A block that is shorter than P + 1 or 9 words, or does not end on a pilot word,
 is malformed. The slice then does the following.
 
 * It raises the sticky status bit ``short_block``.
-* The block ends at its last pilot word. Its words from the block start to that
-  pilot leave with ``sym_out_valid`` high and ``sym_out_start`` on the first,
-  with data and phases that are not specified.
-* Its words after that pilot leave with ``sym_out_valid`` low.
+* A block that reaches its second pilot (position P) ends at its last pilot
+  word. Its words from the block start to that pilot leave with
+  ``sym_out_valid`` high and ``sym_out_start`` on the first, with data and
+  phases that are not specified. Its words after that pilot leave with
+  ``sym_out_valid`` low.
+* A block that ends before position P has no pilot but its first. All of its
+  words leave with ``sym_out_valid`` low, and it holds no pilot queue entry
+  once it has ended.
 * A valid word that belongs to no block (after a gap, or after a reset, with no
   start since) is discarded the same way and also raises ``short_block``.
 * The well-formed blocks before and after it come out exactly as they would
-  without it, as long as the pilot queue does not overflow. A run of many short
-  blocks can fill the queue, and the well-formed blocks among them then lose
-  pilots and are malformed too.
+  without it, however many malformed blocks there are.
 * ``late_pilot`` may also be set by it.
 
 Pilot sequence
@@ -255,6 +257,16 @@ Only symbols are stored. The valid and start flags of each word are rebuilt on
 the read side from the pilot queue. Each of its 32 entries holds a pilot's
 phase, its word address, and whether it is the first or last pilot of its block.
 
+* A pilot takes an entry when it reaches the input registers. Its phase is
+  written into the entry that it was given on the seventh edge after the pilot
+  word was sampled. The entry's index travels with the pilot through the
+  correlator.
+* A block that ends before its second pilot gives its entry back when it ends,
+  and a start in that cycle takes the same entry.
+* Only blocks that reach position P keep entries, and their pilots are never
+  closer than those of back-to-back blocks of P + 1 words, so the envelope
+  below bounds the queue for any mix of well-formed and malformed blocks.
+
 Refine pipeline
 ~~~~~~~~~~~~~~~
 
@@ -296,10 +308,17 @@ The two one-cycle loops are these.
 
 * Window. Each test phase has two accumulators, one for each block parity. Each
   adds the entering word's metric and subtracts the leaving one's, where each
-  word carries its block parity. The parity changes only after a block of at
-  least 9 words. A block that starts after a shorter one reuses and clears that
-  block's accumulator, and the short block's words are marked so that they are
-  never subtracted, which keeps the neighbours exact.
+  word carries its block parity. An accumulator is claimed by a block's first
+  word and takes its entering and leaving positions from that block's window
+  length. It keeps them until the block has left the window, so a change of W
+  between back-to-back blocks (W = 8 and then W = 1) leaves both blocks and the
+  later ones exact.
+* The parity changes only after a block of at least 9 words. A block that
+  starts after a shorter one reuses and clears that block's accumulator, and
+  the short block's words are marked so that they are never subtracted. Note
+  that no block shorter than 9 words reaches the window, because a block is
+  rebuilt only up to its last pilot and a block without a second pilot is not
+  rebuilt, so this rule is a guard.
 * Quadrant unwrap. The residual of one word is needed for the next, so the
   10-bit subtract and the 2-bit quadrant add sit in one cycle. The pick of
   ``theta*`` comes before them, and the four phase sums ``c + r(w)`` are taken
@@ -358,9 +377,13 @@ the pilot lead ``G = 16``:
 
 G covers the correlator, the CORDIC and the interpolator ahead of the read
 stage. A pilot word sampled on edge t gives a phase that the interpolator can
-use for a word read on edge t + G or later. The densest legal pattern carries
-two pilots every P + 1 words, so D + f/4 words hold at most 30 pilots, and two
-entries are left for the pilots being measured.
+use for a word read on edge t + G or later. The phase is in its queue entry
+after edge t + 7 (correlator sums, one cycle for the queue's acceptance, five
+CORDIC stages), and the interpolator needs it by the fourth edge ahead of the
+word's SRAM read, so the RTL needs 11 cycles. The other five are margin. The same G is
+used by the setting check in the RTL and by the reference model. The densest
+legal pattern carries two pilots every P + 1 words, so D + f/4 words hold at
+most 30 pilots, and two entries are left for the pilots being measured.
 
 A setting outside the envelope is refused. The applied setting stays, and the
 sticky bit ``refused`` is set.
@@ -392,9 +415,14 @@ An update crosses into the core by a request and acknowledge handshake.
   slice is drained, the 64-cycle rule above holds for it too. A block that
   starts within those 64 cycles may still take the old setting, and the slice
   is then no longer drained, so the setting waits for the next drain.
-* The request is acknowledged once the setting has reached every unit. The
-  core takes no new request before its last applied setting has reached every
-  unit, so that at most two settings are in flight at any time. A request that
+* The request is acknowledged once the setting has reached every unit, when
+  the first word of the first block that uses it leaves the output registers or
+  the slice has drained. Every word under the setting before has then left the
+  refine path. The core takes no new request before its last applied setting
+  has reached every unit, so that at most two settings are in flight at any
+  time, one for each setting bank. An update that follows the acknowledge at
+  once is therefore applied only after the blocks under the setting before the
+  last have left, however many blocks the buffer holds. A request that
   falls and rises again meanwhile (a ring reset, then a new update) is taken as
   a new request afterwards, and its 64 cycles count from the moment the core
   takes it.
@@ -404,7 +432,7 @@ An update crosses into the core by a request and acknowledge handshake.
   the setting.
 * A pilot that arrives with all 32 queue entries in use is dropped and sets
   ``overflow``, and its block is then malformed. Inside the envelope this cannot
-  happen with well-formed blocks.
+  happen with any traffic, so the bit only guards the queue.
 
 Status bits
 ~~~~~~~~~~~
@@ -455,8 +483,11 @@ ring       ``ring_clk``  10 ns, async  10 ns
   synchronizer can release one edge later in one slice than in the next.
 * A core reset alone clears the data path and the pilot queue, drops every word
   in flight, returns the applied setting to the defaults and sets ``defaults``.
-  The ring keeps its hold registers, so a second ``ring_update`` applies the
-  same setting again.
+  The ring keeps its hold registers. A ``ring_capture`` followed by a
+  ``ring_update`` on a later edge, with no shift between, applies the held
+  setting again, because the capture puts the hold registers back at their load
+  positions. A ``ring_update`` alone copies whatever the shift register holds,
+  which after a read-out is the bits shifted in.
 * A ring reset alone clears the shift register, the request and the ring's
   status copies. It leaves the hold registers and the core's applied setting as
   they are, and the core does not take the dropped request for an update.
@@ -509,15 +540,17 @@ the row grid. The width then follows from the area:
 * The free area is the L's core less the SRAMs and their halos.
 * W is the smallest width at which the counted area fills 53% of the free area.
 
-The outline was frozen with the RTL, at B = 6, from this netlist:
+The outline was frozen with the RTL, at B = 6, and derived again by the same
+rule after the pilot queue learned to give back the entry of a block without a
+second pilot. It is the same, from this netlist:
 
 =========================  ==================
 quantity                   value
 =========================  ==================
-synthesized cell area      7,967.9 um2
-scan growth, 10,575 flops  770.9 um2
-hold-buffer allowance      339.2 um2
-counted area               9,078.0 um2
+synthesized cell area      7,966.1 um2
+scan growth, 10,601 flops  772.8 um2
+hold-buffer allowance      339.7 um2
+counted area               9,078.7 um2
 free area                  17,133.0 um2
 starting utilization       53.0%
 W x H                      159.300 x 180.360 um

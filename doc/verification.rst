@@ -34,7 +34,8 @@ whole block                 ``process_block``, ``run_stream``
 ``process_block`` takes a well-formed block's 64-bit input words and a setting
 and returns one (data, phase) pair per word. ``run_stream`` applies it to a
 cycle stream under one setting and gives the output cycles, with no data for
-the words of a malformed block. The model holds no timing beyond
+the words of a malformed block. A block that ends before its second pilot gives
+no output cycle at all. The model holds no timing beyond
 ``E = 4k + 26``, because the bench checks each block at its own start cycle
 plus E.
 
@@ -69,7 +70,10 @@ The traffic is built as follows.
 The generator asserts the format's invariants on every file it writes. It
 parses each line, checks that every start word has exactly one expected block,
 that an exact block has as many words as were driven, and that no two expected
-blocks of one alternative overlap at the output. In the ``step`` run it also
+blocks of one alternative overlap at the output. It also stops on a malformed
+block that reaches its second pilot under only one of its two settings, and on
+a block that would start inside the window of an update that the run means to
+place inside one long block. In the ``step`` run it also
 asserts that the unwrap acts, with a nonzero quadrant on some words, and that
 the output rotation of a turned axis goes beyond 8 bits in both directions, and
 prints how often.
@@ -126,7 +130,8 @@ p      the block appears whole, as a prefix or not at all, and any word that
        appears matches alternative 0
 =====  =========================================================================
 
-Where NALT is 2, alternative 0 holds the old setting and alternative 1 the new
+A malformed block that ends before its second pilot is d, and a longer one is
+m. Where NALT is 2, alternative 0 holds the old setting and alternative 1 the new
 one. Once a block has matched alternative 1, every later two-way block must
 match it too, so each run has at most one update with two-way blocks.
 
@@ -144,7 +149,9 @@ move the traffic.
 * A setting with the same k, whose pilots can share the queue with those of the
   applied setting, gets two alternatives for every block that starts from its
   ``ring_update`` edge to 64 core cycles after it. Blocks before use the old
-  setting, and blocks after use the new one.
+  setting, and blocks after use the new one. To change a setting between two
+  back-to-back blocks without two-way blocks, the generator stretches the block
+  that spans this window, so that no block starts in it.
 * A setting that changes k, or that fails the queue-sharing rule, waits for a
   drain. We take the slice as possibly drained E - 4 cycles after the last
   valid input word and as certainly drained after E + 8. An idle gap between
@@ -181,7 +188,7 @@ Runs
 
 Every run starts with ``cr 4``, ``rr 2 3`` and 12 idle cycles. A ring write
 takes about 750 core cycles, so a setting written at the start is in use from
-about cycle 870. Each run is about 500 to 6,000 core cycles long.
+about cycle 870. Each run is about 500 to 9,000 core cycles long.
 
 .. list-table::
    :header-rows: 1
@@ -204,33 +211,50 @@ about cycle 870. Each run is about 500 to 6,000 core cycles long.
    * - ``envelope``
      - Both ends of the envelope at P = 8 and k = 8 with back-to-back 9-word
        blocks, first f = +45 (``D = P + ceil(f / 4) + 16``) and then f = -393
-       (``D + ceil(-f / 4) = 15 (P + 1)``). The second change sits exactly on
-       the queue-sharing limit, so it is applied at a block start. Then
-       f = -397 must be refused. The last blocks keep f = -393, and the capture
-       shows ``refused``.
-     - DR-6
+       (``D + ceil(-f / 4) = 15 (P + 1)``). Between them k = 4 at f = 0
+       (D = 20) is refused while the f = +45 blocks go on, and a capture shows
+       ``refused``. The change to f = -393 sits exactly on the queue-sharing
+       limit, so it is applied at a block start. Then f = -397 must be
+       refused, and the blocks keep f = -393. Last, k = 5 at f = 0
+       (``D = 24 = P + 16``) is applied after a drain and carries back-to-back
+       9-word blocks. The last capture shows ``refused`` with ``late_pilot``
+       clear.
+     - DR-6, DR-27
    * - ``short_block``
      - At P = 8 and W = 8, the blocks 9, 1 and 9 words long, a 5-word block
        between well-formed ones, a block with a 3-cycle gap followed by stray
-       words, and a 13-word block that does not end on a pilot. The capture
+       words, and a 13-word block that does not end on a pilot. The 1-word and
+       5-word blocks end before their second pilot and are d. The capture
        shows ``short_block``.
      - DR-7
    * - ``update``
      - A same-k setting written in mid-traffic with two-way blocks around it,
        then ``ru`` while the request is still open. The capture shows
-       ``refused`` and the first setting in the hold registers.
-     - DR-5
+       ``refused`` and the first setting in the hold registers. Then W goes
+       from 4 to 8, from 8 to 1 and back to 8, each update inside a long block,
+       so that the last block under the old W and the first under the new one
+       are back to back. Then P = 256 and k = 191 (D = 768) is applied after a
+       drain, with back-to-back 257-word blocks. A same-k setting S1 is
+       applied at the fifth of them, and S2 is shifted in while blocks under
+       both settings are in the buffer. Its update comes 6 cycles after the
+       latest close of S1's request, and S2 is applied four blocks after S1.
+       The three settings differ in offset, step, W and prior, and the
+       generator asserts that each of these blocks comes out differently under
+       the other two. The last capture shows S2 in the hold registers.
+     - DR-5, DR-23, DR-26
    * - ``core_reset``
      - A core reset in the middle of a block (p blocks), a start on the second
        edge after release (d) and a block after it, then an idle core reset
        with a block on e3. ``ru`` then applies the held setting again, and the
        capture before any block starts shows ``defaults`` and the held
-       setting. After a second idle core reset a capture reads HOLD with
-       ``defaults`` set, and the ``ru`` after it copies the emptied shift
-       register, so the core refuses it and the blocks after it keep the
-       defaults. The last capture shows a zero HOLD with ``refused`` and
+       setting. That capture shifts zeros in. After a second idle core reset,
+       ``rk`` and ``ru`` apply the held setting again, which the blocks after
+       them and the next capture show. That capture leaves zeros too, and
+       after a third idle core reset a ``ru`` alone copies them into the hold
+       registers. The core refuses k = 0, the blocks after it keep the
+       defaults, and the last capture shows a zero HOLD with ``refused`` and
        ``defaults``.
-     - DR-5, DR-9, DR-16
+     - DR-5, DR-9, DR-16, DR-25
    * - ``ring_reset``
      - A k-changing setting held open by sustained traffic, then a ring reset.
        Blocks after the next drain keep k = 8. A capture on ring edge 3 after
@@ -276,25 +300,30 @@ about cycle 870. Each run is about 500 to 6,000 core cycles long.
        f = +48 at P = 8. The second setting keeps k but fails the
        queue-sharing rule against the first (161 words against 135), so it
        waits while P = 16 traffic with gaps of up to 40 cycles goes on past
-       its update, and it is applied in an idle gap of E + 30 cycles.
+       its update, and it is applied in an idle gap of E + 30 cycles. Last,
+       f = -6 at P = 16 is applied in an idle gap. The second word of each
+       block then straddles its first pilot, and the pilot two ahead is not
+       yet measured when that word is read. The capture shows ``late_pilot``
+       clear.
      - DR-6
    * - ``overflow``
      - P = 32 and k = 100 with f = +96 and a drift of 0.1 units per symbol,
        which leaves most words on test phase 0. A same-k setting is applied
        at a block start, and a ring reset follows while the old blocks are
        still in the buffer. The ``ru`` after it loads the cleared shift
-       register and is refused. Then forty 1-word blocks fill the pilot
-       queue, and a 545-word block after them loses its first pilot. Both are
-       p from the thirty-first 1-word block on, with their words unchecked. A
-       k change taken meanwhile is applied in the idle gap after the long
-       block, once the rest of its pilots have been dropped. The capture
-       shows ``overflow``, ``short_block`` and ``refused``.
-     - none
+       register and is refused. A change to P = 8 and k = 32 (D = 132) is
+       taken while P = 32 traffic goes on and is applied in the idle gap
+       after it. Then a 9-word block, forty 1-word blocks and a 9-word block
+       follow back to back, then the same with one idle cycle between the
+       1-word blocks, then forty 8-word blocks between 9-word blocks. The
+       short blocks are d and every well-formed block is checked exactly. The
+       capture shows ``short_block`` and ``refused`` with ``overflow`` clear.
+     - DR-24
 
 ``rc`` always shifts the register out, so a capture followed by an update on a
 later edge, with no shift between, is written as ``rk``. In ``core_reset`` it
 follows an idle core reset. The update then applies HOLD again, the blocks after
-it take the held setting, and the last capture shows it with ``defaults``
+it take the held setting, and the capture after them shows it with ``defaults``
 clear.
 
 The DR-1 check was seen to fail on a bad input. With the generator's grid set
@@ -306,16 +335,65 @@ acts in 4 blocks"). With the queue-sharing rule left out of the model, the
 update's 64-cycle span, which the model had given the new setting. An RTL copy
 that acknowledged a setting on a drained slice only after the next block had
 left the outputs failed the ``step`` run at its first capture, with ``pending``
-and ``refused`` set. The ``overflow`` run was seen to fail on two RTL mutants.
-In one the dropped pilots stay in the queue, so the k change waits past its gap.
-In the other the refused setting is written into the busy bank, and the old
-blocks lose test phase 0. An RTL copy that clamps a turned axis at -128, as an
+and ``refused`` set. An RTL copy that clamps a turned axis at -128, as an
 unturned one, failed ``step`` with 6 errors, the first an output of ``80``
 where ``81`` was expected, while the ``step`` vectors without full-scale
 symbols passed on it. An RTL copy whose setting check does not wait for the
 busy bank failed ``ring_reset`` at the first block after S2's update, and the
 other eleven runs passed on it. With ``rk`` removed from ``core_reset``, the
 bench failed at the first block after the update.
+
+The first part of the ``overflow`` run, up to its change to k = 32, is
+unchanged, and it was seen to fail on an RTL mutant that writes the refused
+setting into the busy bank, so that the old blocks lose test phase 0. We did
+not run that mutant on the present vectors. We ran the short blocks on the RTL
+from before short blocks gave their queue entries back. That RTL failed at the
+first 1-word block, which it still sends out as one valid word, and
+``short_block`` failed the same way. With the expectation of that time
+(such a block leaves as one unchecked word) it still failed ``overflow``. The
+capture read ``overflow`` set, and the 9-word block after the forty
+back-to-back 1-word blocks never appeared, nor did any well-formed block up to
+the next variant. The variant with idle cycles failed the same way. The
+variant with 8-word blocks, which hold fewer entries at a time, passed. The
+present RTL passes all twelve runs.
+
+A mutant of the late-pilot check that asks for the pilot two ahead of a word
+whose first lane lies before its block's first pilot (``span_interp0`` inverted
+in ``need2``) survived the other runs. The last part of ``offset`` was written
+for it, and the mutant failed there, with ``late_pilot`` set in the capture.
+
+The generator's newer checks each stopped it on a bad input. A 9-word block in
+the update window between P = 16 and P = 8 gave "has a second pilot under one
+setting only". Traffic started inside a same-k update window gave "starts in
+the window". With the third P = 256 setting of ``update`` made equal to the
+second it stopped with "is the same under two settings", and with k = 6 in
+place of k = 5 the ``envelope`` run stopped at its ``D = P + G`` assertion.
+
+Pilot lead
+~~~~~~~~~~
+
+The specification reserves G = 16 cycles for the pilot lead and states that the
+RTL needs 11. We measured the need in copies of the RTL and the model in which
+G was lowered to 8 (the constant of the setting check in ``cpr_config.sv`` and
+``PILOT_LEAD`` in the model). Each run applied one setting at P = 8 on an idle
+slice, then sent 400 cycles of back-to-back 9-word blocks and 200 cycles of
+blocks of 9 to 25 words, and ended with a capture. The lead is
+``D - P - ceil(f / 4)``.
+
+====  ===================================  ===================================
+lead  settings (k, f)                      result
+====  ===================================  ===================================
+12    (4, 0), (5, 13), (5, 16)             pass
+11    (5, 17), (5, 20), (6, 36)            pass
+10    (5, 21)                              ``late_pilot`` set, data exact
+10    (5, 24), (6, 40)                     ``late_pilot`` set, 6 and 4 blocks
+                                           of 17 or 25 words wrong
+9     (5, 25), (5, 28)                     ``late_pilot`` set, 8 blocks wrong
+8     (3, 0)                               ``late_pilot`` set, 56 blocks wrong
+====  ===================================  ===================================
+
+The RTL therefore needs exactly 11 cycles, and G = 16 leaves 5. These runs are
+not among the twelve.
 
 Coverage and mutants
 --------------------

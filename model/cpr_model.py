@@ -371,7 +371,12 @@ def well_formed(length, spacing):
 
 
 def output_words(length, spacing):
-    """Words that leave valid for a block of `length` gap-free words, up to its last pilot."""
+    """Words that leave valid for a block of `length` gap-free words, up to its last pilot.
+
+    A block that ends before its second pilot leaves with no valid word.
+    """
+    if length <= spacing:
+        return 0
     return 1 + spacing * ((length - 1) // spacing)
 
 
@@ -435,7 +440,8 @@ def split_blocks(stream):
 def run_stream(stream, setting, test_phase_count):
     """Output cycles of a stream under one setting, as {cycle: (start, data, phase)}.
 
-    Data and phase are None for the words of a malformed block.
+    Data and phase are None for the words of a malformed block, and a block without a second pilot
+    has no output cycles.
     """
     latency = setting.latency
     outputs = {}

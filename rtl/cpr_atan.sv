@@ -5,7 +5,9 @@ module cpr_atan (
   input  logic        in_valid,
   input  logic [11:0] x,
   input  logic [11:0] y,
+  input  logic [4:0]  in_tag,
   output logic        out_valid,
+  output logic [4:0]  out_tag,
   output logic [9:0]  phase,
   output logic        busy
 );
@@ -32,6 +34,7 @@ module cpr_atan (
   logic [STAGES-1:0][13:0]       x_stage;
   logic [STAGES-1:0][13:0]       y_stage;
   logic [STAGES-1:0][13:0]       z_stage;
+  logic [STAGES-1:0][4:0]        tag_stage;
   logic [STAGES-1:0][13:0]       x_next;
   logic [STAGES-1:0][13:0]       y_next;
   logic [STAGES-1:0][13:0]       z_next;
@@ -106,9 +109,11 @@ module cpr_atan (
     x_stage <= x_next;
     y_stage <= y_next;
     z_stage <= z_next;
+    tag_stage <= {tag_stage[STAGES-2:0], in_tag};
   end
 
   assign out_valid = valid[STAGES-1];
+  assign out_tag = tag_stage[STAGES-1];
   assign busy = |valid;
   assign phase = z_stage[STAGES-1][13:4];
 

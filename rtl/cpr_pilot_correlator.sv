@@ -6,8 +6,10 @@ module cpr_pilot_correlator (
   input  logic        pilot,         // pilot word in the input register
   input  logic        pilot_start,   // it is the first word of its block
   input  logic        accept,        // the queue has taken it
+  input  logic [4:0]  index,         // queue entry that it was given
   input  logic [63:0] data,
   output logic        phase_valid,
+  output logic [4:0]  phase_index,
   output logic [9:0]  phase
 );
 
@@ -56,6 +58,7 @@ module cpr_pilot_correlator (
 
   logic [11:0] x_q;
   logic [11:0] y_q;
+  logic [4:0]  index_q;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -68,6 +71,7 @@ module cpr_pilot_correlator (
   always_ff @(posedge gated_clk) begin
     x_q <= x_sum;
     y_q <= y_sum;
+    index_q <= index;
   end
 
   // ANGLE
@@ -77,7 +81,9 @@ module cpr_pilot_correlator (
     .in_valid  (measure),
     .x         (x_q),
     .y         (y_q),
+    .in_tag    (index_q),
     .out_valid (phase_valid),
+    .out_tag   (phase_index),
     .phase     (phase),
     .busy      (atan_busy)
   );

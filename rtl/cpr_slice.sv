@@ -150,8 +150,10 @@ module cpr_slice #(
   );
 
   // PILOT PATH
-  logic                pilot_room;
+  logic                pilot_accept;
+  logic [4:0]          pilot_index;
   logic                pilot_valid;
+  logic [4:0]          pilot_phase_index;
   logic [9:0]          pilot_phase;
   logic [5:0]          keep_ptr;
   logic                queue_empty;
@@ -169,9 +171,11 @@ module cpr_slice #(
     .scan_en     (scan_en),
     .pilot       (in_pilot),
     .pilot_start (in_start),
-    .accept      (pilot_room),
+    .accept      (pilot_accept),
+    .index       (pilot_index),
     .data        (in_data),
     .phase_valid (pilot_valid),
+    .phase_index (pilot_phase_index),
     .phase       (pilot_phase)
   );
 
@@ -185,9 +189,11 @@ module cpr_slice #(
     .pilot_addr   (word_addr),
     .block_end    (block_end),
     .phase_valid  (pilot_valid),
+    .phase_index  (pilot_phase_index),
     .phase        (pilot_phase),
     .keep_ptr     (keep_ptr),
-    .pilot_room   (pilot_room),
+    .pilot_accept (pilot_accept),
+    .pilot_index  (pilot_index),
     .queue_empty  (queue_empty),
     .entry_used   (entry_used),
     .entry_first  (entry_first),

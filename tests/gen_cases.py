@@ -159,7 +159,6 @@ class Block:
     malformed: bool = False
     corner: bool = False
     unwrap: bool = False
-    lost: bool = False         # may lose its pilots to a full queue
     saturate: bool = False     # carries full-scale symbols for the turned-axis clamp
     kind: str = "x"
     settings: list = field(default_factory=list)
@@ -191,7 +190,7 @@ class Run:
         self.commands = []
         self.resets = []
         self.stray = []
-        self.overflows = []        # cycles from which a pilot is certainly dropped
+        self.actions = []          # (cycle, action) taken when the driven stream reaches the cycle
         self.notes = []
 
     # core side
@@ -200,12 +199,28 @@ class Run:
         self.lines.append(f"w {valid:d} {start:d} {word:016X}")
         self.valid.append(bool(valid))
         self.cycle += 1
+        self.take_actions()
 
     def idle(self, count):
-        if count > 0:
-            self.lines.append(f"i {count}")
-            self.valid.extend([False] * count)
-            self.cycle += count
+        while count > 0:
+            due = [cycle for cycle, _ in self.actions if cycle > self.cycle]
+            length = min([count] + [cycle - self.cycle for cycle in due])
+            self.lines.append(f"i {length}")
+            self.valid.extend([False] * length)
+            self.cycle += length
+            count -= length
+            self.take_actions()
+
+    def when(self, cycle, action):
+        """Take `action` once the stream has been driven up to `cycle`, before its word."""
+        assert cycle >= self.cycle, f"{self.name}: action at {cycle} is in the past"
+        self.actions.append((cycle, action))
+        self.take_actions()
+
+    def take_actions(self):
+        for entry in [entry for entry in self.actions if entry[0] <= self.cycle]:
+            self.actions.remove(entry)
+            entry[1]()
 
     def idle_until(self, cycle):
         self.idle(math.ceil(cycle) - self.cycle)
@@ -233,8 +248,8 @@ class Run:
                                     for _ in range(model.LANES)])
         return self.channel.send(transmitted, **send), transmitted
 
-    def block(self, length, spacing, data="shaped", cut=None, gap=0, corner=False, unwrap=False, lost=False,
-              adjust=None, during=None, **send):
+    def block(self, length, spacing, data="shaped", cut=None, gap=0, corner=False, unwrap=False, adjust=None,
+              during=None, **send):
         """Drive one block. With `cut`, only its first words carry the block's flags, and the rest follow
         `gap` idle cycles later as stray words. `adjust` may rewrite the received words, and `during`
         is a word index and an action taken after that word."""
@@ -242,7 +257,7 @@ class Run:
         if adjust is not None:
             words = adjust(words)
         sent = words if cut is None else words[:cut]
-        block = Block(self.cycle, sent, words, spacing, transmitted, corner=corner, unwrap=unwrap, lost=lost,
+        block = Block(self.cycle, sent, words, spacing, transmitted, corner=corner, unwrap=unwrap,
                       saturate=adjust is not None)
         block.malformed = not model.well_formed(len(sent), spacing)
         self.blocks.append(block)
@@ -262,6 +277,21 @@ class Run:
         while self.cycle < until:
             self.block(self.rng.choice(pilots) * spacing + 1, spacing)
             self.idle(self.rng.choice(gaps))
+
+    def across(self, command, until, spacing, pilots=(1, 2, 3, 4)):
+        """Back-to-back well-formed blocks until `until`. The block that spans the update window of a
+        same-k `command` is stretched, so that no block starts in the window and none is two-way."""
+        low, high = self.update_window(command)
+        while self.cycle < until:
+            if low <= self.cycle < high:
+                raise AssertionError(f"{self.name}: block at {self.cycle} starts in the window {low:.0f} "
+                                     f"to {high:.0f}")
+            length = self.rng.choice(pilots) * spacing + 1
+            while self.cycle < low and self.cycle + length >= low:
+                if self.cycle + length >= high:
+                    break
+                length += spacing
+            self.block(length, spacing)
 
     # ring side
 
@@ -319,6 +349,13 @@ class Run:
         self.core_reset(4)
         self.ring_reset(2, 3)
         self.idle(12)
+
+    def write_after(self, cycle):
+        """First core cycle from now at which a ring write, on an idle ring, has its update after `cycle`."""
+        issue = self.cycle
+        while ring_edge_position(first_ring_edge_after(CORE_PERIOD * (issue - 1) - 0.1) + 69) <= cycle:
+            issue += 1
+        return issue
 
     def update_window(self, command):
         low, high = command.update
@@ -487,7 +524,14 @@ class Run:
             settings = self.settings_at(block.start)
             if len(settings) == 2 and settings[0] == settings[1]:
                 settings = settings[:1]
-            block.kind = "m" if block.malformed else "x"
+            block.kind = "x"
+            if block.malformed:
+                # A block that ends before its second pilot never leaves.
+                counts = {model.output_words(len(block.words), setting.spacing) for setting in settings}
+                if len(counts) > 1 and 0 in counts:
+                    raise AssertionError(f"{self.name}: block at {block.start} has a second pilot under one "
+                                         f"setting only")
+                block.kind = "d" if counts == {0} else "m"
             for reset_start, reset_end in self.resets:
                 latest = block.end + max(s.latency for s in settings)
                 if reset_start <= block.start <= reset_end + 1:
@@ -495,14 +539,12 @@ class Run:
                     settings = [DEFAULT_SETTING]
                 elif block.start < reset_start and latest >= reset_start - 2:
                     block.kind = "p"
-            if block.lost:
-                block.kind = "p"
             block.settings = settings
             if len(settings) == 2:
                 windows.add(next(c.low for c in self.transitions if c.low <= block.start < c.high))
             if block.kind == "p" and len(settings) != 1:
                 raise AssertionError(f"{self.name}: block at {block.start} is p with two settings")
-            if block.malformed and block.kind == "p" and not block.lost:
+            if block.malformed and block.kind == "p":
                 raise AssertionError(f"{self.name}: malformed block at {block.start} next to a reset")
             for setting in settings:
                 if block.kind == "x" and not model.well_formed(len(block.words), setting.spacing):
@@ -515,13 +557,11 @@ class Run:
         # short_block evidence
         longest = max(s.latency for b in self.blocks for s in b.settings)
         for block in self.blocks:
-            if block.malformed or block.lost or block.kind == "d":
+            if block.malformed or block.kind == "d":
                 last = block.end + block.settings[-1].latency + 40
                 self.status[model.STATUS_SHORT_BLOCK].append(Change(block.start, last, 1))
         for cycle in self.stray:
             self.status[model.STATUS_SHORT_BLOCK].append(Change(cycle, cycle + longest + 40, 1))
-        for cycle in self.overflows:
-            self.status[model.STATUS_OVERFLOW].append(Change(cycle, cycle + longest + 40, 1))
         for bit in self.status:
             self.status[bit].sort(key=lambda change: change.low)
 
@@ -561,7 +601,7 @@ class Run:
             if earlier and earlier[-1] is last_ring_reset and last_ring_reset.args[1] in (3, 4):
                 command.expect, command.mask = expect, mask | full ^ ((1 << 63) - 1)
                 continue
-            anomalies = [b.start for b in self.blocks if b.malformed or b.lost or b.kind == "d"] + self.stray
+            anomalies = [b.start for b in self.blocks if b.malformed or b.kind == "d"] + self.stray
             for bit in (model.STATUS_LATE_PILOT, model.STATUS_OVERFLOW, model.STATUS_SHORT_BLOCK,
                         model.STATUS_REFUSED, model.STATUS_DEFAULTS):
                 values = self.possible(bit, capture_low - SYNC_RING_CYCLES * RING_IN_CORE - MARGIN, capture_high)
@@ -629,9 +669,7 @@ class Run:
     def alternatives(self, block):
         result = []
         for setting in block.settings:
-            if block.lost:
-                result.append((setting.latency, ["- -"] * len(block.words)))
-            elif block.kind in ("x", "p"):
+            if block.kind in ("x", "p"):
                 rows = model.process_block(block.full, setting, self.test_phase_count)
                 if block.kind == "x":
                     rows = rows[:len(block.words)]
@@ -739,24 +777,38 @@ def envelope(test_phase_count):
     positive = Setting(spacing_code=0, offset=45)
     negative = Setting(spacing_code=0, offset=-393)
     outside = Setting(spacing_code=0, offset=-397)
+    too_close = Setting(spacing_code=0, residency=4)
+    closest = Setting(spacing_code=0, residency=5)
     assert positive.buffer_delay == positive.spacing + model.ceil_div(positive.offset, 4) + model.PILOT_LEAD
     assert negative.buffer_delay + model.ceil_div(-negative.offset, 4) == 15 * (negative.spacing + 1)
+    assert closest.buffer_delay == closest.spacing + model.PILOT_LEAD
     assert model.accepted(positive, test_phase_count) and model.accepted(negative, test_phase_count)
-    assert not model.accepted(outside, test_phase_count)
+    assert model.accepted(closest, test_phase_count)
+    assert not model.accepted(outside, test_phase_count) and not model.accepted(too_close, test_phase_count)
 
     run.start()
     first = run.ring_write(positive)
-    second = run.ring_write(negative)
-    third = run.ring_write(outside)
+    near = run.ring_write(too_close)
     run.traffic(run.update_window(first)[0], 16)
     run.idle_until(run.update_window(first)[1])
-    run.traffic(run.update_window(first)[1] + 150, 8, pilots=(1,))
+
+    # D = 20 is refused, and the blocks keep k = 8
+    run.traffic(near.update[1] + UPDATE_REACH + 4 * RING_IN_CORE + MARGIN, 8, pilots=(1,))
+    run.ring_capture()
+    second = run.ring_write(negative)
+    third = run.ring_write(outside)
+    last = run.ring_write(closest)
 
     run.idle_until(run.update_window(second)[0] - 150)
     run.traffic(run.update_window(second)[1] + 150, 8, pilots=(1,))
 
     run.idle_until(third.update[0] - 100)
     run.traffic(run.update_window(third)[1] + 100, 8, pilots=(1,))
+
+    # D = P + G at f = 0, applied after a drain
+    run.idle_until(last.update[1] + UPDATE_REACH + 2 * MARGIN)
+    run.traffic(run.cycle + 250, 8, pilots=(1,))
+    run.idle(20)
     run.ring_capture()
     run.idle(20)
     return run
@@ -797,6 +849,49 @@ def update(test_phase_count):
     run.ring_update()
     run.ring_capture()
     run.traffic(run.update_window(write)[1] + 200, 16)
+
+    # W from 4 to 8, to 1 and back to 8, each change between back-to-back blocks
+    wide = replace(first, window_code=7)
+    narrow = replace(first, window_code=0)
+    for setting in (wide, narrow, wide):
+        change = run.ring_write(setting)
+        run.across(change, run.update_window(change)[1] + 300, 16)
+
+    # A second same-k update, shifted in while blocks under two older settings are in the buffer
+    base = Setting(spacing_code=5, residency=191)
+    later = replace(base, offset=300, step=7, window_code=2, prior_12=1, prior_36=3, prior_60=7, prior_84=15)
+    last = replace(base, offset=120, step=4, window_code=5, prior_12=2, prior_36=1, prior_60=4, prior_84=10)
+    assert base.buffer_delay + base.spacing == model.ADDRESS_WORDS
+    assert all(model.accepted(setting, test_phase_count) for setting in (base, later, last))
+    assert not model.needs_drain(base, later) and not model.needs_drain(later, last)
+    deep = run.ring_write(base)
+    run.traffic(deep.update[0] - 100, 16)
+    run.idle_until(deep.update[1] + UPDATE_REACH + 2 * MARGIN)
+    begin = len(run.blocks)
+
+    # The middle update falls in the fourth block, so that the buffer is full of the first setting.
+    commands = []
+    run.when(run.write_after(run.cycle + 3 * (base.spacing + 1) + MARGIN),
+             lambda: commands.append(run.ring_write(later)))
+    while not commands:
+        run.block(base.spacing + 1, base.spacing)
+    run.across(commands[0], run.update_window(commands[0])[1], 256, pilots=(1,))
+
+    # Its request closes at the latest this long after its first block has left.
+    close = run.cycle + later.latency + 8 + ACK_RING_CYCLES * RING_IN_CORE
+    run.when(run.write_after(close), lambda: commands.append(run.ring_write(last)))
+    while len(commands) < 2:
+        run.block(base.spacing + 1, base.spacing)
+    run.across(commands[1], run.update_window(commands[1])[1] + 3 * (base.spacing + 1), 256, pilots=(1,))
+
+    # Each block must come out differently under the other two settings, so that a wrong one shows.
+    for block in run.blocks[begin:]:
+        rows = [model.process_block(block.full, setting, test_phase_count) for setting in (base, later, last)]
+        assert rows[0] != rows[1] and rows[1] != rows[2] and rows[0] != rows[2], \
+            f"{run.name}: block at {block.start} is the same under two settings"
+    run.idle(20)
+    run.ring_capture()
+    run.idle(20)
     return run
 
 
@@ -841,6 +936,16 @@ def core_reset(test_phase_count):
     run.traffic(run.update_window(repeat)[0], 16)
     run.idle_until(run.update_window(repeat)[1])
     run.traffic(run.cycle + 200, 16)
+    capture = run.ring_capture()
+    run.idle_until(capture.edge(70)[1] + 20)
+
+    # The read-out shifted zeros in, so an update alone after a core reset copies them and the core
+    # refuses k = 0. The blocks after it keep the defaults.
+    run.core_reset(4)
+    run.idle(20)
+    zeros = run.ring_update()
+    run.traffic(run.update_window(zeros)[1] + 150, 16)
+    run.idle(20)
     run.ring_capture()
     run.idle(20)
     return run
@@ -983,6 +1088,16 @@ def offset(test_phase_count):
     # The P = 8 setting waits for this drain, because the old pilots would not fit the queue beside it.
     run.idle(DEFAULT_SETTING.latency + 30)
     run.traffic(run.cycle + 250, 8, pilots=(2, 3, 4, 6))
+
+    # With f = -6 the second word of a block straddles its first pilot, and the pilot two
+    # ahead of it is not yet measured when the word is read. Neither may count as late.
+    straddle = run.ring_write(Setting(offset=-6))
+    run.traffic(run.update_window(straddle)[0], 8, pilots=(2, 3, 4, 6))
+    run.idle_until(run.update_window(straddle)[1])
+    run.traffic(run.cycle + 300, 16, pilots=(1, 2, 3, 4))
+    run.idle(100)
+    run.ring_capture()
+    run.idle(20)
     return run
 
 
@@ -992,9 +1107,9 @@ def overflow(test_phase_count):
     # select test phase 0 (-6) and depend on that bank entry.
     leading = Setting(spacing_code=2, residency=100, step=2, offset=96)
     other = replace(leading, step=4, window_code=3, prior_36=3)
-    short = Setting()
+    eight = Setting(spacing_code=0, residency=32)
     assert model.accepted(leading, test_phase_count) and not model.needs_drain(leading, other)
-    assert model.needs_drain(other, short)
+    assert model.accepted(eight, test_phase_count) and model.needs_drain(other, eight)
     run.start()
     run.ring_write(leading)
     second = run.ring_write(other)
@@ -1006,21 +1121,33 @@ def overflow(test_phase_count):
     run.ring_reset(2, 3)
     run.ring_update()
     run.traffic(run.cycle + 300, 32, pilots=(1, 2))
-    third = run.ring_write(short)
 
-    # Forty one-word blocks fill the queue, and the long block after them loses its first pilot. The
-    # residency change is taken meanwhile and waits for the drain after it.
+    # The residency change is taken while P = 32 traffic goes on, and waits for the gap after it.
+    third = run.ring_write(eight)
+    run.traffic(third.update[1] + UPDATE_REACH + 100, 32, pilots=(1, 2))
     run.idle(other.latency + 40)
-    assert run.cycle < third.update[0] - MARGIN
-    for index in range(40):
-        run.block(1, 32, lost=index >= 30)
-    run.overflows.append(run.cycle - 8)
-    run.block(17 * 32 + 1, 32, lost=True)
-    assert run.cycle > third.update[1]
 
-    # Its later pilots are dropped as their words go by, and the slice must then drain.
-    run.idle(other.latency + 80)
-    run.traffic(run.cycle + 300, 16, pilots=(1, 2, 3, 4))
+    # Forty blocks without a second pilot between two well-formed ones, back to back, then with one idle
+    # cycle between them, then forty blocks of P words. Before short blocks gave their queue entries
+    # back, the first forty filled the queue.
+    run.block(9, 8)
+    for _ in range(40):
+        run.block(1, 8)
+    run.block(9, 8)
+    run.traffic(run.cycle + 100, 8, pilots=(1, 2))
+
+    run.block(9, 8)
+    for index in range(40):
+        run.block(1, 8)
+        run.idle(1 if index < 39 else 0)
+    run.block(9, 8)
+    run.traffic(run.cycle + 100, 8, pilots=(1, 2))
+
+    run.block(9, 8)
+    for _ in range(40):
+        run.block(8, 8)
+    run.block(9, 8)
+    run.traffic(run.cycle + 300, 8, pilots=(1, 2))
     run.idle(20)
     run.ring_capture()
     run.idle(20)
