@@ -398,30 +398,39 @@ not among the twelve.
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks run the twelve runs above. At R9 they
-reached 99.5% of the RTL's lines and 98.3% of its branches, and caught 29 of the
-30 mutants drawn over all modules and 18 of the 20 drawn in control logic,
-against bars of 26 and 14. Three mutants survive. We compared the RTL with a
-patched copy of each on all twelve runs, cycle by cycle, and found no valid
-output word that differs.
+Sign-off's coverage and mutant checks run the twelve runs above. At R10 they
+reached 99.2% of the RTL's lines and 98.3% of its branches, and caught 29 of the
+30 mutants drawn over all modules and 17 of the 20 drawn in control logic,
+against bars of 26 and 14. Four mutants survive. We compared the RTL with a
+patched copy of each on all twelve runs, printing the outputs in every cycle,
+and found no valid output word that differs. The same comparison against the
+RTL from before DR-24 found 94 differing valid words in ``overflow`` and 2 in
+``short_block``.
 
-* ``cpr_pilot_queue.sv:70``, a bit of ``keep_ptr`` stuck at 0, marks up to two
+* ``cpr_pilot_queue.sv:81``, a bit of ``keep_ptr`` stuck at 0, marks up to two
   free entries just behind the keep pointer as used. A valid word only reads
   entries from the keep pointer up to about 15 ahead of it, so the stale entries
   are never consulted for one, and only the outputs while ``sym_out_valid`` is
   low differ.
-* ``cpr_pilot_queue.sv:104``, ``write_entry`` of entry 1 stuck at 1, rewrites that
-  entry's bank on a measure or a last-pilot mark. For a block of 9 or more words
-  the bank it writes is the block's own, and otherwise the block is a
-  single-pilot malformed one whose data is not specified. It can clear the
-  bank-busy flag a few cycles early, which moves an acknowledge only.
+* ``cpr_pilot_queue.sv:117``, ``write_entry`` of entry 1 stuck at 1, rewrites
+  that entry's bank when its phase arrives or it is marked last. The bank is
+  read only from a block's first entry, and a block that keeps its first entry
+  has at least 9 words, so the input registers still hold that block when its
+  first phase arrives.
+* ``cpr_interpolator.sv:101``, ``take_word`` inverted in the logic of
+  ``seq_ptr``, keeps the sequencer from dropping an entry whose address has
+  gone by outside a block. Only pilots that a full queue dropped left such
+  entries, and since blocks without a second pilot give their entries back, no
+  traffic inside the envelope fills the queue. The branch is also the one that
+  coverage lists as never taken in ``cpr_interpolator.sv``.
 * ``cpr_derotator.sv:27``, the derotator's clock-gate enable stuck at 1, keeps
   stale words moving after a block ends. Only ``sym_out_data`` and
   ``sym_out_phase`` change, and only while ``sym_out_valid`` is low.
 
 The specification leaves the data outputs unspecified while ``sym_out_valid`` is
-low, so no run can tell the first and third from the RTL, and the design is not
-changed to remove them.
+low, so no run can tell the first and last from the RTL. The third sits in a
+guard that the envelope makes unreachable, like the ``overflow`` flag itself.
+The design is not changed to remove them.
 
 Own checks
 ----------

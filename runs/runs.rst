@@ -18,6 +18,7 @@ R6      first full sign-off run             86096c4    sign-off     +34.7      0
 R7      rebalanced refine path, sign-off    ef24195    sign-off     +37.1      0        +7.5     0         0      9,423
 R8      sign-off from a clean checkout      1b5de1b    sign-off     +37.1      0        +7.5     0         0      9,423
 R9      R8 again with the extended runs     3d5385f    sign-off     +37.1      0        +7.5     0         0      9,423
+R10     pilot queue change, clean checkout  69fbdf1    sign-off     +45.9      0        +8.0     0         0      9,431
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -28,6 +29,7 @@ Records
 * R6: "First full sign-off run"
 * R7: "Rebalanced refine path, second sign-off run"
 * R8 and R9: "Sign-off from a clean checkout"
+* R10: "Pilot queue change, sign-off from a clean checkout"
 
 ``runs/signoff.csv`` holds the main figures of R7 as the sign-off command's ``--record`` wrote
 them, and its ``record`` check holds later runs to them.
