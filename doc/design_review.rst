@@ -185,11 +185,9 @@ described in the verification note.
        the queue does not overflow. DR-24 then fixed the cause: a block without
        a second pilot gives its entry back, so no traffic overflows the queue
        inside the envelope.
-     - ``overflow`` in part: at P = 32 and k = 100 forty 1-word blocks
-       overflow the queue, the capture shows ``overflow``, and the blocks
-       after the drain are exact. The 545-word block that loses its first
-       pilot is checked only as a prefix, and the case at the defaults is not
-       run
+     - ``overflow``, at P = 8 and k = 32 rather than at the defaults: forty
+       1-word blocks between 9-word blocks, every well-formed block exact and
+       ``overflow`` clear (see DR-24)
    * - DR-19
      - A core reset 1 ns after the acknowledge can clear it before the ring
        samples it, and a ring reset can meet a block start inside the
