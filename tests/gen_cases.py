@@ -130,6 +130,11 @@ def first_ring_edge_after(time):
     return math.floor((time - RING_FIRST_EDGE + RING_PERIOD / 2) / RING_PERIOD) + 1
 
 
+def earliest_ring_start(cycle):
+    """Earliest first edge of a ring command that the core-side driver queues at `cycle`."""
+    return first_ring_edge_after(CORE_PERIOD * (cycle - 1) - 0.1)
+
+
 @dataclass
 class RingCommand:
     kind: str
@@ -296,7 +301,7 @@ class Run:
     # ring side
 
     def ring(self, kind, *args):
-        early = first_ring_edge_after(CORE_PERIOD * (self.cycle - 1) - 0.1)
+        early = earliest_ring_start(self.cycle)
         late = first_ring_edge_after(CORE_PERIOD * (self.cycle + 1)) + 1
         previous = self.commands[-1] if self.commands else None
         ignored = False
@@ -353,7 +358,7 @@ class Run:
     def write_after(self, cycle):
         """First core cycle from now at which a ring write, on an idle ring, has its update after `cycle`."""
         issue = self.cycle
-        while ring_edge_position(first_ring_edge_after(CORE_PERIOD * (issue - 1) - 0.1) + 69) <= cycle:
+        while ring_edge_position(earliest_ring_start(issue) + 69) <= cycle:
             issue += 1
         return issue
 
