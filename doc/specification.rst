@@ -534,27 +534,31 @@ that keeps the lower SRAM's top rail clear of the upper one's bottom rail on
 M4, and 2 um halos give 88.96 um, and the core margin brings H/2 to 90.18 um on
 the row grid. The width then follows from the area:
 
-* The counted cell area is the synthesized cell area, plus the growth of every
-  flop into the scan flop it becomes (0.073 um2 each), plus hold buffers (five
-  on each SRAM input and 0.3 per flop for the shift paths).
+* The counted cell area is the cell area when placement starts: the
+  synthesized cell area, plus the growth of every flop into the scan flop it
+  becomes (0.073 um2 each), since the flops are swapped before placement.
+  Buffers that timing and hold repair add later are not counted.
 * The free area is the L's core less the SRAMs and their halos.
-* W is the smallest width at which the counted area fills 53% of the free area.
+* W is the smallest width at which the counted area fills 53% of the free area
+  (the starting utilization).
 
-The outline was frozen with the RTL, at B = 6, and derived again by the same
-rule after the pilot queue learned to give back the entry of a block without a
-second pilot. It is the same, from this netlist:
+The outline was frozen with the RTL, at B = 6. It was derived again by the
+same rule after the pilot queue learned to give back the entry of a block
+without a second pilot, and once more when the rule stopped counting a
+hold-buffer allowance (339.7 um2 at five buffers on each SRAM input and 0.3
+per flop), which is not in the netlist when placement starts and had brought
+the starting utilization down to 51.0%. From this netlist:
 
 =========================  ==================
 quantity                   value
 =========================  ==================
 synthesized cell area      7,966.1 um2
 scan growth, 10,601 flops  772.8 um2
-hold-buffer allowance      339.7 um2
-counted area               9,078.7 um2
-free area                  17,133.0 um2
+counted area               8,738.9 um2
+free area                  16,500.5 um2
 starting utilization       53.0%
-W x H                      159.300 x 180.360 um
-bounding-box area          28,731 um2
+W x H                      154.548 x 180.360 um
+bounding-box area          27,874 um2
 =========================  ==================
 
 The RTL is frozen. A later RTL change needs a reason from a report, a review or

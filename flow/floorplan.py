@@ -21,10 +21,7 @@ CHANNEL = 14.0  # between the two columns' pin edges
 # ALLOWANCES
 PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_(ASAP7_75t_\w+)$")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_\w+$")
-HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
-KIT_AREAS = {"SDFHx1_ASAP7_75t_L": 0.3645, "DFFHQNx1_ASAP7_75t_L": 0.2916, HOLD_BUFFER: 0.0729}  # without Liberty
-HOLD_BUFFERS_PER_SRAM_INPUT = 5
-HOLD_BUFFERS_PER_FLOP = 0.3  # shift paths QN to SI are short, and about one in four needs a buffer at FF
+KIT_AREAS = {"SDFHx1_ASAP7_75t_L": 0.3645, "DFFHQNx1_ASAP7_75t_L": 0.2916}  # without Liberty
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
             "supply0", "supply1", "tri", "parameter", "localparam", "defparam"}
@@ -116,7 +113,7 @@ def main():
             sys.exit("floorplan: give --netlist and --liberty, or --cell-area and --flops")
         masters = read_netlist_masters(args.netlist, args.top)
         macros = masters.pop(args.macro, 0)
-        missing = sorted(name for name in list(masters) + [HOLD_BUFFER] if name not in areas)
+        missing = sorted(name for name in masters if name not in areas)
         if missing:
             sys.exit("floorplan: no Liberty area for " + " ".join(missing))
         cell_area = sum(areas[name] * count for name, count in masters.items())
@@ -131,10 +128,9 @@ def main():
                 scan_growth += (areas[twin] - areas[name]) * count
             if plain or SCAN_FLOP.match(name):
                 flops += count
-    buffer_area = areas[HOLD_BUFFER]
-    hold_area = buffer_area * (HOLD_BUFFERS_PER_SRAM_INPUT * macro_inputs * macros
-                               + HOLD_BUFFERS_PER_FLOP * flops)
-    counted_area = cell_area + scan_growth + hold_area
+    # Starting utilization is the cell area when placement starts: the netlist's cells with every flop
+    # already swapped for its scan twin. Buffers that repair adds later are not counted.
+    counted_area = cell_area + scan_growth
     free_area_needed = counted_area / UTILIZATION
 
     # SRAM CLUSTER
@@ -177,14 +173,11 @@ def main():
         ("macro_slots", "{" + " ".join(f"{{{x:.3f} {y:.3f} {o}}}" for x, y, o in slots) + "}"),
         ("cell_area", f"{cell_area:.1f}"),
         ("scan_growth", f"{scan_growth:.1f}"),
-        ("hold_allowance", f"{hold_area:.1f}"),
         ("counted_area", f"{counted_area:.1f}"),
         ("free_area", f"{free_area:.1f}"),
         ("flops", str(flops)),
         ("utilization_target", f"{UTILIZATION:.3f}"),
         ("utilization", f"{utilization:.4f}"),
-        ("hold_buffers_per_sram_input", str(HOLD_BUFFERS_PER_SRAM_INPUT)),
-        ("hold_buffers_per_flop", str(HOLD_BUFFERS_PER_FLOP)),
         ("signal_layers", "M2-M7"),
         ("clock_layers", "M4-M7"),
     ]

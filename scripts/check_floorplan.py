@@ -310,8 +310,8 @@ def main():
         report.check(not crowded, f"no cell inside an SRAM halo ({len(crowded)} found)")
 
     # UTILIZATION
-    # Free area is the core's L less the SRAMs and their halos. Counted area is every logic cell, the
-    # flops as scan flops, and the hold buffers that the SRAM inputs and shift paths will take.
+    # Free area is the core's L less the SRAMs and their halos. Counted area is every logic cell with the
+    # flops as scan flops, as placement starts. Buffers that repair adds later are not counted.
     core = (width - 2 * margin) * (height - 2 * margin) - (width - keepout[0] - margin) * (height - keepout[1] - margin)
     blocked = union_area([[max(b[0] - halo, margin), max(b[1] - halo, margin),
                            min(b[2] + halo, width - margin), min(b[3] + halo, height - margin)] for b in boxes.values()])
@@ -328,21 +328,15 @@ def main():
             flops += 1
         elif re.match(r"^(DFF|ASYNC_DFF|DHL|DLL|SDFL)", c["master"]):
             plain_flops.append(name)
-    buffer = macros.get("BUFx2_ASAP7_75t_L", {"width": 0.27, "height": 0.27})
-    sram_inputs = sum(1 for name, p in macros[SRAM]["pins"].items()
-                      if p["direction"] == "INPUT" and name != "clk") if SRAM in macros else 0
-    hold = buffer["width"] * buffer["height"] * (
-        float(settings["hold_buffers_per_sram_input"]) * sram_inputs * len(srams)
-        + float(settings["hold_buffers_per_flop"]) * flops)
     start = float(settings["counted_area"]) / free_area
-    placed = (cell_area + hold) / free_area
+    placed = cell_area / free_area
     report.check(abs(float(settings["utilization_target"]) - UTILIZATION) < 1e-9
                  and abs(start - UTILIZATION) <= START_TOLERANCE,
                  f"starting utilization {start:.1%} ({float(settings['counted_area']):.0f} um2 counted from the netlist "
                  f"in {free_area:.0f} um2 free), within {START_TOLERANCE:.1%} of {UTILIZATION:.0%}")
     report.check(UTILIZATION - START_TOLERANCE <= placed <= UTILIZATION + REPAIR_ALLOWANCE,
-                 f"placed utilization {placed:.1%} ({cell_area:.0f} um2 of cells and {hold:.0f} um2 of hold buffers "
-                 f"to come), from {UTILIZATION - START_TOLERANCE:.1%} to {UTILIZATION + REPAIR_ALLOWANCE:.0%}")
+                 f"placed utilization {placed:.1%} ({cell_area:.0f} um2 of cells), "
+                 f"from {UTILIZATION - START_TOLERANCE:.1%} to {UTILIZATION + REPAIR_ALLOWANCE:.0%}")
 
     # SCAN
     report.check(not plain_flops, f"every register is a scan flop ({len(plain_flops)} are not"

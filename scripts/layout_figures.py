@@ -7,6 +7,8 @@ PERIOD_PS = 941.0
 SLVT_SHARE_LIMIT = 0.25
 FANOUT_LIMIT = 24
 STAGE_SPREAD_LIMIT_PS = 0.15 * PERIOD_PS
+START_UTILIZATION = 0.53
+START_TOLERANCE = 0.005  # outline rounding to rows and sites
 
 # REFINE PIPELINE
 # Cycles count from the SRAM read edge, so the output registers load in cycle 22.
@@ -205,7 +207,11 @@ def main():
                           f"{high} {worst[high]:.1f} at {worst_register[high]})")
 
     # UTILIZATION
-    print(f"FIGURE utilization_start_pct {100 * utilization(start):.1f}")
+    start_utilization = utilization(start)
+    print(f"FIGURE utilization_start_pct {100 * start_utilization:.1f}")
+    if abs(start_utilization - START_UTILIZATION) > START_TOLERANCE:
+        misses.append(f"starting utilization {100 * start_utilization:.1f}%, not within "
+                      f"{100 * START_TOLERANCE:.1f} points of {100 * START_UTILIZATION:.0f}%")
     print(f"FIGURE utilization_final_pct {100 * utilization(final):.1f}")
 
     for miss in misses:
