@@ -27,10 +27,10 @@ kit_logic = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
 LIB_FILES := $(call kit_logic,LVT,SS) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(call kit_logic,SLVT,SS) $(LIB_DIR)/fakeram_256x64.lib
 
-# Flops without a scan twin, the scan flops themselves (placed by the scan swap) and the larger clock
-# gates are barred. The kit's fractional-drive cells are barred for pin access, as in its own flow.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* \
-  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+# Flops without a scan twin and the scan flops themselves (placed by the scan swap) are barred. The
+# kit's fractional-drive cells are barred for pin access, as in its own flow, and so are its larger
+# DC clock gates. The clock-tree stage sizes each clock gate from ICGx1 to ICGx5 for its load.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* ICGx*DC*
 
 export TOP TEST_PHASES THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAKE_TRACKS LIB_FILES DONT_USE_CELLS
 

@@ -55,9 +55,11 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 
 set_propagated_clock [all_clocks]
 
 # SRAM TAPS
-# Each SRAM gets a buffer of its own near the leaf buffer closest to its clock pin. The buffer is fed
-# one level above that leaf, since the 25 fF clock pin makes it slower than a leaf, and on the leaf's
-# own net it clocked the SRAMs 25 ps after their write registers at the fast corner.
+# Each SRAM is clocked through two buffers fed from the input net of the buffer that drives the leaf
+# closest to its clock pin. The first stands beside that buffer and the second at the SRAM's clock
+# pin, which takes 25 fF. One buffer at the pin stretched that upper net by up to 40 um, and one
+# beside the leaf's driver left a long wire before the pin. Either broke the clock slew limit at TT.
+# On the leaf's own net the SRAMs were clocked 25 ps after their write registers at the fast corner.
 set leaves {}
 foreach inst $sram_domain {
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
@@ -83,24 +85,87 @@ foreach sram $srams {
   if {$nearest eq "NULL"} {
     error "no leaf of the register tree for [$inst getName]"
   }
-  set feed_net [[$nearest findITerm A] getNet]
-  foreach iterm [$feed_net getITerms] {
+  set parent NULL
+  foreach iterm [[[$nearest findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set feed_net [[[$iterm getInst] findITerm A] getNet]
+      set parent [$iterm getInst]
     }
   }
+  if {$parent eq "NULL" || [$parent findITerm A] eq "NULL"} {
+    error "no buffer drives the leaf [$nearest getName]"
+  }
+  set feed_net [[$parent findITerm A] getNet]
   set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
+  set driver [odb::dbInst_create $block [$nearest getMaster] clock_feed_$name]
+  set driver_net [odb::dbNet_create $block clock_feed_${name}_net]
+  $driver_net setSigType CLOCK
+  [$driver findITerm A] connect $feed_net
+  [$driver findITerm Y] connect $driver_net
+  $driver setLocation {*}[$parent getLocation]
+  $driver setPlacementStatus PLACED
   set tap [odb::dbInst_create $block [$nearest getMaster] clock_tap_$name]
   set tap_net [odb::dbNet_create $block clock_tap_${name}_net]
   $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $feed_net
+  [$tap findITerm A] connect $driver_net
   [$tap findITerm Y] connect $tap_net
   $clock_pin connect $tap_net
   $tap setLocation $pin_x $pin_y
   $tap setPlacementStatus PLACED
-  puts "cts: [$inst getName] clocked beside [$nearest getName], [expr {$best / [$block getDbUnitsPerMicron]}] um away"
+  puts "cts: [$inst getName] clocked from beside [$parent getName], above [$nearest getName], [expr {$best / [$block getDbUnitsPerMicron]}] um from its leaf"
 }
 global_connect
+detailed_placement
+
+# CLOCK GATE SIZES
+# With the larger sizes allowed, the tree builder sizes most gates itself. Each gate still takes the
+# smallest plain size whose worst load pin stays under 40 ps at TT, which leaves room below the 60 ps
+# check at the end of this stage. An ICGx1 behind four leaf buffers gave 64 to 66 ps there.
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set gate_slew_aim 40.0
+set gate_report $reports_dir/4_cts_gate_sizes.rpt
+set gate_log [open $gate_report w]
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  set size [lsearch -exact $gate_sizes [[$inst getMaster] getName]]
+  if {$size < 0} {
+    continue
+  }
+  set name [$inst getName]
+  set net [[$inst findITerm GCLK] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  set sizes [list [lindex $gate_sizes $size]]
+  while 1 {
+    set slew_file $reports_dir/4_cts_gate_slew.txt
+    report_check_types -max_slew -scenes tt -net [get_nets -of_objects [get_pins $name/GCLK]] -verbose > $slew_file
+    set channel [open $slew_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^slew\s+([0-9.]+)} $text -> slew]} {
+      error "no slew reported for the loads of $name"
+    }
+    if {$slew <= $gate_slew_aim} {
+      break
+    }
+    incr size
+    if {$size >= [llength $gate_sizes]} {
+      error "$name drives $loads loads at $slew ps at TT even as [lindex $gate_sizes end]"
+    }
+    replace_cell $name [lindex $gate_sizes $size]
+    lappend sizes [lindex $gate_sizes $size]
+    estimate_parasitics -placement
+  }
+  puts $gate_log [format "%-44s %2d loads %6.1f ps  %s" $name $loads $slew [join $sizes " -> "]]
+  if {[llength $sizes] > 1} {
+    puts [format "cts: %s sized %s for %d loads, %.1f ps at TT" $name [lindex $sizes end] $loads $slew]
+  }
+}
+close $gate_log
+file delete $reports_dir/4_cts_gate_slew.txt
 detailed_placement
 
 # TREE REPORT
@@ -170,6 +235,7 @@ set channel [open $slew_report]
 set slew_misses [regexp -all {VIOLATED} [read $channel]]
 close $channel
 if {$slew_misses > 0} {
+  write_db $results_dir/4_cts_failed.odb
   error "$slew_misses pins break the clock slew limit at the typical corner, see $slew_report"
 }
 

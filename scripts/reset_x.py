@@ -11,7 +11,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_models
 
-MODELS = ["tb/models/ICGx1_ASAP7_75t_L.sv", "tb/models/fakeram_256x64.sv"]
+MODELS = ["tb/models/icg_asap7.sv", "tb/models/fakeram_256x64.sv"]
 HARNESS = "scripts/reset_x_tb.sv"
 
 
