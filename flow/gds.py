@@ -6,6 +6,15 @@ import sys
 import klayout.db as db
 
 
+def mapped_layer(layout, layer_map, name):
+    index = layer_map.logical(db.LayerInfo(name))
+    if index < 0:
+        sys.exit(f"gds: the technology maps no layer {name}")
+    target = layer_map.mapping(index)
+    found = layout.find_layer(target.layer, target.datatype)
+    return layout.layer(target.layer, target.datatype) if found is None else found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -24,6 +33,8 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
     options.lefdef_config.macro_resolution_mode = 2
+    # The placement blockage is a mark of the flow over the notch, not layout, so it is not streamed.
+    options.lefdef_config.produce_placement_blockages = False
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.top_cell()
@@ -50,8 +61,40 @@ def main():
     if empty:
         sys.exit("gds: no layout for " + " ".join(empty[:20]))
     boxes = sorted(name for name in masters if name in args.black_box)
+
+    # L OUTLINE
+    # The top-right quarter of the die belongs to the neighbouring slice. The reader draws the die as a
+    # rectangle, which is redrawn as the L, and the L goes on the kit's boundary layer too.
+    config = options.lefdef_config
+    die_layer = mapped_layer(result, config.layer_map, config.cell_outline_layer)
+    boundary_layer = mapped_layer(result, config.layer_map, "BOUNDARY")
+    hand_off = result.top_cell()
+    die = hand_off.shapes(die_layer)
+    shapes = list(die.each())
+    if len(shapes) != 1 or not shapes[0].is_box():
+        sys.exit("gds: the die area is not one rectangle")
+    box = shapes[0].box
+    quarter = db.Box(box.center(), box.p2)
+    outline = db.Region(box) - db.Region(quarter)
+    die.clear()
+    die.insert(outline)
+    hand_off.shapes(boundary_layer).insert(outline)
+
+    # NOTCH
+    # Nothing else of the block may reach into the quarter.
+    found = []
+    for index in result.layer_indexes():
+        inside = db.Region(hand_off.begin_shapes_rec_overlapping(index, quarter)) & db.Region(quarter)
+        labels = [text for text in db.Texts(hand_off.begin_shapes_rec_overlapping(index, quarter)).each()
+                  if text.position().x > quarter.left and text.position().y > quarter.bottom]
+        if not inside.is_empty() or labels:
+            found.append(f"{result.get_info(index)} ({inside.count()} shapes, {len(labels)} labels)")
+    if found:
+        sys.exit("gds: layout in the top-right quarter on " + ", ".join(found))
+
     result.write(args.output)
-    print(f"gds: {len(masters)} masters, black boxes: {' '.join(boxes) or 'none'}, wrote {args.output}")
+    print(f"gds: {len(masters)} masters, black boxes: {' '.join(boxes) or 'none'}, "
+          f"L outline on {result.get_info(boundary_layer)}, wrote {args.output}")
 
 
 if __name__ == "__main__":

@@ -12,9 +12,10 @@ set block [ord::get_db_block]
 set top [$block getName]
 
 # BLOCK VIEWS
-# The abstract, the netlist and the constraints come from a session with the slow corner.
+# The abstract, the netlist and the constraints come from sessions with the slow corner. The abstract
+# covers the whole bounding box here, and flow/lef_outline.py cuts it to the L.
 if {$view eq "block"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/${top}_box.lef
 
   set physical {}
   foreach inst [$block getInsts] {
@@ -24,11 +25,14 @@ if {$view eq "block"} {
     }
   }
   write_verilog -remove_cells $physical $views_dir/$top.v
+}
 
+if {$view in {block constraints}} {
+  # MODE CONSTRAINTS
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc -map_hpins $views_dir/$top.sdc
+  write_sdc -map_hpins $views_dir/${top}_$::env(VIEW_MODE).sdc
 } else {
   # TIMING CONSTRAINTS
   # The timing model leaves out set_driving_cell. A driving cell on the clock port would be counted

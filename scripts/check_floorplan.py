@@ -154,6 +154,97 @@ def read_vars(path):
     return values
 
 
+# HAND-OFF ABSTRACT
+# Every shape of one macro, as (owner, use, layer, points) with points in the DEF's units. A shape
+# that is neither a RECT nor a POLYGON cannot be held to the outline, and stops the check.
+def read_abstract(path, name, dbu):
+    tokens = re.sub(r"#[^\n]*", "", open(path).read()).replace(";", " ; ").split()
+    abstract = {"size": None, "shapes": [], "found": False}
+    inside = False
+    owner = None
+    use = {}
+    layer = None
+    index = 0
+
+    def statement(start):
+        end = tokens.index(";", start)
+        return tokens[start:end], end + 1
+
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "MACRO":
+            inside = tokens[index + 1] == name
+            abstract["found"] |= inside
+            index += 2
+        elif not inside:
+            index += 1
+        elif word == "END" and index + 1 < len(tokens) and tokens[index + 1] in (name, owner):
+            if tokens[index + 1] == name:
+                inside = False
+            owner = None
+            index += 2
+        elif word == "END":
+            index += 1
+        elif word == "PIN":
+            owner = tokens[index + 1]
+            use.setdefault(owner, "SIGNAL")
+            index += 2
+        elif word == "OBS":
+            owner = "OBS"
+            index += 1
+        elif word == "PORT":
+            index += 1
+        elif word in ("SIZE", "USE", "LAYER", "RECT", "POLYGON"):
+            fields, index = statement(index + 1)
+            if fields and fields[0] == "MASK":
+                fields = fields[2:]
+            if word == "SIZE":
+                abstract["size"] = (round(float(fields[0]) * dbu), round(float(fields[2]) * dbu))
+            elif word == "USE" and owner not in (None, "OBS"):
+                use[owner] = fields[0]
+            elif word == "LAYER":
+                layer = fields[0]
+            elif word in ("RECT", "POLYGON"):
+                values = [round(float(value) * dbu) for value in fields]
+                points = list(zip(values[0::2], values[1::2]))
+                if word == "RECT":
+                    (x0, y0), (x1, y1) = points
+                    points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+                abstract["shapes"].append((owner, layer, points))
+        elif word in ("PATH", "VIA", "ITERATE"):
+            raise ValueError(f"{path}: no rule for {word} geometry in {owner}")
+        else:
+            _, index = statement(index)
+    abstract["shapes"] = [(owner, "OBS" if owner == "OBS" else use[owner], layer, points)
+                          for owner, layer, points in abstract["shapes"]]
+    return abstract
+
+
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+# The part of a polygon inside a box, by clipping at each of the box's four edges.
+def clipped_area(points, box):
+    edges = [(0, box[0], 1), (1, box[1], 1), (0, box[2], -1), (1, box[3], -1)]
+    for axis, limit, side in edges:
+        kept = []
+        for current, following in zip(points, points[1:] + points[:1]):
+            inside_current = side * (current[axis] - limit) >= 0
+            inside_following = side * (following[axis] - limit) >= 0
+            if inside_current:
+                kept.append(current)
+            if inside_current != inside_following:
+                share = (limit - current[axis]) / (following[axis] - current[axis])
+                crossing = [current[0] + share * (following[0] - current[0]), current[1] + share * (following[1] - current[1])]
+                crossing[axis] = limit
+                kept.append(tuple(crossing))
+        points = kept
+        if not points:
+            return 0.0
+    return polygon_area(points)
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -188,6 +279,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--scripts", nargs="*", default=[], help="flow scripts whose routing layers are held")
+    parser.add_argument("--handoff-lef", help="abstract of the block for the top, held to the L")
     args = parser.parse_args()
 
     macros, layer_order = read_lef(args.lef)
@@ -490,6 +582,39 @@ def main():
     supply_layers = {layer for layer, _ in design["special_wires"]}
     report.check(top_supply in supply_layers and all(rank.get(l, 99) <= rank[top_supply] for l in supply_layers),
                  f"the grid reaches {top_supply} and goes no higher")
+
+    # HAND-OFF ABSTRACT
+    if args.handoff_lef:
+        name = re.search(r"^DESIGN\s+(\S+)", open(args.def_file).read(4096), re.M)
+        try:
+            abstract = read_abstract(args.handoff_lef, name.group(1) if name else "", dbu)
+        except (OSError, ValueError, IndexError) as error:
+            abstract = None
+            report.check(False, f"hand-off abstract read: {error}")
+        if abstract is not None and not abstract["found"]:
+            report.check(False, f"hand-off abstract has no macro {name.group(1) if name else '(no DESIGN in the DEF)'}")
+        elif abstract is not None:
+            die = design["die"]
+            report.check(abstract["size"] == (die[2] - die[0], die[3] - die[1]),
+                         f"hand-off abstract SIZE {abstract['size']} is the die's bounding box "
+                         f"{die[2] - die[0]} x {die[3] - die[1]}")
+            groups = {"obstruction": [], "signal pin": [], "supply pin": []}
+            for owner, use, layer, points in abstract["shapes"]:
+                if layer != "OVERLAP":
+                    group = "obstruction" if use == "OBS" else "supply pin" if use in ("POWER", "GROUND") else "signal pin"
+                    groups[group].append((owner, layer, points))
+            for group, shapes in groups.items():
+                inside = [s for s in shapes if clipped_area(s[2], notch) > 0]
+                report.check(bool(shapes) and not inside,
+                             f"no {group} shape of the hand-off abstract in the notch ({len(inside)} of {len(shapes)} found"
+                             + (f", first {inside[0][0]} on {inside[0][1]}" if inside else "") + ")")
+            outline = [s[3] for s in abstract["shapes"] if s[2] == "OVERLAP"]
+            l_area = width * height - (width - notch[0]) * (height - notch[1])
+            drawn = sum(polygon_area(points) for points in outline)
+            report.check(bool(outline) and drawn == l_area and sum(clipped_area(p, notch) for p in outline) == 0
+                         and sum(clipped_area(p, [0, 0, width, height]) for p in outline) == drawn,
+                         f"hand-off abstract outline on OVERLAP is the L ({len(outline)} shapes, "
+                         f"{drawn / dbu ** 2:.1f} of {l_area / dbu ** 2:.1f} um2)")
 
     print(f"{report.failures} failed" if report.failures else "floorplan and scan targets met")
     return 1 if report.failures else 0

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import subprocess
 import sys
 
 PERIOD_PS = 941.0
@@ -130,6 +131,65 @@ def read_dump(path, need_timing):
     return dump
 
 
+# HAND-OFF REPORTS
+def source_commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                                 capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError) as error:
+        sys.exit(f"layout figures: cannot name the commit: {error}")
+    return head + (" with local changes" if changes else "")
+
+
+def write_fanout_report(path, final, commit):
+    registers = sorted(final["registers"], key=lambda entry: (-entry[3], entry[0]))
+    over = [entry for entry in registers if entry[3] > FANOUT_LIMIT]
+    lines = ["Refine-path register loads",
+             "",
+             f"database  {final['database']}",
+             f"commit    {commit}",
+             f"limit     {FANOUT_LIMIT} loads, counted through buffers and inverters (net: the loads on its own net)",
+             f"result    {len(registers)} registers, largest {registers[0][3]}, "
+             f"{len(over)} above the limit",
+             "",
+             f"{'loads':>5}  {'net':>5}  register"]
+    lines += [f"{logical:>5}  {direct:>5}  {name}" + ("  above the limit" if logical > FANOUT_LIMIT else "")
+              for name, _, direct, logical in registers]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_stage_report(path, final, commit, parasitics, worst, worst_register):
+    timed = {row: value for row, value in worst.items() if value is not None}
+    lines = ["Refine-path stage slack",
+             "",
+             f"database    {final['database']}",
+             f"parasitics  {parasitics}",
+             f"commit      {commit}",
+             "timing      setup, functional mode, SS",
+             "",
+             f"{'stage':<18}  {'cycles':>6}  {'slack (ps)':>10}  endpoint"]
+    for row, low, high in ROWS:
+        cycles = f"{low}" if low == high else f"{low}-{high}"
+        if row in timed:
+            lines.append(f"{row:<18}  {cycles:>6}  {timed[row]:>10.1f}  {worst_register[row]}")
+        else:
+            lines.append(f"{row:<18}  {cycles:>6}  {'none':>10}  no timed register")
+    lines.append("")
+    if len(timed) == len(ROWS):
+        low = min(timed, key=timed.get)
+        high = max(timed, key=timed.get)
+        spread = timed[high] - timed[low]
+        verdict = "within" if spread <= STAGE_SPREAD_LIMIT_PS else "above"
+        lines.append(f"spread {spread:.1f} ps ({low} {timed[low]:.1f} to {high} {timed[high]:.1f}), "
+                     f"{verdict} the limit of {STAGE_SPREAD_LIMIT_PS:.0f} ps")
+    else:
+        lines.append(f"spread not measured: {len(ROWS) - len(timed)} stages have no timed register")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def utilization(dump):
     _, free_area, logic_area = dump["area"]
     if free_area <= 0:
@@ -141,6 +201,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="router report of the floorplan database")
     parser.add_argument("--final", required=True, help="router report of the placed or routed database")
+    parser.add_argument("--fanout-report", help="file for every refine-path register's loads, worst first")
+    parser.add_argument("--stage-report", help="file for the worst setup slack of each refine-path stage")
+    parser.add_argument("--parasitics", default="estimated from placement", help="SPEF of the final report, named in the stage report")
     args = parser.parse_args()
 
     start = read_dump(args.start, need_timing=False)
@@ -213,6 +276,13 @@ def main():
         misses.append(f"starting utilization {100 * start_utilization:.1f}%, not within "
                       f"{100 * START_TOLERANCE:.1f} points of {100 * START_UTILIZATION:.0f}%")
     print(f"FIGURE utilization_final_pct {100 * utilization(final):.1f}")
+
+    if args.fanout_report or args.stage_report:
+        commit = source_commit()
+        if args.fanout_report:
+            write_fanout_report(args.fanout_report, final, commit)
+        if args.stage_report:
+            write_stage_report(args.stage_report, final, commit, args.parasitics, worst, worst_register)
 
     for miss in misses:
         print(f"MISS {miss}")
