@@ -1,0 +1,353 @@
+Isbergues-CPR integration notes
+===============================
+
+``cpr_slice`` is one carrier phase recovery slice of the DSP, and the top places 64 of them, 32
+per polarization. Each slice is closed flat in ASAP7 at 941 ps (SS, 0.63 V, 100 C) with hold at
+FF, and comes to the top as a hard block with its own clock trees, supply straps and scan chains.
+These notes give what the top needs to place, connect, time and program it. The function itself is
+in the specification and the port behaviour in the interface note.
+
+Figures that belong to one layout carry a run column. They are those of run R10, the last signed-off
+run, and are replaced with every new run.
+
+Outline
+-------
+
+The outline is an L inside a W x H bounding box. The top-right quarter (x above W/2 and y above
+H/2) belongs to the neighbouring slice's FEC staging (the specification, Floorplan). The block has
+no cell, wire, pin or supply strap there on any layer, so the top may place and route through the
+quarter freely, M8 and M9 included.
+
+=============================  ==========================  =====
+figure                         value                       run
+=============================  ==========================  =====
+bounding box W x H             159.300 x 180.360 um        R10
+bounding-box area              28,731 um2                  R10
+area of the L                  21,548.5 um2                R10
+quarter left to the neighbour  x above 79.650, y above     R10
+                               90.180 um
+=============================  ==========================  =====
+
+The specification, Sizes, derives W again from the current netlist at 154.548 um. H stays
+180.360 um, since it is set by the SRAM cluster in the upper-left arm. The hand-off views always
+carry the sizes of the routed database that they were made from.
+
+The abstract keeps SIZE at the bounding box and gives the L as a polygon on the OVERLAP layer. Its
+obstructions cover the L only, as two rectangles on each layer, and cover it whole on M1 to M9, so
+the top routes over the block on no layer. The GDS draws the L on the kit's boundary layer (100/0)
+and on the die-area layer (235/0), and holds nothing in the quarter.
+
+Note that the kit's technology LEF has its OVERLAP layer commented out. OpenROAD then reads the
+abstract with the warning ``undefined layer (OVERLAP) referenced``, keeps the obstructions and
+sees a plain W x H box. With an OVERLAP layer in the top's technology, OpenROAD reads the outline as
+the two rectangles of the L. A placer that knows only the bounding box keeps the neighbour's cells
+out of the quarter, so the top must let them overlap the slice's box there.
+
+The abstract names no SYMMETRY. A mirrored slice moves the quarter and swaps the symbol edges,
+and the checks of the hand-off cover R0 only.
+
+Pins
+----
+
+Signal pins sit on the die edge, 24 nm wide and 84 nm deep, on M4 on the west and east edges and
+on M5 on the south edge. Each interface keeps its bus order along its edge at an even pitch
+(flow/floorplan.tcl).
+
+=================  =====  ============================================================
+edge               layer  ports, in order
+=================  =====  ============================================================
+west, lower arm    M4     ``sym_in_valid``, ``sym_in_start``, ``sym_in_data[0]`` to
+                          ``[63]``, from south to north
+east, lower arm    M4     ``sym_out_valid``, ``sym_out_start``, then for each lane k
+                          ``sym_out_data[16k]`` to ``[16k+15]`` and
+                          ``sym_out_phase[10k]`` to ``[10k+9]``, from south to north
+south, west end    M5     ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``,
+                          ``ring_update``, ``ring_capture``, ``ring_out``,
+                          ``scan_en``, then ``scan_in[n]``, ``scan_out[n]`` for n = 0
+                          to 8, from west to east
+south, middle      M5     ``clk``, ``rst_n``
+=================  =====  ============================================================
+
+The symbol pins span the lower arm from 2 um above the core margin to 2 um below the notch's
+keep-out. The ring and scan pins span the south edge from the same margin to W/4, and ``clk`` and
+``rst_n`` sit within 2 um of W/2.
+
+=================  ===========================================  =====
+pins               place                                        run
+=================  ===========================================  =====
+west, 66           y from 3.708 to 86.460 um                    R10
+east, 106          y from 3.468 to 86.700 um                    R10
+south, 26          x from 3.804 to 39.132 um                    R10
+``clk``            x 78.636 um                                  R10
+``rst_n``          x 80.652 um                                  R10
+=================  ===========================================  =====
+
+The supply pins are the block's own M8 and M9 straps, described under Power.
+
+Clocks and resets
+-----------------
+
+=============  ===========  ===========  =======================================
+clock          func         shift        notes
+=============  ===========  ===========  =======================================
+``clk``        941 ps       10 ns        core, south edge near the middle
+``ring_clk``   10 ns        10 ns        register ring, asynchronous to ``clk``
+=============  ===========  ===========  =======================================
+
+The two clocks are asynchronous. Every path between them passes a synchronizer or is qualified by
+one, and the constraints bound each crossing to 941 ps without a hold check. The top needs no
+phase relation between them.
+
+Each clock has its own tree inside the block. The top's tree should reach the ``clk`` pin earlier
+than its own registers by the block's insertion delay, so that the symbol interfaces see the budgets
+below.
+
+============  ======  =======  =======  =====
+clock         corner  max      min      run
+============  ======  =======  =======  =====
+``clk``       SS      220 ps   181 ps   R10
+``clk``       TT      168 ps   134 ps   R10
+``clk``       FF      139 ps   107 ps   R10
+``ring_clk``  SS      106 ps   96 ps    R10
+============  ======  =======  =======  =====
+
+These are the clock-tree paths of the timing models, from the pin to the registers, for a 20 ps
+transition at the pin. The input capacitance of ``clk`` is 10.5 fF at SS.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer
+on its own clock, and every flop resets synchronously (the specification, Clocks, resets and modes).
+A port accepts its first word or ring command on the third edge of its clock after its reset is
+released and ignores one on the second. The DSP sends from the fourth edge, because the
+synchronizer of one slice may release an edge later than the next slice's.
+
+=================  ==========================================================================
+reset alone        effect
+=================  ==========================================================================
+``rst_n``          clears the data path and the pilot queue, drops every word in flight,
+                   returns the applied setting to the defaults, clears the core's status bits
+                   and sets ``defaults``. The ring keeps its hold registers
+``ring_rst_n``     clears the shift register, the request, the ring's ``refused`` and the status
+                   copies. The hold registers and the core's applied setting stay
+=================  ==========================================================================
+
+Either reset may be asserted alone in mid-traffic. The interface note, Resets, gives what each does
+to blocks and requests in flight.
+
+Port timing
+-----------
+
+Every input is sampled on the rising edge of its clock and every output comes from a register. The
+budgets of the constraints are these, with input and output delays counted from the clock edge as
+the block's registers see it. The written constraints name a reference register next to the mean
+clock arrival for this.
+
+=============  ====================================  ============  ===================  ============
+interface      ports                                 clock         func (max, min)      shift
+=============  ====================================  ============  ===================  ============
+symbol in      ``sym_in_*``                          ``clk``       input 375 ps, 0      5,000 ps, 0
+symbol out     ``sym_out_*``                         ``clk``       output 425 ps, 0     5,000 ps, 0
+ring in        ``ring_in``, ``ring_shift``,          ``ring_clk``  input 5,000 ps, 0    5,000 ps, 0
+               ``ring_update``, ``ring_capture``
+ring out       ``ring_out``                          ``ring_clk``  output 5,000 ps, 0   5,000 ps, 0
+core scan in   ``scan_en``, ``scan_in[0]`` to        ``clk``       input 470.5 ps, 0    5,000 ps, 0
+               ``scan_in[7]``
+core scan out  ``scan_out[0]`` to ``scan_out[7]``    ``clk``       output 470.5 ps, 0   5,000 ps, 0
+ring scan      ``scan_in[8]``, ``scan_out[8]``       ``ring_clk``  5,000 ps, 0          5,000 ps, 0
+resets         ``rst_n``, ``ring_rst_n``             none          941 ps to the        as func
+                                                                   synchronizer, no
+                                                                   hold check
+=============  ====================================  ============  ===================  ============
+
+Both modes assume a ``BUFx4_ASAP7_75t_L`` driving every input, 10 fF on each ``sym_out_*`` and
+4 fF on every other output. Clock uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on
+cells and wires and 10% on the SRAM. ``scan_en`` is held at 0 in func and at 1 in shift.
+
+The timing models differ from the routed run in four ways.
+
+* They leave out ``set_driving_cell``. Their arcs start at the pin, and the top times its own
+  driver and wire into them, with the transition that the driver gives. The routed run counted a
+  BUFx4 at every input, so a weaker driver or a long wire in the top uses up budget that the block's
+  own slack does not show.
+* They are made in the functional mode. ``scan_en`` has no arc, and the shift mode is not modelled.
+  The top times shift with the netlist, the parasitics and the shift constraints.
+* They are timed on the parasitics of the hand-off set. On the R10 database these give a worst
+  setup slack of +38.7 ps at SS, where the sign-off measured +45.9 ps (R10), and a worst hold slack
+  of +7.3 ps at FF against +8.0 ps.
+* The SRAM has one typical view, which every corner's model uses.
+
+Programming through the ring
+----------------------------
+
+The ring runs on ``ring_clk`` from ``ring_in`` to ``ring_out`` through all 64 slices. Each slice
+holds a 69-bit shift register, 63 hold registers and a request flag (the interface note, Register
+ring). The fields and their defaults are in the specification, Configuration.
+
+A setting is loaded in this order.
+
+#. Shift 64 x 69 bits with ``ring_shift`` high, bit 0 of each slice first. The bits for the slice
+   farthest from the host go in first. Bits 63 to 68 of each slice are not used by an update.
+#. Assert ``ring_update`` for one cycle. Each slice copies its bits [62:0] into the hold registers
+   and opens a request, unless a request is still open, in which case the update is refused and
+   sets ``refused``.
+#. The core takes the request through a synchronizer and checks the setting against the envelope.
+   A refused setting is acknowledged at once. A setting with the same k is applied at a block start
+   and holds for every block that starts 64 or more core cycles after the ``ring_update`` edge. A
+   setting that changes k waits until the slice is drained (the specification, Applying a
+   setting).
+#. Capture with ``ring_capture`` for one cycle, then shift 64 x 69 times, reading ``ring_out``
+   before each shift. ``pending`` stays set until the setting has reached every unit, and the host
+   sends the next update only after every slice shows ``pending`` clear.
+
+The core's status bits reach the ring through synchronizers, so a bit set in the core shows in a
+capture up to four ring cycles later.
+
+A setting is accepted only inside the envelope (the specification, Setting envelope), with
+D = 4k + 4, P the pilot spacing, f the offset, B the number of test phases and s the step:
+
+* the pilot spacing value is 5 or less,
+* D >= P + ceil(max(f, 0) / 4) + 16,
+* D + ceil(max(-f, 0) / 4) <= 15 (P + 1),
+* D + ceil(max(-f, 0) / 4) + P <= 1024,
+* (B - 1) s <= 255.
+
+===  ===============  ======================================================  ======
+bit  name             set by                                                  sticky
+===  ===============  ======================================================  ======
+63   ``late_pilot``   a word needing a pilot that was not yet measured        yes
+64   ``overflow``     a pilot arriving with all 32 queue entries in use       yes
+65   ``short_block``  a malformed block or a word outside any block           yes
+66   ``refused``      a setting outside the envelope, or an update while a    yes
+                      request is open
+67   ``pending``      a request is open                                       no
+68   ``defaults``     the defaults applied and no setting since               no
+===  ===============  ======================================================  ======
+
+Sticky bits are cleared only by a core reset, except the ring's own ``refused`` for an update while a
+request is open, which a ring reset clears.
+
+After a core reset the slice runs on the defaults with ``defaults`` set, and its hold registers
+still hold the last setting. If a request was open, the core applies it again by itself and
+``pending`` shows it. Otherwise the host asserts ``ring_capture`` and then ``ring_update`` on a later
+edge with no shift between, which puts the hold registers back into every slice's shift register and
+applies them again across the whole chain. After a ring reset the core keeps its setting, and a
+capture on the third or fourth ring edge after the release reads the core's bits as 0.
+
+Scan
+----
+
+The block has full scan with nine chains. Chains 0 to 7 hold the flops on ``clk`` and chain 8 those
+on ``ring_clk``, so no chain crosses a domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+Flops are stitched by location after a first global placement (flow/scan_stitch.tcl), which
+balances the chains to one flop. A register that is copied later for its load joins its chain right
+behind the original, so the routed chains differ in length.
+
+=======  ============  =======  =====
+chain    clock         flops    run
+=======  ============  =======  =====
+0        ``clk``       1,307    R10
+1        ``clk``       1,317    R10
+2        ``clk``       1,310    R10
+3        ``clk``       1,339    R10
+4        ``clk``       1,505    R10
+5        ``clk``       1,343    R10
+6        ``clk``       1,322    R10
+7        ``clk``       1,376    R10
+8        ``ring_clk``  148      R10
+=======  ============  =======  =====
+
+In shift mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. ``scan_en`` is timed on
+``clk`` with 470.5 ps in func and 5,000 ps in shift. The kit's scan flop has only an inverted output,
+so each chain inverts as many times as it holds flops. The synchronizers' first stages are inside
+the chains and never at an end. Note that the RTL ties ``scan_out`` low, because the chains are
+built by the layout flow, so only the hand-off netlist shifts.
+
+Power
+-----
+
+The block's supply pins are its M8 and M9 straps, 1.6 um wide at a pitch of 21.6 um for each net.
+M8 runs east to west and M9 north to south, and every strap stops short of the quarter. The M8 and
+M9 above the quarter stay free for the top's own grid.
+
+The drop analysis fed each net over its M9 pins at TT (0.70 V) with the workload's power, so the
+top's grid must reach every M9 strap. The limit is 3% per rail for the block and the top together,
+since the two drops add, and the top keeps what the block leaves.
+
+===========================================  ===================  ===============
+figure                                       value                run
+===========================================  ===================  ===============
+power, workload at TT                        39.1 mW              R10
+mean current per rail (power / 0.70 V)       55.9 mA              R10
+static drop, VDD                             1.35% (9.44 mV)      R10
+static drop, VSS                             1.01% (7.05 mV)      R10 database
+left to the top, VDD                         1.65% (11.56 mV)     R10
+left to the top, VSS                         1.99% (13.95 mV)     R10 database
+===========================================  ===================  ===============
+
+The VSS figures come from the sign-off drop analysis of the R10 routed database, which the R10
+record does not list. The analysis is static at the workload's mean power, so it gives no peak
+current or dynamic drop. About 24 mW of the power is the four SRAMs' (R10 database), from a
+typical-only model and an allowance in the sign-off settings, so the power, the current and both
+drops are estimates.
+
+Views
+-----
+
+``make handoff`` builds the hand-off set from the routed database into ``build/flow/handoff/``. It
+rebuilds the GDS and the views first where their inputs changed (``make final``), and fails on a
+missing or empty file or on a failed check.
+
+==============================  ========================================================  =========
+file                            contents                                                  corner
+==============================  ========================================================  =========
+``cpr_slice.gds``               layout with the cells as instances and the L on the       none
+                                boundary layer. The SRAMs are empty cells, since the kit
+                                has no layout for ``fakeram_256x64``
+``cpr_slice.lef``               abstract, the L described above                           none
+``cpr_slice.v``                 final netlist without taps, fill and decaps               none
+``cpr_slice_func.sdc``          functional constraints with propagated clocks             SS
+``cpr_slice_shift.sdc``         shift constraints with propagated clocks                  SS
+``cpr_slice_ss.lib``            timing model, functional mode                             SS
+``cpr_slice_tt.lib``            timing model, functional mode                             TT
+``cpr_slice_ff.lib``            timing model, functional mode                             FF
+``cpr_slice_{ss,tt,ff}.spef``   parasitics of the routed database                         each
+``cpr_slice_fanout.rpt``        every refine-path register's loads, worst first, against  SS
+                                the limit of 24
+``cpr_slice_stage_slack.rpt``   worst setup slack of each refine-path stage and its       SS
+                                endpoint, and their spread against 141 ps
+==============================  ========================================================  =========
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each model comes from a
+session of its own. The kit has one extraction rule set, so the three parasitics files differ only
+in rounding. The two reports name the database and the commit that they were made from.
+
+The target also runs three checks, and each must pass:
+
+* the floorplan and scan check with the abstract (``scripts/check_floorplan.py --handoff-lef``),
+  which fails on any obstruction, pin or supply shape in the quarter, on an outline that is not the
+  L and on a SIZE that is not the die's bounding box,
+* the quarter check of the GDS (``scripts/check_gds_quarter.py``), which fails on any shape or
+  label in the quarter on any layer and on a boundary that is not the L,
+* the layout figures (``scripts/layout_figures.py``), which write the two reports.
+
+``make gds`` and ``make views`` rebuild the GDS or the views alone. Like every stage, they first
+redo the earlier stages whose inputs changed.
+
+Not signed off, or estimated
+----------------------------
+
+* The SRAM has only a typical Liberty view. Its paths are timed at every corner with it and twice
+  the cells' derate, and its power, and so the drop, are estimates.
+* The L outline of the GDS and the abstract came after R10, whose sign-off read a GDS with a
+  rectangular die area. The sign-off decks have not yet run on a GDS with the L.
+* The sign-off command checks the layout and the netlist, not the views made for the top. The
+  abstract and the GDS outline are held by the hand-off target's checks, and the timing models and
+  the written constraints by no check.
+* The kit has no antenna rules, so no antenna check applies.
+* The RTL check passes with the five refine units listed as retimed, since it cannot pair their
+  registers. At R10, 1,572 of 30,249 compare points rest on random cycles. The equivalence check
+  proves the whole placed netlist equal to the RTL.
+* The design-rule deck passes at R10. Markers in rules that stock blocks of the kit break too are counted
+  and not judged.
+* Four mutants survive at R10 (29 of 30 and 17 of 20 caught). The verification note explains each.
+* The queue's ``overflow`` flag, the interpolator's drop of a stale entry and the window's rule for
+  blocks shorter than 9 words are guards that no traffic inside the envelope reaches.
