@@ -79,7 +79,9 @@ described in the verification note.
        ``D + ceil(-f / 4) <= 15(P + 1)``, checked when a setting is applied and
        refused otherwise.
      - ``envelope``: both ends with back-to-back shortest blocks, and one
-       setting just outside
+       setting just outside. ``overflow``: back-to-back 9-word blocks at
+       P = 8 and D = 132 bring the pilot queue to its bound of 31 entries,
+       which the bench's queue probe checks
    * - DR-7
      - With W = 8, a 9-word block A, a 1-word block B and a block C, the
        alternating parity puts C on A's accumulator, and five words of A and C
@@ -185,9 +187,11 @@ described in the verification note.
        the queue does not overflow. DR-24 then fixed the cause: a block without
        a second pilot gives its entry back, so no traffic overflows the queue
        inside the envelope.
-     - ``overflow``, at P = 8 and k = 32 rather than at the defaults: forty
-       1-word blocks between 9-word blocks, every well-formed block exact and
-       ``overflow`` clear (see DR-24)
+     - ``overflow``: at the defaults, 33 one-word blocks and a 17-word block
+       back to back, the one-word blocks never valid and the 17-word block
+       checked word for word. The RTL from before DR-24 lost that block and
+       set ``overflow``. Later in the run, forty 1-word blocks at P = 8 and
+       k = 32 (see DR-24)
    * - DR-19
      - A core reset 1 ns after the acknowledge can clear it before the ring
        samples it, and a ring reset can meet a block start inside the
@@ -195,8 +199,17 @@ described in the verification note.
      - low-medium
      - Both outcomes stated as they are: the setting is applied again if
        ``pending`` is still set, and a block starting within 3 core cycles of
-       the fall may use either setting.
-     - not covered by a bench run yet
+       the fall may use either setting. A setting taken by that block stays
+       applied for the blocks after it.
+     - ``core_reset``: a core reset 1.4 ns after the edge that raises the
+       acknowledge of a same-k setting, before any ring edge. The blocks after
+       it and two captures must all show either the defaults kept or the
+       setting applied again, with ``pending`` set in the first capture.
+       ``ring_reset``: a block that starts 2.8 core cycles after a ring reset
+       clears the request of a waiting same-k setting. It and every block
+       after it must show the old setting, or all the new one. With the next
+       start 20 cycles later the blocks keep the old setting. The RTL keeps
+       the defaults in ``core_reset`` and takes the setting in ``ring_reset``
    * - DR-20
      - A capture on the third or fourth ring edge after a ring reset reads the
        core's status bits as 0, which no document stated.

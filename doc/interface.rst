@@ -184,8 +184,9 @@ edge, which leaves one edge for a synchronizer that releases late.
 * A ring reset alone drops an open request. The core does not apply a request
   that it has not yet applied when the request falls, and it keeps its applied
   setting. A block that starts within 3 core cycles of the fall may still take
-  the setting. A capture on the third or fourth ring edge after the release
-  reads the core's status bits as 0, because their synchronizers restart.
+  the setting, which then stays applied for the blocks after it. A capture on
+  the third or fourth ring edge after the release reads the core's status bits
+  as 0, because their synchronizers restart.
 
 Scan
 ----

@@ -263,9 +263,37 @@ phase, its word address, and whether it is the first or last pilot of its block.
   correlator.
 * A block that ends before its second pilot gives its entry back when it ends,
   and a start in that cycle takes the same entry.
-* Only blocks that reach position P keep entries, and their pilots are never
-  closer than those of back-to-back blocks of P + 1 words, so the envelope
-  below bounds the queue for any mix of well-formed and malformed blocks.
+* An entry is freed once the word being read no longer uses its pilot. A word
+  uses the pilot at or before it and, with a negative offset, the earlier
+  pilots of its block that its lanes interpolate from.
+
+A negative offset reaches back ``R = ceil(max(-f, 0) / 4)`` words, and the
+queue never holds more than
+
+``N = ceil((D + R + P - 4) / (P + 1)) + ceil((D + R - 4) / (P + 1))``
+
+entries, for any mix of well-formed and malformed blocks. With two settings in
+flight, P is the smaller spacing and R the larger of the two.
+
+The entries in use after an edge belong to the pilots sampled from the oldest
+pilot that the word being read still uses up to the edge before. The word being
+read was sampled D - 3 edges earlier, and the oldest pilot it uses lies at most
+P + R - 1 words before it in its own block, so all of these pilots fall within
+D + R + P - 4 cycles. The first of them is followed by P - 1 words without a
+pilot. Only blocks that reach position P keep entries, so a block's first pilot
+is followed by its second P words later, and its last pilot by the next block's
+first one word later at the earliest. Back-to-back blocks of P + 1 words are
+therefore the densest pattern. In a span of n cycles that starts on a block
+start they place ``ceil(n / (P + 1))`` pilots at block starts and
+``ceil((n - P) / (P + 1))`` at block ends. A block without a second pilot holds
+at most the newest entry, as a block start would. Where the word being read is
+itself the oldest pilot, the span is D - 3 cycles and the count is lower.
+
+The envelope below keeps ``D + R <= 15 (P + 1)``, so N is at most 16 + 15 = 31
+for every accepted setting and every pair that shares the queue. One entry
+always stays free, and a pilot never finds the queue full. Back-to-back blocks
+of P + 1 words reach the bound, for example at P = 8 with D = 132 and at P = 64
+with D = 960.
 
 Refine pipeline
 ~~~~~~~~~~~~~~~
@@ -381,9 +409,9 @@ use for a word read on edge t + G or later. The phase is in its queue entry
 after edge t + 7 (correlator sums, one cycle for the queue's acceptance, five
 CORDIC stages), and the interpolator needs it by the fourth edge ahead of the
 word's SRAM read, so the RTL needs 11 cycles. The other five are margin. The same G is
-used by the setting check in the RTL and by the reference model. The densest
-legal pattern carries two pilots every P + 1 words, so D + f/4 words hold at
-most 30 pilots, and two entries are left for the pilots being measured.
+used by the setting check in the RTL and by the reference model. The queue
+rule keeps the occupancy bound of the pilot queue, given with the symbol buffer
+above, below the 32 entries.
 
 A setting outside the envelope is refused. The applied setting stays, and the
 sticky bit ``refused`` is set.
@@ -428,11 +456,12 @@ An update crosses into the core by a request and acknowledge handshake.
   takes it.
 * A request that falls before the core has applied it (by a ring reset) is
   dropped, and the setting is not applied. The fall reaches the core through its
-  synchronizer, so a block that starts within 3 core cycles of it may still use
-  the setting.
+  synchronizer, so a block that starts within 3 core cycles of it may still take
+  the setting, which is then applied from that block on as at any other start.
 * A pilot that arrives with all 32 queue entries in use is dropped and sets
-  ``overflow``, and its block is then malformed. Inside the envelope this cannot
-  happen with any traffic, so the bit only guards the queue.
+  ``overflow``, and its block is then malformed. Inside the envelope the
+  occupancy bound above leaves an entry free with any traffic, so this cannot
+  happen and the bit only guards the queue.
 
 Status bits
 ~~~~~~~~~~~

@@ -105,6 +105,7 @@ module cpr_slice_tb;
   longint      stim_count[$];
   logic [71:0] stim_first[$];
   logic [71:0] stim_second[$];
+  logic [71:0] stim_third[$];
 
   int          stim_cycles;
   int          ring_cycles;
@@ -140,6 +141,7 @@ module cpr_slice_tb;
     int          fields;
     logic [71:0] first;
     logic [71:0] second;
+    logic [71:0] third;
     longint      count;
     logic [3:0]  valid;
     logic [3:0]  start;
@@ -171,6 +173,7 @@ module cpr_slice_tb;
       void'($sscanf(line, "%s", op));
       first = '0;
       second = '0;
+      third = '0;
       count = 0;
 
       if (op == "w") begin
@@ -220,9 +223,14 @@ module cpr_slice_tb;
         stim_op.push_back("K");
         ring_cycles += 3;
       end else if (op == "rc") begin
-        fields = $sscanf(line, "rc %h %h", first, second);
-        if (fields != 2)
+        // A third value is the read-out under the second outcome of a race. A scan that runs out of
+        // text can return -1 rather than the fields it took, so the shorter form is read on its own.
+        fields = $sscanf(line, "rc %h %h %h", first, second, third);
+        if (fields != 3)
+          fields = $sscanf(line, "rc %h %h", first, second);
+        if (fields != 2 && fields != 3)
           stop_failed($sformatf("%s:%0d: bad ring capture", path, line_number));
+        count = fields - 2;
         stim_op.push_back("C");
         ring_cycles += 72;
       end else if (op == "end") begin
@@ -235,6 +243,7 @@ module cpr_slice_tb;
       stim_count.push_back(count);
       stim_first.push_back(first);
       stim_second.push_back(second);
+      stim_third.push_back(third);
     end
     $fclose(fd);
 
@@ -305,7 +314,8 @@ module cpr_slice_tb;
       end else if (op == "b") begin
         fields = $sscanf(line, "b %d %s %d", cycle, kind, alternatives);
         if (fields != 3 || alts_left != 0 || !have_k || alternatives < 1 || alternatives > 2 ||
-            !(kind == "x" || kind == "m" || kind == "d" || kind == "p"))
+            !(kind == "x" || kind == "m" || kind == "d" || kind == "p" || kind == "e") ||
+            (kind == "e" && alternatives != 2))
           stop_failed($sformatf("%s:%0d: bad block line", path, line_number));
         if (block_cycle.size() != 0 && cycle <= block_cycle[$])
           stop_failed($sformatf("%s:%0d: blocks out of order", path, line_number));
@@ -333,12 +343,29 @@ module cpr_slice_tb;
       stop_failed({path, " ends inside a block"});
   endfunction
 
+  // RACE OUTCOME
+  // After a race either outcome may stand, but every e block and every two-valued capture of the run
+  // must show the same one.
+  int    race_outcome;
+  string race_witness;
+
+  function automatic void take_outcome(int outcome, string witness);
+    if (race_outcome < 0) begin
+      race_outcome = outcome;
+      race_witness = witness;
+    end else if (outcome != race_outcome) begin
+      report_error($sformatf("%s shows outcome %0d of the race, %s showed %0d", witness, outcome, race_witness,
+                             race_outcome));
+    end
+  endfunction
+
   // RING DRIVER
   int          clk_edges;
   byte         ring_op[$];
   longint      ring_count[$];
   logic [71:0] ring_first[$];
   logic [71:0] ring_second[$];
+  logic [71:0] ring_third[$];
   bit          ring_busy;
   int          ring_edges;
 
@@ -354,7 +381,10 @@ module cpr_slice_tb;
     longint      count;
     logic [71:0] first;
     logic [71:0] second;
+    logic [71:0] third;
     logic [68:0] read_back;
+    bit          matches_first;
+    bit          matches_third;
     int          earliest;
 
     ring_rst_n = 1'b0;
@@ -375,6 +405,7 @@ module cpr_slice_tb;
       count = ring_count.pop_front();
       first = ring_first.pop_front();
       second = ring_second.pop_front();
+      third = ring_third.pop_front();
 
       case (op)
         "R": begin
@@ -425,9 +456,15 @@ module cpr_slice_tb;
           end
           ring_step();
           ring_shift = 1'b0;
-          if ((read_back & second[68:0]) !== (first[68:0] & second[68:0]))
-            report_error($sformatf("ring capture at core cycle %0d: expected %018h mask %018h, got %018h",
-                                   clk_edges, first[68:0], second[68:0], read_back));
+          matches_first = (read_back & second[68:0]) === (first[68:0] & second[68:0]);
+          matches_third = count != 0 && (read_back & second[68:0]) === (third[68:0] & second[68:0]);
+          if (!matches_first && !matches_third)
+            report_error($sformatf("ring capture at core cycle %0d: expected %018h%s mask %018h, got %018h",
+                                   clk_edges, first[68:0],
+                                   count != 0 ? $sformatf(" or %018h", third[68:0]) : "", second[68:0],
+                                   read_back));
+          else if (count != 0)
+            take_outcome(matches_third, $sformatf("ring capture at core cycle %0d", clk_edges));
         end
 
         default: ;
@@ -568,12 +605,17 @@ module cpr_slice_tb;
     end
 
     // a block that matches both settings says nothing about the switch
-    if (new_complete && !old_complete)
-      new_setting_seen = 1'b1;
-    if (old_complete && !new_complete && new_setting_seen && block_alt_count[block] == 2 &&
-        block_kind[block] != "p")
-      report_error($sformatf("cycle %0d: %s has the old setting after a block with the new one",
-                             cycle, block_name(block)));
+    if (block_kind[block] == "e") begin
+      if (old_complete != new_complete)
+        take_outcome(new_complete, block_name(block));
+    end else begin
+      if (new_complete && !old_complete)
+        new_setting_seen = 1'b1;
+      if (old_complete && !new_complete && new_setting_seen && block_alt_count[block] == 2 &&
+          block_kind[block] != "p")
+        report_error($sformatf("cycle %0d: %s has the old setting after a block with the new one",
+                               cycle, block_name(block)));
+    end
 
     block_seen[block] = 1'b1;
     block_latency[block] = open_cycle - block_cycle[block];
@@ -623,6 +665,60 @@ module cpr_slice_tb;
     if (out_cycle >= check_from)
       check_output(out_cycle);
   end
+
+  // PILOT QUEUE OCCUPANCY
+  // The entries in use are the queue's write pointer less the keep pointer of the read side. Sign-off
+  // rejects a bench that reaches inside the design, so the probe is built only with QUEUE_PROBE defined.
+  localparam int QUEUE_ENVELOPE_BOUND = 31;
+
+  int queue_highest;
+  int queue_highest_bound;
+
+  function automatic int ceil_div(int value, int divisor);
+    return value <= 0 ? 0 : (value + divisor - 1) / divisor;
+  endfunction
+
+  // The bound takes the smaller spacing and the longer trailing offset of the two setting banks, which
+  // covers every pair of settings in flight.
+  function automatic int queue_bound(int delay, int spacing, int trailing);
+    int bound;
+    bound = ceil_div(delay + trailing + spacing - 4, spacing + 1) + ceil_div(delay + trailing - 4, spacing + 1);
+    return bound < QUEUE_ENVELOPE_BOUND ? bound : QUEUE_ENVELOPE_BOUND;
+  endfunction
+
+`ifdef QUEUE_PROBE
+  always @(negedge clk) begin
+    int occupancy;
+    int spacing;
+    int trailing;
+    int bound;
+    if (dut.rst === 1'b0) begin
+      spacing = 1 << 30;
+      trailing = 0;
+      for (int bank = 0; bank < 2; bank++) begin
+        int offset;
+        offset = int'($signed(dut.cfg_offset[bank]));
+        if ((8 << dut.cfg_spacing[bank]) < spacing)
+          spacing = 8 << dut.cfg_spacing[bank];
+        if (ceil_div(-offset, 4) > trailing)
+          trailing = ceil_div(-offset, 4);
+      end
+      bound = queue_bound(4 * int'(dut.cfg_k) + 4, spacing, trailing);
+
+      // A keep pointer ahead of the write pointer reads as 33 or more.
+      occupancy = int'(6'(dut.u_queue.write_ptr - dut.keep_ptr));
+      if (occupancy > bound) begin
+        report_error($sformatf("cycle %0d: %0d pilot queue entries in use, bound %0d", clk_edges - 1, occupancy,
+                               bound));
+        $error("BENCH queue occupancy %0d above bound %0d at cycle %0d", occupancy, bound, clk_edges - 1);
+      end
+      if (occupancy > queue_highest) begin
+        queue_highest = occupancy;
+        queue_highest_bound = bound;
+      end
+    end
+  end
+`endif
 
   // WATCHDOG
   int watchdog_limit;
@@ -693,14 +789,21 @@ module cpr_slice_tb;
     foreach (block_cycle[block]) begin
       if (block_seen[block])
         seen++;
-      else if (block_kind[block] == "x" || block_kind[block] == "m")
+      else if (block_kind[block] == "x" || block_kind[block] == "m" || block_kind[block] == "e")
         report_error($sformatf("end: %s never appeared complete", block_name(block)));
     end
     $display("blocks expected %0d, seen %0d, output cycles %0d", block_cycle.size(), seen, out_cycle);
+    if (race_outcome >= 0)
+      $display("race outcome %0d, first shown by %s", race_outcome, race_witness);
 
     if (is_workload(test_name))
       report_figures();
 
+`ifdef QUEUE_PROBE
+    $display("BENCH queue occupancy max %0d of bound %0d", queue_highest, queue_highest_bound);
+`else
+    $display("BENCH queue occupancy not probed in this build");
+`endif
     if (error_count != 0)
       stop_failed($sformatf("%0d errors, first: %s", error_count, first_error));
     $display("BENCH PASS");
@@ -731,6 +834,10 @@ module cpr_slice_tb;
     sym_in_data = '0;
     error_count = 0;
     first_error = "";
+    queue_highest = 0;
+    queue_highest_bound = 0;
+    race_outcome = -1;
+    race_witness = "";
     out_cycle = -1;
     clk_edges = 0;
     in_block = 1'b0;
@@ -768,6 +875,7 @@ module cpr_slice_tb;
           ring_count.push_back(stim_count[n]);
           ring_first.push_back(stim_first[n]);
           ring_second.push_back(stim_second[n]);
+          ring_third.push_back(stim_third[n]);
         end
       endcase
     end

@@ -28,6 +28,10 @@ MARGIN = 3                # core cycles added at each end of a window
 DRAIN_EARLY = 4           # core cycles before E after the last word at which the slice may be drained
 DRAIN_LATE = 8            # and after E at which it certainly is
 ACK_RING_CYCLES = 10      # ring cycles from the core's acknowledge until an update is taken again
+ACK_AFTER_OUTPUT = 2      # core edges from a setting's first output word to the edge that raises its acknowledge
+REQUEST_FALL = 2          # ring edges from the first edge of a ring reset to the edge that clears the request
+RACE_SPAN = 3             # core cycles after the request falls in which a start may still take the setting
+RETAKE = 100              # core cycles after a core reset's release by which an open request is taken again
 GRID = 12                 # constellation unit, odd multiples of it on each axis
 SHAPING = 0.0003          # Maxwell-Boltzmann weight exp(-SHAPING * a^2) per axis
 INFINITY = float("inf")
@@ -130,6 +134,12 @@ def first_ring_edge_after(time):
     return math.floor((time - RING_FIRST_EDGE + RING_PERIOD / 2) / RING_PERIOD) + 1
 
 
+def ring_edges_between(low, high):
+    """True if a ring rising edge falls after core position `low` and before `high`."""
+    edge = first_ring_edge_after(CORE_PERIOD * low) - 1
+    return any(low < ring_edge_position(n) < high for n in range(edge, edge + 3))
+
+
 def earliest_ring_start(cycle):
     """Earliest first edge of a ring command that the core-side driver queues at `cycle`."""
     return first_ring_edge_after(CORE_PERIOD * (cycle - 1) - 0.1)
@@ -143,8 +153,11 @@ class RingCommand:
     first: tuple               # earliest and latest first active ring edge
     ignored: bool = False      # started before the ring accepts commands
     refused: bool = False      # update met an open request
+    race: bool = False         # ring reset whose request fall meets a block start
+    pending: bool = False      # capture that also checks the request
     expect: int = 0
     mask: int = 0
+    other: int = None          # capture value under the second outcome of a race
 
     def edge(self, offset=0):
         return (ring_edge_position(self.first[0] + offset), ring_edge_position(self.first[1] + offset))
@@ -197,6 +210,8 @@ class Run:
         self.stray = []
         self.actions = []          # (cycle, action) taken when the driven stream reaches the cycle
         self.notes = []
+        self.race_resets = []      # core resets right after an acknowledge
+        self.outcome = 0           # outcome of a race: 0 the setting stays out, 1 it is applied
 
     # core side
 
@@ -230,9 +245,11 @@ class Run:
     def idle_until(self, cycle):
         self.idle(math.ceil(cycle) - self.cycle)
 
-    def core_reset(self, count):
+    def core_reset(self, count, race=False):
         self.lines.append(f"cr {count}")
         self.resets.append((self.cycle, self.cycle + count))
+        if race:
+            self.race_resets.append((self.cycle, self.cycle + count))
         self.valid.extend([False] * count)
         self.cycle += count
 
@@ -300,7 +317,7 @@ class Run:
 
     # ring side
 
-    def ring(self, kind, *args):
+    def ring(self, kind, *args, exact=False):
         early = earliest_ring_start(self.cycle)
         late = first_ring_edge_after(CORE_PERIOD * (self.cycle + 1)) + 1
         previous = self.commands[-1] if self.commands else None
@@ -320,6 +337,17 @@ class Run:
         else:
             length = 70 if previous.kind in ("rw", "rc") else 1
             first = (max(early, previous.first[0] + length + 1), max(late, previous.first[1] + length + 2))
+        if exact:
+            # On an idle ring the driver starts a command on the first falling ring edge after the core-side
+            # driver queues it, one core period before the cycle it has reached.
+            queued = CORE_PERIOD * (self.cycle - 1)
+            edge = first_ring_edge_after(queued)
+            busy = previous is not None and previous.kind != "rr" and \
+                previous.first[1] + (70 if previous.kind in ("rw", "rc") else 1) + 2 > edge
+            if busy or first[0] != edge or \
+                    {first_ring_edge_after(queued - 0.1), first_ring_edge_after(queued + 0.1)} != {edge}:
+                raise AssertionError(f"{self.name}: ring command at {self.cycle} has no exact start")
+            first = (edge, edge)
         command = RingCommand(kind, args, len(self.lines), first, ignored)
         if ignored and kind != "rc":
             raise AssertionError(f"{self.name}: only a capture may fall before the ring accepts commands")
@@ -327,8 +355,9 @@ class Run:
         self.lines.append(None)
         return command
 
-    def ring_reset(self, count, accept_edge):
-        command = self.ring("rr", count, accept_edge)
+    def ring_reset(self, count, accept_edge, race=False):
+        command = self.ring("rr", count, accept_edge, exact=race)
+        command.race = race
         self.lines[command.line] = f"rr {count} {accept_edge}"
         return command
 
@@ -342,8 +371,10 @@ class Run:
         self.lines[command.line] = "ru"
         return command
 
-    def ring_capture(self):
-        return self.ring("rc")
+    def ring_capture(self, pending=False):
+        command = self.ring("rc")
+        command.pending = pending
+        return command
 
     def ring_capture_alone(self):
         command = self.ring("rk")
@@ -425,8 +456,8 @@ class Run:
             self.status[model.STATUS_DEFAULTS].append(Change(reset_start, reset_end + MARGIN, 1))
             for bit in (63, 64, 65, 66):
                 self.status[bit].append(Change(reset_start, reset_end + MARGIN, 0))
-        ring_resets = [c.edge()[0] for c in self.commands if c.kind == "rr"]
         requests = []              # each as the window in which it closes on the ring side
+        self.request_spans = []    # each as (open, earliest close, latest close)
         settled = (-INFINITY, -INFINITY)
         fell = False               # the last applied request fell before its setting reached every unit
         shift = 0
@@ -466,13 +497,16 @@ class Run:
             verdict = update_low if fell else begin[0]
             staged = Setting.unpack(shift)
             current = self.applied_setting(*begin)
-            dropped = min((edge for edge in ring_resets if edge > update_high), default=INFINITY)
+            reset = min((c for c in self.commands if c.kind == "rr" and c.edge()[0] > update_high),
+                        key=lambda c: c.edge()[0], default=None)
+            dropped = reset.edge()[0] if reset else INFINITY
 
             # core side: refused, at the next block start, or after a drain
             if not model.accepted(staged, self.test_phase_count):
                 self.status[model.STATUS_REFUSED].append(Change(verdict, begin[1] + UPDATE_REACH, 1))
                 close = (verdict + 1, begin[1] + UPDATE_REACH + ACK_RING_CYCLES * RING_IN_CORE)
                 requests.append(Change(*close, None))
+                self.request_spans.append((update_low, *close))
                 self.check_resets(verdict, begin[1] + UPDATE_REACH)
                 continue
             if not model.needs_drain(current, staged):
@@ -485,10 +519,16 @@ class Run:
                 applied = (possible, certain)
                 reached = (possible, certain + MARGIN)
 
-            if dropped < applied[0] - 2 * RING_IN_CORE:
+            # The request falls once the reset has passed its synchronizer, and a start within RACE_SPAN
+            # cycles after the fall may still take the setting. A race placed there on purpose leaves the
+            # setting out in the first outcome and applies it at the racing start in the second.
+            early = reset is not None and reset.edge(REQUEST_FALL)[1] + RACE_SPAN < applied[0]
+            race = not early and dropped <= applied[1] + MARGIN and reset.race
+            if early or race and self.outcome == 0:
                 requests.append(Change(dropped, dropped + 20 * RING_IN_CORE, None))
+                self.request_spans.append((update_low, dropped, dropped + 20 * RING_IN_CORE))
                 continue
-            if dropped <= applied[1] + MARGIN:
+            if dropped <= applied[1] + MARGIN and not race:
                 raise AssertionError(f"{self.name}: ring reset may meet the application of a setting")
             fell = dropped <= reached[1]
             self.check_resets(begin[0], reached[1])
@@ -504,13 +544,32 @@ class Run:
                 requests.append(Change(dropped, release.edge(release.args[0])[1], None))
             else:
                 requests.append(Change(reached[0], reached[1] + ACK_RING_CYCLES * RING_IN_CORE, None))
+            self.request_spans.append((update_low, requests[-1].low, requests[-1].high))
             settled = reached
+
+        # A core reset right after an acknowledge leaves the defaults in the first outcome. In the second the
+        # ring has not seen the acknowledge, and the core takes the open request again after the release.
+        for reset_start, reset_end in self.race_resets:
+            if any(c.update[1] > reset_start for c in self.commands if c.kind in ("rw", "ru")):
+                raise AssertionError(f"{self.name}: update after the core reset at {reset_start}")
+            if self.outcome == 0:
+                continue
+            staged = self.applied_setting(reset_start - 1, reset_start - 1)
+            window = (reset_end - MARGIN, reset_end + RETAKE + UPDATE_REACH + MARGIN)
+            applied = (self.first_start_from(window[0]), self.first_start_from(window[1]))
+            if applied[0] != applied[1]:
+                raise AssertionError(f"{self.name}: block starts while the request is taken again after {reset_end}")
+            reached = (applied[0] + staged.latency - MARGIN, applied[1] + staged.latency + 8)
+            self.transitions.append(Change(window[0], window[1], staged))
+            self.applications.append(Change(applied[0], applied[1], staged))
+            self.status[model.STATUS_DEFAULTS].append(Change(applied[0], applied[1], 0))
+            self.request_spans.append((reset_start, reached[0], reached[1] + ACK_RING_CYCLES * RING_IN_CORE))
 
         self.transitions.sort(key=lambda change: change.low)
 
     def check_resets(self, low, high):
-        for reset_start, _ in self.resets:
-            if low - 8 <= reset_start <= high:
+        for reset in self.resets:
+            if low - 8 <= reset[0] <= high and reset not in self.race_resets:
                 raise AssertionError(f"{self.name}: core reset while a setting is staged")
 
     def settings_at(self, cycle):
@@ -603,7 +662,8 @@ class Run:
             last_ring_reset = previous_resets[-1] if previous_resets else None
 
             # Right after a ring reset the status synchronizers are still empty and no request is open.
-            if earlier and earlier[-1] is last_ring_reset and last_ring_reset.args[1] in (3, 4):
+            if earlier and earlier[-1] is last_ring_reset and last_ring_reset.args[1] in (3, 4) and \
+                    command.first[0] == last_ring_reset.first[0] + sum(last_ring_reset.args) - 1:
                 command.expect, command.mask = expect, mask | full ^ ((1 << 63) - 1)
                 continue
             anomalies = [b.start for b in self.blocks if b.malformed or b.kind == "d"] + self.stray
@@ -626,6 +686,12 @@ class Run:
             updates = [c for c in earlier if c.kind in ("rw", "ru")]
             if not updates:
                 mask |= 1 << model.STATUS_PENDING
+            elif command.pending:
+                states = {0 if close_high < capture_low else 1 if close_low > capture_high else None
+                          for opened, close_low, close_high in self.request_spans if opened <= capture_high}
+                if None not in states:
+                    mask |= 1 << model.STATUS_PENDING
+                    expect |= (1 in states) << model.STATUS_PENDING
             command.expect, command.mask = expect, mask
 
     def hold_at(self, capture):
@@ -661,22 +727,53 @@ class Run:
 
     def finish(self):
         self.lines.append("end")
-        self.resolve()
-        self.classify()
-        self.expect_captures()
+        outcomes = []
+        for outcome in (0, 1):
+            self.outcome = outcome
+            self.resolve()
+            self.classify()
+            self.expect_captures()
+            outcomes.append(([(block.kind, block.settings) for block in self.blocks],
+                             [(command.expect, command.mask) for command in self.commands]))
+        self.merge_outcomes(*outcomes)
         for command in self.commands:
             if command.kind == "rc":
-                self.lines[command.line] = f"rc {command.expect:018X} {command.mask:018X}"
+                other = "" if command.other is None else f" {command.other:018X}"
+                self.lines[command.line] = f"rc {command.expect:018X} {command.mask:018X}{other}"
         self.check_corners()
         self.check_unwrap()
         self.check_turned_saturation()
 
+    def merge_outcomes(self, first, second):
+        """Blocks and captures that differ between the two outcomes of a race take one alternative each."""
+        for block, (kind, settings), (other_kind, other_settings) in zip(self.blocks, first[0], second[0]):
+            if (kind, settings) == (other_kind, other_settings):
+                continue
+            if kind != "x" or other_kind != "x" or len(settings) != 1 or len(other_settings) != 1:
+                raise AssertionError(f"{self.name}: block at {block.start} is {kind} or {other_kind} after a race")
+            rows = [model.process_block(block.full, setting, self.test_phase_count)[:len(block.words)]
+                    for setting in (settings[0], other_settings[0])]
+            if rows[0] == rows[1] and settings[0].latency == other_settings[0].latency:
+                raise AssertionError(f"{self.name}: block at {block.start} is the same after both outcomes")
+            block.kind = "e"
+            block.settings = [settings[0], other_settings[0]]
+        raced = self.race_resets or any(command.race for command in self.commands)
+        if raced and not any(block.kind == "e" for block in self.blocks):
+            raise AssertionError(f"{self.name}: the race shows in no block")
+        for command, (expect, mask), (other, other_mask) in zip(self.commands, first[1], second[1]):
+            if command.kind != "rc":
+                continue
+            command.mask = mask & other_mask
+            command.expect = expect & command.mask
+            command.other = None if other & command.mask == command.expect else other & command.mask
+        self.outcome = 0
+
     def alternatives(self, block):
         result = []
         for setting in block.settings:
-            if block.kind in ("x", "p"):
+            if block.kind in ("x", "p", "e"):
                 rows = model.process_block(block.full, setting, self.test_phase_count)
-                if block.kind == "x":
+                if block.kind in ("x", "e"):
                     rows = rows[:len(block.words)]
                 result.append((setting.latency, [f"{data:016X} {phase:010X}" for data, phase in rows]))
             else:
@@ -953,6 +1050,28 @@ def core_reset(test_phase_count):
     run.idle(20)
     run.ring_capture()
     run.idle(20)
+
+    # A core reset 1.4 ns after the edge that acknowledges a same-k setting. The block is placed so that no
+    # ring edge samples the acknowledge before the reset acts. Either the ring has seen the acknowledge and
+    # the defaults stay, or the request is still open, shows as pending and is applied again.
+    raced = Setting(window_code=2, step=5, prior_12=1, prior_36=3, prior_60=7, prior_84=15)
+    assert not model.needs_drain(DEFAULT_SETTING, raced)
+    write = run.ring_write(raced)
+    run.idle_until(run.update_window(write)[1])
+    acknowledge = run.cycle + raced.latency + ACK_AFTER_OUTPUT
+    while ring_edges_between(acknowledge, acknowledge + 4):
+        acknowledge += 1
+    run.idle_until(acknowledge - raced.latency - ACK_AFTER_OUTPUT)
+    run.block(33, 16)
+    run.idle_until(acknowledge + 2)
+    run.core_reset(4, race=True)
+    run.idle(round(ACK_RING_CYCLES * RING_IN_CORE))
+    run.ring_capture(pending=True)
+    run.idle(RETAKE + UPDATE_REACH)
+    run.traffic(run.cycle + 400, 16)
+    run.idle(20)
+    run.ring_capture(pending=True)
+    run.idle(20)
     return run
 
 
@@ -1000,6 +1119,32 @@ def ring_reset(test_phase_count):
     run.traffic(late.update[1] + MARGIN, 64, pilots=(1, 2))
     run.traffic(applied + deep.latency + UPDATE_REACH + 400, 64, pilots=(1,))
     run.ring_capture()
+    run.idle(20)
+
+    # A same-k setting waits for a start, and a ring reset drops its request. With the next start well after
+    # the request falls, the blocks keep S2. Written again and dropped the same way, it races the next block,
+    # which starts on the third core edge after the fall, within the 3 cycles in which it may still take the
+    # setting. That block and every block after it must show the same one of the two settings.
+    raced = replace(deep, window_code=2, step=4, prior_12=2, prior_36=1, prior_60=4, prior_84=10)
+    assert not model.needs_drain(second, raced)
+    write = run.ring_write(raced)
+    run.traffic(run.update_window(write)[0], 64, pilots=(1,))
+    run.idle_until(run.update_window(write)[1] + 10)
+    reset = run.ring_reset(2, 3)
+    run.idle_until(reset.edge(REQUEST_FALL)[1] + RACE_SPAN + 20)
+    run.traffic(run.cycle + 300, 64, pilots=(1,))
+
+    write = run.ring_write(raced)
+    run.traffic(run.update_window(write)[0], 64, pilots=(1,))
+    run.idle_until(run.update_window(write)[1] + 10)
+    reset = run.ring_reset(2, 3, race=True)
+    fall = ring_edge_position(reset.first[0] + REQUEST_FALL)
+    start = math.ceil(fall) + 2
+    assert 0 < start - fall <= RACE_SPAN
+    run.idle_until(start)
+    run.traffic(run.cycle + 700, 64, pilots=(1,))
+    run.idle(20)
+    run.ring_capture(pending=True)
     run.idle(20)
     return run
 
@@ -1118,6 +1263,15 @@ def overflow(test_phase_count):
     run.start()
     run.ring_write(leading)
     second = run.ring_write(other)
+
+    # Thirty-three blocks of one word at the defaults, then a well-formed block, back to back. The random
+    # state is put back afterwards, so that the traffic after them does not depend on them.
+    state = run.rng.getstate()
+    run.idle(20)
+    for _ in range(33):
+        run.block(1, 16)
+    run.block(17, 16)
+    run.rng.setstate(state)
     run.idle_until(second.update[0] - 350)
     run.traffic(run.update_window(second)[1] + 2 * 65, 32, pilots=(1, 2))
 
@@ -1153,6 +1307,9 @@ def overflow(test_phase_count):
         run.block(8, 8)
     run.block(9, 8)
     run.traffic(run.cycle + 300, 8, pilots=(1, 2))
+
+    # back-to-back blocks of P + 1 words, which fill the queue up to its bound
+    run.traffic(run.cycle + 2 * eight.buffer_delay + 100, 8, pilots=(1,))
     run.idle(20)
     run.ring_capture()
     run.idle(20)
@@ -1194,7 +1351,7 @@ STIM_PATTERNS = (
     re.compile(r"rw [0-7][0-9A-F]{15}"),
     re.compile(r"ru"),
     re.compile(r"rk"),
-    re.compile(r"rc [0-9A-F]{18} [0-9A-F]{18}"),
+    re.compile(r"rc [0-9A-F]{18} [0-9A-F]{18}( [0-9A-F]{18})?"),
     re.compile(r"end"),
 )
 
@@ -1214,8 +1371,9 @@ def check_files(name, stim, expected):
         elif fields[0] in ("i", "cr"):
             cycles.extend([(False, False)] * int(fields[1]))
         elif fields[0] == "rc":
-            value, mask = int(fields[1], 16), int(fields[2], 16)
-            assert mask < 1 << model.RING_BITS and value & ~mask == 0, f"{name}: {line}"
+            mask = int(fields[2], 16)
+            for value in fields[1:2] + fields[3:]:
+                assert mask < 1 << model.RING_BITS and int(value, 16) & ~mask == 0, f"{name}: {line}"
         assert not (cycles and cycles[-1][1] and not cycles[-1][0]), f"{name}: start without valid"
     starts = [c for c, (valid, start) in enumerate(cycles) if valid and start]
 
@@ -1225,9 +1383,10 @@ def check_files(name, stim, expected):
     busy = {}
     while row < len(expected):
         header = expected[row].split()
-        assert header[0] == "b" and len(header) == 4 and header[2] in "xmdp", f"{name}: {expected[row]}"
+        assert header[0] == "b" and len(header) == 4 and header[2] in "xmdpe", f"{name}: {expected[row]}"
         start, kind, count = int(header[1]), header[2], int(header[3])
-        assert 1 <= count <= 2 and (kind != "p" or count == 1), f"{name}: block {start}"
+        assert 1 <= count <= 2 and (kind != "p" or count == 1) and (kind != "e" or count == 2), \
+            f"{name}: block {start}"
         assert not seen or start > seen[-1], f"{name}: block {start} out of order"
         assert cycles[start] == (True, True), f"{name}: block {start} has no start word"
         seen.append(start)
@@ -1246,9 +1405,9 @@ def check_files(name, stim, expected):
                     pass
                 else:
                     assert re.fullmatch(r"[0-9A-F]{16} [0-9A-F]{10}", line), f"{name}: block {start}"
-            if kind == "x":
+            if kind in "xe":
                 assert words == run_length, f"{name}: block {start} has {words} words, sent {run_length}"
-            if kind in "xm":
+            if kind in "xme":
                 for cycle in range(start + latency, start + latency + words):
                     owner = busy.setdefault((alternative, cycle), start)
                     assert owner == start, f"{name}: blocks {owner} and {start} overlap at the output"
@@ -1276,10 +1435,10 @@ def main():
         stim, expected = run.write(CASES, command_line)
         cycles = check_files(run.name, stim, expected)
         kinds = "".join(block.kind for block in run.blocks)
-        two_way = sum(len(block.settings) == 2 for block in run.blocks)
+        two_way = sum(len(block.settings) == 2 and block.kind != "e" for block in run.blocks)
         print(f"{run.name:12s} {cycles:5d} cycles {len(run.blocks):4d} blocks "
               f"x{kinds.count('x')} m{kinds.count('m')} d{kinds.count('d')} p{kinds.count('p')} "
-              f"two-way {two_way} ring {len(run.commands)}")
+              f"e{kinds.count('e')} two-way {two_way} ring {len(run.commands)}")
         for note in run.notes:
             print(f"{'':12s} {note}")
 
