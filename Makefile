@@ -102,7 +102,7 @@ equiv: place
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: bench place check equiv early
+ci: bench queue_probe place check equiv early
 
 include flow/backend.mk
 include scripts/checks.mk

@@ -104,9 +104,10 @@ line                 meaning
                      [68:63] zero), then one cycle of ``ring_update``
 ``ru``               one cycle of ``ring_update`` alone
 ``rk``               one cycle of ``ring_capture`` alone, with no shift
-``rc E M``           one cycle of ``ring_capture``, then 69 shifts reading
+``rc E M [F]``       one cycle of ``ring_capture``, then 69 shifts reading
                      ``ring_out`` before each. The read value must equal E in
-                     the bits set in M (69 bits each)
+                     the bits set in M (69 bits each), or F where it is given,
+                     which is the value after the second outcome of a race
 ``end``              last line
 ===================  ===========================================================
 
@@ -128,12 +129,16 @@ m      one alternative's valid and start pattern appears, data not checked
 d      the block never appears. Its one alternative lists the words as ``- -``
 p      the block appears whole, as a prefix or not at all, and any word that
        appears matches alternative 0
+e      one alternative appears complete, word for word, and every e block and
+       every capture with F in the run shows the same outcome
 =====  =========================================================================
 
 A malformed block that ends before its second pilot is d, and a longer one is
 m. Where NALT is 2, alternative 0 holds the old setting and alternative 1 the new
 one. Once a block has matched alternative 1, every later two-way block must
-match it too, so each run has at most one update with two-way blocks.
+match it too, so each run has at most one update with two-way blocks. An e block
+follows a race, and its alternatives are the setting after the first outcome
+and after the second. A capture that reads F shows the second outcome.
 
 Timing rules
 ~~~~~~~~~~~~
@@ -177,18 +182,31 @@ move the traffic.
 * A capture masks every bit whose value may change in the four ring cycles
   before it. A core status bit is taken as set anywhere from its cause to E + 40
   cycles later, and a refused setting from the ``ring_update`` edge to 64 cycles
-  later. ``pending`` is checked only before the first update of a run, and
-  ``late_pilot`` is masked once a malformed block has been sent.
+  later. ``pending`` is checked before the first update of a run, and after a
+  race where every request has certainly opened or closed. ``late_pilot`` is
+  masked once a malformed block has been sent.
 * A capture on ring edge 3 or 4 after a ring reset is checked to read every
   status bit as 0, because the synchronizers restart and the reset clears the
   request. One that starts on edge 2 is ignored and reads zeros.
+* A ring reset clears the request on the third ring edge from its first, after
+  its two synchronizer stages, and a start up to 3 core cycles after that may
+  still take a waiting setting. A start in that span stops the generator,
+  unless the run places it there on purpose. The ring must then be idle, so
+  that the reset's first edge is known exactly.
+* The acknowledge of a same-k setting rises two edges after the first word of
+  its first block reaches the output registers. After a core reset an open
+  request is taken again within 100 cycles of the release, and the 64-cycle
+  rule counts from there.
+* A run with a race is worked out twice, with the setting left out and with it
+  taken. Blocks that come out differently are e, with one alternative from
+  each, and a capture that differs gets F.
 
 Runs
 ~~~~
 
 Every run starts with ``cr 4``, ``rr 2 3`` and 12 idle cycles. A ring write
 takes about 750 core cycles, so a setting written at the start is in use from
-about cycle 870. Each run is about 500 to 9,000 core cycles long.
+about cycle 870. Each run is about 500 to 9,400 core cycles long.
 
 .. list-table::
    :header-rows: 1
@@ -252,9 +270,14 @@ about cycle 870. Each run is about 500 to 9,000 core cycles long.
        them and the next capture show. That capture leaves zeros too, and
        after a third idle core reset a ``ru`` alone copies them into the hold
        registers. The core refuses k = 0, the blocks after it keep the
-       defaults, and the last capture shows a zero HOLD with ``refused`` and
-       ``defaults``.
-     - DR-5, DR-9, DR-16, DR-25
+       defaults, and the capture shows a zero HOLD with ``refused`` and
+       ``defaults``. Last, a same-k setting is applied at a block start, and
+       a core reset follows 1.4 ns after the edge that raises its
+       acknowledge, before any ring edge can sample it. The eleven blocks
+       after the reset are e, and two captures carry F: either the defaults
+       stay with ``pending`` clear, or ``pending`` is set in the first capture
+       and the setting is applied again.
+     - DR-5, DR-9, DR-16, DR-19, DR-25
    * - ``ring_reset``
      - A k-changing setting held open by sustained traffic, then a ring reset.
        Blocks after the next drain keep k = 8. A capture on ring edge 3 after
@@ -265,9 +288,14 @@ about cycle 870. Each run is about 500 to 9,000 core cycles long.
        reset 7 cycles into that block drops the request, and a setting S2 is
        written at once. Its update comes about 180 cycles before S1 has
        reached every unit, and the three blocks that start in that time must
-       keep S1. Blocks around S2's own span are two-way, and the capture at
-       the end shows S2 in the hold registers.
-     - DR-5, DR-9, DR-17
+       keep S1. Blocks around S2's own span are two-way, and a capture shows
+       S2 in the hold registers. Last, a same-k setting S3 waits with no block
+       start, and a ring reset drops it more than 20 cycles before the next
+       start, so the blocks keep S2. S3 is written again, and a second ring
+       reset clears its request 2.8 core cycles before the next start. That
+       block and the ten after it are e, and the last capture shows S3 in the
+       hold registers with ``pending`` clear.
+     - DR-5, DR-9, DR-17, DR-19
    * - ``idle_reset``
      - Default traffic ending with a malformed block and stray words, an idle
        gap, a core reset with no traffic, then blocks checked exactly.
@@ -307,7 +335,9 @@ about cycle 870. Each run is about 500 to 9,000 core cycles long.
        clear.
      - DR-6
    * - ``overflow``
-     - P = 32 and k = 100 with f = +96 and a drift of 0.1 units per symbol,
+     - At the defaults, 33 one-word blocks and a 17-word block back to back,
+       the one-word blocks d and the 17-word block x. Then P = 32 and
+       k = 100 with f = +96 and a drift of 0.1 units per symbol,
        which leaves most words on test phase 0. A same-k setting is applied
        at a block start, and a ring reset follows while the old blocks are
        still in the buffer. The ``ru`` after it loads the cleared shift
@@ -316,9 +346,10 @@ about cycle 870. Each run is about 500 to 9,000 core cycles long.
        after it. Then a 9-word block, forty 1-word blocks and a 9-word block
        follow back to back, then the same with one idle cycle between the
        1-word blocks, then forty 8-word blocks between 9-word blocks. The
-       short blocks are d and every well-formed block is checked exactly. The
+       short blocks are d and every well-formed block is checked exactly.
+       Back-to-back 9-word blocks then fill the queue to its bound. The
        capture shows ``short_block`` and ``refused`` with ``overflow`` clear.
-     - DR-24
+     - DR-18, DR-24
 
 ``rc`` always shifts the register out, so a capture followed by an update on a
 later edge, with no shift between, is written as ``rk``. In ``core_reset`` it
@@ -369,6 +400,21 @@ the window". With the third P = 256 setting of ``update`` made equal to the
 second it stopped with "is the same under two settings", and with k = 6 in
 place of k = 5 the ``envelope`` run stopped at its ``D = P + G`` assertion.
 
+The race checks were seen to fail as well. With the two alternatives of the
+second e block of ``ring_reset`` swapped, the run failed with that block showing
+the first outcome after the racing block had shown the second. With E and F of
+the last capture of ``core_reset`` swapped, that capture showed the second
+outcome against the blocks' first. An RTL copy that reverts a waiting setting
+whenever its request falls, even on a start that has already switched the
+bank, failed ``ring_reset``: the racing block came out with S3 and the next one
+with S2. An RTL copy whose core reset also clears the acknowledge passed
+``core_reset`` with the second outcome, ``pending`` set in the first capture.
+Without the race marked, the generator stopped ``ring_reset`` with "ring reset
+may meet the application of a setting" and ``core_reset`` with "core reset
+while a setting is staged", and with S3 equal to S2 it stopped with "the race
+shows in no block". On the RTL from before DR-24 the DR-18 block of
+``overflow`` never appeared, and the capture read ``overflow`` set.
+
 Pilot lead
 ~~~~~~~~~~
 
@@ -395,17 +441,72 @@ lead  settings (k, f)                      result
 The RTL therefore needs exactly 11 cycles, and G = 16 leaves 5. These runs are
 not among the twelve.
 
+Pilot queue occupancy
+~~~~~~~~~~~~~~~~~~~~~
+
+Built with ``QUEUE_PROBE`` defined, the bench also checks the specification's
+occupancy bound N of the pilot queue in every run. On every falling edge of
+``clk`` outside reset it takes the entries in use as the queue's write pointer
+less the read side's keep pointer, modulo 64, as the RTL holds them. A keep
+pointer ahead of the write pointer therefore reads as 33 or more. The bound is
+worked out from both setting banks and the applied k, with the smaller spacing
+and the larger reach back R, and capped at the envelope's 31. That covers any
+pair of settings in flight, and a bank that no block uses any more can only
+loosen it. A breach stops the run with ``$error``, and every run prints
+``BENCH queue occupancy max N of bound B`` before its verdict, with B the bound
+in force when the maximum was first reached.
+
+The probe reads signals inside ``dut``, and sign-off's design check rejects a
+bench that reaches inside the design. Sign-off therefore builds the bench
+without it, and each run then prints ``BENCH queue occupancy not probed in this
+build``. ``make queue_probe`` builds the bench with the define in the simulator
+and runs all twelve runs (``scripts/queue_probe.py``). It fails on a failed run,
+on a run without the occupancy line, and on a maximum above its bound, and it
+is part of ``make ci`` and of the own checks of ``make signoff``. With the cap
+lowered to 30 in a scratch copy of the bench it failed ``ring_reset`` and
+``overflow``, and with the probe left out it failed all twelve runs.
+
+=================  =======  =====
+run                highest  bound
+=================  =======  =====
+``workload``       5        5
+``corners``        4        5
+``envelope``       9        9
+``short_block``    8        9
+``update``         7        31
+``core_reset``     5        5
+``ring_reset``     31       31
+``idle_reset``     5        5
+``step``           5        5
+``spacing``        7        9
+``offset``         7        21
+``overflow``       31       31
+=================  =======  =====
+
+The bound is reached in ``overflow`` (P = 8, D = 132) and ``ring_reset``
+(P = 64, D = 960) by back-to-back blocks of P + 1 words. In ``update`` and
+``offset`` a bank left from an earlier setting loosens it. Longer streams
+outside the twelve runs reached 31 and no more with back-to-back shortest blocks
+at P = 8 with D = 132 and f = 0 or -12, at P = 16 with D = 252, at P = 64 with
+D = 956 and f = -16, and with P = 16 blocks at f = -12 followed by P = 8 blocks
+at the same k. Blocks of 9 to 233 words at P = 8, D = 24 and f = -444 reached
+19, and random mixes of well-formed, malformed and short blocks at P = 8 with
+D = 132 or 124 reached 25 to 29.
+
+With the cap lowered to 30, ``overflow`` and ``ring_reset`` stopped with 31
+entries in use. On the RTL from before DR-24, ``overflow`` stopped at cycle 42
+with 6 entries in use against a bound of 5, among the one-word blocks at the
+defaults.
+
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks run the twelve runs above. At R10 they
-reached 99.2% of the RTL's lines and 98.3% of its branches, and caught 29 of the
-30 mutants drawn over all modules and 17 of the 20 drawn in control logic,
-against bars of 26 and 14. Four mutants survive. We compared the RTL with a
-patched copy of each on all twelve runs, printing the outputs in every cycle,
-and found no valid output word that differs. The same comparison against the
-RTL from before DR-24 found 94 differing valid words in ``overflow`` and 2 in
-``short_block``.
+Sign-off's coverage and mutant checks run the twelve runs above. They reach
+99.4% of the RTL's lines (1,020 of 1,026) and 98.5% of its branches (520 of
+528), and catch 29 of the 30 mutants drawn over all modules and 17 of the 20
+drawn in control logic, against bars of 26 and 14. Four mutants survive. We
+compared the RTL with a patched copy of each on all twelve runs, printing the
+valid outputs in every cycle, and found no word that differs.
 
 * ``cpr_pilot_queue.sv:81``, a bit of ``keep_ptr`` stuck at 0, marks up to two
   free entries just behind the keep pointer as used. A valid word only reads
@@ -420,9 +521,9 @@ RTL from before DR-24 found 94 differing valid words in ``overflow`` and 2 in
 * ``cpr_interpolator.sv:101``, ``take_word`` inverted in the logic of
   ``seq_ptr``, keeps the sequencer from dropping an entry whose address has
   gone by outside a block. Only pilots that a full queue dropped left such
-  entries, and since blocks without a second pilot give their entries back, no
-  traffic inside the envelope fills the queue. The branch is also the one that
-  coverage lists as never taken in ``cpr_interpolator.sv``.
+  entries, and inside the envelope the occupancy bound keeps an entry free
+  with any traffic, which the probe build checks in every run. The branch is
+  one of the two that coverage lists as never taken in ``cpr_interpolator.sv``.
 * ``cpr_derotator.sv:27``, the derotator's clock-gate enable stuck at 1, keeps
   stale words moving after a block ends. Only ``sym_out_data`` and
   ``sym_out_phase`` change, and only while ``sym_out_valid`` is low.

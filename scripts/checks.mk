@@ -4,9 +4,9 @@ CHECK_START_DB ?= $(FLOW_DIR)/2_floorplan.odb
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 CHECK_SPEF ?=
 
-.PHONY: own_checks scan_shift reset_x layout_figures
+.PHONY: own_checks scan_shift reset_x layout_figures queue_probe
 
-own_checks: scan_shift reset_x layout_figures
+own_checks: scan_shift reset_x layout_figures queue_probe
 
 # SCAN SHIFT
 scan_shift:
@@ -31,3 +31,11 @@ layout_figures:
 	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(CHECKS_DIR)/layout/final.log 2>&1
 	python3 scripts/layout_figures.py --start $(CHECKS_DIR)/layout/start.txt --final $(CHECKS_DIR)/layout/final.txt \
 	  2>&1 | tee $(CHECKS_DIR)/layout_figures.log
+
+# PILOT QUEUE OCCUPANCY
+# The sign-off bench may not read inside the design, so the probe of the queue's occupancy runs the
+# same bench runs in a build of its own.
+queue_probe:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/queue_probe.py --simulator "$(SIM)" --build $(CHECKS_DIR)/queue_probe \
+	  2>&1 | tee $(CHECKS_DIR)/queue_probe.log

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+OCCUPANCY = re.compile(r"^BENCH queue occupancy max (\d+) of bound (\d+)\s*$", re.M)
+VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b", re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--simulator", default=os.environ.get("SIM", ""),
+                        help="the simulator's command, to which sources, --top and plusargs are added")
+    parser.add_argument("--models", nargs="+", default=["tb/models/icg_asap7.sv", "tb/models/fakeram_256x64.sv"])
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--timeout", type=int, default=300)
+    args = parser.parse_args()
+
+    if not args.simulator:
+        sys.exit("queue probe: no simulator command (set SIM or give --simulator)")
+    design = json.load(open(args.design))
+    bench = design["bench"]
+    period = design["clocks"][0]["period_ns"]
+    sources = bench["files"] + design["files"] + args.models
+    os.makedirs(args.build, exist_ok=True)
+
+    # RUNS
+    # Each run of the bench, built with the probe of the pilot queue's occupancy.
+    misses = []
+    rows = []
+    for plusargs in bench["plusargs"]:
+        name = plusargs.split("=", 1)[1] if "=" in plusargs else plusargs
+        log = os.path.join(args.build, f"{name}.log")
+        command = shlex.split(args.simulator) + ["--cache", os.path.join(args.build, "cache"),
+                                                 "--timescale", bench.get("timescale", "1ns/1ps"),
+                                                 "+define+QUEUE_PROBE"] + sources + \
+            ["--top", bench["top"], plusargs, f"+period_ns={period}"]
+        try:
+            with open(log, "w") as handle:
+                result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            misses.append(f"{name}: no end within {args.timeout} s")
+            continue
+        text = open(log).read()
+        verdicts = VERDICT.findall(text)
+        occupancy = OCCUPANCY.findall(text)
+        if result.returncode != 0 or not verdicts or verdicts[-1] != "PASS" or "FAIL" in verdicts:
+            misses.append(f"{name}: the run failed (exit {result.returncode}, see {log})")
+        if len(occupancy) != 1:
+            misses.append(f"{name}: no single occupancy line, so the probe was not built in (see {log})")
+            continue
+        highest, bound = (int(value) for value in occupancy[0])
+        rows.append((name, highest, bound))
+        if highest > bound:
+            misses.append(f"{name}: {highest} entries in use, above the bound of {bound}")
+
+    # REPORT
+    print(f"{'run':14s} {'highest':>8s} {'bound':>6s}")
+    for name, highest, bound in rows:
+        print(f"{name:14s} {highest:8d} {bound:6d}")
+    for miss in misses:
+        print(f"MISS {miss}")
+    print(f"queue probe: {len(rows)} of {len(bench['plusargs'])} runs probed, {len(misses)} misses")
+    return 1 if misses or not rows else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
