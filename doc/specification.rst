@@ -599,10 +599,14 @@ Clocking
 
 * ``clk`` enters on the south edge near the middle. Its tree is built with a
   skew bound of 40 ps and buffers of one size, and its wires are estimated on
-  M5. The SRAM clock pins are taken off before the tree is built and hung one
-  level above the leaves after it, so that the SRAMs are not clocked after
-  their write registers.
+  M5. The SRAM clock pins are taken off before the tree is built. Each SRAM
+  is then clocked through two buffers fed from the net one level above the
+  leaf nearest to its clock pin: one beside that leaf's driver and one at the
+  SRAM's 25 fF clock pin. A single tap either stretched that upper net or left
+  a long wire before the pin, and broke the clock slew limit at TT.
 * ``ring_clk`` has its own small tree. The two clocks are asynchronous, and
   every path between them passes a synchronizer or is qualified by one.
 * Clock gates sit at the roots of the gated groups, so each gated group has its
-  own branch of the tree.
+  own branch of the tree. Each gate is sized for the load that the tree hangs
+  on it, from ICGx1 to ICGx5, so that its load pins see at most 40 ps of clock
+  slew at TT. The clock slew limit is 60 ps at TT on every clock pin.
