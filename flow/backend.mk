@@ -20,7 +20,7 @@ clone: place
 	  --inputs $(FLOW_DIR)/3_place.odb flow/clone.tcl flow/loads.tcl $(BACKEND_INPUTS) \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
 	  --outputs $(FLOW_DIR)/3_4_clone.odb \
-	  -- $(PNR) flow/clone.tcl 2>&1 | tee $(LOGS)/3_4_clone.log
+	  --log $(LOGS)/3_4_clone.log -- $(PNR) flow/clone.tcl
 
 # CLOCK TREES
 cts: clone
@@ -29,7 +29,7 @@ cts: clone
 	  --inputs $(FLOW_DIR)/3_4_clone.odb flow/cts.tcl $(BACKEND_INPUTS) \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
 	  --outputs $(FLOW_DIR)/4_cts.odb \
-	  -- $(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+	  --log $(LOGS)/4_cts.log -- $(PNR) flow/cts.tcl
 
 # ROUTING
 route: cts
@@ -40,16 +40,16 @@ route: cts
 	    $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
 	  --outputs $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def \
-	  -- $(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+	  --log $(LOGS)/5_route.log -- $(PNR) flow/route.tcl
 
 # GDS
 gds: route
 	$(STAMP) $(FLOW_DIR)/6_final_gds.sha256 \
 	  --inputs $(FLOW_DIR)/6_final.def flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(CELL_GDS) \
-	  --outputs $(FLOW_DIR)/6_final.gds \
+	  --outputs $(FLOW_DIR)/6_final.gds --log $(LOGS)/6_gds.log \
 	  -- python3 flow/gds.py --def $(FLOW_DIR)/6_final.def --technology $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) --black-box fakeram_256x64 \
-	    --output $(FLOW_DIR)/6_final.gds 2>&1 | tee $(LOGS)/6_gds.log
+	    --output $(FLOW_DIR)/6_final.gds
 
 # HAND-OFF VIEWS
 # One session a corner, so that no view takes another corner's delays. The abstract comes out over the
@@ -61,14 +61,14 @@ views: route
 	$(STAMP) $(FLOW_DIR)/7_views.sha256 \
 	  --inputs $(FLOW_DIR)/6_final.odb $(FLOORPLAN_VARS) flow/views.tcl flow/lef_outline.py $(SHIFT_SDC) $(BACKEND_INPUTS) \
 	    $(PLATFORM_DIR)/rcx_patterns.rules \
-	  --outputs $(VIEW_FILES) \
+	  --outputs $(VIEW_FILES) --log $(LOGS)/7_views.log \
 	  -- bash -o pipefail -c 'VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW_MODE=func VIEW=block $(PNR) flow/views.tcl \
 	    && python3 flow/lef_outline.py --abstract $(VIEWS_DIR)/$(TOP)_box.lef --vars $(FLOORPLAN_VARS) \
 	      --output $(VIEWS_DIR)/$(TOP).lef \
 	    && VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(SHIFT_SDC) VIEW_MODE=shift VIEW=constraints $(PNR) flow/views.tcl \
 	    && VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ss $(PNR) flow/views.tcl \
 	    && VIEW_LIB_FILES="$(TT_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=tt $(PNR) flow/views.tcl \
-	    && VIEW_LIB_FILES="$(FF_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ff $(PNR) flow/views.tcl' 2>&1 | tee $(LOGS)/7_views.log
+	    && VIEW_LIB_FILES="$(FF_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ff $(PNR) flow/views.tcl'
 
 final: gds views
 
