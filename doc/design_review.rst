@@ -39,8 +39,8 @@ described in the verification note.
        saturation. The output rotation later moved its rounding into the output
        row and split its products over two cycles, to balance the stage slacks
        (DR-14).
-     - placed timing at SS, worst paths of each rotation stage in the trial
-       run record
+     - R2 and R4 (placed timing at SS, worst paths of each rotation stage),
+       then the sign-off timing of R11
    * - DR-3
      - Bare delay stages (window look-ahead, padding) keep about 790 ps of
        slack against near zero on the multiply stages, far beyond the 141 ps
@@ -49,7 +49,8 @@ described in the verification note.
      - A reported stage is a row of the refine pipeline table, worst over its
        cycles. L is 22 with no padding cycle, and the read row also takes the
        bank select and the coarse products.
-     - stage-slack report on the placed and then the routed database
+     - the stage-slack report of ``make handoff`` and the own layout figures
+       on the routed database, R11: spread 110.0 ps
    * - DR-4
      - Choosing the output among the B test rotations carries 8 x 4 x 16 bits
        through 11 stages, about 5,600 flops that no estimate held.
@@ -124,16 +125,19 @@ described in the verification note.
        scan flops (0.36 against 0.29 um2) with hold buffers starts placement
        near 61 to 64%.
      - medium
-     - The utilization counts every flop as a scan flop and allows for hold
-       buffers.
-     - the floorplan check's utilization figure on the placed design, in CI
+     - The utilization counts every flop as a scan flop. A hold-buffer
+       allowance was counted too until R10, and was dropped because those
+       buffers are not there when placement starts.
+     - the floorplan check's starting and placed utilization in CI, and the
+       layout figures' starting utilization in R11: 53.0%
    * - DR-12
      - The 2 x 2 SRAM cluster is about 88 um tall with 2 um halos, and a
        square outline sized by area gives an upper arm of about 81 um.
      - low-medium
      - The upper arm's height is set by the cluster, and the width follows
        from the area.
-     - the floorplan check's macro, halo and keep-out items, in CI
+     - the floorplan check's macro, halo and keep-out items, in CI and in
+       R11
    * - DR-13
      - Old setting P = 32, f = -1024, new setting P = 8, f = 0, both at
        D = 132 and each inside the envelope. After a same-k switch the old
@@ -151,8 +155,8 @@ described in the verification note.
      - The read row takes only the upper half of each coarse product, so
        that the SRAM path stays short. The remaining balance is left to placed
        and routed timing, where the rows are measured rather than estimated.
-     - placed timing by refine stage in the trial run record, then the
-       stage-slack report on the routed database
+     - R4 (placed timing by refine stage), then the stage-slack report of
+       ``make handoff`` on the routed database, R11: spread 110.0 ps
    * - DR-15
      - With ``(B - 1) * s <= 127`` every pair of selected phases differs by less
        than 128, so k is always 0 and the unwrap and quadrant turn never change
