@@ -560,9 +560,11 @@ Scan shift
 ~~~~~~~~~~
 
 The cell models are written at run time from the kit's Liberty functions by
-Yosys (``read_liberty``, then ``write_verilog``). The clock gate and the SRAM
-take the models in ``tb/models``, and cells that have no pins in the netlist
-(taps, fill) get empty modules.
+Yosys (``read_liberty``, then ``write_verilog``). Yosys gives no model for the
+kit's clock gates, so every size that the clock-tree stage may choose (ICGx1 to
+ICGx5) and the SRAM take the models in ``tb/models``. Cells that have no pins in
+the netlist (taps, fill) get empty modules, and a cell with pins and no model
+stops the check.
 
 The script first traces each chain in the netlist, from ``scan_in[n]`` through
 buffers and inverters to ``scan_out[n]``, and counts its flops and inversions.
