@@ -7,7 +7,7 @@ FF, and comes to the top as a hard block with its own clock trees, supply straps
 These notes give what the top needs to place, connect, time and program it. The function itself is
 in the specification and the port behaviour in the interface note.
 
-Figures that belong to one layout carry a run column. They are those of run R10, the last signed-off
+Figures that belong to one layout carry a run column. They are those of run R11, the last signed-off
 run, and are replaced with every new run.
 
 Outline
@@ -21,16 +21,16 @@ quarter freely, M8 and M9 included.
 =============================  ==========================  =====
 figure                         value                       run
 =============================  ==========================  =====
-bounding box W x H             159.300 x 180.360 um        R10
-bounding-box area              28,731 um2                  R10
-area of the L                  21,548.5 um2                R10
-quarter left to the neighbour  x above 79.650, y above     R10
+bounding box W x H             154.548 x 180.360 um        R11
+bounding-box area              27,874 um2                  R11
+area of the L                  20,905.7 um2                R11
+quarter left to the neighbour  x above 77.274, y above     R11
                                90.180 um
 =============================  ==========================  =====
 
-The specification, Sizes, derives W again from the current netlist at 154.548 um. H stays
-180.360 um, since it is set by the SRAM cluster in the upper-left arm. The hand-off views always
-carry the sizes of the routed database that they were made from.
+H is set by the SRAM cluster in the upper-left arm and W by the netlist's cell area, as derived in
+the specification, Sizes. A change of the netlist can move W, and the hand-off views always carry
+the sizes of the routed database that they were made from.
 
 The abstract keeps SIZE at the bounding box and gives the L as a polygon on the OVERLAP layer. Its
 obstructions cover the L only, as two rectangles on each layer, and cover it whole on M1 to M9, so
@@ -75,11 +75,11 @@ keep-out. The ring and scan pins span the south edge from the same margin to W/4
 =================  ===========================================  =====
 pins               place                                        run
 =================  ===========================================  =====
-west, 66           y from 3.708 to 86.460 um                    R10
-east, 106          y from 3.468 to 86.700 um                    R10
-south, 26          x from 3.804 to 39.132 um                    R10
-``clk``            x 78.636 um                                  R10
-``rst_n``          x 80.652 um                                  R10
+west, 66           y from 3.708 to 86.460 um                    R11
+east, 106          y from 3.468 to 86.700 um                    R11
+south, 26          x from 3.756 to 37.932 um                    R11
+``clk``            x 76.284 um                                  R11
+``rst_n``          x 78.252 um                                  R11
 =================  ===========================================  =====
 
 The supply pins are the block's own M8 and M9 straps, described under Power.
@@ -105,14 +105,14 @@ below.
 ============  ======  =======  =======  =====
 clock         corner  max      min      run
 ============  ======  =======  =======  =====
-``clk``       SS      220 ps   181 ps   R10
-``clk``       TT      168 ps   134 ps   R10
-``clk``       FF      139 ps   107 ps   R10
-``ring_clk``  SS      106 ps   96 ps    R10
+``clk``       SS      211 ps   169 ps   R11
+``clk``       TT      160 ps   126 ps   R11
+``clk``       FF      134 ps   102 ps   R11
+``ring_clk``  SS      87 ps    72 ps    R11
 ============  ======  =======  =======  =====
 
 These are the clock-tree paths of the timing models, from the pin to the registers, for a 20 ps
-transition at the pin. The input capacitance of ``clk`` is 10.5 fF at SS.
+transition at the pin. The input capacitance of ``clk`` is 9.0 fF at SS.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer
 on its own clock, and every flop resets synchronously (the specification, Clocks, resets and modes).
@@ -170,9 +170,9 @@ The timing models differ from the routed run in four ways.
   own slack does not show.
 * They are made in the functional mode. ``scan_en`` has no arc, and the shift mode is not modelled.
   The top times shift with the netlist, the parasitics and the shift constraints.
-* They are timed on the parasitics of the hand-off set. On the R10 database these give a worst
-  setup slack of +38.7 ps at SS, where the sign-off measured +45.9 ps (R10), and a worst hold slack
-  of +7.3 ps at FF against +8.0 ps.
+* They are timed on the parasitics of the hand-off set. On the R11 database these give a worst
+  setup slack of +41.2 ps at SS, where the sign-off measured +46.2 ps (R11), and a worst hold slack
+  of +5.0 ps at FF against +9.0 ps.
 * The SRAM has one typical view, which every corner's model uses.
 
 Programming through the ring
@@ -244,22 +244,24 @@ behind the original, so the routed chains differ in length.
 =======  ============  =======  =====
 chain    clock         flops    run
 =======  ============  =======  =====
-0        ``clk``       1,307    R10
-1        ``clk``       1,317    R10
-2        ``clk``       1,310    R10
-3        ``clk``       1,339    R10
-4        ``clk``       1,505    R10
-5        ``clk``       1,343    R10
-6        ``clk``       1,322    R10
-7        ``clk``       1,376    R10
-8        ``ring_clk``  148      R10
+0        ``clk``       1,307    R11
+1        ``clk``       1,321    R11
+2        ``clk``       1,310    R11
+3        ``clk``       1,345    R11
+4        ``clk``       1,478    R11
+5        ``clk``       1,360    R11
+6        ``clk``       1,323    R11
+7        ``clk``       1,375    R11
+8        ``ring_clk``  148      R11
 =======  ============  =======  =====
 
 In shift mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. ``scan_en`` is timed on
-``clk`` with 470.5 ps in func and 5,000 ps in shift. The kit's scan flop has only an inverted output,
-so each chain inverts as many times as it holds flops. The synchronizers' first stages are inside
-the chains and never at an end. Note that the RTL ties ``scan_out`` low, because the chains are
-built by the layout flow, so only the hand-off netlist shifts.
+``clk`` with 470.5 ps in func and 5,000 ps in shift. The kit's scan flop has only an inverted output.
+At R11 the buffers and inverters between the flops of every chain invert an even number of times,
+so a chain with an odd number of flops shifts out inverted (chains 0, 1, 3, 6 and 7). The first
+stage of the ``ring_rst_n`` synchronizer is the first flop of chain 8, right behind ``scan_in[8]``,
+and every other synchronizer stage is inside a chain. Note that the RTL ties ``scan_out`` low,
+because the chains are built by the layout flow, so only the hand-off netlist shifts.
 
 Power
 -----
@@ -272,22 +274,22 @@ The drop analysis fed each net over its M9 pins at TT (0.70 V) with the workload
 top's grid must reach every M9 strap. The limit is 3% per rail for the block and the top together,
 since the two drops add, and the top keeps what the block leaves.
 
-===========================================  ===================  ===============
+===========================================  ===================  =====
 figure                                       value                run
-===========================================  ===================  ===============
-power, workload at TT                        39.1 mW              R10
-mean current per rail (power / 0.70 V)       55.9 mA              R10
-static drop, VDD                             1.35% (9.44 mV)      R10
-static drop, VSS                             1.01% (7.05 mV)      R10 database
-left to the top, VDD                         1.65% (11.56 mV)     R10
-left to the top, VSS                         1.99% (13.95 mV)     R10 database
-===========================================  ===================  ===============
+===========================================  ===================  =====
+power, workload at TT                        39.1 mW              R11
+mean current per rail (power / 0.70 V)       55.9 mA              R11
+static drop, VDD                             1.64% (11.46 mV)     R11
+static drop, VSS                             1.30% (9.08 mV)      R11
+left to the top, VDD                         1.36% (9.54 mV)      R11
+left to the top, VSS                         1.70% (11.92 mV)     R11
+===========================================  ===================  =====
 
-The VSS figures come from the sign-off drop analysis of the R10 routed database, which the R10
-record does not list. The analysis is static at the workload's mean power, so it gives no peak
-current or dynamic drop. About 24 mW of the power is the four SRAMs' (R10 database), from a
-typical-only model and an allowance in the sign-off settings, so the power, the current and both
-drops are estimates.
+Both rails drop most in the upper-left arm, at the clock buffers on the SRAMs' clock pins (VDD at
+x 46.1, y 176.9 um and VSS at x 54.8, y 133.9 um). The analysis is static at the workload's mean
+power, so it gives no peak current or dynamic drop. About 24 mW of the power is the four SRAMs'
+(R11), from a typical-only model and an allowance in the sign-off settings, so the power, the
+current and both drops are estimates.
 
 Views
 -----
@@ -337,17 +339,18 @@ Not signed off, or estimated
 
 * The SRAM has only a typical Liberty view. Its paths are timed at every corner with it and twice
   the cells' derate, and its power, and so the drop, are estimates.
-* The L outline of the GDS and the abstract came after R10, whose sign-off read a GDS with a
-  rectangular die area. The sign-off decks have not yet run on a GDS with the L.
+* R11's sign-off read the GDS with the L on the boundary and die-area layers. Its LVS check passes,
+  but the kit has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins,
+  extracts no device and takes the SRAMs as their LEF pins.
 * The sign-off command checks the layout and the netlist, not the views made for the top. The
   abstract and the GDS outline are held by the hand-off target's checks, and the timing models and
   the written constraints by no check.
 * The kit has no antenna rules, so no antenna check applies.
 * The RTL check passes with the five refine units listed as retimed, since it cannot pair their
-  registers. At R10, 1,572 of 30,249 compare points rest on random cycles. The equivalence check
+  registers. At R11, 1,577 of 30,249 compare points rest on random cycles. The equivalence check
   proves the whole placed netlist equal to the RTL.
-* The design-rule deck passes at R10. Markers in rules that stock blocks of the kit break too are counted
-  and not judged.
-* Four mutants survive at R10 (29 of 30 and 17 of 20 caught). The verification note explains each.
+* The design-rule deck passes at R11 on the 61 of the die's 304 windows that it ran on. Its 37,498
+  markers in 13 rules that stock blocks of the kit break too are counted and not judged.
+* Four mutants survive at R11 (29 of 30 and 17 of 20 caught). The verification note explains each.
 * The queue's ``overflow`` flag, the interpolator's drop of a stale entry and the window's rule for
   blocks shorter than 9 words are guards that no traffic inside the envelope reaches.

@@ -193,7 +193,10 @@ Scan
 
 In ``shift`` mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. Chains
 0 to 7 hold the flops on ``clk``, and chain 8 those on ``ring_clk``. Chains are
-built by the layout flow, so ``scan_out`` is tied low in the RTL. Each chain
-inverts as many times as it has flops, because the kit's scan flop has only an
-inverted output. The synchronizers' first stages are inside the chains and never
-at an end.
+built by the layout flow, so ``scan_out`` is tied low in the RTL. Every scan
+flop inverts, because the kit's scan flop has only an inverted output, and the
+layout may add inverters between flops. A pattern generator must therefore take
+each chain's inversion from the final netlist, as the scan-shift check does. No
+chain's last flop, the one that drives ``scan_out``, is a synchronizer's first
+stage. Other first stages lie inside the chains or at their start (chain 8
+starts with the ring reset synchronizer's first stage).
