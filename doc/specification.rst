@@ -576,7 +576,8 @@ same rule after the pilot queue learned to give back the entry of a block
 without a second pilot, and once more when the rule stopped counting a
 hold-buffer allowance (339.7 um2 at five buffers on each SRAM input and 0.3
 per flop), which is not in the netlist when placement starts and had brought
-the starting utilization down to 51.0%. From this netlist:
+the starting utilization down to 51.0%. From this netlist, as laid out in run
+R11 (commit 1925486):
 
 =========================  ==================
 quantity                   value
