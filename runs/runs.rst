@@ -20,6 +20,7 @@ R8      sign-off from a clean checkout      1b5de1b    sign-off     +37.1      0
 R9      R8 again with the extended runs     3d5385f    sign-off     +37.1      0        +7.5     0         0      9,423
 R10     pilot queue change, clean checkout  69fbdf1    sign-off     +45.9      0        +8.0     0         0      9,431
 R11     53% outline, sized clock gates      1925486    sign-off     +46.2      0        +9.0     0         0      9,406
+R12     release 1.0, clean checkout         d051a24    sign-off     +46.2      0        +9.0     0         0      9,406
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -32,6 +33,7 @@ Records
 * R8 and R9: "Sign-off from a clean checkout"
 * R10: "Pilot queue change, sign-off from a clean checkout"
 * R11: "Outline at 53% starting utilization and sized clock gates, sign-off from a clean checkout"
+* R12: "Release 1.0, sign-off and hand-off from a clean checkout"
 
 ``runs/signoff.csv`` holds the main figures of R11 as the sign-off command's ``--record`` wrote
 them, and its ``record`` check holds later runs to them.
