@@ -177,7 +177,9 @@ edge, which leaves one edge for a synchronizer that releases late.
   all. Words that arrive after the release and before the next block start
   belong to no block and are dropped. An open request is handled after the
   release like a new one, so a setting whose acknowledge the ring had not yet
-  seen is applied again. That shows as ``pending`` still set after the reset.
+  seen is applied again. The core takes no request in the first 63 cycles
+  after the release, because at power-up the ring can hold a random request
+  until its own reset acts. That shows as ``pending`` still set after the reset.
   Otherwise the host applies HOLD again by ``ring_capture`` followed by
   ``ring_update`` on a later edge, since an update copies SR and the capture
   puts HOLD back into SR in every slice of the chain at once.

@@ -512,6 +512,9 @@ ring       ``ring_clk``  10 ns, async  10 ns
   synchronizer can release one edge later in one slice than in the next.
 * A core reset alone clears the data path and the pilot queue, drops every word
   in flight, returns the applied setting to the defaults and sets ``defaults``.
+  For 63 cycles after its release the core takes no request, because at
+  power-up the ring can hold a random request until its own reset acts. A
+  request that is still open then is taken like a new one.
   The ring keeps its hold registers. A ``ring_capture`` followed by a
   ``ring_update`` on a later edge, with no shift between, applies the held
   setting again, because the capture puts the hold registers back at their load
