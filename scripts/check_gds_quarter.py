@@ -1,18 +1,10 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
 
 import klayout.db as db
 
-
-def read_vars(path):
-    values = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\S+)\s+([-\d.]+)\s*$", line)
-        if match:
-            values[match.group(1)] = float(match.group(2))
-    return values
+from check_floorplan import read_vars
 
 
 def main():
@@ -38,7 +30,7 @@ def main():
     if len(tops) != 1:
         sys.exit(f"gds quarter: {args.gds} has {len(tops)} top cells")
     top = tops[0]
-    um = lambda value: round(value / layout.dbu)
+    um = lambda value: round(float(value) / layout.dbu)
     width, height = um(settings["die_width"]), um(settings["die_height"])
     quarter = db.Box(um(settings["notch_x"]), um(settings["notch_y"]), width, height)
     outline = db.Region(db.Box(0, 0, width, height)) - db.Region(quarter)
