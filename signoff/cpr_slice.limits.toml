@@ -9,9 +9,6 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw = { fakeram_256x64 = 3.0 }
-
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
