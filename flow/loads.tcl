@@ -1,4 +1,7 @@
 # REFINE-PATH REGISTERS
+# The clone stage, the router's load check, the layout figures and the two hand-off reports take the
+# registers from this list. It holds the read side's registers too, because the coarse phase, sine,
+# cosine and read select that they hold are broadcast to the lanes.
 set ::max_loads 24
 set ::refine_patterns {
   u_derotator.* u_test_rotator.* u_metric.* u_window.* u_min_select.* u_output.*
@@ -6,8 +9,9 @@ set ::refine_patterns {
 }
 
 # LOAD TRACING
-# A register's loads are the pins that its output reaches through buffers and inverters, so a repair
-# buffer tree never hides a broadcast. Parity 1 marks a load that sees the output inverted.
+# The clone stage moves the pins that a register's output reaches through a tree of buffers and
+# inverters, and rebuilds that tree. A repeater in front of an output port is kept and moved as one
+# load. Parity 1 marks a load that sees the output inverted.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
 }
@@ -47,15 +51,42 @@ proc trace_loads {net parity} {
   return [list $loads $repeaters]
 }
 
+# LOAD COUNT
+# The load checks and the reports count this way. The count passes through every buffer and
+# inverter, hold and clock cells included, and on past a repeater in front of a port, where the clone
+# stage's tracing stops.
+proc net_loads {net} {
+  set count 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [output_iterm $inst]
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] && $output ne "NULL"
+        && [$output getNet] ne "NULL"} {
+      incr count [net_loads [$output getNet]]
+    } else {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc load_count {inst} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
     return 0
   }
-  return [expr {[llength [lindex [trace_loads $net 0] 0]] + [llength [$net getBTerms]]}]
+  return [net_loads $net]
 }
 
-# LOAD CHECK
+# REGISTER LIST
 proc refine_registers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -72,6 +103,7 @@ proc refine_registers {} {
   return $found
 }
 
+# LOAD CHECK
 proc check_refine_loads {} {
   set over 0
   set most 0

@@ -30,8 +30,12 @@ ROWS = [
 # a pipe the cycle of its lowest bit and the bits that one cycle holds. The window's delay line and
 # accumulators are its row as a whole, because the older line positions only keep words for the
 # subtraction. The output's sine and cosine registers and the first of its phase and quadrant
-# registers load in the unwrap's cycle.
+# registers load in the unwrap's cycle. The read side's registers load at the read edge or one cycle
+# before it, and are held in the read row, whose bank select and coarse products they drive.
 STAGE_REGISTERS = [
+    (r"u_interpolator\.rd_", "read", None),
+    (r"u_buffer\.(read|bank)_", "read", None),
+
     (r"u_derotator\.(valid|start|bank)_pipe\[(?P<index>\d+)\]", 1, 1),
     (r"u_derotator\.coarse_pipe\[(?P<index>\d+)\]", 1, 40),
     (r"u_derotator\.g_lane\[\d+\]\.u_rotator\.g_split\.(upper|lower)\[", 1, None),
@@ -93,7 +97,8 @@ def read_dump(path, need_timing):
         lines = open(path).read().splitlines()
     except OSError as error:
         sys.exit(f"layout figures: cannot read {path}: {error}")
-    dump = {"masters": {}, "registers": [], "skew": {}, "tree": None, "area": None, "worst": None}
+    dump = {"masters": {}, "registers": [], "skew": {}, "tree": None, "area": None, "worst": None,
+            "patterns": None}
     ended = False
     for number, line in enumerate(lines, 1):
         fields = line.split()
@@ -113,6 +118,8 @@ def read_dump(path, need_timing):
                 dump["worst"] = float(fields[1])
             elif kind == "skew" and len(fields) == 3:
                 dump["skew"][fields[1]] = float(fields[2])
+            elif kind == "refine_patterns" and len(fields) > 1:
+                dump["patterns"] = fields[1:]
             elif kind == "register" and len(fields) == 5:
                 slack = None if fields[2] == "INF" else float(fields[2])
                 dump["registers"].append((fields[1], slack, int(fields[3]), int(fields[4])))
@@ -128,6 +135,8 @@ def read_dump(path, need_timing):
         sys.exit(f"layout figures: {path} has no cells or no area")
     if need_timing and (dump["tree"] is None or dump["worst"] is None or not dump["registers"]):
         sys.exit(f"layout figures: {path} has no timing, so it was not written with the constraints")
+    if need_timing and dump["patterns"] is None:
+        sys.exit(f"layout figures: {path} does not name the refine-path registers")
     return dump
 
 
@@ -149,6 +158,7 @@ def write_fanout_report(path, final, commit):
              "",
              f"database  {final['database']}",
              f"commit    {commit}",
+             f"registers {' '.join(final['patterns'])}",
              f"limit     {FANOUT_LIMIT} loads, counted through buffers and inverters (net: the loads on its own net)",
              f"result    {len(registers)} registers, largest {registers[0][3]}, "
              f"{len(over)} above the limit",
@@ -167,6 +177,7 @@ def write_stage_report(path, final, commit, parasitics, worst, worst_register):
              f"database    {final['database']}",
              f"parasitics  {parasitics}",
              f"commit      {commit}",
+             f"registers   {' '.join(final['patterns'])}",
              "timing      setup, functional mode, SS",
              "",
              f"{'stage':<18}  {'cycles':>6}  {'slack (ps)':>10}  endpoint"]

@@ -165,42 +165,16 @@ if {$tree_built} {
 }
 
 # REFINE-PATH REGISTERS
-# Fanout counts the pins that a register reaches through buffers and inverters, as well as the pins
-# on its own net. The scan pins are left out of the slack, since the shift mode times them.
-proc logic_loads {net depth} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set outputs {}
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend outputs [$output getNet]
-      }
-    }
-    if {$depth < 32 && [regexp {^(BUF|INV|HB|CKINV)} $master] && [llength $outputs] == 1} {
-      incr loads [logic_loads [lindex $outputs 0] [expr {$depth + 1}]]
-    } else {
-      incr loads
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      incr loads
-    }
-  }
-  return $loads
-}
+# The registers and their load count come from the flow's list and rule, so the figures and the
+# hand-off reports cover the same registers, counted the same way, as the clone stage and the
+# router's check. The pins on a register's own net are given beside the count. The scan pins are left
+# out of the slack, since the shift mode times them.
+source [file join [file dirname [info script]] .. flow loads.tcl]
+puts $dump "refine_patterns [join $::refine_patterns]"
 
 set scan_pins {SI SE}
-foreach cell [all_registers -cells -edge_triggered] {
-  set name [get_full_name $cell]
-  if {![regexp {^u_(derotator|test_rotator|metric|window|min_select|output)\.} $name]} {
-    continue
-  }
+foreach inst [refine_registers] {
+  set cell [sta::db_inst_to_sta $inst]
   set slack INF
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {[get_property $pin is_register_clock] || [get_property $pin name] in $scan_pins} {
@@ -211,21 +185,16 @@ foreach cell [all_registers -cells -edge_triggered] {
       set slack $value
     }
   }
-  set inst [$block findInst $name]
+  set net [[$inst findITerm QN] getNet]
   set direct 0
-  set logical 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal]} {
-          incr direct
-        }
+  if {$net ne "NULL"} {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr direct
       }
-      incr logical [logic_loads $net 0]
     }
   }
-  puts $dump [format "register %s %s %d %d" $name $slack $direct $logical]
+  puts $dump [format "register %s %s %d %d" [get_full_name $cell] $slack $direct [load_count $inst]]
 }
 
 puts $dump "end"
