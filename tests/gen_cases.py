@@ -23,7 +23,8 @@ RING_PERIOD = 10.0
 RING_FIRST_EDGE = 3.3
 RING_IN_CORE = RING_PERIOD / CORE_PERIOD
 SYNC_RING_CYCLES = 4      # core status to ring copy
-UPDATE_REACH = 64         # core cycles from ring_update edge to certain use
+UPDATE_REACH = 64         # core cycles from ring_update edge, or the end of the hold-off, to certain use
+HOLD_OFF = 65             # core cycles from a core reset's release (e1) to the end of the core's hold-off (e66)
 MARGIN = 3                # core cycles added at each end of a window
 DRAIN_EARLY = 4           # core cycles before E after the last word at which the slice may be drained
 DRAIN_LATE = 8            # and after E at which it certainly is
@@ -31,7 +32,6 @@ ACK_RING_CYCLES = 10      # ring cycles from the core's acknowledge until an upd
 ACK_AFTER_OUTPUT = 2      # core edges from a setting's first output word to the edge that raises its acknowledge
 REQUEST_FALL = 2          # ring edges from the first edge of a ring reset to the edge that clears the request
 RACE_SPAN = 3             # core cycles after the request falls in which a start may still take the setting
-RETAKE = 100              # core cycles after a core reset's release by which an open request is taken again
 GRID = 12                 # constellation unit, odd multiples of it on each axis
 SHAPING = 0.0003          # Maxwell-Boltzmann weight exp(-SHAPING * a^2) per axis
 INFINITY = float("inf")
@@ -361,8 +361,8 @@ class Run:
         self.lines[command.line] = f"rr {count} {accept_edge}"
         return command
 
-    def ring_write(self, setting):
-        command = self.ring("rw", setting)
+    def ring_write(self, setting, exact=False):
+        command = self.ring("rw", setting, exact=exact)
         self.lines[command.line] = f"rw {setting.pack():016X}"
         return command
 
@@ -393,9 +393,18 @@ class Run:
             issue += 1
         return issue
 
+    def hold_off_end(self, cycle):
+        """End of the core's hold-off after the last core reset that starts before `cycle`."""
+        return max((end + HOLD_OFF for start, end in self.resets if start < cycle), default=-INFINITY)
+
+    def reach(self, begin, hold_off):
+        """Starts that may take a same-k setting either way, for a request that the core may take from `begin`
+        (earliest and latest position). The 64 cycles count from the later of `begin` and the end of the
+        hold-off. The hold-off ends on a known core edge, so no margin is added to it."""
+        return max(begin[0] - MARGIN, hold_off), max(begin[1] + UPDATE_REACH + MARGIN, hold_off + UPDATE_REACH)
+
     def update_window(self, command):
-        low, high = command.update
-        return low - MARGIN, high + UPDATE_REACH + MARGIN
+        return self.reach(command.update, self.hold_off_end(command.update[0]))
 
     # expectations
 
@@ -492,8 +501,12 @@ class Run:
             hold = shift
 
             # The core takes the request only once its last applied setting has reached every unit, so no
-            # block sees a third setting. After a ring reset in that span the slice may refuse it at once.
+            # block sees a third setting, and not before the hold-off after a core reset has ended. After a
+            # ring reset in that span the slice may refuse it at once.
             begin = (max(update_low, settled[0]), max(update_high, settled[1]))
+            hold_off = self.hold_off_end(begin[0])
+            reach = self.reach(begin, hold_off)
+            begin = (max(begin[0], hold_off), max(begin[1], hold_off))
             verdict = update_low if fell else begin[0]
             staged = Setting.unpack(shift)
             current = self.applied_setting(*begin)
@@ -510,7 +523,7 @@ class Run:
                 self.check_resets(verdict, begin[1] + UPDATE_REACH)
                 continue
             if not model.needs_drain(current, staged):
-                window = (begin[0] - MARGIN, begin[1] + UPDATE_REACH + MARGIN)
+                window = reach
                 applied = (self.first_start_from(window[0]), self.first_start_from(window[1]))
                 reached = (applied[0] + staged.latency - MARGIN, applied[1] + staged.latency + 8)
             else:
@@ -548,14 +561,14 @@ class Run:
             settled = reached
 
         # A core reset right after an acknowledge leaves the defaults in the first outcome. In the second the
-        # ring has not seen the acknowledge, and the core takes the open request again after the release.
+        # ring has not seen the acknowledge, and the core takes the open request again after the hold-off.
         for reset_start, reset_end in self.race_resets:
             if any(c.update[1] > reset_start for c in self.commands if c.kind in ("rw", "ru")):
                 raise AssertionError(f"{self.name}: update after the core reset at {reset_start}")
             if self.outcome == 0:
                 continue
             staged = self.applied_setting(reset_start - 1, reset_start - 1)
-            window = (reset_end - MARGIN, reset_end + RETAKE + UPDATE_REACH + MARGIN)
+            window = self.reach((reset_end, reset_end), reset_end + HOLD_OFF)
             applied = (self.first_start_from(window[0]), self.first_start_from(window[1]))
             if applied[0] != applied[1]:
                 raise AssertionError(f"{self.name}: block starts while the request is taken again after {reset_end}")
@@ -1051,6 +1064,40 @@ def core_reset(test_phase_count):
     run.ring_capture()
     run.idle(20)
 
+    # P = 8 written so that its update is the first ring edge after a core reset's release. The write starts
+    # on an exact ring edge once the ring is idle, and the reset is released 0.25 to 1 core cycle before the
+    # update edge. The core takes the request only after the hold-off, so the P = 8 blocks start 64 cycles
+    # after it, on the 130th edge after the release. A P = 16 block inside the hold-off keeps the defaults.
+    eight = Setting(spacing_code=0)
+    assert not model.needs_drain(DEFAULT_SETTING, eight)
+    previous = run.commands[-1]
+    issue = run.cycle
+    while True:
+        queued = CORE_PERIOD * (issue - 1)
+        edge = first_ring_edge_after(queued)
+        update = ring_edge_position(edge + 69)
+        idle = previous.first[1] + 72 <= edge
+        exact = {first_ring_edge_after(queued - 0.1), first_ring_edge_after(queued + 0.1)} == {edge}
+        if idle and exact and (update + 0.5) % 1 >= 0.25:
+            break
+        issue += 1
+    run.idle_until(issue)
+    write = run.ring_write(eight, exact=True)
+    release = math.floor(update + 0.5)
+    assert write.update == (update, update) and ring_edge_position(edge + 68) < release - 0.5 < update
+    run.idle_until(release - 4)
+    run.core_reset(4)
+    run.idle(2)
+    run.block(33, 16)
+    run.idle_until(run.update_window(write)[1])
+    assert run.cycle == release + HOLD_OFF + UPDATE_REACH
+    run.block(9, 8)
+    run.block(17, 8)
+    run.traffic(run.cycle + 250, 8, pilots=(1, 2, 3))
+    run.idle(20)
+    run.ring_capture()
+    run.idle(20)
+
     # A core reset 1.4 ns after the edge that acknowledges a same-k setting. The block is placed so that no
     # ring edge samples the acknowledge before the reset acts. Either the ring has seen the acknowledge and
     # the defaults stay, or the request is still open, shows as pending and is applied again.
@@ -1067,7 +1114,7 @@ def core_reset(test_phase_count):
     run.core_reset(4, race=True)
     run.idle(round(ACK_RING_CYCLES * RING_IN_CORE))
     run.ring_capture(pending=True)
-    run.idle(RETAKE + UPDATE_REACH)
+    run.idle(HOLD_OFF + UPDATE_REACH)
     run.traffic(run.cycle + 400, 16)
     run.idle(20)
     run.ring_capture(pending=True)
