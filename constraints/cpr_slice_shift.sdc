@@ -15,8 +15,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # MODE
-# Shift mode holds scan_en high, so every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode leaves scan_en free, so that one mode times the scan paths, the capture paths at the
+# shift clock and the scan-enable tree to every SE pin and clock-gate test enable.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -56,6 +56,18 @@ set_input_delay {*}$ring_clock -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
+
+# SCAN ENABLE
+# The tester sets scan_en against both shift clocks, so the port has a budget on each, and each flop
+# and clock gate is timed against the budget of its own clock. The same port event seen against the
+# other clock is only bounded by one shift period, since the crossing bound below would time it
+# as a synchronizer path. Hold on those paths is cut with the other crossings.
+set_input_delay {*}$ring_clock -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+# Arrival against clk at the ring's flops, bounded by one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Arrival against ring_clk at the core's flops, bounded by one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # RESETS
 # Both resets are asynchronous and enter only a two-flop synchronizer. The bound keeps the port wire

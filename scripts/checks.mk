@@ -4,9 +4,9 @@ CHECK_START_DB ?= $(FLOW_DIR)/2_floorplan.odb
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 CHECK_SPEF ?=
 
-.PHONY: own_checks scan_shift reset_x layout_figures queue_probe
+.PHONY: own_checks scan_shift reset_x layout_figures queue_probe scan_enable
 
-own_checks: scan_shift reset_x layout_figures queue_probe
+own_checks: scan_shift reset_x layout_figures queue_probe scan_enable
 
 # SCAN SHIFT
 scan_shift:
@@ -39,3 +39,16 @@ queue_probe:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/queue_probe.py --simulator "$(SIM)" --build $(CHECKS_DIR)/queue_probe \
 	  2>&1 | tee $(CHECKS_DIR)/queue_probe.log
+
+# SCAN ENABLE
+# Shift mode times scan_en as a signal. The report gives its worst slack to the flops' and clock gates'
+# SE pins and the largest slew in its tree, at SS and at FF.
+scan_enable:
+	@mkdir -p $(CHECKS_DIR)/scan_enable
+	CORNER=SS REPORT_LIB_FILES="$(LIB_FILES)" LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef \
+	  SDC_FILE=$(SHIFT_SDC) REPORT_FILE=$(CHECKS_DIR)/scan_enable/ss.rpt \
+	  timeout 1800 $(PNR) scripts/report_scan_enable.tcl > $(CHECKS_DIR)/scan_enable/ss.log 2>&1
+	CORNER=FF REPORT_LIB_FILES="$(FF_LIB_FILES)" LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ff.spef \
+	  SDC_FILE=$(SHIFT_SDC) REPORT_FILE=$(CHECKS_DIR)/scan_enable/ff.rpt \
+	  timeout 1800 $(PNR) scripts/report_scan_enable.tcl > $(CHECKS_DIR)/scan_enable/ff.log 2>&1
+	cat $(CHECKS_DIR)/scan_enable/ss.rpt $(CHECKS_DIR)/scan_enable/ff.rpt
