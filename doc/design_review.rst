@@ -10,8 +10,10 @@ in places (the pilot lead, the refine stage split), so it was reviewed again in
 the same way from the requirements and the specification alone. Its findings
 are DR-13 to DR-22. A later review of the plan against the requirements gave
 DR-23 to DR-27. Each was run as a directed case on the design as it stood, and
-only DR-24 failed there. Bench runs are named by their ``+test=`` value and are
-described in the verification note.
+only DR-24 failed there. DR-28 is a conflict between two rules of the
+specification, worked through the RTL, which meets the corrected rule. Bench
+runs are named by their ``+test=`` value and are described in the verification
+note.
 
 .. list-table::
    :header-rows: 1
@@ -291,4 +293,27 @@ described in the verification note.
      - ``envelope``: k = 4 refused and k = 5 exact with ``late_pilot`` clear
        at P = 8 and f = 0. Copies of the RTL and model with a smaller G pass at
        a lead of 11 and set ``late_pilot`` at 10
+   * - DR-28
+     - The 64-cycle rule counted from the ``ring_update`` edge, while the core
+       takes no request for 63 cycles after a core reset. With ``rst_n``
+       released before edge 1, B = 6 and a request that reaches the core on
+       edge 6, the hold-off runs to edge 65, the core takes the request on
+       edge 66 and switches the start bank on edge 76. Blocks that start on
+       edges 68 to 76 keep the defaults although the rule gave them the new
+       setting, and with a new pilot spacing they are framed wrongly. The
+       vector generator counted the same way, and no run applied a setting
+       whose update fell inside a hold-off.
+     - medium
+     - The specification counts the 64 cycles from the later of the
+       ``ring_update`` edge and the end of the core's hold-off, which it
+       defines by the ``clk`` edges after ``rst_n`` rises. The interface and
+       integration notes refer to that rule, and the generator follows it.
+       The RTL is unchanged. It gives the new setting to every start from
+       edge 77 in the case above, 53 cycles ahead of the rule, or 52 if the
+       reset synchronizer releases late.
+     - ``core_reset``: an update of P = 8 on the first ring edge after a
+       core reset's release, a P = 16 block inside the hold-off, then P = 8
+       blocks from the first start that the rule allows, checked word for
+       word. With the window counted from the update edge alone, the first
+       of them started 9 cycles before the RTL switches, and the bench failed
 

@@ -190,8 +190,9 @@ A setting is loaded in this order.
    and opens a request, unless a request is still open, in which case the update is refused and
    sets ``refused``.
 #. The core takes the request through a synchronizer and checks the setting against the envelope.
-   A refused setting is acknowledged at once. A setting with the same k is applied at a block start
-   and holds for every block that starts 64 or more core cycles after the ``ring_update`` edge. A
+   A refused setting is acknowledged at once. A setting with the same k is applied at a block start,
+   and every block from a fixed number of core cycles after the ``ring_update`` edge uses it. After a
+   core reset that count starts at the end of the core's hold-off instead, if that comes later. A
    setting that changes k waits until the slice is drained (the specification, Applying a
    setting).
 #. Capture with ``ring_capture`` for one cycle, then shift 64 x 69 times, reading ``ring_out``
@@ -226,11 +227,12 @@ Sticky bits are cleared only by a core reset, except the ring's own ``refused`` 
 request is open, which a ring reset clears.
 
 After a core reset the slice runs on the defaults with ``defaults`` set, and its hold registers
-still hold the last setting. If a request was open, the core applies it again by itself and
-``pending`` shows it. Otherwise the host asserts ``ring_capture`` and then ``ring_update`` on a later
-edge with no shift between, which puts the hold registers back into every slice's shift register and
-applies them again across the whole chain. After a ring reset the core keeps its setting, and a
-capture on the third or fourth ring edge after the release reads the core's bits as 0.
+still hold the last setting. If a request was open, the core applies it again by itself once its
+hold-off has ended, and ``pending`` shows it. Otherwise the host asserts ``ring_capture`` and then
+``ring_update`` on a later edge with no shift between, which puts the hold registers back into every
+slice's shift register and applies them again across the whole chain. After a ring reset the core
+keeps its setting, and a capture on the third or fourth ring edge after the release reads the core's
+bits as 0.
 
 Scan
 ----
@@ -319,8 +321,19 @@ file                            contents                                        
 ==============================  ========================================================  =========
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each model comes from a
-session of its own. The kit has one extraction rule set, so the three parasitics files differ only
-in rounding. The two reports name the database and the commit that they were made from.
+session of its own. The three parasitics files come from the same extraction, run once in each
+corner's session with the kit's one extraction rule set, which the sign-off command also uses. They
+carry the same RC and differ only in the last digit of a few values, so they are not RC corners, and
+the spread between SS and FF comes from the cells alone. The two reports name the database and the commit that they were made from.
+
+Both reports cover the scan flops of the six refine units (``u_derotator``, ``u_test_rotator``,
+``u_metric``, ``u_window``, ``u_min_select`` and ``u_output``) and the read side's registers
+(``u_interpolator.rd_*``, ``u_buffer.read_*`` and ``u_buffer.bank_*``), which hold the coarse phase,
+sine and cosine that all four lanes read, the bank select and the SRAM controls. This is the list
+that the flow clones from and that the router's load check reads, and each report names it in its
+header. A load is an input pin or output port that the register reaches through buffers and
+inverters. The read side's registers load at the SRAM read edge or the cycle before it, and the
+stage-slack report counts them in the read row, whose logic they drive.
 
 The target also runs three checks, and each must pass:
 

@@ -144,9 +144,10 @@ Where requests meet
   capture. The core's bits cross two ring-clock synchronizer stages, so a bit
   set in the core shows in a capture at most four ring cycles later.
 * A setting and a block start: a same-k setting takes effect at a block start,
-  never inside a block. A block that starts within 64 core cycles after the
-  ``ring_update`` edge may use either setting. Every later block uses the new
-  one.
+  never inside a block. Blocks that start shortly after the ``ring_update``
+  edge, or after the end of the core's hold-off where a core reset came
+  first, may use either setting. Every block after that span uses the new
+  one. The specification (Applying a setting) gives the span.
 * A setting that changes k and sustained traffic: the setting waits, with
   ``pending`` set, until the slice is drained. Blocks keep the old setting
   meanwhile.
@@ -177,9 +178,10 @@ edge, which leaves one edge for a synchronizer that releases late.
   all. Words that arrive after the release and before the next block start
   belong to no block and are dropped. An open request is handled after the
   release like a new one, so a setting whose acknowledge the ring had not yet
-  seen is applied again. The core takes no request in the first 63 cycles
-  after the release, because at power-up the ring can hold a random request
-  until its own reset acts. That shows as ``pending`` still set after the reset.
+  seen is applied again. The core takes no request, old or new, until its
+  hold-off after the release has ended (the specification, Clocks, resets and
+  modes), because at power-up the ring can hold a random request until its own
+  reset acts. That shows as ``pending`` still set after the reset.
   Otherwise the host applies HOLD again by ``ring_capture`` followed by
   ``ring_update`` on a later edge, since an update copies SR and the capture
   puts HOLD back into SR in every slice of the chain at once.

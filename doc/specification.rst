@@ -436,7 +436,12 @@ An update crosses into the core by a request and acknowledge handshake.
   pilots and the new ones share the queue. It travels with that block, so every unit switches
   when the block's first word reaches it, and no block is processed with two
   settings. It applies to every block that starts 64 or more core cycles after
-  the ``ring_update`` edge, and may apply to a block that starts earlier.
+  the later of the ``ring_update`` edge and the end of the core's hold-off
+  after a core reset (Clocks, resets and modes), and may apply to a block that
+  starts earlier. With no earlier setting in flight, the first start that takes
+  it in the RTL falls at most B + 9 edges after the ``ring_update`` edge and at
+  most B + 6 edges after the end of the hold-off, so the rule leaves at least 43
+  cycles at B = 12.
 * A setting that changes k waits until the slice is drained, with no valid word
   in the input registers, the buffer or the refine pipeline, because the read
   address jumps. Blocks that start while it waits use the old setting. Once the
@@ -512,9 +517,13 @@ ring       ``ring_clk``  10 ns, async  10 ns
   synchronizer can release one edge later in one slice than in the next.
 * A core reset alone clears the data path and the pilot queue, drops every word
   in flight, returns the applied setting to the defaults and sets ``defaults``.
-  For 63 cycles after its release the core takes no request, because at
-  power-up the ring can hold a random request until its own reset acts. A
-  request that is still open then is taken like a new one.
+  The core then takes no request until its hold-off has ended, because at
+  power-up the ring can hold a random request until its own reset acts. The
+  hold-off ends on the 66th rising edge of ``clk`` after ``rst_n`` rises, the
+  first edge after the rise being the first. The reset synchronizer releases
+  the core on the second of these edges, or on the third if it resolves late,
+  and requests are then held off for 63 cycles. A request that is open when
+  the hold-off ends, including one opened during it, is taken like a new one.
   The ring keeps its hold registers. A ``ring_capture`` followed by a
   ``ring_update`` on a later edge, with no shift between, applies the held
   setting again, because the capture puts the hold registers back at their load
@@ -547,9 +556,14 @@ staging. It is closed to cells and to wires on every layer.
 
 * The four SRAMs form a 2 x 2 cluster in the upper-left arm. The west column is
   mirrored, so that every SRAM's pin edge faces a 14 um vertical channel
-  between the columns, and the channel opens downward into the lower arm at the
-  inner corner of the L. Only the 64-bit write and read streams and the SRAM
-  control cross its mouth.
+  between the columns, and the channel opens downward into the lower arm. The
+  SRAM has all its pins on one edge, so the channel must lie between the
+  columns, and its mouth sits in the middle of the cluster rather than at the
+  inner corner of the L. The east column is placed against the notch's
+  keep-out, which puts the mouth as far east as the cluster allows. In the
+  built floorplan it spans x = 43.5 to 57.5 um, about 20 um west of the inner
+  corner at 77.27 um. Only the 64-bit write and read streams and the SRAM
+  control cross it.
 * The lower arm holds the data path from west to east: the input stage and the
   correlator by the west pins, then the queue, interpolator and derotator below
   the channel's mouth, then the search, and the output stage by the east pins.

@@ -153,10 +153,13 @@ move the traffic.
 
 * A setting with the same k, whose pilots can share the queue with those of the
   applied setting, gets two alternatives for every block that starts from its
-  ``ring_update`` edge to 64 core cycles after it. Blocks before use the old
-  setting, and blocks after use the new one. To change a setting between two
-  back-to-back blocks without two-way blocks, the generator stretches the block
-  that spans this window, so that no block starts in it.
+  ``ring_update`` edge to 64 core cycles after it. After a core reset the span
+  starts at the end of the core's hold-off instead, where that comes later.
+  The hold-off ends on a known core edge, so no margin is added to it. Blocks
+  before the span use the old setting, and blocks after it use the new one. To
+  change a setting between two back-to-back blocks without two-way blocks, the
+  generator stretches the block that spans this window, so that no block
+  starts in it.
 * A setting that changes k, or that fails the queue-sharing rule, waits for a
   drain. We take the slice as possibly drained E - 4 cycles after the last
   valid input word and as certainly drained after E + 8. An idle gap between
@@ -195,8 +198,8 @@ move the traffic.
   that the reset's first edge is known exactly.
 * The acknowledge of a same-k setting rises two edges after the first word of
   its first block reaches the output registers. After a core reset an open
-  request is taken again within 100 cycles of the release, and the 64-cycle
-  rule counts from there.
+  request is taken again once the hold-off has ended, and the 64-cycle rule
+  counts from the end of the hold-off.
 * A run with a race is worked out twice, with the setting left out and with it
   taken. Blocks that come out differently are e, with one alternative from
   each, and a capture that differs gets F.
@@ -268,16 +271,24 @@ about cycle 870. Each run is about 500 to 9,400 core cycles long.
        setting. That capture shifts zeros in. After a second idle core reset,
        ``rk`` and ``ru`` apply the held setting again, which the blocks after
        them and the next capture show. That capture leaves zeros too, and
-       after a third idle core reset a ``ru`` alone copies them into the hold
-       registers. The core refuses k = 0, the blocks after it keep the
-       defaults, and the capture shows a zero HOLD with ``refused`` and
-       ``defaults``. Last, a same-k setting is applied at a block start, and
-       a core reset follows 1.4 ns after the edge that raises its
-       acknowledge, before any ring edge can sample it. The eleven blocks
-       after the reset are e, and two captures carry F: either the defaults
-       stay with ``pending`` clear, or ``pending`` is set in the first capture
-       and the setting is applied again.
-     - DR-5, DR-9, DR-16, DR-19, DR-25
+       after a third idle core reset a ``ru`` alone, inside the hold-off,
+       copies them into the hold registers. The core refuses k = 0 after the
+       hold-off, the blocks after it keep the defaults, and the capture shows
+       a zero HOLD with ``refused`` and ``defaults``. Then P = 8 is written
+       so that its ``ring_update`` edge is the first ring edge after a fourth
+       core reset's release, 0.26 core cycles after ``rst_n`` rises. A
+       33-word P = 16 block starts on e3, inside the hold-off, and keeps the
+       defaults. P = 8 blocks of 9 to 25 words follow back to back from e130,
+       the first start that the specification gives the new setting, each
+       checked word for word (at P = 16 a 9-word block would never leave).
+       The capture after them shows P = 8 in the hold registers with
+       ``defaults`` and ``short_block`` clear. Last, a same-k setting is
+       applied at a block start, and a core reset follows 1.4 ns after the
+       edge that raises its acknowledge, before any ring edge can sample it.
+       The nine blocks after the reset are e, and two captures carry F:
+       either the defaults stay with ``pending`` clear, or ``pending`` is set
+       in the first capture and the setting is applied again.
+     - DR-5, DR-9, DR-16, DR-19, DR-25, DR-28
    * - ``ring_reset``
      - A k-changing setting held open by sustained traffic, then a ring reset.
        Blocks after the next drain keep k = 8. A capture on ring edge 3 after
@@ -372,7 +383,16 @@ where ``81`` was expected, while the ``step`` vectors without full-scale
 symbols passed on it. An RTL copy whose setting check does not wait for the
 busy bank failed ``ring_reset`` at the first block after S2's update, and the
 other eleven runs passed on it. With ``rk`` removed from ``core_reset``, the
-bench failed at the first block after the update.
+bench failed at the first block after the update. In a copy of the generator
+whose window ends 64 cycles after the ``ring_update`` edge whatever the
+hold-off, as the rule read before DR-28, the first P = 8 block after the fourth
+core reset of ``core_reset`` starts on e68, 67 cycles after the update edge
+and 9 cycles before the first start that the RTL gives the new setting. The
+bench then failed with that block never complete and the next capture reading
+``short_block`` set. A scratch copy of the bench that printed the core's start
+bank showed it switching on e76 after that reset in ``core_reset`` at B = 6,
+and on e82 with the RTL and vectors at B = 12, so the first start with the new
+setting comes 53 and 47 cycles before e130.
 
 The first part of the ``overflow`` run, up to its change to k = 32, is
 unchanged, and it was seen to fail on an RTL mutant that writes the refused
@@ -474,7 +494,7 @@ run                highest  bound
 ``envelope``       9        9
 ``short_block``    8        9
 ``update``         7        31
-``core_reset``     5        5
+``core_reset``     8        9
 ``ring_reset``     31       31
 ``idle_reset``     5        5
 ``step``           5        5
@@ -497,6 +517,23 @@ With the cap lowered to 30, ``overflow`` and ``ring_reset`` stopped with 31
 entries in use. On the RTL from before DR-24, ``overflow`` stopped at cycle 42
 with 6 entries in use against a bound of 5, among the one-word blocks at the
 defaults.
+
+Reads past the window's position arrays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis warns (SV-276) that ``cpr_window.sv`` reads ``position_valid``,
+``position_counted``, ``position_parity`` and ``position_metric``, each
+[8:0], at the 4-bit index ``owner_leave[p]``. The index is loaded with
+4 + ceil(W/2) for the window length W of 1 to 8 (the field holds W - 1 in 3
+bits), or with 5 at reset, so it lies between 5 and 8 in every reachable state
+and no configuration reads past the end. The RTL still leaves the reads at 9 to
+15 open. Simulation gives x there and synthesis any value. Because the
+reference holds these open values, the equivalence check takes its x as a
+don't-care throughout the proof (``tools/equiv.py`` prints when it does so).
+A real difference that lay behind any x would therefore pass. This is an open
+weakness of the released RTL. The same file reads ``cfg_window`` inside a
+function rather than through an argument (SV-222). The RTL is frozen, so the
+fix is left to an ECO release.
 
 Coverage and mutants
 --------------------
@@ -621,11 +658,18 @@ figure                             measured as                                  
 ``utilization_final_pct``          the same in the given database                    none
 =================================  ================================================  ============
 
-The refine-path registers are those under ``u_derotator``, ``u_test_rotator``,
-``u_metric``, ``u_window``, ``u_min_select`` and ``u_output``. Synthesis puts an
-inverter behind most flops, because the scan flop has only QN, and that
-inverter drives the real loads. The fanout therefore counts through buffers and
-inverters, so that neither the inverter nor a repair buffer tree hides a
+The refine-path registers are the scan flops under ``u_derotator``,
+``u_test_rotator``, ``u_metric``, ``u_window``, ``u_min_select`` and
+``u_output``, and the read side's ``u_interpolator.rd_*``, ``u_buffer.read_*``
+and ``u_buffer.bank_*``, which hold the coarse phase, sine and cosine that all
+four lanes read, the bank select and the SRAM controls. ``report_layout.tcl``
+takes the list and the load count from ``flow/loads.tcl``, the file that the
+clone stage and the router's load check read, so the figures cover every
+register that the flow may clone.
+Synthesis puts an inverter behind most flops, because the scan flop has only
+QN, and that inverter drives the real loads. The fanout therefore counts input
+pins and output ports through buffers and inverters, hold and clock cells
+included, so that neither the inverter nor a repair buffer tree hides a
 broadcast register. The pins on the register's own net are printed beside it.
 
 Each register belongs to the row of the specification's refine pipeline table
@@ -641,7 +685,11 @@ cycle 0. The script holds this as a table of name patterns, agreed with the RTL:
   cycle 18, the quadrant unwrap's,
 * flag, held-word, coarse-phase, phase and quadrant pipes map by their index,
 * every register of ``u_window`` is in the window row, because its older line
-  positions only keep words for the subtraction.
+  positions only keep words for the subtraction,
+* the read side's registers load at the read edge (``rd_*`` and
+  ``read_select``) or the cycle before it (``read_bank`` and the bank
+  controls), and are in the read row, whose bank select and coarse products
+  they drive.
 
 A register that no pattern matches is a miss, so a renamed or added stage
 register is seen at once.
@@ -653,8 +701,10 @@ most 200 pins. Without ``CHECK_SPEF`` the parasitics are estimated from the
 placement.
 
 The starting utilization counts the cells of the floorplan database, scan flops
-included, so it reads below the 53% for which the outline was sized with an
-allowance for hold buffers. The floorplan check holds that target.
+included, over the area that the notch, the SRAMs and their halos leave free.
+The outline is sized for 53% of that area, with no allowance for hold buffers,
+and the script reports a miss when the figure lies more than 0.5 points from
+53%. R11 read 53.0% at the start and 57.0% in the routed database.
 
 How each was seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -153,7 +153,7 @@ def main():
     utilization = counted_area / free_area
 
     # SRAM SLOTS
-    # The east column abuts the notch keep-out, so that the channel opens at the inner corner.
+    # The east column abuts the notch keep-out, so that the channel's mouth lies as far east as it can.
     east_x = snap_down(width / 2 - margin - HALO - macro_width, SITE_WIDTH)
     west_x = snap_down(east_x - CHANNEL - macro_width, SITE_WIDTH)
     upper_y = snap_down(height - margin - HALO - macro_height, M4_PITCH)
