@@ -25,6 +25,13 @@ modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer on its own clock"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset.meta", "u_ring_reset.meta"]
+modes = ["shift"]
+reason = "shift mode leaves scan_en free, so each reset synchronizer's first stage also takes its scan input, and the raw resets still reach only those first stages"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request*"]
 reason = "the ring's update request is a level that the core synchronizes before it loads the staging register"
