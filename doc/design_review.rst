@@ -10,8 +10,10 @@ in places (the pilot lead, the refine stage split), so it was reviewed again in
 the same way from the requirements and the specification alone. Its findings
 are DR-13 to DR-22. A later review of the plan against the requirements gave
 DR-23 to DR-27. Each was run as a directed case on the design as it stood, and
-only DR-24 failed there. DR-28 is a conflict between two rules of the
-specification, worked through the RTL, which meets the corrected rule. Bench
+only DR-24 failed there. DR-28 to DR-34 come from a review of release 1.0 as
+an integrator reads it: its constraints, documents, hand-off reports and
+release record. DR-28 is a conflict between two rules of the specification,
+worked through the RTL, which meets the corrected rule. Bench
 runs are named by their ``+test=`` value and are described in the verification
 note.
 
@@ -316,4 +318,68 @@ note.
        blocks from the first start that the rule allows, checked word for
        word. With the window counted from the update edge alone, the first
        of them started 9 cycles before the RTL switches, and the bench failed
-
+   * - DR-29
+     - ``scan_en`` was held at 0 in func and at 1 in shift by case analysis,
+       so its input delays timed nothing, and the tree to 10,967 SE pins and
+       43 clock-gate test enables was never checked by sign-off, while the
+       integration notes said it was timed in both modes.
+     - high
+     - The shift constraints leave ``scan_en`` free, with a budget on each
+       shift clock and a one-period bound on its arrival against the other
+       clock. Timed so, hold misses at the two flops of the ``ring_rst_n``
+       synchronizer (-6.7 ps at TT, -4.7 ps at FF), which the layout never
+       repaired. The miss is open in ``signoff/pending``, and its fix is left
+       to an ECO on the routed database.
+     - R13 and R14 (sign-off's constrained, exceptions and slack checks in
+       shift mode), ``make scan_enable`` (worst setup, hold and slew of the
+       tree at SS and FF)
+   * - DR-30
+     - The clone stage counted loads on ``u_interpolator.rd_*``,
+       ``u_buffer.read_*`` and ``u_buffer.bank_*``, but the load check and
+       both hand-off reports took only the six refine units, so the coarse
+       phase, sine and cosine broadcast registers were in neither report.
+     - medium
+     - One list in ``flow/loads.tcl`` serves the clone stage, the load check
+       and both reports, and the read side maps to the read row. 8,541
+       registers are counted instead of 8,368. The largest new count is 20,
+       and the check failed on it with the limit set to 19 in a scratch run.
+       The routed DEF is unchanged.
+     - R13 and R14 (layout figures, 0 misses)
+   * - DR-31
+     - The README named release 1.0 by a tag, which a copy of the repository
+       need not hold, and a script that ``make handoff`` runs changed after
+       the release run.
+     - low
+     - ``doc/releases.rst`` lists each release by commit with the run that
+       signed it off. Release 1.0.1 is one commit, and its release run
+       covers ``make handoff``.
+     - the release run of 1.0.1
+   * - DR-32
+     - The locked limits added 3 mW to each SRAM on top of its Liberty view,
+       which already gives 3.0 mW on the workload, so 39.1 mW and drops of
+       1.64% and 1.30% counted the SRAMs twice.
+     - medium
+     - The locked limits add nothing. The power is 27.1 mW, 12.0 mW of it the
+       SRAMs', and the drops are 1.21% and 1.13%, corrected in every
+       document.
+     - R13 and R14 (power and IR checks)
+   * - DR-33
+     - The specification placed the SRAM channel's mouth at the inner corner
+       of the L, while it lies at x = 43.5 to 57.5 um, about 20 um west of
+       the corner at 77.27 um.
+     - low
+     - The specification describes the floorplan as built and gives the
+       reason: the pins are on one edge of each SRAM, so the channel lies
+       between the columns, and the east column sits against the notch.
+     - the floorplan variables of R14
+   * - DR-34
+     - Synthesis warns (SV-276) that ``cpr_window.sv`` reads four arrays of 9
+       entries at a 4-bit index, and the equivalence check takes the RTL's x
+       as a don't-care everywhere because of it. The verification note did
+       not say why the reads are safe, nor what the setting costs. The same
+       file also reads ``cfg_window`` inside a function (SV-222).
+     - low
+     - The verification note shows that the index lies between 5 and 8 in
+       every reachable state and lists the don't-care setting as an open
+       weakness. The RTL is frozen, so its fix is left to an ECO release.
+     - the synthesis report of R14

@@ -149,8 +149,9 @@ symbol out     ``sym_out_*``                         ``clk``       output 425 ps
 ring in        ``ring_in``, ``ring_shift``,          ``ring_clk``  input 5,000 ps, 0    5,000 ps, 0
                ``ring_update``, ``ring_capture``
 ring out       ``ring_out``                          ``ring_clk``  output 5,000 ps, 0   5,000 ps, 0
-core scan in   ``scan_en``, ``scan_in[0]`` to        ``clk``       input 470.5 ps, 0    5,000 ps, 0
-               ``scan_in[7]``
+core scan in   ``scan_in[0]`` to ``scan_in[7]``      ``clk``       input 470.5 ps, 0    5,000 ps, 0
+scan enable    ``scan_en``                           ``clk``,      held at 0            5,000 ps, 0
+                                                     ``ring_clk``                       on each clock
 core scan out  ``scan_out[0]`` to ``scan_out[7]``    ``clk``       output 470.5 ps, 0   5,000 ps, 0
 ring scan      ``scan_in[8]``, ``scan_out[8]``       ``ring_clk``  5,000 ps, 0          5,000 ps, 0
 resets         ``rst_n``, ``ring_rst_n``             none          941 ps to the        as func
@@ -160,7 +161,9 @@ resets         ``rst_n``, ``ring_rst_n``             none          941 ps to the
 
 Both modes assume a ``BUFx4_ASAP7_75t_L`` driving every input, 10 fF on each ``sym_out_*`` and
 4 fF on every other output. Clock uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on
-cells and wires and 10% on the SRAM. ``scan_en`` is held at 0 in func and at 1 in shift.
+cells and wires and 10% on the SRAM. ``scan_en`` is held at 0 in func. In shift it is a timed
+signal with a budget on each clock, so each flop and clock gate is timed against its own clock, and
+its arrival against the other clock is bounded by one shift period (10 ns).
 
 The timing models differ from the routed run in four ways.
 
@@ -257,8 +260,27 @@ chain    clock         flops    run
 8        ``ring_clk``  148      R11
 =======  ============  =======  =====
 
-In shift mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. ``scan_en`` is timed on
-``clk`` with 470.5 ps in func and 5,000 ps in shift. The kit's scan flop has only an inverted output.
+In shift mode both clocks run at 100 MHz and ``scan_en`` is timed as a signal, with 5,000 ps and 0
+on each clock. Its buffer tree reaches the SE pins of 10,967 scan flops and the test enables of 43
+clock gates. The figures below come from ``make scan_enable`` on the R14 database with the shift
+constraints, and sign-off's own figures follow them.
+
+=====================================  =================  =================
+path from ``scan_en``                  SS                 FF
+=====================================  =================  =================
+setup to a flop's SE                   +4,620.9 ps        +4,760.9 ps
+setup to a clock gate's SE             +4,590.2 ps        +4,746.3 ps
+hold to a flop's SE                    -1.5 ps            -4.0 ps
+hold to a clock gate's SE              +116.9 ps          +68.0 ps
+largest slew in the tree               108.1 ps           82.4 ps
+=====================================  =================  =================
+
+Both hold misses are at the ``ring_clk`` flops of the ``ring_rst_n`` synchronizer
+(``u_ring_reset.meta`` and ``u_ring_reset.released``). Sign-off measured -3.0 ps at SS, -6.7 ps at
+TT and -4.7 ps at FF there (R14), and lists the miss as open. Every ``clk`` flop and every clock
+gate meets hold. The layout timed ``scan_en`` on ``clk`` only, so the ring's SE pins never got hold
+repair from it. Until that is fixed, the top should launch ``scan_en`` at least 7 ps after the
+``ring_clk`` edge as the block sees it. The kit's scan flop has only an inverted output.
 At R11 the buffers and inverters between the flops of every chain invert an even number of times,
 so a chain with an odd number of flops shifts out inverted (chains 0, 1, 3, 6 and 7). The first
 stage of the ``ring_rst_n`` synchronizer is the first flop of chain 8, right behind ``scan_in[8]``,
@@ -279,19 +301,23 @@ since the two drops add, and the top keeps what the block leaves.
 ===========================================  ===================  =====
 figure                                       value                run
 ===========================================  ===================  =====
-power, workload at TT                        39.1 mW              R11
-mean current per rail (power / 0.70 V)       55.9 mA              R11
-static drop, VDD                             1.64% (11.46 mV)     R11
-static drop, VSS                             1.30% (9.08 mV)      R11
-left to the top, VDD                         1.36% (9.54 mV)      R11
-left to the top, VSS                         1.70% (11.92 mV)     R11
+power, workload at TT                        27.1 mW              R14
+of which the four SRAMs                      12.0 mW              R14
+mean current per rail (power / 0.70 V)       38.8 mA              R14
+static drop, VDD                             1.21% (8.45 mV)      R14
+static drop, VSS                             1.13% (7.90 mV)      R14
+left to the top, VDD                         1.79% (12.55 mV)     R14
+left to the top, VSS                         1.87% (13.10 mV)     R14
 ===========================================  ===================  =====
 
 Both rails drop most in the upper-left arm, at the clock buffers on the SRAMs' clock pins (VDD at
 x 46.1, y 176.9 um and VSS at x 54.8, y 133.9 um). The analysis is static at the workload's mean
-power, so it gives no peak current or dynamic drop. About 24 mW of the power is the four SRAMs'
-(R11), from a typical-only model and an allowance in the sign-off settings, so the power, the
-current and both drops are estimates.
+power, so it gives no peak current or dynamic drop. The SRAMs' 12.0 mW is what their own
+typical-only Liberty view gives on the workload (2.87 mW internal and 0.13 mW leakage each), which
+is the 3 mW per SRAM that the requirements take for the drop analysis. Nothing is added to it, so
+the power, the current and both drops are estimates that rest on that view. Releases up to 1.0
+added another 3 mW to each SRAM in the sign-off settings and reported 39.1 mW and drops of 1.64%
+and 1.30% (R11).
 
 Views
 -----

@@ -571,6 +571,11 @@ staging. It is closed to cells and to wires on every layer.
   ``clk``, ``rst_n``, the ring and scan sit on the south edge.
 * Signals route on M2 to M7 (M1 for pin access only). The grid runs up to M9,
   and the block's supply pins are its M8 and M9 straps, which the top feeds.
+* The drop analysis takes each SRAM at 3 mW, as the requirements do. That is
+  what the SRAM's typical-only view gives on the workload, so nothing is added
+  to it. On the workload at TT the block draws 27.1 mW, 12.0 mW of it in the
+  SRAMs, and drops 1.21% on VDD and 1.13% on VSS (R14). The rest of the 3% per
+  rail is left to the top, whose drop adds to the block's.
 
 Sizes
 ~~~~~

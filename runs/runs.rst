@@ -21,6 +21,8 @@ R9      R8 again with the extended runs     3d5385f    sign-off     +37.1      0
 R10     pilot queue change, clean checkout  69fbdf1    sign-off     +45.9      0        +8.0     0         0      9,431
 R11     53% outline, sized clock gates      1925486    sign-off     +46.2      0        +9.0     0         0      9,406
 R12     release 1.0, clean checkout         d051a24    sign-off     +46.2      0        +9.0     0         0      9,406
+R13     scan_en timed in shift, record      e137044    sign-off     +46.2      0        -6.7     0         0      9,406
+R14     R13 with the shift reset entry      e479d57    sign-off     +46.2      0        -6.7     0         0      9,406
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -34,6 +36,9 @@ Records
 * R10: "Pilot queue change, sign-off from a clean checkout"
 * R11: "Outline at 53% starting utilization and sized clock gates, sign-off from a clean checkout"
 * R12: "Release 1.0, sign-off and hand-off from a clean checkout"
+* R13 and R14: "Hand-off corrections of release 1.0, sign-off from a clean checkout"
 
-``runs/signoff.csv`` holds the main figures of R11 as the sign-off command's ``--record`` wrote
-them, and its ``record`` check holds later runs to them.
+``runs/signoff.csv`` holds the main figures of R14 as the sign-off command's ``--record`` wrote
+them, and its ``record`` check holds later runs to them. From R13 on, the hold column is the worst
+of both modes at any corner, since the shift mode times ``scan_en``. The functional hold at FF stays
++9.0 ps.

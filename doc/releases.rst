@@ -1,0 +1,41 @@
+Isbergues-CPR releases
+======================
+
+Each release is one commit, named here by its hash. Its release run is ``make signoff
+SIGNOFF_ARGS=--release`` and ``make handoff`` in a fresh clone of that commit, and the run's record is
+in ``runs/``. A release's own commit cannot name its run, so the entry gets the run in the commit
+that records it. Tags, where a copy of the repository has them, only repeat these hashes.
+
+=======  ========  ===========  ==========================================================
+release  commit    signed off   run and verdict
+=======  ========  ===========  ==========================================================
+1.0      d051a24   yes          R12: SIGNOFF PASS, 29 passed, 5 not applicable, hand-off
+                                set built and checked
+1.0.1    (below)   --           recorded with its run
+=======  ========  ===========  ==========================================================
+
+1.0
+---
+
+The first release. The RTL is frozen, the outline is sized for 53% starting utilization, and the
+routed DEF is that of R11 (MD5 7d57f84486cd5da3f00fbcb25dc2d4d6).
+
+1.0.1
+-----
+
+Corrections to the hand-off from a review of release 1.0. The RTL, the synthesis and layout scripts
+and the routed DEF are unchanged from 1.0.
+
+* The locked limits no longer add 3 mW to each SRAM on top of its Liberty view, which already gives
+  3.0 mW on the workload. Power, current and drop figures are corrected everywhere.
+* The shift mode times ``scan_en`` as a signal. Sign-off found a hold miss of up to 6.7 ps (TT)
+  from ``scan_en`` to the ``ring_rst_n`` synchronizer's two flops, which the layout of 1.0 never
+  repaired (R13, R14). It stays open in ``signoff/pending``, and the release bars allow nothing
+  open, so the fix is left to an ECO release.
+* The specification counts the 64-cycle setting rule from the later of the ``ring_update`` edge and
+  the end of the core's hold-off after a core reset, and the ``core_reset`` run covers it.
+* The load check and both refine-path reports read the clone stage's list of refine-path
+  registers, which adds the read side's registers.
+* The sign-off record is renewed from R14.
+* This release list, and corrections to the specification, the integration and verification notes
+  and the README.
