@@ -11,7 +11,9 @@ release  commit    signed off   run and verdict
 =======  ========  ===========  ==========================================================
 1.0      d051a24   yes          R12: SIGNOFF PASS, 29 passed, 5 not applicable, hand-off
                                 set built and checked
-1.0.1    (below)   --           recorded with its run
+1.0.1    22e0901   no           R15: SIGNOFF FAIL, 28 passed, only the open hold miss of
+                                ``scan_en`` failed, record held; hand-off set built and
+                                checked
 =======  ========  ===========  ==========================================================
 
 1.0

@@ -23,6 +23,7 @@ R11     53% outline, sized clock gates      1925486    sign-off     +46.2      0
 R12     release 1.0, clean checkout         d051a24    sign-off     +46.2      0        +9.0     0         0      9,406
 R13     scan_en timed in shift, record      e137044    sign-off     +46.2      0        -6.7     0         0      9,406
 R14     R13 with the shift reset entry      e479d57    sign-off     +46.2      0        -6.7     0         0      9,406
+R15     release 1.0.1, clean checkout       22e0901    sign-off     +46.2      0        -6.7     0         0      9,406
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -37,6 +38,7 @@ Records
 * R11: "Outline at 53% starting utilization and sized clock gates, sign-off from a clean checkout"
 * R12: "Release 1.0, sign-off and hand-off from a clean checkout"
 * R13 and R14: "Hand-off corrections of release 1.0, sign-off from a clean checkout"
+* R15: "Release 1.0.1, release run from a clean checkout"
 
 ``runs/signoff.csv`` holds the main figures of R14 as the sign-off command's ``--record`` wrote
 them, and its ``record`` check holds later runs to them. From R13 on, the hold column is the worst
