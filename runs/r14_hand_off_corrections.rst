@@ -1,5 +1,5 @@
 Hand-off corrections of release 1.0, sign-off from a clean checkout
-==================================================================
+===================================================================
 
 R13 and R14 each ran ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with its own empty
 build folder, R13 of commit e137044 and R14 of commit e479d57. The RTL, the synthesis and layout
