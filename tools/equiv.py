@@ -9,7 +9,7 @@ top = os.environ["TOP"]
 libraries = os.environ["LIB_FILES"].split()
 sources = [os.path.abspath(path) for path in os.environ["RTL_FILES"].split()]
 netlist = os.path.abspath(os.environ["NETLIST"])
-stages = os.path.abspath(os.environ["STAGES_DIR"])
+stages = [os.path.abspath(path) for path in os.environ["STAGES_DIR"].split()]
 
 # WORKING FOLDER
 # eqcheck refuses paths through links and inputs beside its job, so it runs in the resolved folder
@@ -33,13 +33,30 @@ if subprocess.run(command + sources).returncode != 0:
 
 # Where the RTL leaves a value open (an x, a read past the end of an array), the netlist may take
 # any value there, so such an x is a don't-care. The findings and their lines are printed.
+#
+# EQUIV_STRICT=1 keeps the reference's x free: the netlist must then agree whatever an x holds,
+# which a reachable x fails. The run stops before eqcheck if the RTL still reads past the end of an
+# array, reads a signal inside a function, or has z, undriven nets or case pragmas. Findings of the
+# kind "x Const" are printed and left to the proof: in this RTL they are the x defaults that the
+# reference gives if-else chains whose registers otherwise hold.
 with open(reference + ".found") as handle:
     findings = handle.readlines()
 open_values = [line for line in findings if re.match(r"(x|z|undriven|full_case|parallel_case)\b", line)]
-golden_x = "dont_care" if open_values else "free"
-if open_values:
-    print("equiv: the RTL leaves values open, so its x is a don't-care")
-    print("".join(open_values + [line for line in findings if line.startswith("warning")]), end="")
+past_end = [line for line in findings if line.startswith("warning") and "can pass the end" in line]
+if os.environ.get("EQUIV_STRICT") == "1":
+    refused = [line for line in open_values if not line.startswith("x Const")]
+    refused += past_end + [line for line in findings if line.startswith("timing")]
+    if refused:
+        print("".join(refused), end="")
+        sys.exit(f"equiv: strict run, but the RTL leaves {len(refused)} values open")
+    golden_x = "free"
+    print("equiv: strict run, the reference's x is free")
+    print("".join(open_values), end="")
+else:
+    golden_x = "dont_care" if open_values else "free"
+    if open_values:
+        print("equiv: the RTL leaves values open, so its x is a don't-care")
+        print("".join(open_values + [line for line in findings if line.startswith("warning")]), end="")
 
 # NETLIST
 with open(netlist) as handle:
@@ -50,9 +67,55 @@ header = re.sub(r",\s*scan_out\s*$", "", header)
 body = re.sub(r"\boutput\s*\[8:0\]\s*scan_out\s*;", "wire [8:0] scan_out;", text[header_end:])
 if "wire [8:0] scan_out;" not in body:
     sys.exit("equiv: no scan_out port in " + netlist)
+
+# REGISTER COPIES
+# eqcheck finds no relation between the registers of a netlist whose refine-path registers have
+# copies (X_clone1 beside X): the released final netlist ended with no answer after 30 min, and the
+# netlist after cloning, with its copies merged, was proved in 47 s. Each copy that reaches its
+# register's clock, data and scan enable through buffers and inverter pairs alone is merged into it,
+# and its loads read the register's output. Any other copy stops the run.
+cells = {}
+for match in re.finditer(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);\s*$", body, re.M | re.S):
+    pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3)))
+    cells[match.group(2).strip()] = (match.group(1), pins, match.group(0))
+drivers = {}
+for name, (master, pins, _) in cells.items():
+    for pin in ("Y", "QN", "GCLK"):
+        if pin in pins:
+            drivers[pins[pin]] = name
+
+
+def source(net):
+    inverted = False
+    while net in drivers and re.match(r"(BUF|HB|INV|CKINV)", cells[drivers[net]][0]):
+        inverted ^= "INV" in cells[drivers[net]][0]
+        net = cells[drivers[net]][1]["A"]
+    return net, inverted
+
+
+renames = {}
+for name, (master, pins, instance) in cells.items():
+    register = re.sub(r"_clone\d+$", "", name)
+    if register == name or not master.startswith("SDFH"):
+        continue
+    original = cells.get(register)
+    if original is None or any(source(pins[pin]) != source(original[1][pin]) for pin in ("CLK", "D", "SE")):
+        sys.exit(f"equiv: the copy {name} does not share its register's clock, data and scan enable")
+    renames[pins["QN"]] = original[1]["QN"]
+    body = body.replace(instance, "\n")
+if renames:
+    body = re.sub(r"\.(\w+)\(\s*([^()]*?)\s*\)",
+                  lambda match: f".{match.group(1)}({renames.get(match.group(2), match.group(2))} )", body)
+    print(f"equiv: {len(renames)} register copies merged into their registers")
 with open(os.path.join(inputs, "net.v"), "w") as handle:
     handle.write(header + body)
-shutil.copytree(stages, os.path.join(inputs, "stages"))
+
+# HINTS
+# An ECO's netlist holds cones of two syntheses, so both syntheses' stages can be given.
+hints = []
+for index, path in enumerate(stages):
+    hints.append("in/stages" + (str(index + 1) if index else ""))
+    shutil.copytree(path, os.path.join(work, hints[-1]))
 
 # JOB
 job = [
@@ -72,7 +135,7 @@ job = [
     "reset_cycles: 8",
     "settle_on: each_clock",
     "unset_registers: chosen_after_reset",
-    "hints: ['in/stages']",
+    "hints: [" + ", ".join(f"'{hint}'" for hint in hints) + "]",
     "budget_wall_s: 1800",
     "threads: " + os.environ["THREADS"],
     "report_json: report.json",
