@@ -47,7 +47,7 @@ REPORTS := $(FLOW_DIR)/reports
 SYNTH_DIR := $(FLOW_DIR)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: synth floorplan place check early equiv bench ci signoff picture
+.PHONY: synth floorplan place check early equiv bench eco_bench ci signoff picture
 
 # SYNTHESIS
 synth:
@@ -102,19 +102,29 @@ equiv: place
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: bench queue_probe place check equiv early
+# The ECO's configuration reads the patched RTL from the build folder.
+eco_bench: eco_rtl
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco_bench
+
+ci: bench eco_bench queue_probe place check equiv early
 
 include flow/backend.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The command runs first and the own checks after it on the final database, and a miss in either
-# fails the target.
-signoff: final
+# The command runs first and the own checks after it, on the released database and then on the ECO's
+# with the patched RTL, and a miss in any of them fails the target.
+signoff: final eco_final
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_DB=$(FLOW_DIR)/6_final.odb \
 	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own_checks CHECK_NETLIST=$(ECO_DIR)/views/$(TOP).v CHECK_DB=$(ECO_DIR)/6_final.odb \
+	  CHECK_SPEF=$(ECO_DIR)/views/$(TOP)_ss.spef VIEWS_DIR=$(ECO_DIR)/views RTL_FILES="$(ECO_RTL_FILES)" \
+	  CHECKS_DIR=$(ECO_DIR)/checks \
+	  || status=1; \
 	exit $$status
 
 # PICTURE

@@ -43,64 +43,77 @@ route: cts
 	  --log $(LOGS)/5_route.log -- $(PNR) flow/route.tcl
 
 # GDS
+# The stage and the views below take the folder of a routed database, so that the ECO's database gets
+# them too.
+define gds_stage
+$(STAMP) $(1)/6_final_gds.sha256 \
+  --inputs $(1)/6_final.def flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(CELL_GDS) \
+  --outputs $(1)/6_final.gds --log $(1)/logs/6_gds.log \
+  -- python3 flow/gds.py --def $(1)/6_final.def --technology $(KLAYOUT_TECH) \
+    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) --black-box fakeram_256x64 \
+    --output $(1)/6_final.gds
+endef
+
 gds: route
-	$(STAMP) $(FLOW_DIR)/6_final_gds.sha256 \
-	  --inputs $(FLOW_DIR)/6_final.def flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(CELL_GDS) \
-	  --outputs $(FLOW_DIR)/6_final.gds --log $(LOGS)/6_gds.log \
-	  -- python3 flow/gds.py --def $(FLOW_DIR)/6_final.def --technology $(KLAYOUT_TECH) \
-	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) --black-box fakeram_256x64 \
-	    --output $(FLOW_DIR)/6_final.gds
+	$(call gds_stage,$(FLOW_DIR))
 
 # HAND-OFF VIEWS
 # One session a corner, so that no view takes another corner's delays. The abstract comes out over the
 # whole bounding box and is then cut to the L.
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef _ff.spef)
+view_files = $(addprefix $(1)/views/$(TOP),.lef .v _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib _ss.spef _tt.spef \
+  _ff.spef)
+
+define views_stage
+RESULTS_DIR=$(1) VIEWS_DIR=$(1)/views THREADS=$(ROUTE_THREADS) \
+$(STAMP) $(1)/7_views.sha256 \
+  --inputs $(1)/6_final.odb $(FLOORPLAN_VARS) flow/views.tcl flow/lef_outline.py $(SHIFT_SDC) $(BACKEND_INPUTS) \
+    $(PLATFORM_DIR)/rcx_patterns.rules \
+  --outputs $(call view_files,$(1)) --log $(1)/logs/7_views.log \
+  -- bash -o pipefail -c 'VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW_MODE=func VIEW=block $(PNR) flow/views.tcl \
+    && python3 flow/lef_outline.py --abstract $(1)/views/$(TOP)_box.lef --vars $(FLOORPLAN_VARS) \
+      --output $(1)/views/$(TOP).lef \
+    && VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(SHIFT_SDC) VIEW_MODE=shift VIEW=constraints $(PNR) flow/views.tcl \
+    && VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ss $(PNR) flow/views.tcl \
+    && VIEW_LIB_FILES="$(TT_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=tt $(PNR) flow/views.tcl \
+    && VIEW_LIB_FILES="$(FF_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ff $(PNR) flow/views.tcl'
+endef
 
 views: route
-	RESULTS_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(ROUTE_THREADS) \
-	$(STAMP) $(FLOW_DIR)/7_views.sha256 \
-	  --inputs $(FLOW_DIR)/6_final.odb $(FLOORPLAN_VARS) flow/views.tcl flow/lef_outline.py $(SHIFT_SDC) $(BACKEND_INPUTS) \
-	    $(PLATFORM_DIR)/rcx_patterns.rules \
-	  --outputs $(VIEW_FILES) --log $(LOGS)/7_views.log \
-	  -- bash -o pipefail -c 'VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW_MODE=func VIEW=block $(PNR) flow/views.tcl \
-	    && python3 flow/lef_outline.py --abstract $(VIEWS_DIR)/$(TOP)_box.lef --vars $(FLOORPLAN_VARS) \
-	      --output $(VIEWS_DIR)/$(TOP).lef \
-	    && VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(SHIFT_SDC) VIEW_MODE=shift VIEW=constraints $(PNR) flow/views.tcl \
-	    && VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ss $(PNR) flow/views.tcl \
-	    && VIEW_LIB_FILES="$(TT_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=tt $(PNR) flow/views.tcl \
-	    && VIEW_LIB_FILES="$(FF_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ff $(PNR) flow/views.tcl'
+	$(call views_stage,$(FLOW_DIR))
 
 final: gds views
 
 # HAND-OFF SET
-# The views, the GDS and two refine-path reports for the top, in one folder. The reports come from the
-# layout figures' report of the routed database, timed at SS with the slow parasitics of the views.
-HANDOFF_DIR := $(FLOW_DIR)/handoff
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib \
+# The views, the GDS and two refine-path reports for the top, in one folder, from the ECO's database of
+# release 1.1. The reports come from the layout figures' report of the routed database, timed at SS
+# with the slow parasitics of the views.
+HANDOFF_SOURCE = $(ECO_DIR)
+HANDOFF_DIR = $(HANDOFF_SOURCE)/handoff
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib \
   _ss.spef _tt.spef _ff.spef _fanout.rpt _stage_slack.rpt)
-HANDOFF_SPEF := $(VIEWS_DIR)/$(TOP)_ss.spef
+HANDOFF_SPEF = $(HANDOFF_SOURCE)/views/$(TOP)_ss.spef
 
 .PHONY: handoff
 
-handoff: final
-	mkdir -p $(HANDOFF_DIR) $(REPORTS) $(LOGS)
+handoff: eco_final
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_SOURCE)/reports $(HANDOFF_SOURCE)/logs
 	rm -f $(HANDOFF_FILES)
 	status=0; \
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds || status=1; \
-	cp $(filter-out %_box.lef,$(VIEW_FILES)) $(HANDOFF_DIR)/ || status=1; \
-	LAYOUT_DB=$(FLOW_DIR)/2_floorplan.odb LAYOUT_DUMP=$(REPORTS)/handoff_start.txt SDC_FILE= \
-	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(LOGS)/handoff_start.log 2>&1 || status=1; \
-	LAYOUT_DB=$(FLOW_DIR)/6_final.odb LAYOUT_DUMP=$(REPORTS)/handoff_final.txt SDC_FILE=$(FUNC_SDC) \
-	  SPEF_FILE=$(HANDOFF_SPEF) timeout 1800 $(PNR) scripts/report_layout.tcl > $(LOGS)/handoff_final.log 2>&1 || status=1; \
-	python3 scripts/layout_figures.py --start $(REPORTS)/handoff_start.txt --final $(REPORTS)/handoff_final.txt \
+	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds || status=1; \
+	cp $(call view_files,$(HANDOFF_SOURCE)) $(HANDOFF_DIR)/ || status=1; \
+	LAYOUT_DB=$(FLOW_DIR)/2_floorplan.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_start.txt SDC_FILE= \
+	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(HANDOFF_SOURCE)/logs/handoff_start.log 2>&1 || status=1; \
+	LAYOUT_DB=$(HANDOFF_SOURCE)/6_final.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_final.txt SDC_FILE=$(FUNC_SDC) \
+	  SPEF_FILE=$(HANDOFF_SPEF) timeout 1800 $(PNR) scripts/report_layout.tcl > $(HANDOFF_SOURCE)/logs/handoff_final.log 2>&1 || status=1; \
+	python3 scripts/layout_figures.py --start $(HANDOFF_SOURCE)/reports/handoff_start.txt --final $(HANDOFF_SOURCE)/reports/handoff_final.txt \
 	  --parasitics $(HANDOFF_SPEF) --fanout-report $(HANDOFF_DIR)/$(TOP)_fanout.rpt \
-	  --stage-report $(HANDOFF_DIR)/$(TOP)_stage_slack.rpt 2>&1 | tee $(LOGS)/handoff_figures.log || status=1; \
+	  --stage-report $(HANDOFF_DIR)/$(TOP)_stage_slack.rpt 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_figures.log || status=1; \
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --vars $(FLOORPLAN_VARS) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/cpr_slice.limits.toml \
 	  --scripts flow/floorplan.tcl flow/pdn.tcl flow/place.tcl --handoff-lef $(HANDOFF_DIR)/$(TOP).lef \
-	  2>&1 | tee $(LOGS)/handoff_floorplan.log || status=1; \
+	  2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_floorplan.log || status=1; \
 	python3 scripts/check_gds_quarter.py --gds $(HANDOFF_DIR)/$(TOP).gds --vars $(FLOORPLAN_VARS) \
-	  --technology $(KLAYOUT_TECH) 2>&1 | tee $(LOGS)/handoff_gds.log || status=1; \
+	  --technology $(KLAYOUT_TECH) 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_gds.log || status=1; \
 	for file in $(HANDOFF_FILES); do \
 	  if [ -s $$file ]; then echo "handoff: $$file $$(stat -c %s $$file) bytes"; \
 	  else echo "handoff: $$file is missing or empty"; status=1; fi; \

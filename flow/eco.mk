@@ -1,0 +1,80 @@
+# ECO
+# Release 1.1 changes the window on the released routed database. The patched RTL is a copy in the
+# build folder, so that rtl/ and every stage of the release stay as they were.
+ECO_DIR ?= build/eco
+ECO_PATCH := eco/cpr_window.patch
+ECO_DESIGN := eco/design.json
+ECO_SIGNOFF := signoff/cpr_slice_eco.toml
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_SYNTH_DIR := $(ECO_DIR)/1_synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco_rtl eco_synth eco_plan eco eco_gds eco_views eco_final eco_equiv
+
+# PATCHED RTL
+eco_rtl:
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_DIR) < $(ECO_PATCH)
+
+# SYNTHESIS
+# The release's script, libraries, constraints and register policy, in a folder of its own.
+eco_synth: eco_rtl
+	@mkdir -p $(ECO_SYNTH_DIR) $(ECO_LOGS)
+	RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	$(STAMP) $(ECO_DIR)/1_synth.sha256 \
+	  --inputs $(ECO_RTL_FILES) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --values "TEST_PHASES=$(TEST_PHASES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+	  --outputs $(ECO_NETLIST) --log $(ECO_LOGS)/1_synth.log \
+	  -- $(SYNTH)
+
+# CHANGED CONES
+# The two synthesized netlists give the registers whose next state changed and the estimate of the
+# change. The same comparison against the released layout's netlist gives the plan.
+ECO_PLAN := $(ECO_DIR)/eco_plan.tcl
+
+eco_plan: eco_synth views
+	@mkdir -p $(ECO_REPORTS)
+	$(STAMP) $(ECO_DIR)/eco_plan.sha256 \
+	  --inputs $(NETLIST) $(VIEWS_DIR)/$(TOP).v $(ECO_NETLIST) flow/eco_cones.py $(LIB_FILES) $(SC_LEF) \
+	    $(ADDITIONAL_LEFS) \
+	  --outputs $(ECO_PLAN) $(ECO_REPORTS)/eco_estimate.rpt --log $(ECO_LOGS)/eco_plan.log \
+	  -- python3 flow/eco_cones.py --old $(NETLIST) --layout $(VIEWS_DIR)/$(TOP).v --new $(ECO_NETLIST) \
+	    --lef $(SC_LEF) $(ADDITIONAL_LEFS) --liberty $(LIB_FILES) --plan $(ECO_PLAN) \
+	    --report $(ECO_REPORTS)/eco_estimate.rpt
+
+# LAYOUT PATCH
+# The released routed database takes the new cones. No cell of it moves, and only nets whose pins
+# changed are routed again.
+eco: eco_plan route
+	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) \
+	ECO_PLAN=$(ECO_PLAN) FLOORPLAN_VARS=$(FLOORPLAN_VARS) THREADS=$(ROUTE_THREADS) \
+	$(STAMP) $(ECO_DIR)/6_final.sha256 \
+	  --inputs $(FLOW_DIR)/6_final.odb $(ECO_PLAN) flow/eco.tcl flow/loads.tcl $(FLOORPLAN_VARS) $(BACKEND_INPUTS) \
+	    $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+	  --outputs $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def --log $(ECO_LOGS)/6_eco.log \
+	  -- $(PNR) flow/eco.tcl
+
+# GDS AND VIEWS
+eco_gds: eco
+	$(call gds_stage,$(ECO_DIR))
+
+eco_views: eco
+	$(call views_stage,$(ECO_DIR))
+
+eco_final: eco_gds eco_views
+
+# EQUIVALENCE
+# The patched RTL reads nothing past an end, so the proof keeps the RTL's x free.
+eco_equiv: eco_views
+	RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(ECO_DIR)/views/$(TOP).v \
+	STAGES_DIR="$(SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/stages" EQUIV_DIR=$(ECO_DIR)/4_equiv EQUIV_STRICT=1 \
+	$(STAMP) $(ECO_DIR)/4_equiv.sha256 \
+	  --inputs $(ECO_RTL_FILES) $(ECO_DIR)/views/$(TOP).v $(SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/stages tools/equiv.py \
+	    $(LIB_FILES) \
+	  --log $(ECO_LOGS)/4_equiv.log \
+	  -- $(EQUIV)
