@@ -11,7 +11,7 @@ ECO_REPORTS := $(ECO_DIR)/reports
 ECO_SYNTH_DIR := $(ECO_DIR)/1_synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
-.PHONY: eco_rtl eco_synth eco_plan eco eco_gds eco_views eco_final eco_equiv
+.PHONY: eco_rtl eco_synth eco_plan eco eco_gds eco_views eco_final eco_equiv eco_picture
 
 # PATCHED RTL
 eco_rtl:
@@ -78,3 +78,11 @@ eco_equiv: eco_views
 	    $(LIB_FILES) \
 	  --log $(ECO_LOGS)/4_equiv.log \
 	  -- $(EQUIV)
+
+# PICTURE
+# The ECO's routed layout, with every cell that the released DEF lacks highlighted.
+eco_picture: eco
+	mkdir -p doc/images $(ECO_LOGS)
+	PICTURE_DEF=$(ECO_DIR)/6_final.def PICTURE_START_DEF=$(FLOW_DIR)/6_final.def \
+	  PICTURE=doc/images/cpr_slice_eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(ECO_LOGS)/picture.log

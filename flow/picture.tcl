@@ -21,4 +21,46 @@ lappend display -display_option {Nets/Power false} -display_option {Nets/Ground 
 lappend display -display_option {Instances/Physical/* false}
 lappend display -display_option [list "Misc/Detailed view" true]
 
-save_image -width 600 {*}$display $picture
+# ECO CELLS
+# Given the start DEF, every cell that it lacks is highlighted, fill aside. Highlights exist only in
+# the GUI, so that picture is drawn inside a hidden GUI session.
+if {![info exists ::env(PICTURE_START_DEF)]} {
+  save_image -width 600 {*}$display $picture
+  return
+}
+
+set start_names {}
+set source [open $::env(PICTURE_START_DEF)]
+set components 0
+while {[gets $source line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$components && [regexp {^\s*- (\S+) } $line -> name]} {
+    dict set start_names $name 1
+  }
+}
+close $source
+
+set ::marked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_names $name] && ![string match FILLER* $name]} {
+    lappend ::marked $name
+  }
+}
+puts "picture: [llength $::marked] cells marked"
+lappend display -display_option {Layers/M2 false} -display_option {Layers/M3 false} \
+  -display_option {Layers/M4 false}
+set ::display $display
+set ::picture $picture
+
+proc save_marked_image {} {
+  foreach name $::marked {
+    select -type Inst -name $name -highlight 0
+  }
+  gui::clear_selections
+  save_image -width 600 {*}$::display $::picture
+}
+gui::show save_marked_image false
