@@ -13,7 +13,8 @@ DR-23 to DR-27. Each was run as a directed case on the design as it stood, and
 only DR-24 failed there. DR-28 to DR-34 come from a review of release 1.0 as
 an integrator reads it: its constraints, documents, hand-off reports and
 release record. DR-28 is a conflict between two rules of the specification,
-worked through the RTL, which meets the corrected rule. Bench
+worked through the RTL, which meets the corrected rule. DR-35 is the first
+change by ECO on the released layout. Bench
 runs are named by their ``+test=`` value and are described in the verification
 note.
 
@@ -383,3 +384,17 @@ note.
        every reachable state and lists the don't-care setting as an open
        weakness. The RTL is frozen, so its fix is left to an ECO release.
      - the synthesis report of R14
+   * - DR-35
+     - The window reads four position arrays of 9 entries at a 4-bit index
+       and ``cfg_window`` inside a function (DR-34), so the RTL leaves values
+       open, and the equivalence check has to take the RTL's x as a
+       don't-care, under which a real difference behind an x would pass.
+     - low
+     - An ECO on the routed database of release 1.0.1 (release 1.1): the
+       patched window reads zero past position 8, takes ``cfg_window`` as an
+       argument and takes the claiming start's bank in the claim loop. Only
+       the 216 accumulator registers' next-state logic changes. The same ECO
+       buffers ``scan_en`` in front of the ring reset synchronizer, the hold
+       miss of DR-29.
+     - R16 (both sign-off configurations), the ECO's strict equivalence
+       check, and the twelve bench runs on the patched RTL

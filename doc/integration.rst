@@ -7,8 +7,11 @@ FF, and comes to the top as a hard block with its own clock trees, supply straps
 These notes give what the top needs to place, connect, time and program it. The function itself is
 in the specification and the port behaviour in the interface note.
 
-Figures that belong to one layout carry a run column. They are those of run R11, the last signed-off
-run, and are replaced with every new run.
+Figures that belong to one layout carry a run column. The hand-off set of release 1.1 comes from
+the ECO's database, which changes logic inside the window and buffers ``scan_en`` at one spot on
+the routed layout of release 1.0.1. Its frozen check keeps the ports, pins, outline, clock trees and
+every released cell's place, so the figures of those come from R11, the run that built that layout.
+Timing, power and the scan-enable figures come from R16, the sign-off of the ECO's database.
 
 Outline
 -------
@@ -173,9 +176,9 @@ The timing models differ from the routed run in four ways.
   own slack does not show.
 * They are made in the functional mode. ``scan_en`` has no arc, and the shift mode is not modelled.
   The top times shift with the netlist, the parasitics and the shift constraints.
-* They are timed on the parasitics of the hand-off set. On the R11 database these give a worst
-  setup slack of +41.2 ps at SS, where the sign-off measured +46.2 ps (R11), and a worst hold slack
-  of +5.0 ps at FF against +9.0 ps.
+* They are timed on the parasitics of the hand-off set. On the ECO's database these give a worst
+  setup slack of +27.0 ps at SS, where the sign-off measured +36.1 ps (R16), and a worst hold
+  slack of +5.3 ps at FF against +9.0 ps.
 * The SRAM has one typical view, which every corner's model uses.
 
 Programming through the ring
@@ -262,25 +265,25 @@ chain    clock         flops    run
 
 In shift mode both clocks run at 100 MHz and ``scan_en`` is timed as a signal, with 5,000 ps and 0
 on each clock. Its buffer tree reaches the SE pins of 10,967 scan flops and the test enables of 43
-clock gates. The figures below come from ``make scan_enable`` on the R14 database with the shift
-constraints, and sign-off's own figures follow them.
+clock gates. The figures below come from ``make scan_enable`` with the shift constraints, on the database of
+release 1.0.1 (R14) and on the ECO's database of release 1.1 (R16).
 
-=====================================  =================  =================
-path from ``scan_en``                  SS                 FF
-=====================================  =================  =================
-setup to a flop's SE                   +4,620.9 ps        +4,760.9 ps
-setup to a clock gate's SE             +4,590.2 ps        +4,746.3 ps
-hold to a flop's SE                    -1.5 ps            -4.0 ps
-hold to a clock gate's SE              +116.9 ps          +68.0 ps
-largest slew in the tree               108.1 ps           82.4 ps
-=====================================  =================  =================
+=====================================  ===============  ===============  ===============  ===============
+path from ``scan_en``                  SS, R14          FF, R14          SS, R16          FF, R16
+=====================================  ===============  ===============  ===============  ===============
+setup to a flop's SE                   +4,620.9 ps      +4,760.9 ps      +4,621.3 ps      +4,761.4 ps
+setup to a clock gate's SE             +4,590.2 ps      +4,746.3 ps      +4,590.2 ps      +4,746.9 ps
+hold to a flop's SE                    -1.5 ps          -4.0 ps          +25.2 ps         +10.3 ps
+hold to a clock gate's SE              +116.9 ps        +68.0 ps         +116.5 ps        +67.7 ps
+largest slew in the tree               108.1 ps         82.4 ps          109.0 ps         82.4 ps
+=====================================  ===============  ===============  ===============  ===============
 
-Both hold misses are at the ``ring_clk`` flops of the ``ring_rst_n`` synchronizer
-(``u_ring_reset.meta`` and ``u_ring_reset.released``). Sign-off measured -3.0 ps at SS, -6.7 ps at
-TT and -4.7 ps at FF there (R14), and lists the miss as open. Every ``clk`` flop and every clock
-gate meets hold. The layout timed ``scan_en`` on ``clk`` only, so the ring's SE pins never got hold
-repair from it. Until that is fixed, the top should launch ``scan_en`` at least 7 ps after the
-``ring_clk`` edge as the block sees it. The kit's scan flop has only an inverted output.
+The worst hold in both databases is at the ``ring_clk`` flops of the ``ring_rst_n`` synchronizer
+(``u_ring_reset.meta`` and ``u_ring_reset.released``). The layout of release 1.0 timed ``scan_en``
+on ``clk`` only, so these SE pins got no hold repair from it, and sign-off measured -3.0 ps at SS,
+-6.7 ps at TT and -4.7 ps at FF there (R14). The ECO of release 1.1 puts one BUFx2 in front of the
+two pins, and sign-off then measured +11.9 ps at TT (R16). Every ``clk`` flop and every clock gate
+meets hold in both. The kit's scan flop has only an inverted output.
 At R11 the buffers and inverters between the flops of every chain invert an even number of times,
 so a chain with an odd number of flops shifts out inverted (chains 0, 1, 3, 6 and 7). The first
 stage of the ``ring_rst_n`` synchronizer is the first flop of chain 8, right behind ``scan_in[8]``,
@@ -301,13 +304,13 @@ since the two drops add, and the top keeps what the block leaves.
 ===========================================  ===================  =====
 figure                                       value                run
 ===========================================  ===================  =====
-power, workload at TT                        27.1 mW              R14
-of which the four SRAMs                      12.0 mW              R14
-mean current per rail (power / 0.70 V)       38.8 mA              R14
-static drop, VDD                             1.21% (8.45 mV)      R14
-static drop, VSS                             1.13% (7.90 mV)      R14
-left to the top, VDD                         1.79% (12.55 mV)     R14
-left to the top, VSS                         1.87% (13.10 mV)     R14
+power, workload at TT                        27.2 mW              R16
+of which the four SRAMs                      12.0 mW              R16
+mean current per rail (power / 0.70 V)       38.8 mA              R16
+static drop, VDD                             1.21% (8.45 mV)      R16
+static drop, VSS                             1.13% (7.90 mV)      R16
+left to the top, VDD                         1.79% (12.55 mV)     R16
+left to the top, VSS                         1.87% (13.10 mV)     R16
 ===========================================  ===================  =====
 
 Both rails drop most in the upper-left arm, at the clock buffers on the SRAMs' clock pins (VDD at
@@ -322,9 +325,10 @@ and 1.30% (R11).
 Views
 -----
 
-``make handoff`` builds the hand-off set from the routed database into ``build/flow/handoff/``. It
-rebuilds the GDS and the views first where their inputs changed (``make final``), and fails on a
-missing or empty file or on a failed check.
+``make handoff`` builds the hand-off set from the ECO's routed database of release 1.1 into
+``build/eco/handoff/``. It rebuilds the released database, the ECO, the GDS and the views first
+where their inputs changed (``make eco_final``), and fails on a missing or empty file or on a
+failed check.
 
 ==============================  ========================================================  =========
 file                            contents                                                  corner

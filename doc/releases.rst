@@ -14,6 +14,7 @@ release  commit    signed off   run and verdict
 1.0.1    22e0901   no           R15: SIGNOFF FAIL, 28 passed, only the open hold miss of
                                 ``scan_en`` failed, record held; hand-off set built and
                                 checked
+1.1      (below)   --           recorded with its run
 =======  ========  ===========  ==========================================================
 
 1.0
@@ -41,3 +42,20 @@ and the routed DEF are unchanged from 1.0.
 * The sign-off record is renewed from R14.
 * This release list, and corrections to the specification, the integration and verification notes
   and the README.
+
+1.1
+---
+
+A functional ECO on the routed database of 1.0.1, which that release left unchanged from 1.0. The
+RTL in ``rtl/`` and every stage of 1.0.1 stay as they are, so ``make`` still builds the database of
+1.0 byte for byte, and ``make eco`` changes it by script. The hand-off set comes from the ECO's
+database.
+
+* The window reads zero past position 8 of its position arrays, takes ``cfg_window`` as an argument
+  and takes the claiming start's bank inside its claim loop (``eco/cpr_window.patch``). The RTL
+  then leaves no read past an end, and the ECO's equivalence check keeps the RTL's x free.
+* One buffer in front of the SE pins of the ``ring_rst_n`` synchronizer mends the shift-mode hold
+  miss of 1.0.1.
+* The ECO has its own sign-off configuration, ``signoff/cpr_slice_eco.toml``, with the locked limits,
+  a frozen comparison against the released DEF and goals on the size of the change. ``make
+  signoff`` runs both configurations.

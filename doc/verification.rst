@@ -533,7 +533,25 @@ don't-care throughout the proof (``tools/equiv.py`` prints when it does so).
 A real difference that lay behind any x would therefore pass. This is an open
 weakness of the released RTL. The same file reads ``cfg_window`` inside a
 function rather than through an argument (SV-222). The RTL is frozen, so the
-fix is left to an ECO release.
+fix is an ECO.
+
+Release 1.1 makes that fix as a patch, ``eco/cpr_window.patch``, which the
+flow applies to a copy of the RTL. The leaving word is read from 16-entry
+copies of the arrays whose entries past position 8 are zero, ``cfg_window``
+is passed to ``window_length``, and the claiming start's bank is taken inside
+the claim loop, since the old read of ``position_bank`` at ``claim_position``
+was also an x of an index to the reference. Synthesis of the patched RTL gives
+neither warning. The ECO's equivalence check (``make eco_equiv``) then keeps
+the reference's x free and stops if the RTL still reads past an end. On the
+released RTL it stops with "strict run, but the RTL leaves 6 values open". The
+only open values left are the x defaults that the reference gives to if and
+else-if chains whose registers otherwise hold, in ``cpr_ring``,
+``cpr_config``, ``cpr_pilot_queue`` and ``cpr_interpolator``. The strict proof
+keeps those free as well, so a reachable one would fail it. That the patch
+changes nothing reachable rests on the range argument above, the twelve bench
+runs and sign-off's rtl check on the patched RTL. A strict proof of the
+patched RTL against the released placed netlist gave no answer within 24
+minutes.
 
 Coverage and mutants
 --------------------
