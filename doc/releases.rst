@@ -14,7 +14,9 @@ release  commit    signed off   run and verdict
 1.0.1    22e0901   no           R15: SIGNOFF FAIL, 28 passed, only the open hold miss of
                                 ``scan_en`` failed, record held; hand-off set built and
                                 checked
-1.1      (below)   --           recorded with its run
+1.1      3cc8f0c   ECO only     R17: SIGNOFF PASS for the ECO's database, 30 passed;
+                                the released database FAIL on its listed hold miss;
+                                hand-off set built from the ECO's database and checked
 =======  ========  ===========  ==========================================================
 
 1.0
