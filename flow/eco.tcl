@@ -47,7 +47,9 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-proc net_loads {net} {
+# Pins on the net itself. The name differs from net_loads of loads.tcl, which counts through
+# repeaters and serves the load check at the end.
+proc direct_loads {net} {
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -127,7 +129,7 @@ proc exclusive_head {iterm} {
         set driver [$other getInst]
       }
     }
-    if {[net_loads $net] != 1 || $driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {[direct_loads $net] != 1 || $driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return $iterm
     }
     set iterm [$driver findITerm A]
@@ -155,7 +157,7 @@ set removed 0
 while {[llength $freed] > 0} {
   set net [$block findNet [lindex $freed 0]]
   set freed [lrange $freed 1 end]
-  if {$net eq "NULL" || [net_loads $net] > 0} {
+  if {$net eq "NULL" || [direct_loads $net] > 0} {
     continue
   }
   set driver NULL
@@ -178,7 +180,7 @@ while {[llength $freed] > 0} {
     }
     if {[$iterm isOutputSignal]} {
       lappend outputs $pin_net
-      incr used [net_loads $pin_net]
+      incr used [direct_loads $pin_net]
     } else {
       lappend inputs [$pin_net getName]
     }
