@@ -60,9 +60,6 @@ proc direct_loads {net} {
 }
 
 proc router_violations {report} {
-  if {![file exists $report]} {
-    return 0
-  }
   set channel [open $report]
   set count [regexp -all {violation type} [read $channel]]
   close $channel
@@ -257,9 +254,13 @@ dict for {name status} $start_status {
 
 # GLOBAL ROUTE
 set congestion_report $reports_dir/eco_grt_congestion.rpt
+# The router writes the congestion report only where gcells overflow.
 proc route_changed_nets {report} {
   file delete $report
   global_route -end_incremental -congestion_report_file $report
+  if {![file exists $report]} {
+    return
+  }
   set overflows [router_violations $report]
   if {$overflows > 0} {
     error "global route left $overflows overflowing gcells, see $report"
@@ -365,6 +366,7 @@ puts "eco: $rerouted released nets to route again, $added_nets new nets"
 
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
+file delete $reports_dir/eco_route_drc.rpt
 detailed_route -output_drc $reports_dir/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 set violations [router_violations $reports_dir/eco_route_drc.rpt]
@@ -390,6 +392,7 @@ write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
 
 # FINAL CHECKS
+file delete $reports_dir/eco_final_drc.rpt
 detailed_route -check_only -output_drc $reports_dir/eco_final_drc.rpt
 set violations [router_violations $reports_dir/eco_final_drc.rpt]
 if {$violations > 0} {
