@@ -114,18 +114,20 @@ include scripts/checks.mk
 
 # SIGN-OFF
 # The command runs first and the own checks after it, on the released database and then on the ECO's
-# with the patched RTL, and a miss in any of them fails the target.
+# with the patched RTL, and a miss in any of them fails the target. Each step is a line of its own,
+# so that make -n only prints the sign-off runs.
+SIGNOFF_MISSES := build/signoff/misses.txt
+
 signoff: final eco_final
-	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
+	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || echo "$(SIGNOFF)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own_checks CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_DB=$(FLOW_DIR)/6_final.odb \
-	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || status=1; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || echo "own checks of $(FLOW_DIR)" >> $(SIGNOFF_MISSES)
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || echo "$(ECO_SIGNOFF)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own_checks CHECK_NETLIST=$(ECO_DIR)/views/$(TOP).v CHECK_DB=$(ECO_DIR)/6_final.odb \
 	  CHECK_SPEF=$(ECO_DIR)/views/$(TOP)_ss.spef VIEWS_DIR=$(ECO_DIR)/views RTL_FILES="$(ECO_RTL_FILES)" \
-	  CHECKS_DIR=$(ECO_DIR)/checks \
-	  || status=1; \
-	exit $$status
+	  CHECKS_DIR=$(ECO_DIR)/checks || echo "own checks of $(ECO_DIR)" >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # PICTURE
 # The router draws no picture, so OpenROAD itself reads the routed DEF.
