@@ -3,9 +3,9 @@
 # build folder, so that rtl/ and every stage of the release stay as they were.
 ECO_DIR ?= build/eco
 ECO_PATCH := eco/cpr_window.patch
-ECO_DESIGN := eco/design.json
 ECO_SIGNOFF := signoff/cpr_slice_eco.toml
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_PATCHED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH))
+ECO_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_DIR)/$(file),$(file)))
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_SYNTH_DIR := $(ECO_DIR)/1_synth
@@ -14,11 +14,14 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 .PHONY: eco_rtl eco_synth eco_plan eco eco_gds eco_views eco_final eco_equiv eco_picture
 
 # PATCHED RTL
+# The ECO's design file is design.json with the patched files taken from the copy.
 eco_rtl:
 	rm -rf $(ECO_DIR)/rtl
 	mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
 	patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_DIR) < $(ECO_PATCH)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); design["files"] = sys.argv[2:]; \
+	  open(sys.argv[1], "w").write(json.dumps(design, indent=2) + "\n")' $(ECO_DIR)/design.json $(ECO_RTL_FILES)
 
 # SYNTHESIS
 # The release's script, libraries, constraints and register policy, in a folder of its own.

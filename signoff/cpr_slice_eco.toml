@@ -1,5 +1,5 @@
 include = "signoff/cpr_slice.limits.toml"
-design = "eco/design.json"
+design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/1_synth/cpr_slice.v"
