@@ -9,3 +9,4 @@ SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 
 # EQUIVALENCE
 EQUIV = python3 tools/equiv.py
+WINDOW_PROOF = python3 tools/window_proof.py
