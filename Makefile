@@ -106,7 +106,7 @@ bench:
 eco_bench: eco_rtl
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco_bench
 
-ci: bench eco_bench queue_probe place check equiv early
+ci: bench eco_bench queue_probe place check equiv early eco_proof
 
 include flow/backend.mk
 include flow/eco.mk

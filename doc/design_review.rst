@@ -397,4 +397,6 @@ note.
        buffers ``scan_en`` in front of the ring reset synchronizer, the hold
        miss of DR-29.
      - R16 (both sign-off configurations), the ECO's strict equivalence
-       check, and the twelve bench runs on the patched RTL
+       check, the twelve bench runs on the patched RTL, and the proof of
+       the patched window against the released one from reset (``make
+       eco_proof``, R18)

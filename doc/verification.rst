@@ -547,11 +547,28 @@ released RTL it stops with "strict run, but the RTL leaves 6 values open". The
 only open values left are the x defaults that the reference gives to if and
 else-if chains whose registers otherwise hold, in ``cpr_ring``,
 ``cpr_config``, ``cpr_pilot_queue`` and ``cpr_interpolator``. The strict proof
-keeps those free as well, so a reachable one would fail it. That the patch
-changes nothing reachable rests on the range argument above, the twelve bench
-runs and sign-off's rtl check on the patched RTL. A strict proof of the
-patched RTL against the released placed netlist gave no answer within 24
-minutes.
+keeps those free as well, so a reachable one would fail it.
+
+That the patch changes nothing at the window's ports is proved by ``make
+eco_proof``, which ``make ci`` runs. The equivalence tool compares the
+released window's RTL, with its open values free, against a synthesis of the
+patched window from a reset of two cycles (mode reset), and that synthesis
+against the patched RTL itself (mode replace); both must end in a proof. A
+reachable read past the end would fail the first, since the synthesis reads
+zero there and a free x may be anything. Registers without a reset take the
+tool's default for them, which lets nothing off, and ``scan_en`` is left free,
+as in the window it only opens the clock gate. The proof runs at the block's six
+test phases, in about three minutes on four threads. ``make eco_proof_cases``
+shows it failing on two faults written into copies of the window, each of
+which the proof must end with a difference found. With ``owner_leave`` reset
+to 9 in both windows, the released one reads past the end from reset; the tool
+names the difference as resting on an x of the reference ("golden-x") and ends
+with no answer (exit 2), which fails the proof. With the claiming start's bank
+taken from position 0 in the patched window alone, it ends not equivalent
+(exit 1) at ``window_sum``. Their outcomes are in the run record of R18. An earlier strict proof of the
+patched RTL against the released placed netlist, on the whole block, gave no
+answer within 24 minutes; the window alone is small enough to prove from
+reset.
 
 Coverage and mutants
 --------------------

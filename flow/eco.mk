@@ -11,7 +11,7 @@ ECO_REPORTS := $(ECO_DIR)/reports
 ECO_SYNTH_DIR := $(ECO_DIR)/1_synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
-.PHONY: eco_rtl eco_synth eco_plan eco eco_gds eco_views eco_final eco_equiv eco_picture
+.PHONY: eco_rtl eco_synth eco_plan eco eco_gds eco_views eco_final eco_equiv eco_proof eco_proof_cases eco_picture
 
 # PATCHED RTL
 # The ECO's design file is design.json with the patched files taken from the copy.
@@ -81,6 +81,41 @@ eco_equiv: eco_views
 	    $(LIB_FILES) \
 	  --log $(ECO_LOGS)/4_equiv.log \
 	  -- $(EQUIV)
+
+# WINDOW PROOF
+# The patched window against the released one from reset, with the released RTL's open values free:
+# the patch changes nothing at the window's ports in any state that a reset reaches.
+WINDOW_FILES := rtl/cpr_window.sv rtl/cpr_clock_gate.sv
+ECO_PROOF_DIR := $(ECO_DIR)/window_proof
+
+eco_proof: eco_rtl
+	RELEASED_FILES="$(WINDOW_FILES)" PATCHED_FILES="$(filter $(ECO_DIR)/%,$(ECO_RTL_FILES)) rtl/cpr_clock_gate.sv" \
+	PROOF_DIR=$(ECO_PROOF_DIR) $(WINDOW_PROOF)
+
+# Each case in tests/cases/window_proof is a fault that the proof must find: a patch named both_* goes
+# into the released and the patched window, one named patched_* into the patched window alone. A case
+# passes when the proof fails with a difference found: a difference that rests on an x of the
+# released RTL ends as no answer (exit 2) and is named so. A pass, or a failure without a difference,
+# fails the case.
+WINDOW_CASES := $(wildcard tests/cases/window_proof/*.patch)
+
+eco_proof_cases: eco_rtl
+	@status=0; for case in $(WINDOW_CASES); do \
+	  name=$$(basename $$case .patch); dir=$(ECO_DIR)/window_cases/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/released $$dir/patched; \
+	  cp rtl/cpr_window.sv $$dir/released/; cp $(ECO_DIR)/rtl/cpr_window.sv $$dir/patched/; \
+	  targets="$$dir/patched/cpr_window.sv"; \
+	  case $$name in both_*) targets="$$dir/released/cpr_window.sv $$targets";; patched_*) ;; \
+	    *) echo "window case $$name: the name says neither both_ nor patched_"; status=1; continue;; esac; \
+	  for target in $$targets; do patch --fuzz=0 --no-backup-if-mismatch $$target < $$case || status=1; done; \
+	  RELEASED_FILES="$$dir/released/cpr_window.sv rtl/cpr_clock_gate.sv" \
+	  PATCHED_FILES="$$dir/patched/cpr_window.sv rtl/cpr_clock_gate.sv" PROOF_DIR=$$dir/proof \
+	    $(WINDOW_PROOF) > $$dir/proof.log 2>&1; result=$$?; \
+	  grep '^window proof' $$dir/proof.log; \
+	  if [ $$result -ne 0 ] && grep -q '^window proof: .* difference found' $$dir/proof.log; then \
+	    echo "window case $$name: difference found, as it should be (exit $$result)"; \
+	  else echo "window case $$name: MISS, the proof ended with exit $$result and no difference"; status=1; fi; \
+	done; exit $$status
 
 # PICTURE
 # The ECO's routed layout, with every cell that the released DEF lacks highlighted.
