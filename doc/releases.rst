@@ -61,3 +61,19 @@ database.
 * The ECO has its own sign-off configuration, ``signoff/cpr_slice_eco.toml``, with the locked limits,
   a frozen comparison against the released DEF and goals on the size of the change. ``make
   signoff`` runs both configurations.
+
+On main after 1.1
+-----------------
+
+The commits after 3cc8f0c change no RTL, patch, constraint or layout setting. R18, a release run
+of 35c8270 from a clean checkout, built both routed DEFs byte-identical to those of R17.
+
+* The ECO stage's own direct-load count no longer replaces the load check's count, which read 20
+  loads at most where the rule's count gives 24.
+* The ECO stage fails when the router's detailed-route report is missing, is left from an earlier
+  run or shows violations.
+* ``make -n signoff`` only prints the steps. The sign-off target runs every step, collects the
+  misses and fails at the end.
+* The ECO's design file is written into the build folder from ``design.json``.
+* The patched window is proved against the released one from reset (``make eco_proof``, part of
+  ``make ci``), and ``make eco_proof_cases`` shows that proof failing on two faults.
