@@ -58,7 +58,10 @@ Both faults of ``tests/cases/window_proof`` failed it, in 7 minutes in all::
 
 For the first fault the tool named ``owner_leave[0]`` among its suspects. Before the case runner
 accepted a difference found with no answer, it counted that case as a miss, which is how the
-golden-x outcome came to light.
+golden-x outcome came to light. With the released window given as the patched one, the script
+stopped before the equivalence tool, with exit 1::
+
+  window proof: the patched RTL leaves 6 values open
 
 Checks of the ECO stage and the sign-off target
 -----------------------------------------------
