@@ -114,7 +114,8 @@ include scripts/checks.mk
 
 # SIGN-OFF
 # The command runs first and the own checks after it, on the released database and then on the ECO's
-# with the patched RTL, and a miss in any of them fails the target. Each step is a line of its own,
+# with the patched RTL, and last the strict equivalence of the ECO's netlist with the patched RTL. A
+# miss in any of them fails the target. Each step is a line of its own,
 # so that make -n only prints the sign-off runs.
 SIGNOFF_MISSES := build/signoff/misses.txt
 
@@ -127,6 +128,7 @@ signoff: final eco_final
 	$(MAKE) own_checks CHECK_NETLIST=$(ECO_DIR)/views/$(TOP).v CHECK_DB=$(ECO_DIR)/6_final.odb \
 	  CHECK_SPEF=$(ECO_DIR)/views/$(TOP)_ss.spef VIEWS_DIR=$(ECO_DIR)/views RTL_FILES="$(ECO_RTL_FILES)" \
 	  CHECKS_DIR=$(ECO_DIR)/checks || echo "own checks of $(ECO_DIR)" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco_equiv || echo "eco_equiv" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # PICTURE
