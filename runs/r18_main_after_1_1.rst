@@ -37,6 +37,10 @@ The ECO's database gave setup +36.1 ps at SS and hold +9.0 ps at FF in the funct
 +11.9 ps at TT on the repaired ``scan_en`` path. ``make handoff`` built the set from the ECO's
 database, and every file came out with the byte count of R17's.
 
+After the run, ``make eco_equiv`` in R18's build folder proved the ECO's final netlist equal to the
+patched RTL with the reference's x free, in 2 minutes 45 seconds, with the 366 register copies
+merged. The sign-off target of 35c8270 did not run it; from 8c4e9b1 on it does.
+
 Window proof
 ------------
 
@@ -81,6 +85,4 @@ Not checked or open
   which only the ECO's database mends.
 * The design-rule deck ran on 61 of the die's 304 windows, and ASAP7 has no LVS deck.
 * The SRAM figures rest on a typical-only view and are estimates.
-* The window proof covers the window alone; the rest of the patched RTL is the released RTL. The
-  ECO's final netlist was proved equal to the patched RTL by ``make eco_equiv`` in R16, which R18 did
-  not run, and the sign-off command's rtl and equiv checks passed on it in R18.
+* The window proof covers the window alone; the rest of the patched RTL is the released RTL.
