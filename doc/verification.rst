@@ -557,18 +557,18 @@ against the patched RTL itself (mode replace); both must end in a proof. A
 reachable read past the end would fail the first, since the synthesis reads
 zero there and a free x may be anything. Registers without a reset take the
 tool's default for them, which lets nothing off, and ``scan_en`` is left free,
-as in the window it only opens the clock gate. The proof runs at the block's six
-test phases, in about three minutes on four threads. ``make eco_proof_cases``
+as in the window it only opens the clock gate. The proof runs at the block's
+six test phases, in about three minutes on four threads. ``make eco_proof_cases``
 shows it failing on two faults written into copies of the window, each of
 which the proof must end with a difference found. With ``owner_leave`` reset
 to 9 in both windows, the released one reads past the end from reset; the tool
 names the difference as resting on an x of the reference ("golden-x") and ends
 with no answer (exit 2), which fails the proof. With the claiming start's bank
 taken from position 0 in the patched window alone, it ends not equivalent
-(exit 1) at ``window_sum``. Their outcomes are in the run record of R18. An earlier strict proof of the
-patched RTL against the released placed netlist, on the whole block, gave no
-answer within 24 minutes; the window alone is small enough to prove from
-reset.
+(exit 1) at ``window_sum``. Their outcomes are in the run record of R18. An
+earlier strict proof of the patched RTL against the released placed netlist,
+on the whole block, gave no answer within 24 minutes, while the window alone
+proved from reset in 2.5 minutes (R18).
 
 Coverage and mutants
 --------------------
