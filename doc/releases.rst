@@ -77,3 +77,5 @@ of 35c8270 from a clean checkout, built both routed DEFs byte-identical to those
 * The ECO's design file is written into the build folder from ``design.json``.
 * The patched window is proved against the released one from reset (``make eco_proof``, part of
   ``make ci``), and ``make eco_proof_cases`` shows that proof failing on two faults.
+* The sign-off target ends with the ECO's strict equivalence check (``make eco_equiv``). R19, a
+  release run of 8c4e9b1 from a clean checkout, ran it and again built both DEFs byte-identical.

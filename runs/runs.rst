@@ -27,6 +27,7 @@ R15     release 1.0.1, clean checkout       22e0901    sign-off     +46.2      0
 R16     window ECO, both configurations     8c005b9    sign-off     +36.1      0        +9.0     0         0      9,440
 R17     release 1.1, clean checkout         3cc8f0c    sign-off     +36.1      0        +9.0     0         0      9,440
 R18     main after 1.1, clean checkout      35c8270    sign-off     +36.1      0        +9.0     0         0      9,440
+R19     R18 with the ECO's equivalence      8c4e9b1    sign-off     +36.1      0        +9.0     0         0      9,440
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -46,6 +47,7 @@ Records
   database, and the released one gave R14's figures again)
 * R17: "Release 1.1, release run from a clean checkout"
 * R18: "Main after release 1.1, release run from a clean checkout, and the window proof"
+* R19: "Release run of main with the ECO's equivalence check in the sign-off target"
 
 ``runs/signoff.csv`` holds the main figures of both configurations from R16 as the sign-off
 command's ``--record`` wrote them, and its ``record`` check holds later runs to them. From R13 on, the hold column is the worst
