@@ -5,6 +5,8 @@ import shutil
 import subprocess
 import sys
 
+from findings import open_values as find_open_values, strict_refusals
+
 top = os.environ["TOP"]
 libraries = os.environ["LIB_FILES"].split()
 sources = [os.path.abspath(path) for path in os.environ["RTL_FILES"].split()]
@@ -41,11 +43,9 @@ if subprocess.run(command + sources).returncode != 0:
 # reference gives if-else chains whose registers otherwise hold.
 with open(reference + ".found") as handle:
     findings = handle.readlines()
-open_values = [line for line in findings if re.match(r"(x|z|undriven|full_case|parallel_case)\b", line)]
-past_end = [line for line in findings if line.startswith("warning") and "can pass the end" in line]
+open_values = find_open_values(findings)
 if os.environ.get("EQUIV_STRICT") == "1":
-    refused = [line for line in open_values if not line.startswith("x Const")]
-    refused += past_end + [line for line in findings if line.startswith("timing")]
+    refused = strict_refusals(findings)
     if refused:
         print("".join(refused), end="")
         sys.exit(f"equiv: strict run, but the RTL leaves {len(refused)} values open")

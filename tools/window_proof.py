@@ -3,10 +3,11 @@
 # open values free, against a synthesis of the patched RTL (mode reset), and that synthesis against
 # the patched RTL itself (mode replace). Only exit 0 of both proofs passes.
 import os
-import re
 import shutil
 import subprocess
 import sys
+
+from findings import open_values, past_end, strict_refusals
 
 TOP = "cpr_window"
 libraries = os.environ["LIB_FILES"].split()
@@ -42,11 +43,10 @@ for name, sources in (("released", released), ("patched", patched)):
 # The patched RTL must leave none: no x but the if-else defaults ("x Const"), no z, no undriven net,
 # no read past an end and no signal read inside a function.
 with open(os.path.join(inputs, "released.v.found")) as handle:
-    released_open = [line for line in handle if re.match(r"(x|z|undriven)\b", line) or "can pass the end" in line]
+    findings = handle.readlines()
+released_open = open_values(findings) + past_end(findings)
 with open(os.path.join(inputs, "patched.v.found")) as handle:
-    patched_open = [line for line in handle
-                    if (re.match(r"(x|z|undriven|full_case|parallel_case|timing)\b", line) and not line.startswith("x Const"))
-                    or "can pass the end" in line]
+    patched_open = strict_refusals(handle.readlines())
 print(f"window proof: the released RTL leaves {len(released_open)} values open, free in the proof")
 print("".join(released_open), end="")
 if patched_open:
@@ -91,9 +91,9 @@ for name, lines in jobs.items():
     # Only 0 is a proof. 2 (no answer) can hide a real difference.
     result = run(["eqcheck", "--config", f"job_{name}.yaml"], f"out_{name}.txt")
     with open(os.path.join(work, f"out_{name}.txt")) as handle:
-        lines = handle.readlines()
-    verdicts = [line.split("Verdict: ", 1)[1].strip() for line in lines if "Verdict: " in line]
-    differences = [line.split("Found difference", 1)[1].strip(" :\n") for line in lines if "Found difference" in line]
+        output = handle.readlines()
+    verdicts = [line.split("Verdict: ", 1)[1].strip() for line in output if "Verdict: " in line]
+    differences = [line.split("Found difference", 1)[1].strip(" :\n") for line in output if "Found difference" in line]
     print(f"window proof: {name} RTL against the patched netlist: exit {result}: "
           + (verdicts[-1] if verdicts else "no verdict"))
     # A difference that rests on an x of the reference ends as no answer (exit 2, "golden-x"); it is
