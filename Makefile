@@ -94,7 +94,7 @@ equiv: place
 	RTL_FILES="$(RTL_FILES)" NETLIST=$(FLOW_DIR)/3_place.v STAGES_DIR=$(SYNTH_DIR)/stages \
 	EQUIV_DIR=$(FLOW_DIR)/4_equiv \
 	$(STAMP) $(FLOW_DIR)/4_equiv.sha256 \
-	  --inputs $(RTL_FILES) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages tools/equiv.py $(LIB_FILES) \
+	  --inputs $(RTL_FILES) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages tools/equiv.py tools/findings.py $(LIB_FILES) \
 	  --log $(LOGS)/4_equiv.log \
 	  -- $(EQUIV)
 
@@ -115,8 +115,8 @@ include scripts/checks.mk
 # SIGN-OFF
 # The command runs first and the own checks after it, on the released database and then on the ECO's
 # with the patched RTL, and last the strict equivalence of the ECO's netlist with the patched RTL. A
-# miss in any of them fails the target. Each step is a line of its own,
-# so that make -n only prints the sign-off runs.
+# miss in any of them fails the target. Each step is a line of its own, so that make -n only prints
+# the sign-off runs.
 SIGNOFF_MISSES := build/signoff/misses.txt
 
 signoff: final eco_final

@@ -5,7 +5,8 @@ ECO_DIR ?= build/eco
 ECO_PATCH := eco/cpr_window.patch
 ECO_SIGNOFF := signoff/cpr_slice_eco.toml
 ECO_PATCHED := $(shell sed -n 's|^+++ b/||p' $(ECO_PATCH))
-ECO_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_DIR)/$(file),$(file)))
+eco_file = $(if $(filter $(1),$(ECO_PATCHED)),$(ECO_DIR)/$(1),$(1))
+ECO_RTL_FILES := $(foreach file,$(RTL_FILES),$(call eco_file,$(file)))
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_SYNTH_DIR := $(ECO_DIR)/1_synth
@@ -78,6 +79,7 @@ eco_equiv: eco_views
 	STAGES_DIR="$(SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/stages" EQUIV_DIR=$(ECO_DIR)/4_equiv EQUIV_STRICT=1 \
 	$(STAMP) $(ECO_DIR)/4_equiv.sha256 \
 	  --inputs $(ECO_RTL_FILES) $(ECO_DIR)/views/$(TOP).v $(SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/stages tools/equiv.py \
+	    tools/findings.py \
 	    $(LIB_FILES) \
 	  --log $(ECO_LOGS)/4_equiv.log \
 	  -- $(EQUIV)
@@ -89,7 +91,7 @@ WINDOW_FILES := rtl/cpr_window.sv rtl/cpr_clock_gate.sv
 ECO_PROOF_DIR := $(ECO_DIR)/window_proof
 
 eco_proof: eco_rtl
-	RELEASED_FILES="$(WINDOW_FILES)" PATCHED_FILES="$(filter $(ECO_DIR)/%,$(ECO_RTL_FILES)) rtl/cpr_clock_gate.sv" \
+	RELEASED_FILES="$(WINDOW_FILES)" PATCHED_FILES="$(foreach file,$(WINDOW_FILES),$(call eco_file,$(file)))" \
 	PROOF_DIR=$(ECO_PROOF_DIR) $(WINDOW_PROOF)
 
 # Each case in tests/cases/window_proof is a fault that the proof must find: a patch named both_* goes
