@@ -562,7 +562,7 @@ six test phases, in about three minutes on four threads. ``make eco_proof_cases`
 shows it failing on two faults written into copies of the window, each of
 which the proof must end with a difference found. With ``owner_leave`` reset
 to 9 in both windows, the released one reads past the end from reset; the tool
-names the difference as resting on an x of the reference ("golden-x") and ends
+names the difference as resting on an open value of the reference and ends
 with no answer (exit 2), which fails the proof. With the claiming start's bank
 taken from position 0 in the patched window alone, it ends not equivalent
 (exit 1) at ``window_sum``. Their outcomes are in the run record of R18. An

@@ -174,7 +174,8 @@ after merging the 366 register copies into their registers (2.5 minutes, working
 
   equiv: strict run, the reference's x is free
   equiv: 366 register copies merged into their registers
-  Verdict: EQUIVALENT (exit 0)
+
+The equivalence tool's verdict line is in ``tools/README.rst`` (log excerpts).
 
 Without the merge, the proof gave no answer in 30 minutes on the ECO's netlist, with the strict and
 with the lenient x, and on the released final netlist as well. The strict run stops before the proof

@@ -46,24 +46,22 @@ Window proof
 
 ``make eco_proof`` and ``make eco_proof_cases`` ran on commit bbe4626 in the working checkout, with
 the patched RTL from ``eco/cpr_window.patch`` as in R18. The proof passed in 2 minutes 27 seconds at
-four threads::
+four threads: the released RTL left 5 values open, which stayed free, and both jobs (the released
+RTL from reset, and the patched RTL) ended in a proof::
 
   window proof: the released RTL leaves 5 values open, free in the proof
-  window proof: patched RTL against the patched netlist: exit 0: EQUIVALENT (exit 0) ... mode replace
-  window proof: released RTL against the patched netlist: exit 0: EQUIVALENT (exit 0) ... mode reset,
-    ... assuming the run starts from a reset, 2 ticks of clk: rst=1
 
 Both faults of ``tests/cases/window_proof`` failed it, in 7 minutes in all::
 
-  window proof: released RTL against the patched netlist: difference found: NOT VERIFIED (INCONCLUSIVE: golden-x)
   window case both_leave_reset_9: difference found, as it should be (exit 2)
-  window proof: released RTL against the patched netlist: difference found: for PO: window_sum[0] (index 0)
   window case patched_claim_bank_0: difference found, as it should be (exit 1)
 
-For the first fault the tool named ``owner_leave[0]`` among its suspects. Before the case runner
-accepted a difference found with no answer, it counted that case as a miss, which is how the
-golden-x outcome came to light. With the released window given as the patched one, the script
-stopped before the equivalence tool, with exit 1::
+With ``owner_leave`` reset to 9, the difference rests on an open value of the released RTL, which
+the tool reports as no answer rather than as not equivalent; ``owner_leave[0]`` was among its
+suspects. The other fault differed at ``window_sum``. Before the case runner accepted a difference
+found with no answer, it counted the first case as a miss, which is how that outcome came to light.
+The tool's lines are in ``tools/README.rst`` (log excerpts). With the released window given as the
+patched one, the script stopped before the equivalence tool, with exit 1::
 
   window proof: the patched RTL leaves 6 values open
 

@@ -17,11 +17,9 @@ The released configuration failed on the listed shift-mode hold miss alone (-6.6
 held its 18 figures: setup +36.1 ps at SS and hold +9.0 ps at FF in the functional mode, and
 +11.9 ps at TT on the repaired ``scan_en`` path. The own checks passed on both databases with
 R18's figures (scan shift 9 of 9 chains, reset x 0 unknown, layout figures 0 misses, queue probe 12
-of 12 runs). The new last step proved the ECO's netlist::
-
-  equiv: strict run, the reference's x is free
-  equiv: 366 register copies merged into their registers
-  equiv: eqcheck exit 0
+of 12 runs). The new last step proved the ECO's netlist equal to the patched RTL with the
+reference's x free, after merging the 366 register copies (its lines are in ``tools/README.rst``,
+log excerpts).
 
 The target then ended with exit 2, naming the one miss::
 
