@@ -47,7 +47,7 @@ REPORTS := $(FLOW_DIR)/reports
 SYNTH_DIR := $(FLOW_DIR)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: synth floorplan place check early equiv bench eco_bench ci signoff picture
+.PHONY: synth floorplan place check early equiv bench ci signoff picture
 
 # SYNTHESIS
 synth:
@@ -102,33 +102,21 @@ equiv: place
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# The ECO's configuration reads the patched RTL from the build folder.
-eco_bench: eco_rtl
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out build/signoff/eco_bench
-
-ci: bench eco_bench queue_probe place check equiv early eco_proof
+ci: bench queue_probe place check equiv early
 
 include flow/backend.mk
-include flow/eco.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The command runs first and the own checks after it, on the released database and then on the ECO's
-# with the patched RTL, and last the strict equivalence of the ECO's netlist with the patched RTL. A
-# miss in any of them fails the target. Each step is a line of its own, so that make -n only prints
-# the sign-off runs.
+# The command runs first and the own checks after it, on the routed database. A miss in any of them
+# fails the target. Each step is a line of its own, so that make -n only prints the sign-off run.
 SIGNOFF_MISSES := build/signoff/misses.txt
 
-signoff: final eco_final
+signoff: final
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || echo "$(SIGNOFF)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own_checks CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_DB=$(FLOW_DIR)/6_final.odb \
 	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || echo "own checks of $(FLOW_DIR)" >> $(SIGNOFF_MISSES)
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || echo "$(ECO_SIGNOFF)" >> $(SIGNOFF_MISSES)
-	$(MAKE) own_checks CHECK_NETLIST=$(ECO_DIR)/views/$(TOP).v CHECK_DB=$(ECO_DIR)/6_final.odb \
-	  CHECK_SPEF=$(ECO_DIR)/views/$(TOP)_ss.spef VIEWS_DIR=$(ECO_DIR)/views RTL_FILES="$(ECO_RTL_FILES)" \
-	  CHECKS_DIR=$(ECO_DIR)/checks || echo "own checks of $(ECO_DIR)" >> $(SIGNOFF_MISSES)
-	$(MAKE) eco_equiv || echo "eco_equiv" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # PICTURE

@@ -43,8 +43,7 @@ route: cts
 	  --log $(LOGS)/5_route.log -- $(PNR) flow/route.tcl
 
 # GDS
-# The stage and the views below take the folder of a routed database, so that the ECO's database gets
-# them too.
+# The stage and the views below take the folder of a routed database.
 define gds_stage
 $(STAMP) $(1)/6_final_gds.sha256 \
   --inputs $(1)/6_final.def flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(CELL_GDS) \
@@ -84,10 +83,10 @@ views: route
 final: gds views
 
 # HAND-OFF SET
-# The views, the GDS and two refine-path reports for the top, in one folder, from the ECO's database of
-# release 1.1. The reports come from the layout figures' report of the routed database, timed at SS
+# The views, the GDS and two refine-path reports for the top, in one folder, from the routed database.
+# The reports come from the layout figures' report of the routed database, timed at SS
 # with the slow parasitics of the views.
-HANDOFF_SOURCE = $(ECO_DIR)
+HANDOFF_SOURCE = $(FLOW_DIR)
 HANDOFF_DIR = $(HANDOFF_SOURCE)/handoff
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib \
   _ss.spef _tt.spef _ff.spef _fanout.rpt _stage_slack.rpt)
@@ -95,7 +94,7 @@ HANDOFF_SPEF = $(HANDOFF_SOURCE)/views/$(TOP)_ss.spef
 
 .PHONY: handoff
 
-handoff: eco_final
+handoff: final
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_SOURCE)/reports $(HANDOFF_SOURCE)/logs
 	rm -f $(HANDOFF_FILES)
 	status=0; \
