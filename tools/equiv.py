@@ -33,30 +33,21 @@ for library in libraries:
 if subprocess.run(command + sources).returncode != 0:
     sys.exit("equiv: the reference was not written")
 
-# Where the RTL leaves a value open (an x, a read past the end of an array), the netlist may take
-# any value there, so such an x is a don't-care. The findings and their lines are printed.
-#
-# EQUIV_STRICT=1 keeps the reference's x free: the netlist must then agree whatever an x holds,
-# which a reachable x fails. The run stops before eqcheck if the RTL still reads past the end of an
-# array, reads a signal inside a function, or has z, undriven nets or case pragmas. Findings of the
-# kind "x Const" are printed and left to the proof: in this RTL they are the x defaults that the
-# reference gives if-else chains whose registers otherwise hold.
+# The reference's x stays free: the netlist must agree whatever an x holds, so a reachable x fails
+# the proof. The run stops before eqcheck if the RTL reads past the end of an array, reads a signal
+# inside a function, or has z, undriven nets or case pragmas. Findings of the kind "x Const" are
+# printed and left to the proof: in this RTL they are the x defaults that the reference gives if-else
+# chains whose registers otherwise hold.
 with open(reference + ".found") as handle:
     findings = handle.readlines()
 open_values = find_open_values(findings)
-if os.environ.get("EQUIV_STRICT") == "1":
-    refused = strict_refusals(findings)
-    if refused:
-        print("".join(refused), end="")
-        sys.exit(f"equiv: strict run, but the RTL leaves {len(refused)} values open")
-    golden_x = "free"
-    print("equiv: strict run, the reference's x is free")
-    print("".join(open_values), end="")
-else:
-    golden_x = "dont_care" if open_values else "free"
-    if open_values:
-        print("equiv: the RTL leaves values open, so its x is a don't-care")
-        print("".join(open_values + [line for line in findings if line.startswith("warning")]), end="")
+refused = strict_refusals(findings)
+if refused:
+    print("".join(refused), end="")
+    sys.exit(f"equiv: the RTL leaves {len(refused)} values open, which a proof with free x refuses")
+golden_x = "free"
+print("equiv: the reference's x is free")
+print("".join(open_values), end="")
 
 # NETLIST
 with open(netlist) as handle:

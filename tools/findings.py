@@ -1,5 +1,5 @@
-# Reads the findings file that the reference writer gives beside a reference. Shared by the
-# equivalence job (tools/equiv.py) and the window proof (tools/window_proof.py).
+# Reads the findings file that the reference writer gives beside a reference, for the
+# equivalence job (tools/equiv.py).
 import re
 
 

@@ -9,4 +9,3 @@ SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 
 # EQUIVALENCE
 EQUIV = python3 tools/equiv.py
-WINDOW_PROOF = python3 tools/window_proof.py
