@@ -3,6 +3,11 @@
 source [file join [file dirname [info script]] cpr_slice_func.sdc]
 
 # SCAN ENABLE
-# Its input delay on clk stays as in the functional file. The ring's scan flops then see it through the
-# clk to ring_clk bound, which is tighter than the shift interface needs.
+# Shift mode sets scan_en against both shift clocks. The functional file's input delay on clk stays,
+# and the port gets the same budget on ring_clk, so that the ring's scan flops and clock gates see it
+# on their own clock and get hold repair, as sign-off's shift mode times them. Against the other
+# clock the port event meets the crossing bounds of the functional file (941 ps, no hold), which are
+# tighter than shift mode's one shift period.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$ring_clock -max 470.5 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
