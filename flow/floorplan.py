@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Size the L outline of cpr_slice from the synthesized netlist and place the SRAM cluster."""
+"""Write the L outline of cpr_slice and its SRAM slots, and the starting utilization that the
+synthesized netlist gives in it."""
 import argparse
 import gzip
 import math
@@ -13,10 +14,18 @@ M4_PITCH = 0.048
 
 # FLOORPLAN TARGETS
 UTILIZATION = 0.53
+UTILIZATION_BAND = 0.005
 CORE_MARGIN = 1.08  # four rows, twenty sites
 HALO = 2.0
 STACK_GAP = 0.96  # keeps the lower SRAM's top VDD pin clear of the upper one's bottom VSS pin on M4
 CHANNEL = 14.0  # between the two columns' pin edges
+
+# OUTLINE AND SRAM SLOTS
+# Set at RTL freeze by the rule of outline_for() on the netlist of release 1.0, and kept since, so that
+# the top's floorplan, pins and budgets hold. A later netlist only reports the utilization it gives.
+FIXED_WIDTH = 154.548
+FIXED_HEIGHT = 180.360
+FIXED_SLOTS = [(26.730, 92.304, "MY"), (57.456, 92.304, "R0"), (26.730, 135.264, "MY"), (57.456, 135.264, "R0")]
 
 # ALLOWANCES
 PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_(ASAP7_75t_\w+)$")
@@ -83,6 +92,39 @@ def snap_down(value, step):
     return math.floor(value / step + 1e-9) * step
 
 
+def outline_for(free_area_needed, blocked_area, macro_width, macro_height):
+    """The rule of release 1.0: the upper arm holds the SRAM cluster and the width follows from the free
+    area. The SRAMs' east column abuts the notch keep-out, so that the channel's mouth lies as far east
+    as it can."""
+    cluster_width = 2 * macro_width + CHANNEL + 2 * HALO
+    cluster_height = 2 * macro_height + STACK_GAP + 2 * HALO
+    arm_height = snap_up(cluster_height + CORE_MARGIN, ROW_HEIGHT)
+    square_height = math.sqrt((free_area_needed + blocked_area) * 4 / 3)
+    height = 2 * max(arm_height, snap_up(square_height / 2, ROW_HEIGHT))
+    margin = CORE_MARGIN
+    width = (free_area_needed + blocked_area + 2 * margin * (height - 2 * margin)) / (0.75 * height - 2 * margin)
+    width = max(width, 2 * (cluster_width + 2 * margin))
+    width = snap_up(width, 2 * SITE_WIDTH)
+    east_x = snap_down(width / 2 - margin - HALO - macro_width, SITE_WIDTH)
+    west_x = snap_down(east_x - CHANNEL - macro_width, SITE_WIDTH)
+    upper_y = snap_down(height - margin - HALO - macro_height, M4_PITCH)
+    lower_y = snap_down(upper_y - STACK_GAP - macro_height, M4_PITCH)
+    return width, height, [(west_x, lower_y, "MY"), (east_x, lower_y, "R0"), (west_x, upper_y, "MY"),
+                           (east_x, upper_y, "R0")]
+
+
+def check_slots(slots, width, height, macro_width, macro_height):
+    """The slots keep their halos inside the upper arm's core and the channel between the columns."""
+    margin = CORE_MARGIN
+    for x, y, _ in slots:
+        if x - HALO < margin - 1e-9 or x + macro_width + HALO > width / 2 - margin + 1e-9 \
+                or y - HALO < height / 2 - 1e-9 or y + macro_height + HALO > height - margin + 1e-9:
+            sys.exit(f"floorplan: the SRAM slot at {x:.3f} {y:.3f} does not fit the upper arm")
+    columns = sorted({x for x, _, _ in slots})
+    if len(columns) == 2 and columns[1] - columns[0] - macro_width < CHANNEL - 1e-9:
+        sys.exit("floorplan: the SRAM columns leave less than the channel between them")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist")
@@ -94,6 +136,8 @@ def main():
     parser.add_argument("--macro", default="fakeram_256x64")
     parser.add_argument("--macros", type=int, default=4, help="SRAM count, with --cell-area")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--derive", action="store_true",
+                        help="size the outline by the rule of release 1.0 instead of keeping it")
     args = parser.parse_args()
 
     macro_width, macro_height, macro_inputs = read_macro(args.macro_lef, args.macro)
@@ -135,32 +179,22 @@ def main():
 
     # SRAM CLUSTER
     column_width = macro_width + 2 * HALO
-    cluster_width = 2 * macro_width + CHANNEL + 2 * HALO
     cluster_height = 2 * macro_height + STACK_GAP + 2 * HALO
     blocked_area = macros / 2 * column_width * cluster_height if macros else 0.0
 
     # OUTLINE
-    # The upper arm must hold the cluster, and the width then follows from the free area.
-    arm_height = snap_up(cluster_height + CORE_MARGIN, ROW_HEIGHT)
-    square_height = math.sqrt((free_area_needed + blocked_area) * 4 / 3)
-    height = 2 * max(arm_height, snap_up(square_height / 2, ROW_HEIGHT))
     margin = CORE_MARGIN
-    width = (free_area_needed + blocked_area + 2 * margin * (height - 2 * margin)) / (0.75 * height - 2 * margin)
-    width = max(width, 2 * (cluster_width + 2 * margin))
-    width = snap_up(width, 2 * SITE_WIDTH)
+    if args.derive:
+        width, height, slots = outline_for(free_area_needed, blocked_area, macro_width, macro_height)
+    else:
+        width, height, slots = FIXED_WIDTH, FIXED_HEIGHT, FIXED_SLOTS
+        derived = outline_for(free_area_needed, blocked_area, macro_width, macro_height)
+        print(f"floorplan: the rule of release 1.0 would give {derived[0]:.3f} x {derived[1]:.3f} um; "
+              f"the outline of release 1.1 stays")
     core_area = (width - 2 * margin) * (height - 2 * margin) - width * height / 4
     free_area = core_area - blocked_area
     utilization = counted_area / free_area
-
-    # SRAM SLOTS
-    # The east column abuts the notch keep-out, so that the channel's mouth lies as far east as it can.
-    east_x = snap_down(width / 2 - margin - HALO - macro_width, SITE_WIDTH)
-    west_x = snap_down(east_x - CHANNEL - macro_width, SITE_WIDTH)
-    upper_y = snap_down(height - margin - HALO - macro_height, M4_PITCH)
-    lower_y = snap_down(upper_y - STACK_GAP - macro_height, M4_PITCH)
-    slots = [(west_x, lower_y, "MY"), (east_x, lower_y, "R0"), (west_x, upper_y, "MY"), (east_x, upper_y, "R0")]
-    if lower_y - HALO < height / 2 or west_x - HALO < margin:
-        sys.exit("floorplan: the SRAM cluster does not fit the upper arm")
+    check_slots(slots, width, height, macro_width, macro_height)
 
     values = [
         ("die_width", f"{width:.3f}"),
@@ -186,6 +220,9 @@ def main():
             handle.write(f"set {key} {value}\n")
     for key, value in values:
         print(f"{key:28s} {value}")
+    if abs(utilization - UTILIZATION) > UTILIZATION_BAND + 1e-9:
+        sys.exit(f"floorplan: starting utilization {utilization:.4f} lies outside "
+                 f"{UTILIZATION:.3f} +- {UTILIZATION_BAND:.3f} in the fixed outline")
 
 
 if __name__ == "__main__":
