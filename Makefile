@@ -47,7 +47,7 @@ REPORTS := $(FLOW_DIR)/reports
 SYNTH_DIR := $(FLOW_DIR)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: synth floorplan place check early equiv bench ci signoff picture
+.PHONY: synth floorplan place check check_cases early equiv bench ci signoff picture
 
 # SYNTHESIS
 synth:
@@ -73,19 +73,38 @@ floorplan: synth
 
 # PLACEMENT
 place: floorplan
-	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) \
+	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) FLOORPLAN_VARS=$(FLOORPLAN_VARS) \
 	$(STAMP) $(FLOW_DIR)/3_place.sha256 \
-	  --inputs $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(FUNC_SDC) \
+	  --inputs $(FLOW_DIR)/2_floorplan.odb $(FLOORPLAN_VARS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+	    $(FLOW_SDC) $(FUNC_SDC) \
 	    $(LIB_FILES) $(PLATFORM_DIR)/setRC.tcl \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
 	  --outputs $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v --log $(LOGS)/3_place.log \
 	  -- $(PNR) flow/place.tcl
 
 # CHECKS
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --vars $(FLOORPLAN_VARS) \
+  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/cpr_slice.limits.toml \
+  --scripts flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
+
 check: place
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --vars $(FLOORPLAN_VARS) \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/cpr_slice.limits.toml \
-	  --scripts flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/3_place.def
+
+# Each case in tests/cases/floorplan is a sed script that spoils a copy of the placed DEF. The check
+# must fail on it with the line that its first comment names.
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/*.sed)
+
+check_cases: place
+	@mkdir -p $(FLOW_DIR)/check_cases
+	@status=0; for case in $(FLOORPLAN_CASES); do \
+	  name=$$(basename $$case .sed); expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	  sed -f $$case $(FLOW_DIR)/3_place.def > $(FLOW_DIR)/check_cases/$$name.def; \
+	  $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/check_cases/$$name.def > $(FLOW_DIR)/check_cases/$$name.log 2>&1; \
+	  result=$$?; \
+	  if [ -n "$$expect" ] && [ $$result -eq 1 ] && grep -q "^FAIL  $$expect" $(FLOW_DIR)/check_cases/$$name.log; then \
+	    echo "floorplan case $$name: fails as it should: $$(grep -m1 '^FAIL' $(FLOW_DIR)/check_cases/$$name.log)"; \
+	  else echo "floorplan case $$name: MISS, exit $$result without the line '$$expect'"; status=1; fi; \
+	done; exit $$status
 
 early: place
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/3_place.def
@@ -102,7 +121,7 @@ equiv: place
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: bench queue_probe place check equiv early
+ci: bench queue_probe place check check_cases equiv early
 
 include flow/backend.mk
 include scripts/checks.mk

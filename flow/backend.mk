@@ -107,9 +107,7 @@ handoff: final
 	python3 scripts/layout_figures.py --start $(HANDOFF_SOURCE)/reports/handoff_start.txt --final $(HANDOFF_SOURCE)/reports/handoff_final.txt \
 	  --parasitics $(HANDOFF_SPEF) --fanout-report $(HANDOFF_DIR)/$(TOP)_fanout.rpt \
 	  --stage-report $(HANDOFF_DIR)/$(TOP)_stage_slack.rpt 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_figures.log || status=1; \
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_place.def --vars $(FLOORPLAN_VARS) \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/cpr_slice.limits.toml \
-	  --scripts flow/floorplan.tcl flow/pdn.tcl flow/place.tcl --handoff-lef $(HANDOFF_DIR)/$(TOP).lef \
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/3_place.def --handoff-lef $(HANDOFF_DIR)/$(TOP).lef \
 	  2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_floorplan.log || status=1; \
 	python3 scripts/check_gds_quarter.py --gds $(HANDOFF_DIR)/$(TOP).gds --vars $(FLOORPLAN_VARS) \
 	  --technology $(KLAYOUT_TECH) 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_gds.log || status=1; \

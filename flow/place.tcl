@@ -2,6 +2,7 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 file mkdir $reports_dir
+source $::env(FLOORPLAN_VARS)
 
 # READ DESIGN
 foreach lib $::env(LIB_FILES) {
@@ -33,6 +34,10 @@ if {$unpowered > 0} {
 # compact and the repairs still find room near their drivers.
 global_placement -timing_driven -density 0.65
 write_db $results_dir/3_1_place_global.odb
+
+# SPARE CELLS
+source $flow_dir/spares.tcl
+write_db $results_dir/3_1_place_spares.odb
 
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl

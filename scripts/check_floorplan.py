@@ -18,6 +18,10 @@ SOUTH_PORTS = re.compile(r"^(clk|rst_n|ring_\w+|scan_\w+)(\[\d+\])?$")
 PIN_LAYERS = {"M4", "M5"}
 SUPPLY_LAYERS = {"M8", "M9"}
 NON_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PREFIX = "spare_"
+SPARE_PITCH = 15.12
+SPARE_SLACK = 1.0  # how far a cluster may slide along its row off a tap
+SPARE_TAG = re.compile(r"^spare_c(\d+)_r(\d+)_(\w+)$")
 
 
 class Report:
@@ -89,6 +93,7 @@ def read_def(path):
             "x": int(place.group(2)) if place else 0,
             "y": int(place.group(3)) if place else 0,
             "orient": place.group(4) if place else "N",
+            "status": place.group(1) if place else None,
         }
     design["components"] = components
     pins = {}
@@ -411,9 +416,15 @@ def main():
     cell_area = 0.0
     flops = 0
     plain_flops = []
+    spare_area = 0.0
     for name, c in design["components"].items():
         macro = macros.get(c["master"])
         if not macro or macro["class"].startswith("BLOCK") or NON_LOGIC.match(c["master"]):
+            continue
+        if name.startswith(SPARE_PREFIX):
+            spare_area += macro["width"] * macro["height"]
+            if c["master"].startswith("SDFH"):
+                flops += 1
             continue
         cell_area += macro["width"] * macro["height"]
         if c["master"].startswith("SDFH"):
@@ -427,7 +438,7 @@ def main():
                  f"starting utilization {start:.1%} ({float(settings['counted_area']):.0f} um2 counted from the netlist "
                  f"in {free_area:.0f} um2 free), within {START_TOLERANCE:.1%} of {UTILIZATION:.0%}")
     report.check(UTILIZATION - START_TOLERANCE <= placed <= UTILIZATION + REPAIR_ALLOWANCE,
-                 f"placed utilization {placed:.1%} ({cell_area:.0f} um2 of cells), "
+                 f"placed utilization {placed:.1%} ({cell_area:.0f} um2 of function cells, spares apart), "
                  f"from {UTILIZATION - START_TOLERANCE:.1%} to {UTILIZATION + REPAIR_ALLOWANCE:.0%}")
 
     # SCAN
@@ -566,6 +577,133 @@ def main():
     doubled = [name for name, chains in seen.items() if len(chains) > 1]
     report.check(not missing and not doubled,
                  f"every scan flop in exactly one chain ({len(missing)} in none, {len(doubled)} in several)")
+
+    # SPARE CELLS
+    # Clusters at the points of a square grid in the standard-cell area, fixed, every gate input and the
+    # flop's data input on the cluster's tie cell, gate outputs free, the flop in a chain like any other.
+    pitch = um(SPARE_PITCH)
+    row_height = round(0.27 * dbu)
+    clusters = {}
+    untagged = []
+    for name, c in design["components"].items():
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        tag = SPARE_TAG.match(name)
+        if not tag:
+            untagged.append(name)
+            continue
+        clusters.setdefault((int(tag.group(1)), int(tag.group(2))), {})[tag.group(3)] = name
+    spare_names = [name for cluster in clusters.values() for name in cluster.values()]
+    report.check(bool(clusters) and not untagged,
+                 f"{len(clusters)} spare clusters, {len(spare_names)} cells, {spare_area:.1f} um2 "
+                 f"({100 * spare_area / cell_area:.2f}% of the function's {cell_area:.0f} um2)"
+                 + (f", {len(untagged)} names off the pattern such as {untagged[0]}" if untagged else ""))
+    mixes = {}
+    for key, cluster in clusters.items():
+        mix = tuple(sorted((kind, design["components"][name]["master"]) for kind, name in cluster.items()))
+        mixes.setdefault(mix, []).append(key)
+    common = max(mixes, key=lambda mix: len(mixes[mix])) if mixes else ()
+    flops_in_mix = [kind for kind, master in common if master.startswith("SDFH")]
+    ties_in_mix = [kind for kind, master in common if master.startswith("TIE")]
+    report.check(len(mixes) == 1 and len(flops_in_mix) == 1 and len(ties_in_mix) == 1,
+                 f"every cluster holds the same mix with one scan flop and one tie cell "
+                 f"({len(mixes)} mixes: {' '.join(kind + '=' + master.split('_')[0] for kind, master in common)})")
+    loose = [name for name in spare_names if design["components"][name]["status"] != "FIXED"]
+    report.check(not loose, f"every spare cell fixed ({len(loose)} not{', such as ' + loose[0] if loose else ''})")
+
+    spare_keepouts = [[b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo] for b in boxes.values()]
+    if boxes:
+        spare_keepouts.append([min(b[0] for b in boxes.values()) - halo, min(b[1] for b in boxes.values()) - halo,
+                               max(b[2] for b in boxes.values()) + halo, max(b[3] for b in boxes.values()) + halo])
+    spare_keepouts.append(keepout)
+
+    def row_at(y):
+        for x0, y0, count, step in design["rows"]:
+            if y0 <= y < y0 + row_height:
+                return x0, y0, x0 + count * step
+        return None
+
+    def clear(span):
+        row = row_at((span[1] + span[3]) // 2)
+        return row is not None and row[0] <= span[0] and span[2] <= row[2] and \
+            not any(overlaps(span, box) for box in spare_keepouts)
+
+    off_grid = []
+    spans = {}
+    for (column, row_index), cluster in sorted(clusters.items()):
+        x = margin + pitch // 2 + column * pitch
+        y = margin + pitch // 2 + row_index * pitch
+        cells = [(name, component_box(design["components"][name], macros[design["components"][name]["master"]], dbu))
+                 for name in cluster.values() if design["components"][name]["master"] in macros]
+        span = [min(b[0] for _, b in cells), min(b[1] for _, b in cells),
+                max(b[2] for _, b in cells), max(b[3] for _, b in cells)]
+        spans[(column, row_index)] = span
+        row = row_at(y)
+        problems = []
+        if row is None or span[1] != row[1] or span[3] != row[1] + row_height:
+            problems.append("not in the row of its grid point")
+        if abs((span[0] + span[2]) / 2 - x) > um(SPARE_SLACK):
+            problems.append(f"{abs((span[0] + span[2]) / 2 - x) / dbu:.2f} um off its grid point")
+        if span[2] - span[0] != sum(b[2] - b[0] for _, b in cells):
+            problems.append("not one unbroken row segment")
+        if not clear(span):
+            problems.append("in a keep-out or off the rows")
+        if problems:
+            off_grid.append(f"c{column:02d}_r{row_index:02d} " + ", ".join(problems))
+    report.check(not off_grid, f"every cluster on the {SPARE_PITCH} um grid, in one row segment, clear of the SRAMs, "
+                 f"their channel and the notch" + "".join("\n        " + m for m in off_grid[:10]))
+    width_of_cluster = max((span[2] - span[0] for span in spans.values()), default=0)
+    empty = []
+    for column in range((width - 2 * margin) // pitch):
+        for row_index in range((height - 2 * margin) // pitch):
+            if (column, row_index) in clusters:
+                continue
+            x = margin + pitch // 2 + column * pitch
+            row = row_at(margin + pitch // 2 + row_index * pitch)
+            if row is None:
+                continue
+            half = width_of_cluster // 2 + um(SPARE_SLACK)
+            if clear([x - half, row[1], x + half, row[1] + row_height]):
+                empty.append(f"c{column:02d}_r{row_index:02d}")
+    report.check(not empty, f"every grid point with room holds a cluster ({len(empty)} do not"
+                 + (f", such as {empty[0]})" if empty else ")"))
+
+    untied = []
+    driving = []
+    for (column, row_index), cluster in clusters.items():
+        tie = cluster.get(ties_in_mix[0]) if ties_in_mix else None
+        tie_pins = [p for p, d in macros.get(design["components"][tie]["master"], {"pins": {}})["pins"].items()
+                    if d["direction"] == "OUTPUT"] if tie else []
+        tie_net = pin_net.get((tie, tie_pins[0])) if tie_pins else None
+        if tie_net is None:
+            untied.append(f"c{column:02d}_r{row_index:02d} has no tie net")
+            continue
+        strangers = [owner for owner, _ in loads.get(tie_net, []) if owner not in cluster.values()]
+        if strangers:
+            untied.append(f"the tie net of c{column:02d}_r{row_index:02d} reaches {strangers[0]}")
+        for kind, name in cluster.items():
+            if kind in ties_in_mix:
+                continue
+            master = macros[design["components"][name]["master"]]
+            for pin, data in master["pins"].items():
+                if data["use"] != "SIGNAL":
+                    continue
+                net = pin_net.get((name, pin))
+                if data["direction"] == "INPUT":
+                    if kind in flops_in_mix and pin in ("CLK", "SE", "SI"):
+                        continue
+                    if net != tie_net:
+                        untied.append(f"{name}/{pin} on {net}")
+                elif kind not in flops_in_mix and net is not None and loads.get(net):
+                    driving.append(f"{name}/{pin}")
+    report.check(not untied, f"every spare gate input and spare flop data input on its cluster's tie cell "
+                 f"({len(untied)} not" + (f", such as {untied[0]})" if untied else ")"))
+    report.check(not driving, f"no spare gate drives a load ({len(driving)} do"
+                 + (f", such as {driving[0]})" if driving else ")"))
+    spare_flops = [cluster[flops_in_mix[0]] for cluster in clusters.values() if flops_in_mix and flops_in_mix[0] in cluster]
+    unchained = [name for name in spare_flops if len(seen.get(name, [])) != 1]
+    report.check(spare_flops and not unchained,
+                 f"{len(spare_flops)} spare flops, each stitched into one chain on clk ({len(unchained)} not)")
 
     # ROUTING LAYERS
     top = limits["routing"]["top_layer"]
