@@ -12,8 +12,10 @@ set ::refine_patterns {
 # The clone stage moves the pins that a register's output reaches through a tree of buffers and
 # inverters, and rebuilds that tree. A repeater in front of an output port is kept and moved as one
 # load. Parity 1 marks a load that sees the output inverted.
+# Placement repair may also pick a clock inverter (CKINVDC) as a repeater. The tracing takes the same
+# cells as the load count below, or a load tree behind such a cell stays whole on one copy.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 proc output_iterm {inst} {
@@ -36,7 +38,7 @@ proc trace_loads {net parity} {
     set output [output_iterm $inst]
     if {[is_repeater $inst] && $output ne "NULL" && [$output getNet] ne "NULL"
         && [llength [[$output getNet] getBTerms]] == 0} {
-      set next [expr {[string match INV* [[$inst getMaster] getName]] ? 1 - $parity : $parity}]
+      set next [expr {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]] ? 1 - $parity : $parity}]
       lassign [trace_loads [$output getNet] $next] more_loads more_repeaters
       lappend loads {*}$more_loads
       lappend repeaters $inst {*}$more_repeaters
