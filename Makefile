@@ -139,8 +139,11 @@ signoff: final
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # PICTURE
-# The router draws no picture, so OpenROAD itself reads the routed DEF.
+# The router draws no picture, so OpenROAD itself reads the routed DEF. The second picture marks the
+# spare cells.
 picture: route
 	mkdir -p doc/images
 	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice_spares.png PICTURE_MARK='spare_*' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_spares.log

@@ -21,36 +21,24 @@ lappend display -display_option {Nets/Power false} -display_option {Nets/Ground 
 lappend display -display_option {Instances/Physical/* false}
 lappend display -display_option [list "Misc/Detailed view" true]
 
-# ECO CELLS
-# Given the start DEF, every cell that it lacks is highlighted, fill aside. Highlights exist only in
-# the GUI, so that picture is drawn inside a hidden GUI session.
-if {![info exists ::env(PICTURE_START_DEF)]} {
+# SPARE CELLS
+# Cells whose names match PICTURE_MARK are highlighted. Highlights exist only in the GUI, so that
+# picture is drawn inside a hidden GUI session.
+if {![info exists ::env(PICTURE_MARK)]} {
   save_image -width 600 {*}$display $picture
   return
 }
 
-set start_names {}
-set source [open $::env(PICTURE_START_DEF)]
-set components 0
-while {[gets $source line] >= 0} {
-  if {[string match "COMPONENTS *" $line]} {
-    set components 1
-  } elseif {[string match "END COMPONENTS*" $line]} {
-    break
-  } elseif {$components && [regexp {^\s*- (\S+) } $line -> name]} {
-    dict set start_names $name 1
-  }
-}
-close $source
-
 set ::marked {}
 foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_names $name] && ![string match FILLER* $name]} {
-    lappend ::marked $name
+  if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
+    lappend ::marked [$inst getName]
   }
 }
 puts "picture: [llength $::marked] cells marked"
+if {[llength $::marked] == 0} {
+  error "no cell matches $::env(PICTURE_MARK)"
+}
 lappend display -display_option {Layers/M2 false} -display_option {Layers/M3 false} \
   -display_option {Layers/M4 false}
 set ::display $display

@@ -98,7 +98,7 @@ def read_dump(path, need_timing):
     except OSError as error:
         sys.exit(f"layout figures: cannot read {path}: {error}")
     dump = {"masters": {}, "registers": [], "skew": {}, "tree": None, "area": None, "worst": None,
-            "patterns": None}
+            "patterns": None, "spares": None}
     ended = False
     for number, line in enumerate(lines, 1):
         fields = line.split()
@@ -110,6 +110,8 @@ def read_dump(path, need_timing):
                 dump["database"] = fields[1]
             elif kind == "master" and len(fields) == 5:
                 dump["masters"][fields[1]] = (int(fields[2]), float(fields[3]), fields[4] == "1")
+            elif kind == "spares" and len(fields) == 3:
+                dump["spares"] = (int(fields[1]), float(fields[2]))
             elif kind == "area" and len(fields) == 4:
                 dump["area"] = tuple(float(value) for value in fields[1:])
             elif kind == "clock_tree" and len(fields) == 3:
@@ -131,8 +133,8 @@ def read_dump(path, need_timing):
             sys.exit(f"layout figures: {path}:{number}: cannot read '{line}'")
     if not ended:
         sys.exit(f"layout figures: {path} ends early, so the router's report did not finish")
-    if dump["area"] is None or not dump["masters"]:
-        sys.exit(f"layout figures: {path} has no cells or no area")
+    if dump["area"] is None or not dump["masters"] or dump["spares"] is None:
+        sys.exit(f"layout figures: {path} has no cells, no spare count or no area")
     if need_timing and (dump["tree"] is None or dump["worst"] is None or not dump["registers"]):
         sys.exit(f"layout figures: {path} has no timing, so it was not written with the constraints")
     if need_timing and dump["patterns"] is None:
@@ -201,11 +203,13 @@ def write_stage_report(path, final, commit, parasitics, worst, worst_register):
         handle.write("\n".join(lines) + "\n")
 
 
-def utilization(dump):
+# Spare cells count apart from the function's cells.
+def utilization(dump, spares=False):
     _, free_area, logic_area = dump["area"]
     if free_area <= 0:
         sys.exit("layout figures: no free area in the core")
-    return logic_area / free_area
+    spare_area = dump["spares"][1]
+    return (logic_area if spares else logic_area - spare_area) / free_area
 
 
 def main():
@@ -287,6 +291,9 @@ def main():
         misses.append(f"starting utilization {100 * start_utilization:.1f}%, not within "
                       f"{100 * START_TOLERANCE:.1f} points of {100 * START_UTILIZATION:.0f}%")
     print(f"FIGURE utilization_final_pct {100 * utilization(final):.1f}")
+    print(f"FIGURE utilization_final_with_spares_pct {100 * utilization(final, spares=True):.1f}")
+    print(f"FIGURE spare_cells {final['spares'][0]}")
+    print(f"FIGURE spare_area_um2 {final['spares'][1]:.1f}")
 
     if args.fanout_report or args.stage_report:
         commit = source_commit()

@@ -40,6 +40,18 @@ dict for {name entry} $counts {
   puts $dump [format "master %s %d %.5f %d" $name $count $area $timed]
 }
 
+# SPARE CELLS
+set spare_count 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    incr spare_count
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+puts $dump [format "spares %d %.3f" $spare_count $spare_area]
+
 # FREE AREA
 # The core less the notch keep-out and the SRAMs with their halos. Overlaps are counted once on a
 # grid cut at every box edge.
