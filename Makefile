@@ -127,8 +127,8 @@ include flow/backend.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The command runs first and the own checks after it, on the routed database. A miss in any of them
-# fails the target. Each step is a line of its own, so that make -n only prints the sign-off run.
+# The command runs first, then the own checks on the routed database and the power breakdown of the
+# command's report. A miss in any of them fails the target. Each step is a line of its own, so that make -n only prints the sign-off run.
 SIGNOFF_MISSES := build/signoff/misses.txt
 
 signoff: final
@@ -136,6 +136,7 @@ signoff: final
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || echo "$(SIGNOFF)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own_checks CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_DB=$(FLOW_DIR)/6_final.odb \
 	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || echo "own checks of $(FLOW_DIR)" >> $(SIGNOFF_MISSES)
+	$(MAKE) power_breakdown CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v || echo "power breakdown" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # PICTURE

@@ -4,7 +4,7 @@ CHECK_START_DB ?= $(FLOW_DIR)/2_floorplan.odb
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 CHECK_SPEF ?=
 
-.PHONY: own_checks scan_shift reset_x layout_figures queue_probe scan_enable
+.PHONY: own_checks scan_shift reset_x layout_figures queue_probe scan_enable power_breakdown
 
 own_checks: scan_shift reset_x layout_figures queue_probe scan_enable
 
@@ -52,3 +52,13 @@ scan_enable:
 	  SDC_FILE=$(SHIFT_SDC) REPORT_FILE=$(CHECKS_DIR)/scan_enable/ff.rpt \
 	  timeout 1800 $(PNR) scripts/report_scan_enable.tcl > $(CHECKS_DIR)/scan_enable/ff.log 2>&1
 	cat $(CHECKS_DIR)/scan_enable/ss.rpt $(CHECKS_DIR)/scan_enable/ff.rpt
+
+# POWER BREAKDOWN
+# Sign-off's power figures and instance table on the workload at TT, cut by category and by unit. It
+# reads the report of a whole sign-off run of the routed database.
+SIGNOFF_REPORT_DIR ?= build/signoff/cpr_slice
+
+power_breakdown:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/power_breakdown.py --report-dir $(SIGNOFF_REPORT_DIR) --netlist $(CHECK_NETLIST) \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --output $(CHECKS_DIR)/power_breakdown.rst
