@@ -55,12 +55,14 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 
 set_propagated_clock [all_clocks]
 
 # SRAM TAPS
-# Each SRAM is clocked through two buffers fed from the input net of the buffer that drives the leaf
-# closest to its clock pin. The first stands beside that buffer and the second at the SRAM's clock
-# pin, which takes 25 fF. One buffer at the pin stretched that upper net by up to 40 um, and one
-# beside the leaf's driver left a long wire before the pin. Either broke the clock slew limit at TT.
-# On the leaf's own net the SRAMs were clocked 25 ps after their write registers at the fast corner.
+# Each SRAM is clocked through one buffer at its 25 fF clock pin, fed from the input net of the leaf
+# closest to the pin, so that it sits as deep in the tree as the flops of that leaf. Release 1.0 fed
+# two buffers from the net one level higher, which broke the clock slew limit at TT once the tree
+# had few levels there: all four feeds landed on a 40 x 65 um net with three clock gates and four
+# branch buffers (67.5 ps). On the leaf's own net the SRAMs were clocked 25 ps after their write
+# registers at the fast corner.
 set leaves {}
+set tap_nets {}
 foreach inst $sram_domain {
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -85,35 +87,66 @@ foreach sram $srams {
   if {$nearest eq "NULL"} {
     error "no leaf of the register tree for [$inst getName]"
   }
-  set parent NULL
-  foreach iterm [[[$nearest findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set parent [$iterm getInst]
-    }
-  }
-  if {$parent eq "NULL" || [$parent findITerm A] eq "NULL"} {
-    error "no buffer drives the leaf [$nearest getName]"
-  }
-  set feed_net [[$parent findITerm A] getNet]
+  set feed_net [[$nearest findITerm A] getNet]
+  lappend tap_nets [$feed_net getName]
   set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
-  set driver [odb::dbInst_create $block [$nearest getMaster] clock_feed_$name]
-  set driver_net [odb::dbNet_create $block clock_feed_${name}_net]
-  $driver_net setSigType CLOCK
-  [$driver findITerm A] connect $feed_net
-  [$driver findITerm Y] connect $driver_net
-  $driver setLocation {*}[$parent getLocation]
-  $driver setPlacementStatus PLACED
   set tap [odb::dbInst_create $block [$nearest getMaster] clock_tap_$name]
   set tap_net [odb::dbNet_create $block clock_tap_${name}_net]
   $tap_net setSigType CLOCK
-  [$tap findITerm A] connect $driver_net
+  [$tap findITerm A] connect $feed_net
   [$tap findITerm Y] connect $tap_net
   $clock_pin connect $tap_net
   $tap setLocation $pin_x $pin_y
   $tap setPlacementStatus PLACED
-  puts "cts: [$inst getName] clocked from beside [$parent getName], above [$nearest getName], [expr {$best / [$block getDbUnitsPerMicron]}] um from its leaf"
+  puts "cts: [$inst getName] clocked beside [$nearest getName] from [$feed_net getName],\
+    [expr {$best / [$block getDbUnitsPerMicron]}] um from that leaf"
 }
 global_connect
+detailed_placement
+
+# TAP NET DRIVERS
+# The driver of each net that feeds a tap takes the smallest buffer size that keeps the net under
+# 50 ps at TT.
+set driver_sizes {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  lappend driver_sizes BUFx${size}_ASAP7_75t_L
+}
+set driver_slew_aim 50.0
+estimate_parasitics -placement
+foreach net_name [lsort -unique $tap_nets] {
+  set driver NULL
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "no buffer drives the tap net $net_name"
+  }
+  set size [lsearch -exact $driver_sizes [[$driver getMaster] getName]]
+  set slew_file $reports_dir/4_cts_tap_slew.txt
+  while 1 {
+    report_check_types -max_slew -scenes tt -net [get_nets $net_name] -verbose > $slew_file
+    set channel [open $slew_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^slew\s+([0-9.]+)} $text -> slew]} {
+      error "no slew reported for the tap net $net_name"
+    }
+    if {$slew <= $driver_slew_aim} {
+      break
+    }
+    incr size
+    if {$size <= 0 || $size >= [llength $driver_sizes]} {
+      error "[$driver getName] ([[$driver getMaster] getName]) drives the tap net $net_name at $slew ps at TT,\
+        and has no larger size here"
+    }
+    replace_cell [$driver getName] [lindex $driver_sizes $size]
+    estimate_parasitics -placement
+  }
+  file delete $slew_file
+  puts [format "cts: tap net %s driven by %s, %.1f ps at TT" $net_name [[$driver getMaster] getName] $slew]
+}
 detailed_placement
 
 # CLOCK GATE SIZES
