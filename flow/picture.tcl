@@ -24,26 +24,6 @@ lappend display -display_option [list "Misc/Detailed view" true]
 # SPARE CELLS
 # Cells whose names match PICTURE_MARK are highlighted. Highlights exist only in the GUI, so that
 # picture is drawn inside a hidden GUI session.
-if {![info exists ::env(PICTURE_MARK)]} {
-  save_image -width 600 {*}$display $picture
-  return
-}
-
-set ::marked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
-    lappend ::marked [$inst getName]
-  }
-}
-puts "picture: [llength $::marked] cells marked"
-if {[llength $::marked] == 0} {
-  error "no cell matches $::env(PICTURE_MARK)"
-}
-lappend display -display_option {Layers/M2 false} -display_option {Layers/M3 false} \
-  -display_option {Layers/M4 false}
-set ::display $display
-set ::picture $picture
-
 proc save_marked_image {} {
   foreach name $::marked {
     select -type Inst -name $name -highlight 0
@@ -51,4 +31,23 @@ proc save_marked_image {} {
   gui::clear_selections
   save_image -width 600 {*}$::display $::picture
 }
-gui::show save_marked_image false
+
+if {![info exists ::env(PICTURE_MARK)]} {
+  save_image -width 600 {*}$display $picture
+} else {
+  set ::marked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
+      lappend ::marked [$inst getName]
+    }
+  }
+  puts "picture: [llength $::marked] cells marked"
+  if {[llength $::marked] == 0} {
+    error "no cell matches $::env(PICTURE_MARK)"
+  }
+  lappend display -display_option {Layers/M2 false} -display_option {Layers/M3 false} \
+    -display_option {Layers/M4 false}
+  set ::display $display
+  set ::picture $picture
+  gui::show save_marked_image false
+}
