@@ -47,7 +47,7 @@ REPORTS := $(FLOW_DIR)/reports
 SYNTH_DIR := $(FLOW_DIR)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: synth floorplan place check check_cases early equiv bench ci signoff picture
+.PHONY: synth floorplan place check check_cases early equiv final_equiv bench ci signoff picture
 
 # SYNTHESIS
 synth:
@@ -117,6 +117,15 @@ equiv: place
 	  --log $(LOGS)/4_equiv.log \
 	  -- $(EQUIV)
 
+# The routed netlist of the hand-off views, with its register copies, against the RTL.
+final_equiv: views
+	RTL_FILES="$(RTL_FILES)" NETLIST=$(VIEWS_DIR)/$(TOP).v STAGES_DIR=$(SYNTH_DIR)/stages \
+	EQUIV_DIR=$(FLOW_DIR)/7_equiv \
+	$(STAMP) $(FLOW_DIR)/7_equiv.sha256 \
+	  --inputs $(RTL_FILES) $(VIEWS_DIR)/$(TOP).v $(SYNTH_DIR)/stages tools/equiv.py tools/findings.py $(LIB_FILES) \
+	  --log $(LOGS)/7_equiv.log \
+	  -- $(EQUIV)
+
 # The run has its own folder, so that it never empties a whole run's.
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
@@ -127,8 +136,9 @@ include flow/backend.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The command runs first, then the own checks on the routed database and the power breakdown of the
-# command's report. A miss in any of them fails the target. Each step is a line of its own, so that make -n only prints the sign-off run.
+# The command runs first, then the own checks on the routed database, the power breakdown of the
+# command's report and the strict equivalence of the routed netlist with the RTL. A miss in any of
+# them fails the target. Each step is a line of its own, so that make -n only prints the sign-off run.
 SIGNOFF_MISSES := build/signoff/misses.txt
 
 signoff: final
@@ -137,6 +147,7 @@ signoff: final
 	$(MAKE) own_checks CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_DB=$(FLOW_DIR)/6_final.odb \
 	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || echo "own checks of $(FLOW_DIR)" >> $(SIGNOFF_MISSES)
 	$(MAKE) power_breakdown CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v || echo "power breakdown" >> $(SIGNOFF_MISSES)
+	$(MAKE) final_equiv || echo "final_equiv" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # PICTURE
