@@ -14,7 +14,9 @@ only DR-24 failed there. DR-28 to DR-34 come from a review of release 1.0 as
 an integrator reads it: its constraints, documents, hand-off reports and
 release record. DR-28 is a conflict between two rules of the specification,
 worked through the RTL, which meets the corrected rule. DR-35 is the first
-change by ECO on the released layout. Bench
+change by ECO on the released layout. DR-36 to DR-40 come from the review of
+release 1.2, the base laid out again from the RTL of 1.1 with spare cells, in
+which the flow itself mends the shift-mode hold miss. Bench
 runs are named by their ``+test=`` value and are described in the verification
 note.
 
@@ -400,3 +402,65 @@ note.
        check, the twelve bench runs on the patched RTL, and the proof of
        the patched window against the released one from reset (``make
        eco_proof``, R18)
+   * - DR-36
+     - The layout timed ``scan_en`` on ``clk`` alone, so the SE pins of the
+       ``ring_rst_n`` synchronizer saw it only through the ``clk`` to
+       ``ring_clk`` bound, which has no hold check. Hold repair never saw
+       them, and shift mode missed hold there by 6.7 ps at TT (DR-29). A
+       rebuild of the base from main brought the miss back, since only the
+       ECO's hand-placed buffer mended it.
+     - medium
+     - The layout's constraints give ``scan_en`` the same budget on
+       ``ring_clk`` as on ``clk``, as shift mode does, so that hold repair
+       covers every SE pin on either clock. No buffer is placed by hand.
+     - R20: sign-off's shift mode passes hold at every corner, the pending
+       row stood over nothing and was removed, and ``make scan_enable``
+       gives at least +38.7 ps at SS and +21.7 ps at FF at the flops' SE pins
+   * - DR-37
+     - The floorplan sized the outline from the netlist's cell area, so any
+       later netlist could move the die, the SRAM slots and the ``clk`` and
+       ``rst_n`` pins under the top's floorplan and budgets. W is snapped to
+       two sites (0.108 um), so a few square microns can move it. The
+       netlist of the RTL of 1.1 (56,090 cells, 4.1 um2 more counted area
+       than release 1.0's) happens to give the same outline.
+     - medium
+     - The outline and SRAM slots of 1.1 are fixed inputs of the floorplan.
+       The netlist only gives the starting utilization, which must lie within
+       53 +- 0.5% or the floorplan step stops. The step prints what the old
+       rule would give.
+     - R20: starting utilization 52.99%, and the new LEF abstract is byte
+       for byte that of release 1.1
+   * - DR-38
+     - The base layers held no spare cells, so any later fix, however small,
+       needed new base layers. Spare flops left out of the chains, or inputs
+       left floating, would break full scan or leave nets undriven.
+     - medium
+     - 65 fixed clusters of small gates, a scan flop and a tie cell on a
+       15.12 um grid over both arms, 89.1 um2 (1.0% of the function's cell
+       area), tied low, named ``spare_``, with the flop on ``clk`` and stitched
+       into its nearest chain. The floorplan check holds them to the grid, the
+       tie, fixed placement and the chains.
+     - R20: floorplan check, and sign-off with no new exception; ``make
+       check_cases`` (in CI) fails the check on a moved cell, an untied input,
+       an unfixed cell and a dropped cluster
+   * - DR-39
+     - Placement repair put a CKINVDCx20 in the load tree of a derotator
+       register. The load count passes through it and the clone stage's
+       tracing did not, so 67 loads stayed on one copy and the register
+       ended at 82 loads, and the stage stopped.
+     - low
+     - The clone stage traces through the same cells as the load count, and
+       a clock inverter flips the parity.
+     - R20: the clone stage and the router's load check, at most 24 loads
+   * - DR-40
+     - With the spare flops, the tree of ``clk`` has fewer levels over the
+       SRAM cluster, and the four two-buffer SRAM feeds all landed on one
+       40 x 65 um net with three clock gates and four branch buffers:
+       67.5 ps of clock slew at TT against 60, and 61.8 ps with its driver
+       at BUFx24.
+     - medium
+     - Each SRAM takes one buffer at its clock pin from the input net of the
+       nearest leaf, as deep in the tree as that leaf's flops, and the
+       driver of that net is sized until it stays under 50 ps at TT.
+     - R20: the clock-tree stage's slew check and sign-off's clocks and
+       slack checks

@@ -7,11 +7,10 @@ FF, and comes to the top as a hard block with its own clock trees, supply straps
 These notes give what the top needs to place, connect, time and program it. The function itself is
 in the specification and the port behaviour in the interface note.
 
-Figures that belong to one layout carry a run column. The hand-off set of release 1.1 comes from
-the ECO's database, which changes logic inside the window and buffers ``scan_en`` at one spot on
-the routed layout of release 1.0.1. Its frozen check keeps the ports, pins, outline, clock trees and
-every released cell's place, so the figures of those come from R11, the run that built that layout.
-Timing, power and the scan-enable figures come from R16, the sign-off of the ECO's database.
+Figures that belong to one layout carry a run column. Release 1.2 lays the block out again from
+the RTL of release 1.1, with the outline, pins and constraints of 1.1 kept, so that the top sees only
+new views. Its figures come from R20, the sign-off run that renewed the record. The LEF abstract of
+R20 is byte for byte that of release 1.1, whose pins and outline were those of R11.
 
 Outline
 -------
@@ -24,16 +23,16 @@ quarter freely, M8 and M9 included.
 =============================  ==========================  =====
 figure                         value                       run
 =============================  ==========================  =====
-bounding box W x H             154.548 x 180.360 um        R11
-bounding-box area              27,874 um2                  R11
-area of the L                  20,905.7 um2                R11
-quarter left to the neighbour  x above 77.274, y above     R11
+bounding box W x H             154.548 x 180.360 um        R20
+bounding-box area              27,874 um2                  R20
+area of the L                  20,905.7 um2                R20
+quarter left to the neighbour  x above 77.274, y above     R20
                                90.180 um
 =============================  ==========================  =====
 
-H is set by the SRAM cluster in the upper-left arm and W by the netlist's cell area, as derived in
-the specification, Sizes. A change of the netlist can move W, and the hand-off views always carry
-the sizes of the routed database that they were made from.
+H is set by the SRAM cluster in the upper-left arm and W was set by the netlist's cell area at RTL
+freeze, as derived in the specification, Sizes. Since then the outline and the SRAM slots are fixed
+inputs of the floorplan, so a later netlist leaves them, and the pins, where they are.
 
 The abstract keeps SIZE at the bounding box and gives the L as a polygon on the OVERLAP layer. Its
 obstructions cover the L only, as two rectangles on each layer, and cover it whole on M1 to M9, so
@@ -78,11 +77,11 @@ keep-out. The ring and scan pins span the south edge from the same margin to W/4
 =================  ===========================================  =====
 pins               place                                        run
 =================  ===========================================  =====
-west, 66           y from 3.708 to 86.460 um                    R11
-east, 106          y from 3.468 to 86.700 um                    R11
-south, 26          x from 3.756 to 37.932 um                    R11
-``clk``            x 76.284 um                                  R11
-``rst_n``          x 78.252 um                                  R11
+west, 66           y from 3.708 to 86.460 um                    R20
+east, 106          y from 3.468 to 86.700 um                    R20
+south, 26          x from 3.756 to 37.932 um                    R20
+``clk``            x 76.284 um                                  R20
+``rst_n``          x 78.252 um                                  R20
 =================  ===========================================  =====
 
 The supply pins are the block's own M8 and M9 straps, described under Power.
@@ -108,14 +107,14 @@ below.
 ============  ======  =======  =======  =====
 clock         corner  max      min      run
 ============  ======  =======  =======  =====
-``clk``       SS      211 ps   169 ps   R11
-``clk``       TT      160 ps   126 ps   R11
-``clk``       FF      134 ps   102 ps   R11
-``ring_clk``  SS      87 ps    72 ps    R11
+``clk``       SS      212 ps   180 ps   R20
+``clk``       TT      160 ps   135 ps   R20
+``clk``       FF      132 ps   110 ps   R20
+``ring_clk``  SS      91 ps    83 ps    R20
 ============  ======  =======  =======  =====
 
 These are the clock-tree paths of the timing models, from the pin to the registers, for a 20 ps
-transition at the pin. The input capacitance of ``clk`` is 9.0 fF at SS.
+transition at the pin. The input capacitance of ``clk`` is 11.5 fF at SS.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer
 on its own clock, and every flop resets synchronously (the specification, Clocks, resets and modes).
@@ -176,9 +175,9 @@ The timing models differ from the routed run in four ways.
   own slack does not show.
 * They are made in the functional mode. ``scan_en`` has no arc, and the shift mode is not modelled.
   The top times shift with the netlist, the parasitics and the shift constraints.
-* They are timed on the parasitics of the hand-off set. On the ECO's database these give a worst
-  setup slack of +27.0 ps at SS, where the sign-off measured +36.1 ps (R16), and a worst hold
-  slack of +5.3 ps at FF against +9.0 ps.
+* They are timed on the parasitics of the hand-off set. In R20 these give a worst setup slack of
+  +32.1 ps at SS, where the sign-off measured +37.9 ps, and a worst hold slack of +7.8 ps at FF
+  against +8.4 ps.
 * The SRAM has one typical view, which every corner's model uses.
 
 Programming through the ring
@@ -246,49 +245,61 @@ Scan
 The block has full scan with nine chains. Chains 0 to 7 hold the flops on ``clk`` and chain 8 those
 on ``ring_clk``, so no chain crosses a domain. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 Flops are stitched by location after a first global placement (flow/scan_stitch.tcl), which
-balances the chains to one flop. A register that is copied later for its load joins its chain right
-behind the original, so the routed chains differ in length.
+balances the chains to one flop. The 65 spare flops are stitched with the others. A register that is
+copied later for its load joins its chain right behind the original, so the routed chains differ in
+length.
 
 =======  ============  =======  =====
 chain    clock         flops    run
 =======  ============  =======  =====
-0        ``clk``       1,307    R11
-1        ``clk``       1,321    R11
-2        ``clk``       1,310    R11
-3        ``clk``       1,345    R11
-4        ``clk``       1,478    R11
-5        ``clk``       1,360    R11
-6        ``clk``       1,323    R11
-7        ``clk``       1,375    R11
-8        ``ring_clk``  148      R11
+0        ``clk``       1,315    R20
+1        ``clk``       1,325    R20
+2        ``clk``       1,338    R20
+3        ``clk``       1,422    R20
+4        ``clk``       1,448    R20
+5        ``clk``       1,320    R20
+6        ``clk``       1,331    R20
+7        ``clk``       1,379    R20
+8        ``ring_clk``  148      R20
 =======  ============  =======  =====
 
 In shift mode both clocks run at 100 MHz and ``scan_en`` is timed as a signal, with 5,000 ps and 0
-on each clock. Its buffer tree reaches the SE pins of 10,967 scan flops and the test enables of 43
-clock gates. The figures below come from ``make scan_enable`` with the shift constraints, on the database of
-release 1.0.1 (R14) and on the ECO's database of release 1.1 (R16).
+on each clock. Its buffer tree reaches the SE pins of 11,026 scan flops and the test enables of 43
+clock gates. The figures below come from ``make scan_enable`` with the shift constraints, on the
+ECO's database of release 1.1 (R16) and on the database of release 1.2 (R20).
 
 =====================================  ===============  ===============  ===============  ===============
-path from ``scan_en``                  SS, R14          FF, R14          SS, R16          FF, R16
+path from ``scan_en``                  SS, R16          FF, R16          SS, R20          FF, R20
 =====================================  ===============  ===============  ===============  ===============
-setup to a flop's SE                   +4,620.9 ps      +4,760.9 ps      +4,621.3 ps      +4,761.4 ps
-setup to a clock gate's SE             +4,590.2 ps      +4,746.3 ps      +4,590.2 ps      +4,746.9 ps
-hold to a flop's SE                    -1.5 ps          -4.0 ps          +25.2 ps         +10.3 ps
-hold to a clock gate's SE              +116.9 ps        +68.0 ps         +116.5 ps        +67.7 ps
-largest slew in the tree               108.1 ps         82.4 ps          109.0 ps         82.4 ps
+setup to a flop's SE                   +4,621.3 ps      +4,761.4 ps      +4,603.6 ps      +4,764.0 ps
+setup to a clock gate's SE             +4,590.2 ps      +4,746.9 ps      +4,608.1 ps      +4,757.7 ps
+hold to a flop's SE                    +25.2 ps         +10.3 ps         +38.7 ps         +21.7 ps
+hold to a clock gate's SE              +116.5 ps        +67.7 ps         +146.2 ps        +83.0 ps
+largest slew in the tree               109.0 ps         82.4 ps          108.7 ps         78.3 ps
 =====================================  ===============  ===============  ===============  ===============
 
-The worst hold in both databases is at the ``ring_clk`` flops of the ``ring_rst_n`` synchronizer
-(``u_ring_reset.meta`` and ``u_ring_reset.released``). The layout of release 1.0 timed ``scan_en``
-on ``clk`` only, so these SE pins got no hold repair from it, and sign-off measured -3.0 ps at SS,
--6.7 ps at TT and -4.7 ps at FF there (R14). The ECO of release 1.1 puts one BUFx2 in front of the
-two pins, and sign-off then measured +11.9 ps at TT (R16). Every ``clk`` flop and every clock gate
-meets hold in both. The kit's scan flop has only an inverted output.
-At R11 the buffers and inverters between the flops of every chain invert an even number of times,
-so a chain with an odd number of flops shifts out inverted (chains 0, 1, 3, 6 and 7). The first
-stage of the ``ring_rst_n`` synchronizer is the first flop of chain 8, right behind ``scan_in[8]``,
-and every other synchronizer stage is inside a chain. Note that the RTL ties ``scan_out`` low,
-because the chains are built by the layout flow, so only the hand-off netlist shifts.
+The layout of release 1.0 timed ``scan_en`` on ``clk`` only, so the SE pins of the ``ring_rst_n``
+synchronizer (``u_ring_reset.meta`` and ``u_ring_reset.released``) got no hold repair, and sign-off
+measured -6.7 ps at TT there (R14). Release 1.1 mended it with one buffer placed by its ECO. Since
+release 1.2 the layout's constraints time ``scan_en`` on both clocks, and hold repair covers every
+SE pin. The worst hold at a flop's SE pin in R20 is at a register copy of the derotator, and every
+flop and clock gate meets hold. The kit's scan flop has only an inverted output, so a chain with an
+odd number of inverting stages between its ports shifts out inverted (chains 0, 1, 6 and 7 in R20).
+The first stage of the ``ring_rst_n`` synchronizer is the first flop of chain 8, right behind
+``scan_in[8]``, and every other synchronizer stage is inside a chain. Note that the RTL ties
+``scan_out`` low, because the chains are built by the layout flow, so only the hand-off netlist
+shifts.
+
+Spare cells
+-----------
+
+The base layers hold 65 clusters of spare cells on a 15.12 um grid over both arms (the
+specification, Spare cells). Each holds two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AOI21x1, an
+OAI21x1, an XOR2x2, an SDFHx1 and the TIELOx1 that ties every input low. Their names start with
+``spare_`` and give the grid point (``spare_c03_r02_nand0``). They are fixed, their outputs are open,
+and they appear in the hand-off netlist. The top needs to do nothing about them. Each spare flop
+runs on ``clk`` and sits in a scan chain, so a fix that uses it rewires only its D and QN loads.
+``doc/images/cpr_slice_spares.png`` marks them.
 
 Power
 -----
@@ -304,31 +315,74 @@ since the two drops add, and the top keeps what the block leaves.
 ===========================================  ===================  =====
 figure                                       value                run
 ===========================================  ===================  =====
-power, workload at TT                        27.2 mW              R16
-of which the four SRAMs                      12.0 mW              R16
-mean current per rail (power / 0.70 V)       38.8 mA              R16
-static drop, VDD                             1.21% (8.45 mV)      R16
-static drop, VSS                             1.13% (7.90 mV)      R16
-left to the top, VDD                         1.79% (12.55 mV)     R16
-left to the top, VSS                         1.87% (13.10 mV)     R16
+power, workload at TT                        27.2 mW              R20
+of which the four SRAMs                      12.0 mW              R20
+mean current per rail (power / 0.70 V)       38.9 mA              R20
+static drop, VDD                             1.28% (8.97 mV)      R20
+static drop, VSS                             1.11% (7.79 mV)      R20
+left to the top, VDD                         1.72% (12.03 mV)     R20
+left to the top, VSS                         1.89% (13.21 mV)     R20
 ===========================================  ===================  =====
 
-Both rails drop most in the upper-left arm, at the clock buffers on the SRAMs' clock pins (VDD at
-x 46.1, y 176.9 um and VSS at x 54.8, y 133.9 um). The analysis is static at the workload's mean
-power, so it gives no peak current or dynamic drop. The SRAMs' 12.0 mW is what their own
-typical-only Liberty view gives on the workload (2.87 mW internal and 0.13 mW leakage each), which
-is the 3 mW per SRAM that the requirements take for the drop analysis. Nothing is added to it, so
-the power, the current and both drops are estimates that rest on that view. Releases up to 1.0
-added another 3 mW to each SRAM in the sign-off settings and reported 39.1 mW and drops of 1.64%
-and 1.30% (R11).
+Both rails drop most in the upper-left arm: VDD at the clock buffer on the lowest west SRAM's clock
+pin (x 46.1, y 134.2 um) and VSS in the channel beside it (x 54.9, y 133.9 um). The analysis is
+static at the workload's mean power, so it gives no peak current or dynamic drop. The SRAMs' 12.0 mW
+is what their own typical-only Liberty view gives on the workload (2.87 mW internal and 0.13 mW
+leakage each), which is the 3 mW per SRAM that the requirements take for the drop analysis. Nothing
+is added to it, so the power, the current and both drops are estimates that rest on that view.
+Releases up to 1.0 added another 3 mW to each SRAM in the sign-off settings and reported 39.1 mW
+and drops of 1.64% and 1.30% (R11).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power_breakdown`` cuts the sign-off's power on the workload at TT (R20) by category and by
+unit. The category rows come from the sign-off's own figures. A cell without a unit in its name
+(most combinational cells of the flat netlist, and repair buffers) is charged to the unit that owns
+most of the registers its output reaches, and clock-tree buffers form a row of their own. The two
+tables are two cuts of the same 27.22 mW.
+
+===================================  ==========  ======
+category                             power (mW)  share
+===================================  ==========  ======
+clock network                        3.15        11.6%
+registers                            7.50        27.5%
+combinational logic                  4.56        16.7%
+SRAMs                                12.02       44.2%
+leakage, within the rows above       0.68        2.5%
+===================================  ==========  ======
+
+=========================  =========  ==========  ======
+unit                       instances  power (mW)  share
+=========================  =========  ==========  ======
+SRAMs                      4          12.02       44.2%
+clock tree                 613        3.12        11.5%
+``u_test_rotator``         13,276     2.88        10.6%
+``u_derotator``            5,612      2.29        8.4%
+``u_output``               9,643      2.28        8.4%
+``u_metric``               8,824      1.43        5.3%
+``u_interpolator``         7,271      0.92        3.4%
+``u_window``               5,713      0.79        2.9%
+``u_buffer``, SRAMs apart  909        0.48        1.8%
+``u_correlator``           2,487      0.27        1.0%
+``u_config``               3,204      0.23        0.9%
+``u_input``                452        0.19        0.7%
+``u_min_select``           790        0.10        0.4%
+spare cells                780        0.09        0.3%
+``u_queue``                2,812      0.06        0.2%
+other                      731        0.06        0.2%
+=========================  =========  ==========  ======
+
+The last row holds the output-port buffers, the ring, the reset synchronizers and 101 cells at the
+top level. Outside the SRAMs, the test rotator, the derotator, the output stage and the clock tree
+draw about 39% of the block's power, so they are where power work would start.
 
 Views
 -----
 
-``make handoff`` builds the hand-off set from the ECO's routed database of release 1.1 into
-``build/eco/handoff/``. It rebuilds the released database, the ECO, the GDS and the views first
-where their inputs changed (``make eco_final``), and fails on a missing or empty file or on a
-failed check.
+``make handoff`` builds the hand-off set from the routed database into ``build/flow/handoff/``.
+It rebuilds the database, the GDS and the views first where their inputs changed (``make final``),
+and fails on a missing or empty file or on a failed check.
 
 ==============================  ========================================================  =========
 file                            contents                                                  corner
@@ -382,7 +436,7 @@ Not signed off, or estimated
 
 * The SRAM has only a typical Liberty view. Its paths are timed at every corner with it and twice
   the cells' derate, and its power, and so the drop, are estimates.
-* R11's sign-off read the GDS with the L on the boundary and die-area layers. Its LVS check passes,
+* R20's sign-off read the GDS with the L on the boundary and die-area layers. Its LVS check passes,
   but the kit has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins,
   extracts no device and takes the SRAMs as their LEF pins.
 * The sign-off command checks the layout and the netlist, not the views made for the top. The
@@ -390,10 +444,12 @@ Not signed off, or estimated
   the written constraints by no check.
 * The kit has no antenna rules, so no antenna check applies.
 * The RTL check passes with the five refine units listed as retimed, since it cannot pair their
-  registers. At R11, 1,577 of 30,249 compare points rest on random cycles. The equivalence check
+  registers. At R20, 1,541 of 33,706 compare points rest on random cycles. The equivalence check
   proves the whole placed netlist equal to the RTL.
-* The design-rule deck passes at R11 on the 61 of the die's 304 windows that it ran on. Its 37,498
+* The design-rule deck passes at R20 on the 61 of the die's 304 windows that it ran on. Its 35,865
   markers in 13 rules that stock blocks of the kit break too are counted and not judged.
-* Four mutants survive at R11 (29 of 30 and 17 of 20 caught). The verification note explains each.
+* Four mutants survive at R20 (29 of 30 and 17 of 20 caught). The verification note explains each.
+* The spare cells have not been used by any fix, and no metal-only ECO has been run on this
+  layout.
 * The queue's ``overflow`` flag, the interpolator's drop of a stale entry and the window's rule for
   blocks shorter than 9 words are guards that no traffic inside the envelope reaches.

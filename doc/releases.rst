@@ -79,3 +79,26 @@ of 35c8270 from a clean checkout, built both routed DEFs byte-identical to those
   ``make ci``), and ``make eco_proof_cases`` shows that proof failing on two faults.
 * The sign-off target ends with the ECO's strict equivalence check (``make eco_equiv``). R19, a
   release run of 8c4e9b1 from a clean checkout, ran it and again built both DEFs byte-identical.
+
+1.2
+---
+
+The base laid out again from the RTL of 1.1, so that the whole block passes the release bars with
+one configuration and later small fixes can be made in metal. The outline, the SRAM slots, the pins
+and both mode constraints of 1.1 stay, and the LEF abstract is byte for byte that of 1.1.
+
+* ``rtl/cpr_window.sv`` is the window of 1.1. The patch, the ECO stage, its configuration, the
+  window proof and its CI steps are gone, and their records stay in ``runs/``.
+* Every equivalence run keeps the RTL's x free, and the sign-off target ends with one on the routed
+  netlist (``make final_equiv``).
+* The floorplan takes the outline and SRAM slots as fixed inputs and stops if the netlist's
+  starting utilization leaves 53 +- 0.5%.
+* The layout's constraints time ``scan_en`` on both clocks, so hold repair covers the ring's SE
+  pins, and the shift-mode hold miss of 1.0.1 is closed by the flow. The pending list is empty.
+* 65 clusters of spare cells on a 15.12 um grid, with their flops in the scan chains, held by the
+  floorplan check and its cases (``make check_cases``).
+* Each SRAM is clocked by one buffer on the input net of its nearest leaf, and the clone stage
+  traces loads through clock inverters.
+* The sign-off target adds a power breakdown by category and by unit.
+* The sign-off record is renewed from R20.
+

@@ -542,7 +542,8 @@ The design has full scan, with eight chains on ``clk`` and one on
 ``ring_clk``, so that no chain crosses a domain. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and chain 8 is the ring's. Flops are swapped
 for scan flops after the floorplan and stitched by location after a first
-global placement. No chain ends on a synchronizer's first stage. Clock gates
+global placement, the spare flops with them. No chain ends on a
+synchronizer's first stage. Clock gates
 are the kit's ICG behind ``cpr_clock_gate``, with their test enable on
 ``scan_en``. They gate the shadow registers, the pilot queue entries, the
 correlator and the refine pipeline when no valid word is in it.
@@ -583,39 +584,80 @@ Sizes
 The upper arm's height is set by the cluster: two SRAMs of 42 um, a 0.96 um gap
 that keeps the lower SRAM's top rail clear of the upper one's bottom rail on
 M4, and 2 um halos give 88.96 um, and the core margin brings H/2 to 90.18 um on
-the row grid. The width then follows from the area:
+the row grid. The width was derived from the area:
 
 * The counted cell area is the cell area when placement starts: the
   synthesized cell area, plus the growth of every flop into the scan flop it
   becomes (0.073 um2 each), since the flops are swapped before placement.
-  Buffers that timing and hold repair add later are not counted.
+  Buffers that timing and hold repair add later are not counted, and neither
+  are the spare cells.
 * The free area is the L's core less the SRAMs and their halos.
 * W is the smallest width at which the counted area fills 53% of the free area
   (the starting utilization).
 
-The outline was frozen with the RTL, at B = 6. It was derived again by the
-same rule after the pilot queue learned to give back the entry of a block
-without a second pilot, and once more when the rule stopped counting a
-hold-buffer allowance (339.7 um2 at five buffers on each SRAM input and 0.3
-per flop), which is not in the netlist when placement starts and had brought
-the starting utilization down to 51.0%. From this netlist, as laid out in run
-R11 (commit 1925486):
+The outline was set by this rule at RTL freeze (B = 6), and derived again twice
+before release 1.0: once after the pilot queue learned to give back the entry
+of a block without a second pilot, and once when the rule stopped counting a
+hold-buffer allowance that is not in the netlist when placement starts. Since
+release 1.0 the outline and the SRAM slots are fixed inputs of the floorplan,
+so that the top's floorplan, pins and budgets hold. A later netlist keeps them
+and only reports the starting utilization it gives, which must stay within
+53 +- 0.5% for the function's cells. A few square microns more would otherwise
+move the die, the SRAM slots and the clock and reset pins. The floorplan step
+still prints what the rule would give.
 
-=========================  ==================
-quantity                   value
-=========================  ==================
-synthesized cell area      7,966.1 um2
-scan growth, 10,601 flops  772.8 um2
-counted area               8,738.9 um2
-free area                  16,500.5 um2
-starting utilization       53.0%
-W x H                      154.548 x 180.360 um
-bounding-box area          27,874 um2
-=========================  ==================
+=========================  ==================  ==================
+quantity                   release 1.0 (R11)   release 1.2 (R20)
+=========================  ==================  ==================
+synthesized cells          55,927              56,090
+synthesized cell area      7,966.1 um2         7,970.1 um2
+scan growth, 10,601 flops  772.8 um2           772.8 um2
+counted area               8,738.9 um2         8,743.0 um2
+free area                  16,500.5 um2        16,500.5 um2
+starting utilization       53.0% (52.96%)      53.0% (52.99%)
+W x H (um)                 154.548 x 180.360   154.548 x 180.360
+bounding-box area          27,874 um2          27,874 um2
+=========================  ==================  ==================
 
 The RTL is frozen. A later RTL change needs a reason from a report, a review or
-a failing test, written in its commit, and the outline is derived again by the
-same rule.
+a failing test, written in its commit.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold spare cells, so that a small fix can be made in the metal
+layers alone. The pool is sized for a fix of up to about four two-input gates
+and one register in one place: a wrong gate, a missing term of up to three
+inputs, an inverted polarity or a missing register stage. A change of the size
+of the window rework of release 1.1 still needs new base layers.
+
+* A cluster is one row segment, 5.08 um long, of two INVx2, one BUFx4, two
+  NAND2x1, two NOR2x1, one AOI21x1, one OAI21x1, one XOR2x2, one SDFHx1 and the
+  TIELOx1 that ties them (1.37 um2). NAND, NOR and an inverter give any
+  two-input function, AOI21 and OAI21 add a term to an existing one in one
+  stage, XOR covers a polarity or parity fix, and the buffer drives a moved
+  load. All are LVT, like the flops.
+* Clusters sit on a square grid of 15.12 um (56 rows, 280 sites) that starts
+  half a pitch inside the core. A point holds a cluster where the cluster fits
+  its row clear of the SRAMs, their halos and channel, and the notch's
+  keep-out; it may slide up to 1 um along the row off a tap. In the lower
+  arm no function cell is then more than about 15 um (along x and y) from a
+  cluster. In the upper arm's strip west of the SRAMs and in their channel,
+  where no cluster may sit, the distance reaches about 40 um.
+* That gives 65 clusters (60 in the lower arm and 5 in the upper arm west of
+  the SRAMs), 780 cells and 89.1 um2, 1.0% of the function's placed cell
+  area. The spare cells count neither in the starting utilization nor in the
+  function's cells of the layout figures, which give them apart.
+* They are placed after global placement and fixed. Every input of a gate and
+  the flop's D are tied to the cluster's tie cell, and gate outputs are left
+  open. Gates, tie cells and tie nets are dont_touch; the flop is not, since
+  the tree builder connects its clock. Every name starts with ``spare_`` and
+  gives the grid point, for example ``spare_c03_r02_nand0``.
+* The spare flop is clocked by ``clk``, takes ``scan_en``, and is stitched into
+  its nearest chain like every other flop. A fix that uses it then rewires
+  only its D and QN loads, with no splice of the chain in metal, and the chain
+  tests the flop before it is used. The cost is 65 more flops in the chains and
+  their clock load.
 
 Clocking
 ~~~~~~~~
@@ -623,10 +665,12 @@ Clocking
 * ``clk`` enters on the south edge near the middle. Its tree is built with a
   skew bound of 40 ps and buffers of one size, and its wires are estimated on
   M5. The SRAM clock pins are taken off before the tree is built. Each SRAM
-  is then clocked through two buffers fed from the net one level above the
-  leaf nearest to its clock pin: one beside that leaf's driver and one at the
-  SRAM's 25 fF clock pin. A single tap either stretched that upper net or left
-  a long wire before the pin, and broke the clock slew limit at TT.
+  is then clocked through one buffer at its 25 fF clock pin, fed from the
+  input net of the leaf nearest to that pin, so that it sits as deep in the
+  tree as that leaf's flops. The driver of each such net is sized up, as far
+  as BUFx24, until the net stays under 50 ps at TT. Release 1.0 fed two
+  buffers from the net one level higher, and in the tree of release 1.2 all
+  four landed on one wide net that broke the clock slew limit at TT.
 * ``ring_clk`` has its own small tree. The two clocks are asynchronous, and
   every path between them passes a synchronizer or is qualified by one.
 * Clock gates sit at the roots of the gated groups, so each gated group has its

@@ -518,57 +518,35 @@ entries in use. On the RTL from before DR-24, ``overflow`` stopped at cycle 42
 with 6 entries in use against a bound of 5, among the one-word blocks at the
 defaults.
 
-Reads past the window's position arrays
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Open values and strict equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis warns (SV-276) that ``cpr_window.sv`` reads ``position_valid``,
-``position_counted``, ``position_parity`` and ``position_metric``, each
-[8:0], at the 4-bit index ``owner_leave[p]``. The index is loaded with
-4 + ceil(W/2) for the window length W of 1 to 8 (the field holds W - 1 in 3
-bits), or with 5 at reset, so it lies between 5 and 8 in every reachable state
-and no configuration reads past the end. The RTL still leaves the reads at 9 to
-15 open. Simulation gives x there and synthesis any value. Because the
-reference holds these open values, the equivalence check takes its x as a
-don't-care throughout the proof (``tools/equiv.py`` prints when it does so).
-A real difference that lay behind any x would therefore pass. This is an open
-weakness of the released RTL. The same file reads ``cfg_window`` inside a
-function rather than through an argument (SV-222). The RTL is frozen, so the
-fix is an ECO.
+The window of release 1.0 read ``position_valid``, ``position_counted``,
+``position_parity`` and ``position_metric``, each [8:0], at the 4-bit index
+``owner_leave[p]`` (SV-276), and read ``cfg_window`` inside a function
+(SV-222). The index lies between 5 and 8 in every reachable state, but the
+reads at 9 to 15 were open values, and the equivalence check of that release
+took the reference's x as a don't-care throughout the proof. Release 1.1 fixed
+the window by an ECO on the routed database: the leaving word is read from
+16-entry copies of the arrays whose entries past position 8 are zero,
+``cfg_window`` is passed to ``window_length``, and the claiming start's bank is
+taken inside the claim loop. That release proved the patched window equal to
+the released one from reset (R18). Since release 1.2 the fixed window is the
+RTL, and synthesis gives neither warning.
 
-Release 1.1 makes that fix as a patch, ``eco/cpr_window.patch``, which the
-flow applies to a copy of the RTL. The leaving word is read from 16-entry
-copies of the arrays whose entries past position 8 are zero, ``cfg_window``
-is passed to ``window_length``, and the claiming start's bank is taken inside
-the claim loop, since the old read of ``position_bank`` at ``claim_position``
-was also an x of an index to the reference. Synthesis of the patched RTL gives
-neither warning. The ECO's equivalence check (``make eco_equiv``) then keeps
-the reference's x free and stops if the RTL still reads past an end. On the
-released RTL it stops with "strict run, but the RTL leaves 6 values open". The
-only open values left are the x defaults that the reference gives to if and
-else-if chains whose registers otherwise hold, in ``cpr_ring``,
-``cpr_config``, ``cpr_pilot_queue`` and ``cpr_interpolator``. The strict proof
-keeps those free as well, so a reachable one would fail it.
-
-That the patch changes nothing at the window's ports is proved by ``make
-eco_proof``, which ``make ci`` runs. The equivalence tool compares the
-released window's RTL, with its open values free, against a synthesis of the
-patched window from a reset of two cycles (mode reset), and that synthesis
-against the patched RTL itself (mode replace); both must end in a proof. A
-reachable read past the end would fail the first, since the synthesis reads
-zero there and a free x may be anything. Registers without a reset take the
-tool's default for them, which lets nothing off, and ``scan_en`` is left free,
-as in the window it only opens the clock gate. The proof runs at the block's
-six test phases, in about three minutes on four threads. ``make eco_proof_cases``
-shows it failing on two faults written into copies of the window, each of
-which the proof must end with a difference found. With ``owner_leave`` reset
-to 9 in both windows, the released one reads past the end from reset; the tool
-names the difference as resting on an open value of the reference and ends
-with no answer (exit 2), which fails the proof. With the claiming start's bank
-taken from position 0 in the patched window alone, it ends not equivalent
-(exit 1) at ``window_sum``. Their outcomes are in the run record of R18. An
-earlier strict proof of the patched RTL against the released placed netlist,
-on the whole block, gave no answer within 24 minutes, while the window alone
-proved from reset in 2.5 minutes (R18).
+Every equivalence run of the project now keeps the reference's x free, in CI
+(``make equiv``, on the placed netlist) as in the sign-off target (``make
+final_equiv``, on the routed netlist of the hand-off views, with its register
+copies merged into their registers). The run stops
+before the proof if the RTL reads past an end, reads a signal inside a
+function, or leaves z, an undriven net or a case pragma. The only open values
+left are x defaults that the reference writer gives to if and else-if chains
+whose registers otherwise hold, in ``cpr_ring``, ``cpr_config``,
+``cpr_pilot_queue`` and ``cpr_interpolator``. Each sits behind the register's
+enable, so the register keeps its value there. A free x must match either
+value, so a reachable one would fail the proof. R19's strict proof of the whole
+netlist of release 1.1 passed with them, and so does every strict run since.
+The RTL of those units is left as it is.
 
 Coverage and mutants
 --------------------
@@ -609,7 +587,7 @@ Own checks
 ----------
 
 Sign-off covers the bench, equivalence, timing, the electrical checks and the
-layout. Three scripts of our own cover what it does not measure. Each runs from
+layout. Scripts of our own cover what it does not measure. Each runs from
 the repository root through a target in ``scripts/checks.mk``, prints its
 figures and exits with 1 on a miss. A missing input, a line it cannot read, a
 tool that crashes or a time-out is a failure too.
@@ -621,9 +599,12 @@ target                     scripts                                   limit
 ``make reset_x``           ``reset_x.py``, ``reset_x_tb.sv``         no control output unknown after reset
 ``make layout_figures``    ``report_layout.tcl``,                    SLVT at most 25% of cells, refine fanout
                            ``layout_figures.py``                     at most 24, stage slacks within 141 ps
+``make queue_probe``       ``queue_probe.py``                        queue occupancy within its bound in every
+                                                                     run
+``make scan_enable``       ``report_scan_enable.tcl``                none, reported at SS and FF
 =========================  ========================================  ==========================================
 
-``make own_checks`` runs all three on ``build/flow``. ``CHECK_NETLIST``,
+``make own_checks`` runs all of them on ``build/flow``. ``CHECK_NETLIST``,
 ``CHECK_DB``, ``CHECK_START_DB`` and ``CHECK_SPEF`` point them at another stage,
 such as the routed database with its extracted parasitics. Their output goes to
 ``build/checks``.
@@ -690,7 +671,11 @@ figure                             measured as                                  
 ``stage_slack_ROW_ps``             worst setup slack at the D pins of the row        none
 ``stage_slack_spread_ps``          best row less worst row                           141
 ``utilization_start_pct``          cell area over the free L area, floorplan         none
-``utilization_final_pct``          the same in the given database                    none
+``utilization_final_pct``          the same in the given database, spare cells out   none
+``utilization_final_with_``        the same with the spare cells                     none
+``spares_pct``
+``spare_cells``                    cells whose names start with ``spare_``           none
+``spare_area_um2``                 their area                                        none
 =================================  ================================================  ============
 
 The refine-path registers are the scan flops under ``u_derotator``,
@@ -741,6 +726,34 @@ The outline is sized for 53% of that area, with no allowance for hold buffers,
 and the script reports a miss when the figure lies more than 0.5 points from
 53%. R11 read 53.0% at the start and 57.0% in the routed database.
 
+Spare cells
+~~~~~~~~~~~
+
+The floorplan check (``make check``, on the placed DEF) holds the spare cells
+to the specification's rules. Every cell named ``spare_`` must follow the
+pattern ``spare_cCC_rRR_KIND``, every cluster must hold the same mix with one
+scan flop and one tie cell, every spare cell must be fixed, and each cluster
+must be one unbroken row segment in the row of its grid point, within 1 um of
+it, clear of the SRAMs, their halos and channel and of the notch. Every grid
+point with room for a cluster must hold one. Every gate input and the flop's D
+must be on the cluster's tie net, which reaches nothing else, no gate output
+may drive a load, and every spare flop must lie in exactly one chain on
+``clk``. The check counts the spares apart from the function's cells.
+
+A small fix is mapped onto the spares by script on the routed database. The
+new gates are taken from the clusters nearest to the cone being changed, and
+each used cell's pins are moved from the tie net to the fix's nets. The flop's
+D and QN loads are rewired the same way, and it stays in its chain. The
+function's cells keep their places, only the touched nets are routed again,
+and the cells and wires are then checked as in any run. Such a run's sign-off
+configuration would keep, under ``[frozen]``, ``ports``, ``pins``,
+``pin_order``, ``outline`` and ``base_layers`` (the same cells in the same
+places, fill included), and name the used spare cells under ``except`` with
+their reason. Since a fix reaches the spare cells' pins on M1, no routing
+layer would be listed as unchanged. ``logic`` would not be kept, because the fix changes the logic
+on purpose, and the changed cones go to the equivalence check against the
+changed RTL. No such ECO has been written, since no change needs one yet.
+
 How each was seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -763,3 +776,11 @@ How each was seen to fail
   held word that feed the multipliers. A report cut off after 5,000 lines
   stopped the script as ending early, and a register renamed in the report was
   flagged as mapping to no stage.
+* Floorplan check of the spare cells. ``make check_cases`` spoils four copies
+  of the placed DEF with the sed scripts in ``tests/cases/floorplan`` and
+  requires the check to fail on each with the line that the script names. In
+  R20 each failed as it should: a NAND2 moved to y = 0 left its cluster's row,
+  a NAND2 input taken off the tie net was found untied, a spare XOR written as
+  PLACED was found unfixed, and a cluster removed from its grid point left a
+  grid point with room and no cluster (and broke a chain). A case that spoils
+  nothing is reported as a miss.
