@@ -17,6 +17,8 @@ release  commit    signed off   run and verdict
 1.1      3cc8f0c   ECO only     R17: SIGNOFF PASS for the ECO's database, 30 passed;
                                 the released database FAIL on its listed hold miss;
                                 hand-off set built from the ECO's database and checked
+1.2      be8d762   yes          R21: SIGNOFF PASS, 29 passed, 5 not applicable, record
+                                held; hand-off set built and checked
 =======  ========  ===========  ==========================================================
 
 1.0
