@@ -12,8 +12,8 @@ set ::refine_patterns {
 # The clone stage moves the pins that a register's output reaches through a tree of buffers and
 # inverters, and rebuilds that tree. A repeater in front of an output port is kept and moved as one
 # load. Parity 1 marks a load that sees the output inverted.
-# Placement repair may also pick a clock inverter (CKINVDC) as a repeater. The tracing takes the same
-# cells as the load count below, or a load tree behind such a cell stays whole on one copy.
+# Placement repair may also pick a clock inverter (CKINVDC) as a repeater. The tracing and the load
+# count below take the same cells, or a load tree behind such a cell stays whole on one copy.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
@@ -70,8 +70,7 @@ proc net_loads {net} {
     }
     set inst [$iterm getInst]
     set output [output_iterm $inst]
-    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] && $output ne "NULL"
-        && [$output getNet] ne "NULL"} {
+    if {[is_repeater $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
       incr count [net_loads [$output getNet]]
     } else {
       incr count
