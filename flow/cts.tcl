@@ -104,6 +104,20 @@ foreach sram $srams {
 global_connect
 detailed_placement
 
+# SLEW AT TT
+# The worst slew on a net's pins at the typical corner, or nothing if the report gives none.
+proc tt_slew {net report} {
+  report_check_types -max_slew -scenes tt -net $net -verbose > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  file delete $report
+  if {![regexp -line {^slew\s+([0-9.]+)} $text -> slew]} {
+    return {}
+  }
+  return $slew
+}
+
 # TAP NET DRIVERS
 # The driver of each net that feeds a tap takes the smallest buffer size that keeps the net under
 # 50 ps at TT.
@@ -124,13 +138,9 @@ foreach net_name [lsort -unique $tap_nets] {
     error "no buffer drives the tap net $net_name"
   }
   set size [lsearch -exact $driver_sizes [[$driver getMaster] getName]]
-  set slew_file $reports_dir/4_cts_tap_slew.txt
   while 1 {
-    report_check_types -max_slew -scenes tt -net [get_nets $net_name] -verbose > $slew_file
-    set channel [open $slew_file]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^slew\s+([0-9.]+)} $text -> slew]} {
+    set slew [tt_slew [get_nets $net_name] $reports_dir/4_cts_tap_slew.txt]
+    if {$slew eq {}} {
       error "no slew reported for the tap net $net_name"
     }
     if {$slew <= $driver_slew_aim} {
@@ -144,7 +154,6 @@ foreach net_name [lsort -unique $tap_nets] {
     replace_cell [$driver getName] [lindex $driver_sizes $size]
     estimate_parasitics -placement
   }
-  file delete $slew_file
   puts [format "cts: tap net %s driven by %s, %.1f ps at TT" $net_name [[$driver getMaster] getName] $slew]
 }
 detailed_placement
@@ -173,12 +182,8 @@ foreach inst [$block getInsts] {
   }
   set sizes [list [lindex $gate_sizes $size]]
   while 1 {
-    set slew_file $reports_dir/4_cts_gate_slew.txt
-    report_check_types -max_slew -scenes tt -net [get_nets -of_objects [get_pins $name/GCLK]] -verbose > $slew_file
-    set channel [open $slew_file]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^slew\s+([0-9.]+)} $text -> slew]} {
+    set slew [tt_slew [get_nets -of_objects [get_pins $name/GCLK]] $reports_dir/4_cts_gate_slew.txt]
+    if {$slew eq {}} {
       error "no slew reported for the loads of $name"
     }
     if {$slew <= $gate_slew_aim} {
@@ -198,7 +203,6 @@ foreach inst [$block getInsts] {
   }
 }
 close $gate_log
-file delete $reports_dir/4_cts_gate_slew.txt
 detailed_placement
 
 # TREE REPORT
