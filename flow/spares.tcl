@@ -49,12 +49,10 @@ foreach {kind master_name} $spare_mix {
   set spare_master($kind) $master
   incr spare_width [$master getWidth]
 }
-set spare_height [[$spare_master(tie) getSite] getHeight]
 
 # KEEP-OUTS
-# The SRAMs with their halos, the channel between the two columns over their height, and the notch
-# with the core margin around it.
-set keepouts {}
+# The SRAM cluster with its halo, which holds the channel between the two columns, and the notch with
+# the core margin around it.
 set sram_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -66,16 +64,12 @@ if {[llength $sram_boxes] == 0} {
   error "spares: no SRAM is placed"
 }
 set halo [spare_dbu $macro_halo]
-foreach box $sram_boxes {
-  lassign $box x0 y0 x1 y1
-  lappend keepouts [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-}
 set cluster_x0 [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 0}]]
 set cluster_y0 [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 1}]]
 set cluster_x1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
 set cluster_y1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]
-lappend keepouts [list [expr {$cluster_x0 - $halo}] [expr {$cluster_y0 - $halo}] \
-  [expr {$cluster_x1 + $halo}] [expr {$cluster_y1 + $halo}]]
+set keepouts [list [list [expr {$cluster_x0 - $halo}] [expr {$cluster_y0 - $halo}] \
+  [expr {$cluster_x1 + $halo}] [expr {$cluster_y1 + $halo}]]]
 lappend keepouts [list [spare_dbu [expr {$notch_x - $core_margin}]] [spare_dbu [expr {$notch_y - $core_margin}]] \
   [spare_dbu $die_width] [spare_dbu $die_height]]
 

@@ -611,11 +611,11 @@ def main():
     loose = [name for name in spare_names if design["components"][name]["status"] != "FIXED"]
     report.check(not loose, f"every spare cell fixed ({len(loose)} not{', such as ' + loose[0] if loose else ''})")
 
-    spare_keepouts = [[b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo] for b in boxes.values()]
+    # The SRAM cluster with its halo holds each SRAM's halo and the channel between the columns.
+    spare_keepouts = [keepout]
     if boxes:
         spare_keepouts.append([min(b[0] for b in boxes.values()) - halo, min(b[1] for b in boxes.values()) - halo,
                                max(b[2] for b in boxes.values()) + halo, max(b[3] for b in boxes.values()) + halo])
-    spare_keepouts.append(keepout)
 
     def row_at(y):
         for x0, y0, count, step in design["rows"]:
