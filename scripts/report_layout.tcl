@@ -19,12 +19,18 @@ puts $dump "database $layout_db"
 # Cells without a Liberty view (taps, end caps, fill) are physical only and count nowhere.
 set counts [dict create]
 set logic_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
   set name [$master getName]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
   if {![dict exists $counts $name]} {
     set timed [expr {[get_lib_cells -quiet */$name] ne ""}]
     dict set counts $name [list 0 [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}] $timed]
@@ -40,16 +46,6 @@ dict for {name entry} $counts {
   puts $dump [format "master %s %d %.5f %d" $name $count $area $timed]
 }
 
-# SPARE CELLS
-set spare_count 0
-set spare_area 0.0
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    set master [$inst getMaster]
-    incr spare_count
-    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-}
 puts $dump [format "spares %d %.3f" $spare_count $spare_area]
 
 # FREE AREA
