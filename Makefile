@@ -109,22 +109,21 @@ check_cases: place
 early: place
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/3_place.def
 
+# The equivalence of a netlist with the RTL, as stage $(2) of the flow folder.
+define equiv_stage
+RTL_FILES="$(RTL_FILES)" NETLIST=$(1) STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_DIR=$(FLOW_DIR)/$(2) \
+$(STAMP) $(FLOW_DIR)/$(2).sha256 \
+  --inputs $(RTL_FILES) $(1) $(SYNTH_DIR)/stages tools/equiv.py tools/findings.py $(LIB_FILES) \
+  --log $(LOGS)/$(2).log \
+  -- $(EQUIV)
+endef
+
 equiv: place
-	RTL_FILES="$(RTL_FILES)" NETLIST=$(FLOW_DIR)/3_place.v STAGES_DIR=$(SYNTH_DIR)/stages \
-	EQUIV_DIR=$(FLOW_DIR)/4_equiv \
-	$(STAMP) $(FLOW_DIR)/4_equiv.sha256 \
-	  --inputs $(RTL_FILES) $(FLOW_DIR)/3_place.v $(SYNTH_DIR)/stages tools/equiv.py tools/findings.py $(LIB_FILES) \
-	  --log $(LOGS)/4_equiv.log \
-	  -- $(EQUIV)
+	$(call equiv_stage,$(FLOW_DIR)/3_place.v,4_equiv)
 
 # The routed netlist of the hand-off views, with its register copies, against the RTL.
 final_equiv: views
-	RTL_FILES="$(RTL_FILES)" NETLIST=$(VIEWS_DIR)/$(TOP).v STAGES_DIR=$(SYNTH_DIR)/stages \
-	EQUIV_DIR=$(FLOW_DIR)/7_equiv \
-	$(STAMP) $(FLOW_DIR)/7_equiv.sha256 \
-	  --inputs $(RTL_FILES) $(VIEWS_DIR)/$(TOP).v $(SYNTH_DIR)/stages tools/equiv.py tools/findings.py $(LIB_FILES) \
-	  --log $(LOGS)/7_equiv.log \
-	  -- $(EQUIV)
+	$(call equiv_stage,$(VIEWS_DIR)/$(TOP).v,7_equiv)
 
 # The run has its own folder, so that it never empties a whole run's.
 bench:
