@@ -104,3 +104,13 @@ and both mode constraints of 1.1 stay, and the LEF abstract is byte for byte tha
 * The sign-off target adds a power breakdown by category and by unit.
 * The sign-off record is renewed from R20.
 
+On main after 1.2
+-----------------
+
+The commits after be8d762 only restructure scripts: the load count and the clone stage's tracing
+share one repeater pattern, the clock-tree stage reads slews through one procedure, the spare
+placement and its check keep out of the SRAM cluster's halo box alone, the layout report counts
+spare cells in its cell loop, and the two equivalence stages share one make function. Rebuilt from
+placement, the routed DEF is byte-identical to R21's (MD5 ea39d714918ce97d59f0cc16d73d466b), and
+the layout figures, the floorplan check and its cases give R21's lines.
+
