@@ -54,6 +54,74 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 
   -sink_clustering_size 24 -sink_clustering_max_diameter 40
 set_propagated_clock [all_clocks]
 
+# SLEW AT TT
+# The worst slew on a net's pins at the typical corner, or nothing if the report gives none.
+proc tt_slew {net report} {
+  report_check_types -max_slew -scenes tt -net $net -verbose > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  file delete $report
+  if {![regexp -line {^slew\s+([0-9.]+)} $text -> slew]} {
+    return {}
+  }
+  return $slew
+}
+
+# LEAF BUFFERS
+# The tree is built from BUFx12f alone. On a leaf net of up to 24 flops BUFx6f keeps the clock pins near
+# 30 ps at TT at half the buffer's internal power, and its smaller input lightens the level above, so
+# the insertion delay moves by less than 4 ps at SS and FF. A leaf steps back up a size where its net
+# would pass 40 ps at TT. The SRAM taps below copy the leaf buffer, so this comes first.
+set leaf_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_slew_aim 40.0
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tree_buffer} {
+    continue
+  }
+  set flops_only 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set flops_only 0
+    }
+  }
+  if {$flops_only} {
+    dict set leaf_buffers [$inst getName] 0
+  }
+}
+set pending [dict keys $leaf_buffers]
+while {[llength $pending] > 0} {
+  foreach name $pending {
+    replace_cell $name [lindex $leaf_sizes [dict get $leaf_buffers $name]]
+  }
+  estimate_parasitics -placement
+  set next {}
+  foreach name $pending {
+    set slew [tt_slew [get_nets -of_objects [get_pins $name/Y]] $reports_dir/4_cts_leaf_slew.txt]
+    if {$slew eq {}} {
+      error "no slew reported for the leaf net of $name"
+    }
+    if {$slew > $leaf_slew_aim} {
+      set size [expr {[dict get $leaf_buffers $name] + 1}]
+      if {$size >= [llength $leaf_sizes]} {
+        error "$name drives its leaf net at $slew ps at TT even as [lindex $leaf_sizes end]"
+      }
+      dict set leaf_buffers $name $size
+      lappend next $name
+    }
+  }
+  set pending $next
+}
+set leaf_count [dict create]
+foreach size [dict values $leaf_buffers] {
+  dict incr leaf_count [lindex $leaf_sizes $size]
+}
+puts "cts: [dict size $leaf_buffers] leaf buffers sized: $leaf_count"
+
 # SRAM TAPS
 # Each SRAM is clocked through one buffer at its 25 fF clock pin, fed from the input net of the leaf
 # closest to the pin, so that it sits as deep in the tree as the flops of that leaf. Release 1.0 fed
@@ -103,20 +171,6 @@ foreach sram $srams {
 }
 global_connect
 detailed_placement
-
-# SLEW AT TT
-# The worst slew on a net's pins at the typical corner, or nothing if the report gives none.
-proc tt_slew {net report} {
-  report_check_types -max_slew -scenes tt -net $net -verbose > $report
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  file delete $report
-  if {![regexp -line {^slew\s+([0-9.]+)} $text -> slew]} {
-    return {}
-  }
-  return $slew
-}
 
 # TAP NET DRIVERS
 # The driver of each net that feeds a tap takes the smallest buffer size that keeps the net under
@@ -204,6 +258,153 @@ foreach inst [$block getInsts] {
 }
 close $gate_log
 detailed_placement
+
+# SCAN ORDER BY LEAF
+# Placement stitched the chains by location alone, so a chain crossed from one leaf of the tree to
+# another about 4,000 times, and hold repair put buffers on some 1,450 of those hops. A hop inside one
+# leaf never needed one. Each chain now takes the flops of a leaf in a row, goes on to the nearest leaf
+# it has not visited, and keeps its last flop, which is never a synchronizer's first stage.
+proc scan_next {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc leaf_of {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+proc crossings {chain} {
+  set count 0
+  foreach previous [lrange $chain 0 end-1] inst [lrange $chain 1 end] {
+    if {[leaf_of $previous] ne [leaf_of $inst]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc scan_length {chain} {
+  set length 0
+  foreach previous [lrange $chain 0 end-1] inst [lrange $chain 1 end] {
+    lassign [$previous getLocation] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# Nearest neighbour first, from the given point.
+proc walk_from {x y members} {
+  set order {}
+  while {[llength $members] > 0} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach inst $members {
+      lassign [$inst getLocation] mx my
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $members $best]
+    lappend order $inst
+    set members [lreplace $members $best $best]
+    lassign [$inst getLocation] x y
+  }
+  return $order
+}
+
+set scan_heads {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr scan_flops
+  set driver NULL
+  foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match SDFH* [[$driver getMaster] getName]]} {
+    lappend scan_heads $inst
+  }
+}
+set before 0
+set after 0
+set length_before 0
+set length_after 0
+set stitched 0
+foreach head $scan_heads {
+  set chain [list $head]
+  while {[set next [scan_next [lindex $chain end]]] ne {}} {
+    lappend chain $next
+  }
+  incr stitched [llength $chain]
+  set last [lindex $chain end]
+  set groups [dict create]
+  foreach inst [lrange $chain 0 end-1] {
+    dict lappend groups [leaf_of $inst] $inst
+  }
+  set tail [leaf_of $last]
+  set tail_members {}
+  if {[dict exists $groups $tail]} {
+    set tail_members [dict get $groups $tail]
+    dict unset groups $tail
+  }
+  lassign [$head getLocation] x y
+  set order {}
+  while {[dict size $groups] > 0} {
+    set nearest {}
+    set best_distance Inf
+    dict for {leaf members} $groups {
+      foreach inst $members {
+        lassign [$inst getLocation] mx my
+        set distance [expr {abs($mx - $x) + abs($my - $y)}]
+        if {$distance < $best_distance} {
+          set nearest $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    set walked [walk_from $x $y [dict get $groups $nearest]]
+    dict unset groups $nearest
+    lappend order {*}$walked
+    lassign [[lindex $walked end] getLocation] x y
+  }
+  lappend order {*}[walk_from $x $y $tail_members]
+  lappend order $last
+  incr before [crossings $chain]
+  incr after [crossings $order]
+  incr length_before [scan_length $chain]
+  incr length_after [scan_length $order]
+  set previous [[$head findITerm SI] getNet]
+  foreach inst $order {
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+}
+if {$stitched != $scan_flops} {
+  error "the scan chains hold $stitched of $scan_flops scan flops"
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "cts: %d scan chains reordered by leaf, %d leaf crossings before and %d after, %.0f um between\
+  neighbours before and %.0f after" [llength $scan_heads] $before $after [expr {double($length_before) / $dbu}]\
+  [expr {double($length_after) / $dbu}]]
 
 # TREE REPORT
 estimate_parasitics -placement
