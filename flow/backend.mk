@@ -116,3 +116,35 @@ handoff: final
 	  else echo "handoff: $$file is missing or empty"; status=1; fi; \
 	done; \
 	exit $$status
+
+# VT RECOVERY
+# Logic cells with slack to spare move to a slower flavour of the same footprint on the routed
+# database. The stage writes a folder of its own that the GDS and view stages take like $(FLOW_DIR).
+# It is not yet in the chain, so it reads whatever routed database $(FLOW_DIR) holds.
+swap_lib_files = $(call kit_logic,LVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+  $(call kit_logic,SLVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_$(1)_nldm_220123.lib \
+  $(call kit_logic,RVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(LIB_DIR)/fakeram_256x64.lib
+SWAP_DIR := $(FLOW_DIR)/vt
+SWAP_GUARD := 10
+SWAP_SS = SDC_FILE=$(FLOW_SDC) SWAP_LIB_FILES="$(call swap_lib_files,SS)" $(PNR) flow/vt_swap.tcl
+SWAP_HOLD = SWAP_STEP=hold SWAP_LIB_FILES="$(call swap_lib_files,FF)" $(PNR) flow/vt_swap.tcl
+
+.PHONY: vt_swap
+
+vt_swap:
+	@mkdir -p $(SWAP_DIR)/logs $(SWAP_DIR)/reports
+	rm -f $(SWAP_DIR)/reports/vt_swap_*
+	SWAP_INPUT_DB=$(FLOW_DIR)/6_final.odb SWAP_OUTPUT_DB=$(SWAP_DIR)/6_final.odb SWAP_OUTPUT_DEF=$(SWAP_DIR)/6_final.def \
+	REPORTS_DIR=$(SWAP_DIR)/reports SWAP_GUARD=$(SWAP_GUARD) THREADS=$(ROUTE_THREADS) \
+	$(STAMP) $(SWAP_DIR)/6_vt.sha256 \
+	  --inputs $(FLOW_DIR)/6_final.odb flow/vt_swap.tcl $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) \
+	    $(call swap_lib_files,SS) $(call swap_lib_files,FF) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --values "SWAP_GUARD=$(SWAP_GUARD)" \
+	  --outputs $(SWAP_DIR)/6_final.odb $(SWAP_DIR)/6_final.def $(SWAP_DIR)/reports/vt_swap.rpt \
+	  --log $(SWAP_DIR)/logs/6_vt.log \
+	  -- bash -o pipefail -c 'SWAP_WHEN=before SWAP_MODE=func SDC_FILE=$(FUNC_SDC) $(SWAP_HOLD) \
+	    && SWAP_WHEN=before SWAP_MODE=shift SDC_FILE=$(SHIFT_SDC) $(SWAP_HOLD) \
+	    && SWAP_STEP=swap $(SWAP_SS) && SWAP_STEP=apply $(SWAP_SS) \
+	    && SWAP_WHEN=after SWAP_MODE=func SDC_FILE=$(FUNC_SDC) $(SWAP_HOLD) \
+	    && SWAP_WHEN=after SWAP_MODE=shift SDC_FILE=$(SHIFT_SDC) $(SWAP_HOLD) \
+	    && SWAP_STEP=report $(PNR) flow/vt_swap.tcl'
