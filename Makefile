@@ -112,8 +112,8 @@ early: place
 # The equivalence of a netlist with the RTL, as stage $(2) of the flow folder.
 define equiv_stage
 RTL_FILES="$(RTL_FILES)" NETLIST=$(1) STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_DIR=$(FLOW_DIR)/$(2) \
-$(STAMP) $(FLOW_DIR)/$(2).sha256 \
-  --inputs $(RTL_FILES) $(1) $(SYNTH_DIR)/stages tools/equiv.py tools/findings.py $(LIB_FILES) \
+LIB_FILES="$(FINAL_LIB_FILES)" $(STAMP) $(FLOW_DIR)/$(2).sha256 \
+  --inputs $(RTL_FILES) $(1) $(SYNTH_DIR)/stages tools/equiv.py tools/findings.py $(FINAL_LIB_FILES) \
   --log $(LOGS)/$(2).log \
   -- $(EQUIV)
 endef

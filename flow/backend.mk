@@ -2,6 +2,9 @@
 # The typical and fast views of the cells sit beside the slow ones. The SRAM has one view for all.
 TT_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
 FF_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
+FINAL_LIB_FILES := $(filter-out %/fakeram_256x64.lib,$(LIB_FILES)) $(call kit_logic,RVT,SS) $(LIB_DIR)/fakeram_256x64.lib
+FINAL_TT_LIB_FILES := $(subst _SS_,_TT_,$(FINAL_LIB_FILES))
+FINAL_FF_LIB_FILES := $(subst _SS_,_FF_,$(FINAL_LIB_FILES))
 ROUTE_THREADS := 8
 export TT_LIB_FILES FF_LIB_FILES
 
@@ -10,8 +13,9 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 BACKEND_INPUTS := $(FLOW_SDC) $(FUNC_SDC) $(LIB_FILES) $(TT_LIB_FILES) $(FF_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
+FINAL_INPUTS := $(FLOW_SDC) $(FUNC_SDC) $(FINAL_LIB_FILES) $(FINAL_TT_LIB_FILES) $(FINAL_FF_LIB_FILES)
 
-.PHONY: clone cts route gds views final
+.PHONY: clone cts route vt gds views final
 
 # CLONING
 clone: place
@@ -35,12 +39,40 @@ cts: clone
 route: cts
 	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) THREADS=$(ROUTE_THREADS) \
 	FLOORPLAN_VARS=$(FLOORPLAN_VARS) \
-	$(STAMP) $(FLOW_DIR)/6_final.sha256 \
+	$(STAMP) $(FLOW_DIR)/5_route.sha256 \
 	  --inputs $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/loads.tcl $(FLOORPLAN_VARS) $(BACKEND_INPUTS) \
 	    $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
-	  --outputs $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def \
+	  --outputs $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_route.odb $(FLOW_DIR)/5_3_route.def \
 	  --log $(LOGS)/5_route.log -- $(PNR) flow/route.tcl
+
+# VT RECOVERY
+# Logic cells with slack to spare move to the slower flavour of the same footprint on the routed
+# database, which needs no new routing. Flops and the clock network keep theirs, so the tree's loads
+# and insertion delay stay as routed. Every stage from here on reads the RVT views too.
+swap_lib_files = $(call kit_logic,LVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+  $(call kit_logic,SLVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_$(1)_nldm_220123.lib \
+  $(call kit_logic,RVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(LIB_DIR)/fakeram_256x64.lib
+SWAP_GUARD := 10
+SWAP_SS = SDC_FILE=$(FLOW_SDC) SWAP_LIB_FILES="$(call swap_lib_files,SS)" $(PNR) flow/vt_swap.tcl
+SWAP_HOLD = SWAP_STEP=hold SWAP_LIB_FILES="$(call swap_lib_files,FF)" $(PNR) flow/vt_swap.tcl
+
+vt: route
+	rm -f $(REPORTS)/vt_swap_*
+	SWAP_INPUT_DB=$(FLOW_DIR)/5_3_route.odb SWAP_OUTPUT_DB=$(FLOW_DIR)/6_final.odb \
+	SWAP_OUTPUT_DEF=$(FLOW_DIR)/6_final.def REPORTS_DIR=$(REPORTS) SWAP_GUARD=$(SWAP_GUARD) THREADS=$(ROUTE_THREADS) \
+	$(STAMP) $(FLOW_DIR)/6_final.sha256 \
+	  --inputs $(FLOW_DIR)/5_3_route.odb flow/vt_swap.tcl $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) \
+	    $(call swap_lib_files,SS) $(call swap_lib_files,FF) $(PLATFORM_DIR)/rcx_patterns.rules \
+	  --values "SWAP_GUARD=$(SWAP_GUARD)" \
+	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(REPORTS)/vt_swap.rpt \
+	  --log $(LOGS)/6_vt.log \
+	  -- bash -o pipefail -c 'SWAP_WHEN=before SWAP_MODE=func SDC_FILE=$(FUNC_SDC) $(SWAP_HOLD) \
+	    && SWAP_WHEN=before SWAP_MODE=shift SDC_FILE=$(SHIFT_SDC) $(SWAP_HOLD) \
+	    && SWAP_STEP=swap $(SWAP_SS) && SWAP_STEP=apply $(SWAP_SS) \
+	    && SWAP_WHEN=after SWAP_MODE=func SDC_FILE=$(FUNC_SDC) $(SWAP_HOLD) \
+	    && SWAP_WHEN=after SWAP_MODE=shift SDC_FILE=$(SHIFT_SDC) $(SWAP_HOLD) \
+	    && SWAP_STEP=report $(PNR) flow/vt_swap.tcl'
 
 # GDS
 # The stage and the views below take the folder of a routed database.
@@ -53,7 +85,7 @@ $(STAMP) $(1)/6_final_gds.sha256 \
     --output $(1)/6_final.gds
 endef
 
-gds: route
+gds: vt
 	$(call gds_stage,$(FLOW_DIR))
 
 # HAND-OFF VIEWS
@@ -65,19 +97,19 @@ view_files = $(addprefix $(1)/views/$(TOP),.lef .v _func.sdc _shift.sdc _ss.lib 
 define views_stage
 RESULTS_DIR=$(1) VIEWS_DIR=$(1)/views THREADS=$(ROUTE_THREADS) \
 $(STAMP) $(1)/7_views.sha256 \
-  --inputs $(1)/6_final.odb $(FLOORPLAN_VARS) flow/views.tcl flow/lef_outline.py $(SHIFT_SDC) $(BACKEND_INPUTS) \
+  --inputs $(1)/6_final.odb $(FLOORPLAN_VARS) flow/views.tcl flow/lef_outline.py $(SHIFT_SDC) $(FINAL_INPUTS) \
     $(PLATFORM_DIR)/rcx_patterns.rules \
   --outputs $(call view_files,$(1)) --log $(1)/logs/7_views.log \
-  -- bash -o pipefail -c 'VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW_MODE=func VIEW=block $(PNR) flow/views.tcl \
+  -- bash -o pipefail -c 'VIEW_LIB_FILES="$(FINAL_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW_MODE=func VIEW=block $(PNR) flow/views.tcl \
     && python3 flow/lef_outline.py --abstract $(1)/views/$(TOP)_box.lef --vars $(FLOORPLAN_VARS) \
       --output $(1)/views/$(TOP).lef \
-    && VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(SHIFT_SDC) VIEW_MODE=shift VIEW=constraints $(PNR) flow/views.tcl \
-    && VIEW_LIB_FILES="$(LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ss $(PNR) flow/views.tcl \
-    && VIEW_LIB_FILES="$(TT_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=tt $(PNR) flow/views.tcl \
-    && VIEW_LIB_FILES="$(FF_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ff $(PNR) flow/views.tcl'
+    && VIEW_LIB_FILES="$(FINAL_LIB_FILES)" VIEW_SDC=$(SHIFT_SDC) VIEW_MODE=shift VIEW=constraints $(PNR) flow/views.tcl \
+    && VIEW_LIB_FILES="$(FINAL_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ss $(PNR) flow/views.tcl \
+    && VIEW_LIB_FILES="$(FINAL_TT_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=tt $(PNR) flow/views.tcl \
+    && VIEW_LIB_FILES="$(FINAL_FF_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ff $(PNR) flow/views.tcl'
 endef
 
-views: route
+views: vt
 	$(call views_stage,$(FLOW_DIR))
 
 final: gds views
@@ -100,9 +132,9 @@ handoff: final
 	status=0; \
 	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds || status=1; \
 	cp $(call view_files,$(HANDOFF_SOURCE)) $(HANDOFF_DIR)/ || status=1; \
-	LAYOUT_DB=$(FLOW_DIR)/2_floorplan.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_start.txt SDC_FILE= \
+	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(FLOW_DIR)/2_floorplan.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_start.txt SDC_FILE= \
 	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(HANDOFF_SOURCE)/logs/handoff_start.log 2>&1 || status=1; \
-	LAYOUT_DB=$(HANDOFF_SOURCE)/6_final.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_final.txt SDC_FILE=$(FUNC_SDC) \
+	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(HANDOFF_SOURCE)/6_final.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_final.txt SDC_FILE=$(FUNC_SDC) \
 	  SPEF_FILE=$(HANDOFF_SPEF) timeout 1800 $(PNR) scripts/report_layout.tcl > $(HANDOFF_SOURCE)/logs/handoff_final.log 2>&1 || status=1; \
 	python3 scripts/layout_figures.py --start $(HANDOFF_SOURCE)/reports/handoff_start.txt --final $(HANDOFF_SOURCE)/reports/handoff_final.txt \
 	  --parasitics $(HANDOFF_SPEF) --fanout-report $(HANDOFF_DIR)/$(TOP)_fanout.rpt \
@@ -117,34 +149,3 @@ handoff: final
 	done; \
 	exit $$status
 
-# VT RECOVERY
-# Logic cells with slack to spare move to a slower flavour of the same footprint on the routed
-# database. The stage writes a folder of its own that the GDS and view stages take like $(FLOW_DIR).
-# It is not yet in the chain, so it reads whatever routed database $(FLOW_DIR) holds.
-swap_lib_files = $(call kit_logic,LVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
-  $(call kit_logic,SLVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_$(1)_nldm_220123.lib \
-  $(call kit_logic,RVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(LIB_DIR)/fakeram_256x64.lib
-SWAP_DIR := $(FLOW_DIR)/vt
-SWAP_GUARD := 10
-SWAP_SS = SDC_FILE=$(FLOW_SDC) SWAP_LIB_FILES="$(call swap_lib_files,SS)" $(PNR) flow/vt_swap.tcl
-SWAP_HOLD = SWAP_STEP=hold SWAP_LIB_FILES="$(call swap_lib_files,FF)" $(PNR) flow/vt_swap.tcl
-
-.PHONY: vt_swap
-
-vt_swap:
-	@mkdir -p $(SWAP_DIR)/logs $(SWAP_DIR)/reports
-	rm -f $(SWAP_DIR)/reports/vt_swap_*
-	SWAP_INPUT_DB=$(FLOW_DIR)/6_final.odb SWAP_OUTPUT_DB=$(SWAP_DIR)/6_final.odb SWAP_OUTPUT_DEF=$(SWAP_DIR)/6_final.def \
-	REPORTS_DIR=$(SWAP_DIR)/reports SWAP_GUARD=$(SWAP_GUARD) THREADS=$(ROUTE_THREADS) \
-	$(STAMP) $(SWAP_DIR)/6_vt.sha256 \
-	  --inputs $(FLOW_DIR)/6_final.odb flow/vt_swap.tcl $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) \
-	    $(call swap_lib_files,SS) $(call swap_lib_files,FF) $(PLATFORM_DIR)/rcx_patterns.rules \
-	  --values "SWAP_GUARD=$(SWAP_GUARD)" \
-	  --outputs $(SWAP_DIR)/6_final.odb $(SWAP_DIR)/6_final.def $(SWAP_DIR)/reports/vt_swap.rpt \
-	  --log $(SWAP_DIR)/logs/6_vt.log \
-	  -- bash -o pipefail -c 'SWAP_WHEN=before SWAP_MODE=func SDC_FILE=$(FUNC_SDC) $(SWAP_HOLD) \
-	    && SWAP_WHEN=before SWAP_MODE=shift SDC_FILE=$(SHIFT_SDC) $(SWAP_HOLD) \
-	    && SWAP_STEP=swap $(SWAP_SS) && SWAP_STEP=apply $(SWAP_SS) \
-	    && SWAP_WHEN=after SWAP_MODE=func SDC_FILE=$(FUNC_SDC) $(SWAP_HOLD) \
-	    && SWAP_WHEN=after SWAP_MODE=shift SDC_FILE=$(SHIFT_SDC) $(SWAP_HOLD) \
-	    && SWAP_STEP=report $(PNR) flow/vt_swap.tcl'

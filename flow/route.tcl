@@ -171,19 +171,19 @@ if {[llength $gaps] > 0} {
 
 # ROUTED DATABASE
 # Written before any extraction, which drops the router's patches.
-write_db $results_dir/6_final.odb
-write_def $results_dir/6_final.def
+write_db $results_dir/5_3_route.odb
+write_def $results_dir/5_3_route.def
 
 # FINAL CHECKS
-detailed_route -check_only -output_drc $reports_dir/6_final_drc.rpt
-set violations [router_violations $reports_dir/6_final_drc.rpt]
+detailed_route -check_only -output_drc $reports_dir/5_3_route_drc.rpt
+set violations [router_violations $reports_dir/5_3_route_drc.rpt]
 if {$violations > 0} {
-  error "the filled layout has $violations router violations, see $reports_dir/6_final_drc.rpt"
+  error "the filled layout has $violations router violations, see $reports_dir/5_3_route_drc.rpt"
 }
-check_antennas -report_file $reports_dir/6_final_antenna.rpt
+check_antennas -report_file $reports_dir/5_3_route_antenna.rpt
 check_refine_loads
 report_design_area
-report_cell_usage -verbose > $reports_dir/6_final_cells.rpt
+report_cell_usage -verbose > $reports_dir/5_3_route_cells.rpt
 
 # ROUTED TIMING
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
@@ -194,8 +194,8 @@ foreach corner {ss tt ff} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-report_clock_skew -digits 1 > $reports_dir/6_final_skew.rpt
+report_clock_skew -digits 1 > $reports_dir/5_3_route_skew.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
-  > $reports_dir/6_final_setup.rpt
+  > $reports_dir/5_3_route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
-  > $reports_dir/6_final_hold.rpt
+  > $reports_dir/5_3_route_hold.rpt

@@ -11,13 +11,13 @@ own_checks: scan_shift reset_x layout_figures queue_probe scan_enable
 # SCAN SHIFT
 scan_shift:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --simulator "$(SIM)" --build $(CHECKS_DIR)/scan \
+	LIB_FILES="$(FINAL_LIB_FILES)" python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --simulator "$(SIM)" --build $(CHECKS_DIR)/scan \
 	  2>&1 | tee $(CHECKS_DIR)/scan_shift.log
 
 # RESET
 reset_x:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/reset_x.py --rtl $(RTL_FILES) --netlist $(CHECK_NETLIST) --simulator "$(SIM)" \
+	LIB_FILES="$(FINAL_LIB_FILES)" python3 scripts/reset_x.py --rtl $(RTL_FILES) --netlist $(CHECK_NETLIST) --simulator "$(SIM)" \
 	  --build $(CHECKS_DIR)/reset 2>&1 | tee $(CHECKS_DIR)/reset_x.log
 
 # LAYOUT FIGURES
@@ -25,9 +25,9 @@ reset_x:
 layout_figures:
 	@mkdir -p $(CHECKS_DIR)/layout
 	rm -f $(CHECKS_DIR)/layout/start.txt $(CHECKS_DIR)/layout/final.txt
-	LAYOUT_DB=$(CHECK_START_DB) LAYOUT_DUMP=$(CHECKS_DIR)/layout/start.txt SDC_FILE= \
+	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(CHECK_START_DB) LAYOUT_DUMP=$(CHECKS_DIR)/layout/start.txt SDC_FILE= \
 	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(CHECKS_DIR)/layout/start.log 2>&1
-	LAYOUT_DB=$(CHECK_DB) LAYOUT_DUMP=$(CHECKS_DIR)/layout/final.txt SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(CHECK_SPEF) \
+	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(CHECK_DB) LAYOUT_DUMP=$(CHECKS_DIR)/layout/final.txt SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(CHECK_SPEF) \
 	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(CHECKS_DIR)/layout/final.log 2>&1
 	python3 scripts/layout_figures.py --start $(CHECKS_DIR)/layout/start.txt --final $(CHECKS_DIR)/layout/final.txt \
 	  2>&1 | tee $(CHECKS_DIR)/layout_figures.log
@@ -45,10 +45,10 @@ queue_probe:
 # SE pins and the largest slew in its tree, at SS and at FF.
 scan_enable:
 	@mkdir -p $(CHECKS_DIR)/scan_enable
-	CORNER=SS REPORT_LIB_FILES="$(LIB_FILES)" LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef \
+	CORNER=SS REPORT_LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ss.spef \
 	  SDC_FILE=$(SHIFT_SDC) REPORT_FILE=$(CHECKS_DIR)/scan_enable/ss.rpt \
 	  timeout 1800 $(PNR) scripts/report_scan_enable.tcl > $(CHECKS_DIR)/scan_enable/ss.log 2>&1
-	CORNER=FF REPORT_LIB_FILES="$(FF_LIB_FILES)" LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ff.spef \
+	CORNER=FF REPORT_LIB_FILES="$(FINAL_FF_LIB_FILES)" LAYOUT_DB=$(CHECK_DB) SPEF_FILE=$(VIEWS_DIR)/$(TOP)_ff.spef \
 	  SDC_FILE=$(SHIFT_SDC) REPORT_FILE=$(CHECKS_DIR)/scan_enable/ff.rpt \
 	  timeout 1800 $(PNR) scripts/report_scan_enable.tcl > $(CHECKS_DIR)/scan_enable/ff.log 2>&1
 	cat $(CHECKS_DIR)/scan_enable/ss.rpt $(CHECKS_DIR)/scan_enable/ff.rpt
