@@ -4,7 +4,7 @@ CHECK_START_DB ?= $(FLOW_DIR)/2_floorplan.odb
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 CHECK_SPEF ?=
 
-.PHONY: own_checks scan_shift reset_x layout_figures queue_probe scan_enable power_breakdown
+.PHONY: own_checks scan_shift reset_x layout_figures queue_probe scan_enable power_breakdown enable_registers
 
 own_checks: scan_shift reset_x layout_figures queue_probe scan_enable
 
@@ -62,3 +62,13 @@ power_breakdown:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/power_breakdown.py --report-dir $(SIGNOFF_REPORT_DIR) --netlist $(CHECK_NETLIST) \
 	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --output $(CHECKS_DIR)/power_breakdown.rst
+
+# REGISTERS WITH A LOAD ENABLE
+# Registers that reload through a multiplexer on an ungated clock, their load rate on the workload run
+# and the saving at TT of a clock gate for each. The rates come from a simulation of the RTL netlist of
+# its own, and the power figures from the instance table and activity of a sign-off run.
+enable_registers:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/enable_registers.py --simulator "$(SIM)" --build $(CHECKS_DIR)/enable_registers \
+	  --instances $(SIGNOFF_REPORT_DIR)/power/instances.tsv --activity $(SIGNOFF_REPORT_DIR)/activity/activity.tcl \
+	  --output $(CHECKS_DIR)/enable_registers.rst 2>&1 | tee $(CHECKS_DIR)/enable_registers.log
