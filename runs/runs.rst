@@ -30,6 +30,7 @@ R18     main after 1.1, clean checkout      35c8270    sign-off     +36.1      0
 R19     R18 with the ECO's equivalence      8c4e9b1    sign-off     +36.1      0        +9.0     0         0      9,440
 R20     new base with spares, record        6110893    sign-off     +37.9      0        +8.4     0         0      9,562
 R21     release 1.2, clean checkout         be8d762    sign-off     +37.9      0        +8.4     0         0      9,562
+R22     power split of 1.2, estimates       8d704ef    R21 report   --         --       --       --        --     9,562
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -52,6 +53,7 @@ Records
 * R19: "Release run of main with the ECO's equivalence check in the sign-off target"
 * R20: "New base from the RTL of release 1.1, with spare cells, sign-off from a clean checkout"
 * R21: "Release 1.2, release run from a clean checkout"
+* R22: "Power split of release 1.2 and the estimates for release 1.3"
 
 ``runs/signoff.csv`` holds the main figures of R20 as the sign-off command's ``--record`` wrote them
 (rows ``cpr_slice``), and its ``record`` check holds later runs to them. The rows ``cpr_slice_eco``
