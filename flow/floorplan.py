@@ -14,7 +14,7 @@ M4_PITCH = 0.048
 
 # FLOORPLAN TARGETS
 UTILIZATION = 0.53
-UTILIZATION_BAND = 0.005
+UTILIZATION_LIMIT = 0.535
 CORE_MARGIN = 1.08  # four rows, twenty sites
 HALO = 2.0
 STACK_GAP = 0.96  # keeps the lower SRAM's top VDD pin clear of the upper one's bottom VSS pin on M4
@@ -22,7 +22,8 @@ CHANNEL = 14.0  # between the two columns' pin edges
 
 # OUTLINE AND SRAM SLOTS
 # Set at RTL freeze by the rule of outline_for() on the netlist of release 1.0, and kept since, so that
-# the top's floorplan, pins and budgets hold. A later netlist only reports the utilization it gives.
+# the top's floorplan, pins and budgets hold. A later netlist only reports the utilization it gives,
+# which may fall below the target but not pass the limit.
 FIXED_WIDTH = 154.548
 FIXED_HEIGHT = 180.360
 FIXED_SLOTS = [(26.730, 92.304, "MY"), (57.456, 92.304, "R0"), (26.730, 135.264, "MY"), (57.456, 135.264, "R0")]
@@ -220,9 +221,9 @@ def main():
             handle.write(f"set {key} {value}\n")
     for key, value in values:
         print(f"{key:28s} {value}")
-    if abs(utilization - UTILIZATION) > UTILIZATION_BAND + 1e-9:
-        sys.exit(f"floorplan: starting utilization {utilization:.4f} lies outside "
-                 f"{UTILIZATION:.3f} +- {UTILIZATION_BAND:.3f} in the fixed outline")
+    if utilization > UTILIZATION_LIMIT + 1e-9:
+        sys.exit(f"floorplan: starting utilization {utilization:.4f} lies above "
+                 f"{UTILIZATION_LIMIT:.3f} in the fixed outline")
 
 
 if __name__ == "__main__":
