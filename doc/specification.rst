@@ -542,8 +542,12 @@ The design has full scan, with eight chains on ``clk`` and one on
 ``ring_clk``, so that no chain crosses a domain. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``, and chain 8 is the ring's. Flops are swapped
 for scan flops after the floorplan and stitched by location after a first
-global placement, the spare flops with them. No chain ends on a
-synchronizer's first stage. Clock gates
+global placement, the spare flops with them. Once the clock tree is built,
+each chain is ordered again within itself: it takes the flops of one leaf of
+the tree in a row and then moves to the nearest leaf it has not visited. A hop
+between leaves can need hold buffers, because nothing but the wire lies on a
+scan path, and a hop inside a leaf never did. No chain ends on a
+synchronizer's first stage, and the reordering keeps each chain's last flop. Clock gates
 are the kit's ICG behind ``cpr_clock_gate``, with their test enable on
 ``scan_en``. They gate the shadow registers, the pilot queue entries, the
 correlator and the refine pipeline when no valid word is in it.
@@ -601,8 +605,10 @@ of a block without a second pilot, and once when the rule stopped counting a
 hold-buffer allowance that is not in the netlist when placement starts. Since
 release 1.0 the outline and the SRAM slots are fixed inputs of the floorplan,
 so that the top's floorplan, pins and budgets hold. A later netlist keeps them
-and only reports the starting utilization it gives, which must stay within
-53 +- 0.5% for the function's cells. A few square microns more would otherwise
+and only reports the starting utilization it gives. The utilization was set at
+53% at RTL freeze, and a later netlist in the same outline reports its own
+figure, which may be at most 53.5% for the function's cells. Area that a later
+release recovers is margin for later fixes, and nothing is added to fill it. A few square microns more would otherwise
 move the die, the SRAM slots and the clock and reset pins. The floorplan step
 still prints what the rule would give.
 
@@ -663,9 +669,13 @@ Clocking
 ~~~~~~~~
 
 * ``clk`` enters on the south edge near the middle. Its tree is built with a
-  skew bound of 40 ps and buffers of one size, and its wires are estimated on
-  M5. The SRAM clock pins are taken off before the tree is built. Each SRAM
-  is then clocked through one buffer at its 25 fF clock pin, fed from the
+  skew bound of 40 ps and buffers of one size (BUFx12f), and its wires are
+  estimated on M5. The leaf buffers, which drive flops alone, are then set to
+  BUFx6f, or to the next size up where a leaf net would pass 40 ps at TT.
+  That halves their internal power, and the smaller input pin lightens the
+  level above, so the insertion delay stays within a few picoseconds. The
+  SRAM clock pins are taken off before the tree is built. Each SRAM is then
+  clocked through one buffer at its 25 fF clock pin, fed from the
   input net of the leaf nearest to that pin, so that it sits as deep in the
   tree as that leaf's flops. The driver of each such net is sized up, as far
   as BUFx24, until the net stays under 50 ps at TT. Release 1.0 fed two
@@ -677,3 +687,18 @@ Clocking
   own branch of the tree. Each gate is sized for the load that the tree hangs
   on it, from ICGx1 to ICGx5, so that its load pins see at most 40 ps of clock
   slew at TT. The clock slew limit is 60 ps at TT on every clock pin.
+* The clock-tree buffers, the clock gates and every flop are LVT.
+
+Cell flavours
+~~~~~~~~~~~~~
+
+Synthesis and every repair up to routing use LVT and SLVT logic, with the flops
+in LVT, and the SLVT share stays at most 25% of the cells. After routing, a
+logic cell whose paths have slack to spare moves to the slower flavour of the
+same footprint (SLVT to LVT to RVT). The kit's flavours of a cell differ only
+in the implant layer, so the routed wires stay. Every path through a moved
+cell, its drivers and its loads keeps at least the worst setup slack at SS
+that the routed database had before, plus 10 ps. Hold at FF in both modes may
+not fall by more than 1 ps or below zero. The flops, the clock network and the
+spare cells keep their flavour, so the tree's loads and insertion delay stay as
+routed.
