@@ -54,14 +54,43 @@ scan_enable:
 	cat $(CHECKS_DIR)/scan_enable/ss.rpt $(CHECKS_DIR)/scan_enable/ff.rpt
 
 # POWER BREAKDOWN
-# Sign-off's power figures and instance table on the workload at TT, cut by category and by unit. It
-# reads the report of a whole sign-off run of the routed database.
+# Sign-off's power figures and instance table on the workload at TT, cut by category, by unit and by
+# cell class, and the leakage of the routed database at SS, TT and FF by Vt flavour. It reads the
+# report of a whole sign-off run of that database.
 SIGNOFF_REPORT_DIR ?= build/signoff/cpr_slice
+POWER_DB ?= $(FLOW_DIR)/6_final.odb
+POWER_DIR := $(CHECKS_DIR)/power
+
+# The flow's lists hold LVT and SLVT logic and LVT flops. Leakage needs every flavour at each corner,
+# so the LVT names give the SLVT and RVT ones, and the SRAM's view stays last. A pattern of make has one
+# wildcard only, so the names are picked with findstring.
+lvt_files = $(foreach file,$(1),$(if $(findstring _LVT_,$(file)),$(file)))
+all_flavours = $(foreach flavour,LVT SLVT RVT,$(subst _LVT_,_$(flavour)_,$(call lvt_files,$(1)))) \
+  $(foreach file,$(1),$(if $(findstring _LVT_,$(file))$(findstring _SLVT_,$(file)),,$(file)))
+POWER_LIB_FILES_SS := $(call all_flavours,$(LIB_FILES))
+POWER_LIB_FILES_TT := $(call all_flavours,$(TT_LIB_FILES))
+POWER_LIB_FILES_FF := $(call all_flavours,$(FF_LIB_FILES))
+
+# One timing session per corner, with the sign-off's own port loads and workload activity. Only TT
+# also gives the flops' internal power with their data held.
+define power_corner
+CORNER=$(1) POWER_LIB_FILES="$(POWER_LIB_FILES_$(1))" POWER_DB=$(POWER_DB) \
+  SPEF_FILE=$(SIGNOFF_REPORT_DIR)/parasitics/$(1).spef PORTS_SDC=$(SIGNOFF_REPORT_DIR)/power/ports.sdc \
+  ACTIVITY_FILE=$(SIGNOFF_REPORT_DIR)/activity/activity.tcl POWER_DUMP=$(POWER_DIR)/$(1).tsv $(2) \
+  timeout 1800 $(PNR) scripts/report_power_corner.tcl > $(POWER_DIR)/$(1).log 2>&1
+endef
 
 power_breakdown:
-	@mkdir -p $(CHECKS_DIR)
+	@mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/*.tsv
+	$(call power_corner,SS) & ss=$$!; \
+	$(call power_corner,FF) & ff=$$!; \
+	$(call power_corner,TT,HELD_DUMP=$(POWER_DIR)/TT_held.tsv); status=$$?; \
+	wait $$ss || status=1; wait $$ff || status=1; \
+	if [ $$status -ne 0 ]; then tail -5 $(POWER_DIR)/*.log; exit 1; fi
 	python3 scripts/power_breakdown.py --report-dir $(SIGNOFF_REPORT_DIR) --netlist $(CHECK_NETLIST) \
-	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --output $(CHECKS_DIR)/power_breakdown.rst
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS) --corners $(POWER_DIR)/SS.tsv $(POWER_DIR)/TT.tsv $(POWER_DIR)/FF.tsv \
+	  --held $(POWER_DIR)/TT_held.tsv --output $(CHECKS_DIR)/power_breakdown.rst
 
 # REGISTERS WITH A LOAD ENABLE
 # Registers that reload through a multiplexer on an ungated clock, their load rate on the workload run

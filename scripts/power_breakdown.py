@@ -25,6 +25,16 @@ SUPPLY_USES = {"POWER", "GROUND"}
 PORT_KEYWORDS = {"input", "output", "inout"}
 NET_KEYWORDS = {"wire", "wand", "wor", "tri", "reg", "supply0", "supply1"}
 
+CORNER_HEADER = TSV_HEADER + ["wire_pf", "pin_pf"]
+HELD_HEADER = ["instance", "cell", "internal_w"]
+FLAVOURS = [("LVT", "_ASAP7_75t_L"), ("SLVT", "_ASAP7_75t_SL"), ("RVT", "_ASAP7_75t_R")]
+FLOP_CELLS = ("SDFH",)
+HOLD_PREFIXES = ("hold",)
+REPAIR_PREFIXES = {"rebuffer": "rebuffering on timing paths", "split": "load splitting on timing paths",
+                   "clone": "gate cloning on timing paths", "wire": "long-wire repair",
+                   "load_slew": "slew and load repair"}
+PORT_BUFFER_PREFIXES = ("input", "output")
+
 CLOCK_ROW = "clock tree"
 SPARE_ROW = "spare cells"
 SRAM_ROW = "SRAMs"
@@ -106,6 +116,31 @@ def read_instances(report_dir):
     return rows
 
 
+# TIMING SESSIONS
+def read_table(path, header):
+    lines = read_text(path).splitlines()
+    if not lines or lines[0].split("\t") != header:
+        fail(f"{path} does not start with the header '{' '.join(header)}'")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(header) or not fields[0] or not fields[1]:
+                raise ValueError
+            values = [float(field) for field in fields[2:]]
+            if not all(math.isfinite(value) for value in values):
+                raise ValueError
+        except ValueError:
+            fail(f"{path}:{number}: cannot read '{line}'")
+        name = plain(fields[0])
+        if name in rows:
+            fail(f"{path}:{number}: {name} is listed twice")
+        rows[name] = (fields[1], values)
+    if not rows:
+        fail(f"{path} lists no instances")
+    return rows
+
+
 # LEF
 def read_lef(paths):
     masters = {}
@@ -118,7 +153,7 @@ def read_lef(paths):
             keyword = fields[0]
             if keyword == "MACRO" and len(fields) > 1:
                 macro_name = fields[1]
-                macro = masters.setdefault(macro_name, {"class": "", "pins": {}})
+                macro = masters.setdefault(macro_name, {"class": "", "pins": {}, "area": 0.0})
                 pin = None
             elif macro is None:
                 continue
@@ -127,6 +162,8 @@ def read_lef(paths):
                 pin = macro["pins"].setdefault(base, {"direction": "INOUT", "use": "SIGNAL"})
             elif keyword == "CLASS" and pin is None and len(fields) > 1:
                 macro["class"] = fields[1]
+            elif keyword == "SIZE" and pin is None and len(fields) > 3:
+                macro["area"] = float(fields[1]) * float(fields[3])
             elif keyword == "DIRECTION" and pin is not None and len(fields) > 1:
                 pin["direction"] = fields[1]
             elif keyword == "USE" and pin is not None and len(fields) > 1:
@@ -378,6 +415,70 @@ def search_units(instances, masters, output_ports, starts):
     return result
 
 
+# CELL CLASSES
+def prefixed(name, prefix):
+    return re.match(rf"{re.escape(prefix)}\d", name) is not None
+
+
+def clock_tree(instances, masters):
+    driver = {}
+    pending = []
+    for name, (cell, pins) in instances.items():
+        for pin, nets in pins:
+            entry = masters[cell]["pins"].get(pin)
+            if entry is None or entry["use"] in SUPPLY_USES:
+                continue
+            if entry["direction"] in ("OUTPUT", "INOUT"):
+                for net in nets:
+                    driver[net] = name
+            elif entry["use"] == "CLOCK":
+                pending += nets
+
+    # Walk back from every clock pin through buffers, inverters and clock gates.
+    cells = set()
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or net not in driver:
+            continue
+        seen.add(net)
+        name = driver[net]
+        cell, pins = instances[name]
+        if not cell.startswith(("BUF", "INV", "ICG")):
+            continue
+        cells.add(name)
+        for pin, nets in pins:
+            entry = masters[cell]["pins"][pin]
+            if entry["direction"] == "INPUT" and (entry["use"] == "CLOCK" or not cell.startswith("ICG")):
+                pending += nets
+    return cells
+
+
+def cell_class(name, cell, master, clock_cells, flop_outputs, pins, unit_row):
+    if not signal_pins(master):
+        return PHYSICAL_ROW
+    if name.startswith(SPARE_PREFIX):
+        return SPARE_ROW
+    if cell.startswith("ICG"):
+        return "clock gates"
+    if name in clock_cells or name.startswith(CLOCK_PREFIXES):
+        return "clock-tree buffers and inverters"
+    if cell.startswith(FLOP_CELLS):
+        return "flip-flops"
+    if cell.startswith("INV") and any(net in flop_outputs for pin, nets in pins if pin == "A" for net in nets):
+        return "inverters behind flops"
+    if any(prefixed(name, prefix) for prefix in HOLD_PREFIXES):
+        return "hold buffers (hold*)"
+    for prefix in REPAIR_PREFIXES:
+        if prefixed(name, prefix):
+            return f"timing repair ({prefix}*)"
+    if any(prefixed(name, prefix) for prefix in PORT_BUFFER_PREFIXES):
+        return "port buffers (input*, output*)"
+    if unit_row in (CLOCK_ROW, SPARE_ROW, SRAM_ROW, PORT_ROW, UNLOADED_ROW, TOP_ROW, PHYSICAL_ROW):
+        return f"other logic, {unit_row}"
+    return f"combinational, {unit_row}"
+
+
 # TABLES
 def milliwatts(value):
     return "< 0.01" if 0 < value < 0.005 else f"{value:.2f}"
@@ -400,11 +501,133 @@ def simple_table(header, rows, total):
     return [rule, line(header), rule] + [line(row) for row in rows] + [dashes, line(total), rule]
 
 
+def class_tables(args, instances, masters, unit_rows, physical):
+    signoff = read_table(f"{args.report_dir}/power/instances.tsv", TSV_HEADER)
+    corners = {}
+    for path in args.corners:
+        corner = path.rsplit("/", 1)[-1].split(".")[0].upper()
+        corners[corner] = read_table(path, CORNER_HEADER)
+        missing = sorted(set(signoff) - set(corners[corner]))
+        if missing or len(corners[corner]) != len(signoff):
+            fail(f"{path} does not list the same instances as the sign-off table ({len(missing)} missing, "
+                 f"for example {missing[:1]})")
+    if sorted(corners) != ["FF", "SS", "TT"]:
+        fail(f"the corner files are for {', '.join(sorted(corners))}, not SS, TT and FF")
+    held = read_table(args.held, HELD_HEADER)
+
+    flop_outputs = {net for name, (cell, pins) in instances.items() if cell.startswith(FLOP_CELLS)
+                    for pin, nets in pins if pin == "QN" for net in nets}
+    clock_cells = clock_tree(instances, masters)
+    logic = [name for name, (cell, _) in signoff.items() if masters[cell]["class"] != "BLOCK"]
+    srams = sorted(set(signoff) - set(logic))
+
+    # CLASS TABLE
+    count = defaultdict(int)
+    area = defaultdict(float)
+    power = defaultdict(lambda: [0.0, 0.0, 0.0])
+    wire_share = {}
+    classes = {}
+    for name in logic:
+        cell, values = signoff[name]
+        pins = instances[name][1] if name in instances else []
+        row = cell_class(name, cell, masters[cell], clock_cells, flop_outputs, pins, unit_rows[name])
+        classes[name] = row
+        count[row] += 1
+        area[row] += masters[cell]["area"]
+        internal, switching, leakage = (value * 1e3 for value in values[:3])
+        if row in ("clock gates", "clock-tree buffers and inverters"):
+            wire, pin_load = corners["TT"][name][1][4:6]
+            if wire + pin_load <= 0:
+                fail(f"the clock driver {name} has no load capacitance in the TT session")
+            wire_share[name] = wire / (wire + pin_load)
+            power["clock wires"][1] += switching * wire_share[name]
+            switching *= 1 - wire_share[name]
+        for index, value in enumerate((internal, switching, leakage)):
+            power[row][index] += value
+    count["clock wires"] = len(wire_share)
+
+    logic_total = sum(sum(signoff[name][1][:3]) for name in logic) * 1e3
+    class_total = sum(sum(values) for values in power.values())
+    if abs(class_total - logic_total) > TOTAL_TOLERANCE * logic_total:
+        fail(f"the cell classes add up to {class_total:.3f} mW but the logic of the sign-off table to "
+             f"{logic_total:.3f} mW, more than {100 * TOTAL_TOLERANCE:.0f}% apart")
+    session_total = sum(corners["TT"][name][1][3] for name in logic) * 1e3
+    if abs(session_total - logic_total) > TOTAL_TOLERANCE * logic_total:
+        fail(f"the TT session gives the logic {session_total:.3f} mW but the sign-off table "
+             f"{logic_total:.3f} mW, more than {100 * TOTAL_TOLERANCE:.0f}% apart")
+
+    order = sorted(power, key=lambda row: (row.startswith(("combinational", "other")), -sum(power[row]), row))
+    class_rows = [[row, str(count[row]), "" if row == "clock wires" else f"{area[row]:.1f}",
+                   *(f"{value:.3f}" for value in power[row]), f"{sum(power[row]):.3f}"] for row in order]
+    totals = [sum(power[row][index] for row in power) for index in range(3)]
+    lines = ["", f"The logic draws {logic_total:.2f} mW at TT on the workload, {len(srams)} SRAMs apart. By cell class:", ""]
+    lines += simple_table(["Class", "Instances", "Area (um2)", "Internal (mW)", "Switching (mW)", "Leakage (mW)",
+                           "Total (mW)"], class_rows,
+                          ["Logic", str(sum(count[row] for row in count if row != "clock wires")),
+                           f"{sum(area.values()):.1f}", *(f"{value:.3f}" for value in totals), f"{class_total:.3f}"])
+    present = sorted({row for row in power if "(" in row})
+    lines += ["", "Inverters behind flops are the inverters on a flop's QN net. The clock tree is every buffer and "
+                  "inverter that a clock pin reaches backwards, and every clkbuf_, clock_feed_ and clock_tap_ "
+                  "cell. The switching power of each clock driver is split by the wire and pin capacitance of "
+                  "its net at TT, and the clock wires row holds the wire part. The rows with a prefix are, by "
+                  "instance name: hold* from hold repair, rebuffer* from rebuffering, load_slew* from slew and load "
+                  "repair, input* and output* on the ports. Prefixes split*, wire* and clone* are looked for too, "
+                  "and the rows present are " + ", ".join(present) + ". Combinational cells without a unit in their "
+                  "name are charged as in the unit table, and the cloned flops (suffix _clone) count as flops."]
+    if physical:
+        lines += ["", f"The {count[PHYSICAL_ROW]} fill, tap and decap cells draw no power."]
+
+    # FLOP INTERNAL POWER
+    flops = [name for name in logic if classes[name] == "flip-flops"]
+    missing = [name for name in flops if name not in held]
+    if missing:
+        fail(f"{args.held} has no held power for {len(missing)} flops, for example {missing[0]}")
+    workload = sum(corners["TT"][name][1][0] for name in flops) * 1e3
+    clock_part = sum(held[name][1][0] for name in flops) * 1e3
+    lines += [""] + simple_table(["Flop internal power", "Power (mW)", "Share (%)"],
+                                 [["clock pin", f"{clock_part:.3f}", percent(clock_part, workload)],
+                                  ["data", f"{workload - clock_part:.3f}", percent(workload - clock_part, workload)]],
+                                 ["Flops", f"{workload:.3f}", "100.0"])
+    lines += ["", "The clock-pin part is the flops' internal power in the TT session with the density of D, SI, SE "
+                  "and every pin of the QN net set to 0 at the workload's duty, and the data part is the rest."]
+
+    # LEAKAGE BY CORNER
+    flavour_rows = []
+    by_flavour = defaultdict(lambda: defaultdict(float))
+    cells = defaultdict(int)
+    for name in logic:
+        cell = signoff[name][0]
+        if not signal_pins(masters[cell]):
+            continue
+        flavour = next((label for label, suffix in FLAVOURS if cell.endswith(suffix)), None)
+        if flavour is None:
+            fail(f"cell {cell} of {name} has no Vt flavour in its name")
+        cells[flavour] += 1
+        for corner in corners:
+            by_flavour[flavour][corner] += corners[corner][name][1][2] * 1e3
+    header = ["Leakage (mW)", "Cells", "SS", "TT", "FF"]
+    for label, _ in FLAVOURS:
+        flavour_rows.append([label, str(cells[label])] + [f"{by_flavour[label][corner]:.4f}"
+                                                          for corner in ("SS", "TT", "FF")])
+    total = ["Logic", str(sum(cells.values()))] + [f"{sum(by_flavour[label][corner] for label, _ in FLAVOURS):.4f}"
+                                                    for corner in ("SS", "TT", "FF")]
+    lines += [""] + simple_table(header, flavour_rows, total)
+    sram_leakage = [sum(corners[corner][name][1][2] for name in srams) * 1e3 for corner in ("SS", "TT", "FF")]
+    lines += ["", f"The {len(srams)} SRAMs leak {sram_leakage[1]:.4f} mW. Their Liberty view is typical-only, so "
+                  "the same figure stands at every corner. Each corner is one timing session on the routed database "
+                  "with that corner's Liberty for every flavour, and the TT session's logic total "
+                  f"({session_total:.3f} mW) is within {100 * TOTAL_TOLERANCE:.0f}% of the sign-off table's."]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report-dir", required=True, help="sign-off output folder of the block")
     parser.add_argument("--netlist", required=True, help="routed flat Verilog netlist")
     parser.add_argument("--lef", required=True, nargs="+", help="LEF files of every cell and macro")
+    parser.add_argument("--corners", required=True, nargs=3, metavar="TSV",
+                        help="instance power of the routed database at SS, TT and FF, one file per corner")
+    parser.add_argument("--held", required=True, help="flop internal power at TT with the data side held")
     parser.add_argument("--output", help="file for the tables as a reStructuredText fragment")
     args = parser.parse_args()
 
@@ -489,6 +712,8 @@ def main():
                   "logic."]
     if physical:
         lines += ["", f"The {physical} fill, tap and decap cells draw no power."]
+
+    lines += class_tables(args, instances, masters, rows, physical)
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
