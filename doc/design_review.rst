@@ -16,7 +16,10 @@ release record. DR-28 is a conflict between two rules of the specification,
 worked through the RTL, which meets the corrected rule. DR-35 is the first
 change by ECO on the released layout. DR-36 to DR-40 come from the review of
 release 1.2, the base laid out again from the RTL of 1.1 with spare cells, in
-which the flow itself mends the shift-mode hold miss. Bench
+which the flow itself mends the shift-mode hold miss. DR-41 to DR-50 come from
+the plan of release 1.3, which recovers power and area on the layout of 1.2
+with the RTL fixed: one row for each lever's hazard and one for each case
+raised in the review of that plan. Bench
 runs are named by their ``+test=`` value and are described in the verification
 note.
 
@@ -464,3 +467,100 @@ note.
        driver of that net is sized until it stays under 50 ps at TT.
      - R20: the clock-tree stage's slew check and sign-off's clocks and
        slack checks
+   * - DR-41
+     - The inverters behind the flops' QN go only if registers store their
+       complement. Synthesis keeps every register at its RTL polarity under
+       the register policy that keeps them by name, and a netlist with
+       flipped registers must still be proved equal to the RTL register by
+       register.
+     - medium
+     - Tried on the synthesized netlist: 1,102 registers flipped and 2,204
+       inverters removed by a netlist pass. The strict equivalence found no
+       relation between the registers, and every job form that lets a
+       register hold its complement was refused for this block, so the
+       polarity stays as synthesized.
+     - R22: the trial's equivalence lines (tools notes)
+   * - DR-42
+     - Removing the inverter from a copy pipe's hop cuts 4 to 7.5 ps of its
+       hold delay at FF against +8.4 ps of hold, so hold buffers (BUFx2 at
+       the least, 1.67 times an INVx1) may come back, and a saving summed
+       from the inverters alone would overstate the lever.
+     - medium
+     - The lever is judged net of what it adds. On R21's database 6 of the
+       1,261 traced hops would have fallen within the repair's 10 ps margin.
+       The lever stayed out for DR-41 before a run.
+     - R22: the polarity estimate and its hold trace
+   * - DR-43
+     - A Vt swap slows a path. A floor set below the block's worst slack
+       would let a swapped path become the worst one, and would contradict
+       keeping the worst path unswapped.
+     - medium
+     - One floor: the worst setup slack at SS before the swap stage. Every
+       path through a swapped cell, its drivers and its loads keeps the floor
+       plus 10 ps, and the stage fails otherwise. With the step that undoes a
+       swap taken out, the stage swapped 40,541 cells and stopped with "a
+       path through a swapped cell has 32.12 ps, below the floor".
+     - R23: the swap stage's report of the touched paths' worst slack
+   * - DR-44
+     - A swapped cell's slower output edge slows a neighbour's side input.
+       The first trial of the stage broke the floor (32.12 to 31.13 ps) on a
+       path through no swapped cell, through a full adder's side input.
+     - medium
+     - The stage checks each swapped cell's drivers and loads as well as the
+       cell, and undoes a group of swaps that lowers the block's worst slack
+       or adds slew or capacitance violations.
+     - R23: the swap stage's worst setup before and after, and sign-off's
+       slack and electrical checks
+   * - DR-45
+     - Cells that move to RVT have no view in the stages and checks that ran
+       on LVT and SLVT alone, so the views, the equivalence, the scan and
+       reset simulations and the layout reports would meet unknown cells.
+     - high
+     - Every stage after the swap, and every check on the final database,
+       reads the RVT views too. The stages up to routing keep to LVT and
+       SLVT, so no repair picks an RVT cell.
+     - R23: views, ``make final_equiv`` and the own checks on the final
+       database
+   * - DR-46
+     - Smaller leaf buffers raise the clock slew at the flops and move the
+       insertion delay that the top is balanced to.
+     - medium
+     - A leaf takes BUFx6f only where its net stays under 40 ps at TT, and
+       steps up a size otherwise. The ``clk`` insertion at SS and FF must
+       stay within 10 ps of release 1.2's (212/180 and 132/110 ps).
+     - R23: the tree stage's slew check, sign-off's clocks check, and the
+       views' clock-tree paths
+   * - DR-47
+     - Chains stitched by location before the tree crossed between leaves
+       about 4,000 times, and every scan input that hold repair buffered sat
+       on such a crossing: 1,893 hold buffers served scan inputs alone.
+     - medium
+     - After the tree, each chain takes one leaf's flops in a row and goes on
+       to the nearest leaf not yet visited, keeping its last flop, which is
+       never a synchronizer's first stage.
+     - R23: hold buffers and the scan shift of every chain on the final
+       netlist, and sign-off's crossings check
+   * - DR-48
+     - A power goal summed from the removed cells' rows would count switching
+       power that only moves to the new driver, and the release run would
+       fail it.
+     - low
+     - The goal on ``power_mw`` in the project's sign-off configuration is
+       set from a measured run, the last full run before the release run.
+     - R25: the release run's power against the goal
+   * - DR-49
+     - Registers that seldom load keep their enable multiplexers, so
+       synthesis can gate nothing, and a gate that synthesis made would
+       bypass the clock-gate wrapper and its test enable.
+     - low
+     - Such registers are only listed, with their bit count, load rate on
+       the workload and the saving a wrapper would give, as input to a later
+       RTL change.
+     - R22: ``make enable_registers`` and its activity figures
+   * - DR-50
+     - A cheaper tree moves the insertion delay that the top is balanced to,
+       and the symbol ports' hold at the top depends on it.
+     - medium
+     - The ``clk`` insertion stays within 10 ps of release 1.2's at SS and FF,
+       and the integration notes give it from the release run's views.
+     - R25: the integration notes' table from the release run's views

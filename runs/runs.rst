@@ -31,6 +31,7 @@ R19     R18 with the ECO's equivalence      8c4e9b1    sign-off     +36.1      0
 R20     new base with spares, record        6110893    sign-off     +37.9      0        +8.4     0         0      9,562
 R21     release 1.2, clean checkout         be8d762    sign-off     +37.9      0        +8.4     0         0      9,562
 R22     power split of 1.2, estimates       8d704ef    R21 report   --         --       --       --        --     9,562
+R23     power levers, clean checkout        d1ffae3    sign-off     +40.1      0        +6.8     0         0      9,387
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -54,6 +55,7 @@ Records
 * R20: "New base from the RTL of release 1.1, with spare cells, sign-off from a clean checkout"
 * R21: "Release 1.2, release run from a clean checkout"
 * R22: "Power split of release 1.2 and the estimates for release 1.3"
+* R23: "First run with the power levers, sign-off from a clean checkout"
 
 ``runs/signoff.csv`` holds the main figures of R20 as the sign-off command's ``--record`` wrote them
 (rows ``cpr_slice``), and its ``record`` check holds later runs to them. The rows ``cpr_slice_eco``
