@@ -57,7 +57,8 @@ Records
 * R22: "Power split of release 1.2 and the estimates for release 1.3"
 * R23: "First run with the power levers, sign-off from a clean checkout"
 
-``runs/signoff.csv`` holds the main figures of R20 as the sign-off command's ``--record`` wrote them
-(rows ``cpr_slice``), and its ``record`` check holds later runs to them. The rows ``cpr_slice_eco``
-are those of R16, for the ECO's configuration of release 1.1, which no longer exists. From R13 on,
+``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
+wrote them, and its ``record`` check holds later runs to them. It holds the rows of the one
+configuration, ``cpr_slice``. The rows of the ECO's configuration of release 1.1 (R16) were taken
+out before R24, since that configuration no longer exists. From R13 on,
 the hold column is the worst of both modes at any corner, since the shift mode times ``scan_en``.

@@ -15,19 +15,3 @@ cpr_slice,setup_slack_ns,0.037856
 cpr_slice,synth_cells,56086
 cpr_slice,timed_endpoints,55923
 cpr_slice,wire_length_um,269490
-cpr_slice_eco,bench_latency_spread_cycles,0
-cpr_slice_eco,bench_refine_latency_cycles,22
-cpr_slice_eco,bench_words_per_cycle,1
-cpr_slice_eco,cell_area_um2,9440.05
-cpr_slice_eco,core_area_um2,27155.5
-cpr_slice_eco,die_area_um2,27874.3
-cpr_slice_eco,excepted_endpoints,33318
-cpr_slice_eco,exceptions,19
-cpr_slice_eco,hold_slack_ns,0.009014
-cpr_slice_eco,max_delays_ns,10.941
-cpr_slice_eco,period_ns,0.941
-cpr_slice_eco,power_mw,27.1726
-cpr_slice_eco,setup_slack_ns,0.036072
-cpr_slice_eco,synth_cells,56086
-cpr_slice_eco,timed_endpoints,55758
-cpr_slice_eco,wire_length_um,276322
