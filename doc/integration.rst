@@ -7,10 +7,12 @@ FF, and comes to the top as a hard block with its own clock trees, supply straps
 These notes give what the top needs to place, connect, time and program it. The function itself is
 in the specification and the port behaviour in the interface note.
 
-Figures that belong to one layout carry a run column. Release 1.2 lays the block out again from
-the RTL of release 1.1, with the outline, pins and constraints of 1.1 kept, so that the top sees only
-new views. Its figures come from R20, the sign-off run that renewed the record. The LEF abstract of
-R20 is byte for byte that of release 1.1, whose pins and outline were those of R11.
+Figures that belong to one layout carry a run column. Release 1.2 laid the block out again from
+the RTL of release 1.1, with the outline, pins and constraints of 1.1 kept. Release 1.3 recovers
+power on that layout with the RTL, testbench, outline, pins and constraints of 1.2 unchanged, so
+the top sees only new views. Its figures come from R24, the sign-off run that renewed the record.
+The LEF abstract of R24 is byte for byte that of releases 1.1 and 1.2, whose pins and outline were
+those of R11.
 
 Outline
 -------
@@ -23,10 +25,10 @@ quarter freely, M8 and M9 included.
 =============================  ==========================  =====
 figure                         value                       run
 =============================  ==========================  =====
-bounding box W x H             154.548 x 180.360 um        R20
-bounding-box area              27,874 um2                  R20
-area of the L                  20,905.7 um2                R20
-quarter left to the neighbour  x above 77.274, y above     R20
+bounding box W x H             154.548 x 180.360 um        R24
+bounding-box area              27,874 um2                  R24
+area of the L                  20,905.7 um2                R24
+quarter left to the neighbour  x above 77.274, y above     R24
                                90.180 um
 =============================  ==========================  =====
 
@@ -77,11 +79,11 @@ keep-out. The ring and scan pins span the south edge from the same margin to W/4
 =================  ===========================================  =====
 pins               place                                        run
 =================  ===========================================  =====
-west, 66           y from 3.708 to 86.460 um                    R20
-east, 106          y from 3.468 to 86.700 um                    R20
-south, 26          x from 3.756 to 37.932 um                    R20
-``clk``            x 76.284 um                                  R20
-``rst_n``          x 78.252 um                                  R20
+west, 66           y from 3.708 to 86.460 um                    R24
+east, 106          y from 3.468 to 86.700 um                    R24
+south, 26          x from 3.756 to 37.932 um                    R24
+``clk``            x 76.284 um                                  R24
+``rst_n``          x 78.252 um                                  R24
 =================  ===========================================  =====
 
 The supply pins are the block's own M8 and M9 straps, described under Power.
@@ -104,17 +106,19 @@ Each clock has its own tree inside the block. The top's tree should reach the ``
 than its own registers by the block's insertion delay, so that the symbol interfaces see the budgets
 below.
 
-============  ======  =======  =======  =====
-clock         corner  max      min      run
-============  ======  =======  =======  =====
-``clk``       SS      212 ps   180 ps   R20
-``clk``       TT      160 ps   135 ps   R20
-``clk``       FF      132 ps   110 ps   R20
-``ring_clk``  SS      91 ps    83 ps    R20
-============  ======  =======  =======  =====
+============  ======  =======  =======  ===================  =====
+clock         corner  max      min      release 1.2 (R20)    run
+============  ======  =======  =======  ===================  =====
+``clk``       SS      214 ps   178 ps   212 / 180 ps         R24
+``clk``       TT      160 ps   134 ps   160 / 135 ps         R24
+``clk``       FF      130 ps   108 ps   132 / 110 ps         R24
+``ring_clk``  SS      88 ps    77 ps    91 / 83 ps           R24
+============  ======  =======  =======  ===================  =====
 
 These are the clock-tree paths of the timing models, from the pin to the registers, for a 20 ps
-transition at the pin. The input capacitance of ``clk`` is 11.5 fF at SS.
+transition at the pin. Release 1.3 sizes the leaf buffers of the tree down, and the ``clk``
+insertion stays within 3 ps of release 1.2's at every corner, so a top balanced to 1.2 needs no
+change. The input capacitance of ``clk`` is 12.0 fF at SS (11.5 fF in release 1.2).
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer
 on its own clock, and every flop resets synchronously (the specification, Clocks, resets and modes).
@@ -175,9 +179,9 @@ The timing models differ from the routed run in four ways.
   own slack does not show.
 * They are made in the functional mode. ``scan_en`` has no arc, and the shift mode is not modelled.
   The top times shift with the netlist, the parasitics and the shift constraints.
-* They are timed on the parasitics of the hand-off set. In R20 these give a worst setup slack of
-  +32.1 ps at SS, where the sign-off measured +37.9 ps, and a worst hold slack of +7.8 ps at FF
-  against +8.4 ps.
+* They are timed on the parasitics of the hand-off set. In R24 these give a worst setup slack of
+  +27.9 ps at SS, where the sign-off measured +40.1 ps, and a worst hold slack of +6.1 ps at FF
+  against +6.8 ps.
 * The SRAM has one typical view, which every corner's model uses.
 
 Programming through the ring
@@ -247,44 +251,48 @@ on ``ring_clk``, so no chain crosses a domain. Chain n runs from ``scan_in[n]`` 
 Flops are stitched by location after a first global placement (flow/scan_stitch.tcl), which
 balances the chains to one flop. The 65 spare flops are stitched with the others. A register that is
 copied later for its load joins its chain right behind the original, so the routed chains differ in
-length.
+length. Once the clock tree is built, each chain is ordered again within itself, one leaf of the tree
+after another (flow/cts.tcl), which keeps its flops and its last flop.
 
 =======  ============  =======  =====
 chain    clock         flops    run
 =======  ============  =======  =====
-0        ``clk``       1,315    R20
-1        ``clk``       1,325    R20
-2        ``clk``       1,338    R20
-3        ``clk``       1,422    R20
-4        ``clk``       1,448    R20
-5        ``clk``       1,320    R20
-6        ``clk``       1,331    R20
-7        ``clk``       1,379    R20
-8        ``ring_clk``  148      R20
+0        ``clk``       1,315    R24
+1        ``clk``       1,325    R24
+2        ``clk``       1,338    R24
+3        ``clk``       1,422    R24
+4        ``clk``       1,448    R24
+5        ``clk``       1,320    R24
+6        ``clk``       1,331    R24
+7        ``clk``       1,379    R24
+8        ``ring_clk``  148      R24
 =======  ============  =======  =====
 
 In shift mode both clocks run at 100 MHz and ``scan_en`` is timed as a signal, with 5,000 ps and 0
 on each clock. Its buffer tree reaches the SE pins of 11,026 scan flops and the test enables of 43
 clock gates. The figures below come from ``make scan_enable`` with the shift constraints, on the
-ECO's database of release 1.1 (R16) and on the database of release 1.2 (R20).
+database of release 1.2 (R20) and on that of release 1.3 (R24).
 
 =====================================  ===============  ===============  ===============  ===============
-path from ``scan_en``                  SS, R16          FF, R16          SS, R20          FF, R20
+path from ``scan_en``                  SS, R20          FF, R20          SS, R24          FF, R24
 =====================================  ===============  ===============  ===============  ===============
-setup to a flop's SE                   +4,621.3 ps      +4,761.4 ps      +4,603.6 ps      +4,764.0 ps
-setup to a clock gate's SE             +4,590.2 ps      +4,746.9 ps      +4,608.1 ps      +4,757.7 ps
-hold to a flop's SE                    +25.2 ps         +10.3 ps         +38.7 ps         +21.7 ps
-hold to a clock gate's SE              +116.5 ps        +67.7 ps         +146.2 ps        +83.0 ps
-largest slew in the tree               109.0 ps         82.4 ps          108.7 ps         78.3 ps
+setup to a flop's SE                   +4,603.6 ps      +4,764.0 ps      +4,571.3 ps      +4,751.2 ps
+setup to a clock gate's SE             +4,608.1 ps      +4,757.7 ps      +4,571.0 ps      +4,748.7 ps
+hold to a flop's SE                    +38.7 ps         +21.7 ps         +49.1 ps         +29.2 ps
+hold to a clock gate's SE              +146.2 ps        +83.0 ps         +164.4 ps        +93.5 ps
+largest slew in the tree               108.7 ps         78.3 ps          183.5 ps         92.7 ps
 =====================================  ===============  ===============  ===============  ===============
+
+In release 1.3 most buffers of the ``scan_en`` tree moved to RVT in the Vt recovery after routing,
+which slows the tree's edges at SS. The tree is timed as a signal, within the cells' slew limits.
 
 The layout of release 1.0 timed ``scan_en`` on ``clk`` only, so the SE pins of the ``ring_rst_n``
 synchronizer (``u_ring_reset.meta`` and ``u_ring_reset.released``) got no hold repair, and sign-off
 measured -6.7 ps at TT there (R14). Release 1.1 mended it with one buffer placed by its ECO. Since
 release 1.2 the layout's constraints time ``scan_en`` on both clocks, and hold repair covers every
-SE pin. The worst hold at a flop's SE pin in R20 is at a register copy of the derotator, and every
+SE pin. The worst hold at a flop's SE pin in R24 is at a register copy of the derotator, and every
 flop and clock gate meets hold. The kit's scan flop has only an inverted output, so a chain with an
-odd number of inverting stages between its ports shifts out inverted (chains 0, 1, 6 and 7 in R20).
+odd number of inverting stages between its ports shifts out inverted (chains 0, 1, 6 and 7 in R24).
 The first stage of the ``ring_rst_n`` synchronizer is the first flop of chain 8, right behind
 ``scan_in[8]``, and every other synchronizer stage is inside a chain. Note that the RTL ties
 ``scan_out`` low, because the chains are built by the layout flow, so only the hand-off netlist
@@ -312,70 +320,104 @@ The drop analysis fed each net over its M9 pins at TT (0.70 V) with the workload
 top's grid must reach every M9 strap. The limit is 3% per rail for the block and the top together,
 since the two drops add, and the top keeps what the block leaves.
 
-===========================================  ===================  =====
-figure                                       value                run
-===========================================  ===================  =====
-power, workload at TT                        27.2 mW              R20
-of which the four SRAMs                      12.0 mW              R20
-mean current per rail (power / 0.70 V)       38.9 mA              R20
-static drop, VDD                             1.28% (8.97 mV)      R20
-static drop, VSS                             1.11% (7.79 mV)      R20
-left to the top, VDD                         1.72% (12.03 mV)     R20
-left to the top, VSS                         1.89% (13.21 mV)     R20
-===========================================  ===================  =====
+===========================================  ===================  ===================  =====
+figure                                       release 1.3          release 1.2 (R20)    run
+===========================================  ===================  ===================  =====
+power, workload at TT                        26.2 mW              27.2 mW              R24
+of which the four SRAMs                      12.0 mW              12.0 mW              R24
+mean current per rail (power / 0.70 V)       37.4 mA              38.9 mA              R24
+static drop, VDD                             1.23% (8.63 mV)      1.28% (8.97 mV)      R24
+static drop, VSS                             1.17% (8.18 mV)      1.11% (7.79 mV)      R24
+left to the top, VDD                         1.77% (12.37 mV)     1.72% (12.03 mV)     R24
+left to the top, VSS                         1.83% (12.82 mV)     1.89% (13.21 mV)     R24
+===========================================  ===================  ===================  =====
 
-Both rails drop most in the upper-left arm: VDD at the clock buffer on the lowest west SRAM's clock
-pin (x 46.1, y 134.2 um) and VSS in the channel beside it (x 54.9, y 133.9 um). The analysis is
-static at the workload's mean power, so it gives no peak current or dynamic drop. The SRAMs' 12.0 mW
-is what their own typical-only Liberty view gives on the workload (2.87 mW internal and 0.13 mW
-leakage each), which is the 3 mW per SRAM that the requirements take for the drop analysis. Nothing
-is added to it, so the power, the current and both drops are estimates that rest on that view.
-Releases up to 1.0 added another 3 mW to each SRAM in the sign-off settings and reported 39.1 mW
-and drops of 1.64% and 1.30% (R11).
+Both rails drop most in the upper-left arm: VDD beside the clock buffer on the lowest west SRAM's
+clock pin (x 45.8, y 134.2 um) and VSS at that buffer's neighbour in the channel (x 55.0, y 133.9
+um). The analysis is static at the workload's mean power, so it gives no peak current or dynamic
+drop. The SRAMs' 12.0 mW is what their own typical-only Liberty view gives on the workload (2.87 mW
+internal and 0.13 mW leakage each), which is the 3 mW per SRAM that the requirements take for the
+drop analysis. Nothing is added to it, so the power, the current and both drops are estimates that
+rest on that view. Releases up to 1.0 added another 3 mW to each SRAM in the sign-off settings and
+reported 39.1 mW and drops of 1.64% and 1.30% (R11). The VSS drop of release 1.3 is 0.06 points
+above 1.2's, at the same place, and the VDD drop 0.05 points below.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-``make power_breakdown`` cuts the sign-off's power on the workload at TT (R20) by category and by
-unit. The category rows come from the sign-off's own figures. A cell without a unit in its name
-(most combinational cells of the flat netlist, and repair buffers) is charged to the unit that owns
-most of the registers its output reaches, and clock-tree buffers form a row of their own. The two
-tables are two cuts of the same 27.22 mW.
+``make power_breakdown`` cuts the sign-off's power on the workload at TT by category, by unit and by
+cell class, and gives the cells' leakage at SS, TT and FF by flavour. The category rows come from
+the sign-off's own figures. A cell without a unit in its name (most combinational cells of the flat
+netlist, and repair buffers) is charged to the unit that owns most of the registers its output
+reaches, and clock-tree buffers form a row of their own. The tables cut the same totals. Release
+1.3 moved only the layout, so both releases run the same workload with the same activity at the
+registers.
 
-===================================  ==========  ======
-category                             power (mW)  share
-===================================  ==========  ======
-clock network                        3.15        11.6%
-registers                            7.50        27.5%
-combinational logic                  4.56        16.7%
-SRAMs                                12.02       44.2%
-leakage, within the rows above       0.68        2.5%
-===================================  ==========  ======
+===================================  ===========  ===========
+category (mW)                        1.3 (R24)    1.2 (R20)
+===================================  ===========  ===========
+clock network                        2.48         3.15
+registers                            7.47         7.50
+combinational logic                  4.23         4.56
+SRAMs                                12.02        12.02
+leakage, within the rows above       0.61         0.68
+total                                26.21        27.22
+===================================  ===========  ===========
 
-=========================  =========  ==========  ======
-unit                       instances  power (mW)  share
-=========================  =========  ==========  ======
-SRAMs                      4          12.02       44.2%
-clock tree                 613        3.12        11.5%
-``u_test_rotator``         13,276     2.88        10.6%
-``u_derotator``            5,612      2.29        8.4%
-``u_output``               9,643      2.28        8.4%
-``u_metric``               8,824      1.43        5.3%
-``u_interpolator``         7,271      0.92        3.4%
-``u_window``               5,713      0.79        2.9%
-``u_buffer``, SRAMs apart  909        0.48        1.8%
-``u_correlator``           2,487      0.27        1.0%
-``u_config``               3,204      0.23        0.9%
-``u_input``                452        0.19        0.7%
-``u_min_select``           790        0.10        0.4%
-spare cells                780        0.09        0.3%
-``u_queue``                2,812      0.06        0.2%
-other                      731        0.06        0.2%
-=========================  =========  ==========  ======
+=========================  ===========  ===========  ===========  ===========
+unit                       1.3 (mW)     share        1.2 (mW)     share
+=========================  ===========  ===========  ===========  ===========
+SRAMs                      12.02        45.9%        12.02        44.2%
+``u_test_rotator``         2.79         10.7%        2.88         10.6%
+clock tree                 2.45         9.4%         3.12         11.5%
+``u_output``               2.23         8.5%         2.28         8.4%
+``u_derotator``            2.21         8.4%         2.29         8.4%
+``u_metric``               1.39         5.3%         1.43         5.3%
+``u_interpolator``         0.91         3.5%         0.92         3.4%
+``u_window``               0.78         3.0%         0.79         2.9%
+``u_buffer``, SRAMs apart  0.47         1.8%         0.48         1.8%
+``u_correlator``           0.26         1.0%         0.27         1.0%
+``u_config``               0.23         0.9%         0.23         0.9%
+``u_input``                0.18         0.7%         0.19         0.7%
+``u_min_select``           0.10         0.4%         0.10         0.4%
+spare cells                0.09         0.3%         0.09         0.3%
+``u_queue``                0.06         0.2%         0.06         0.2%
+other                      0.06         0.2%         0.06         0.2%
+=========================  ===========  ===========  ===========  ===========
 
-The last row holds the output-port buffers, the ring, the reset synchronizers and 101 cells at the
-top level. Outside the SRAMs, the test rotator, the derotator, the output stage and the clock tree
-draw about 39% of the block's power, so they are where power work would start.
+By cell class, the logic (15.20 mW in 1.2, 14.19 mW in 1.3) goes as follows. The flops' internal
+power is 72% clock pin and 28% data in both releases (4.67 and 1.79 mW in 1.3).
+
+==============================  ===========  ===========  ===========  ===========
+class                           1.3 cells    1.3 (mW)     1.2 cells    1.2 (mW)
+==============================  ===========  ===========  ===========  ===========
+flops                           10,961       7.39         10,961       7.41
+clock-tree buffers              613          2.01         613          2.67
+clock wires                     --           0.44         --           0.45
+inverters behind flops          7,183        0.50         7,171        0.53
+hold buffers                    1,142        0.17         2,633        0.27
+timing repair buffers           2,196        0.12         2,159        0.16
+port buffers                    198          0.06         198          0.06
+clock gates                     43           0.03         43           0.03
+spare cells                     780          0.09         780          0.09
+combinational logic             38,562       3.38         38,559       3.54
+==============================  ===========  ===========  ===========  ===========
+
+==============  ===========  =========  =========  =========
+cell leakage    cells        SS (mW)    TT (mW)    FF (mW)
+==============  ===========  =========  =========  =========
+LVT, 1.3        28,724       0.475      0.052      0.029
+SLVT, 1.3       3,803        0.245      0.041      0.026
+RVT, 1.3        29,151       0.040      0.003      0.002
+total, 1.3      61,678       0.760      0.095      0.057
+total, 1.2      63,117       1.250      0.160      0.095
+==============  ===========  =========  =========  =========
+
+The SRAMs leak 0.516 mW more at every corner by their typical-only view. In release 1.3 the clock
+tree's leaf buffers are half their former size, the scan chains are ordered by leaf so that fewer
+hops need hold buffers, and logic with slack to spare moved to slower cells after routing (the
+specification, Clocking and Cell flavours). Outside the SRAMs, the test rotator, the output stage,
+the derotator and the clock tree still draw about 37% of the block's power.
 
 Views
 -----
@@ -408,7 +450,14 @@ The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
 session of its own. The three parasitics files come from the same extraction, run once in each
 corner's session with the kit's one extraction rule set, which the sign-off command also uses. They
 carry the same RC and differ only in the last digit of a few values, so they are not RC corners, and
-the spread between SS and FF comes from the cells alone. The two reports name the database and the commit that they were made from.
+the spread between SS and FF comes from the cells alone. The two reports name the database and the
+commit that they were made from.
+
+Release 1.3 changes the timing models and keeps the abstract. The models give new arcs and power
+figures, since about half the logic cells are now RVT, the clock pins' capacitance (``clk`` 12.0 fF
+and ``ring_clk`` 11.8 fF at SS, from 11.5 and 11.7 fF) and the clock-tree paths in the table under
+Clocks and resets. The final netlist holds cells of all three flavours, so a top that reads it
+needs the kit's RVT views as well. The LEF abstract of R24 is byte for byte that of release 1.2.
 
 Both reports cover the scan flops of the six refine units (``u_derotator``, ``u_test_rotator``,
 ``u_metric``, ``u_window``, ``u_min_select`` and ``u_output``) and the read side's registers
@@ -436,7 +485,7 @@ Not signed off, or estimated
 
 * The SRAM has only a typical Liberty view. Its paths are timed at every corner with it and twice
   the cells' derate, and its power, and so the drop, are estimates.
-* R20's sign-off read the GDS with the L on the boundary and die-area layers. Its LVS check passes,
+* R24's sign-off read the GDS with the L on the boundary and die-area layers. Its LVS check passes,
   but the kit has no LVS deck, so the check traces the GDS's metal and vias to the cells' pins,
   extracts no device and takes the SRAMs as their LEF pins.
 * The sign-off command checks the layout and the netlist, not the views made for the top. The
@@ -444,11 +493,11 @@ Not signed off, or estimated
   the written constraints by no check.
 * The kit has no antenna rules, so no antenna check applies.
 * The RTL check passes with the five refine units listed as retimed, since it cannot pair their
-  registers. At R20, 1,541 of 33,706 compare points rest on random cycles. The equivalence check
+  registers. At R24, 1,535 of 33,688 compare points rest on random cycles. The equivalence check
   proves the whole placed netlist equal to the RTL.
-* The design-rule deck passes at R20 on the 61 of the die's 304 windows that it ran on. Its 35,865
+* The design-rule deck passes at R24 on the 61 of the die's 304 windows that it ran on. Its 35,835
   markers in 13 rules that stock blocks of the kit break too are counted and not judged.
-* Four mutants survive at R20 (29 of 30 and 17 of 20 caught). The verification note explains each.
+* Four mutants survive at R24 (29 of 30 and 17 of 20 caught). The verification note explains each.
 * The spare cells have not been used by any fix, and no metal-only ECO has been run on this
   layout.
 * The queue's ``overflow`` flag, the interpolator's drop of a stale entry and the window's rule for

@@ -114,3 +114,33 @@ spare cells in its cell loop, and the two equivalence stages share one make func
 placement, the routed DEF is byte-identical to R21's (MD5 ea39d714918ce97d59f0cc16d73d466b), and
 the layout figures, the floorplan check and its cases give R21's lines.
 
+1.3
+---
+
+Power and area recovery on the layout of 1.2. The RTL, the testbench and its vectors, the outline,
+the SRAM slots, the pins and their order, both mode constraints, the refine latency and the spare
+pool are those of 1.2, and the LEF abstract is byte for byte that of 1.2. The power on the workload
+falls from 27.22 to 26.21 mW.
+
+* The clock tree's leaf buffers take BUFx6f instead of BUFx12f. The ``clk`` insertion delay stays
+  within 3 ps of 1.2's at SS and FF.
+* After the tree, each scan chain is ordered by leaf, which cuts the hold buffers from 2,633 to
+  1,142.
+* A Vt recovery stage after routing (``make vt``) moves logic with slack to spare to slower cells
+  of the same footprint. The router now writes ``5_3_route.odb``, and the stage writes
+  ``6_final.odb``, which the GDS, the views and sign-off read. Every later stage and check reads
+  the RVT views too.
+* Synthesis keeps every register at its RTL polarity, since the strict equivalence check cannot
+  pair registers that store their complement.
+* The floorplan accepts a starting utilization up to 53.5% and no longer stops below 52.5%.
+* The power breakdown gives the logic's power by cell class and the cells' leakage at SS, TT and
+  FF by flavour, and ``make enable_registers`` lists the registers that reload through a
+  multiplexer on an ungated clock, with their load rates on the workload.
+* The sign-off configuration holds a goal on ``power_mw`` at the figure of R24, and
+  ``runs/signoff.csv`` holds only that configuration's rows, renewed from R24.
+
+Release 1.2 stays buildable from its own commit: ``git checkout be8d762`` in a clone, then ``make
+signoff`` and ``make handoff`` as for any release, which is how R21 built it. Its flow writes the
+routed database as ``6_final.odb`` straight from the router, reads no RVT view, and builds R21's
+routed DEF (MD5 ea39d714918ce97d59f0cc16d73d466b). Main after 1.2 rebuilt that DEF byte for byte up
+to 8d704ef. The locked files of 1.3 are those of 1.2, so the lock check passes on either commit.

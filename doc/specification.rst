@@ -612,18 +612,25 @@ release recovers is margin for later fixes, and nothing is added to fill it. A f
 move the die, the SRAM slots and the clock and reset pins. The floorplan step
 still prints what the rule would give.
 
-=========================  ==================  ==================
-quantity                   release 1.0 (R11)   release 1.2 (R20)
-=========================  ==================  ==================
-synthesized cells          55,927              56,090
-synthesized cell area      7,966.1 um2         7,970.1 um2
-scan growth, 10,601 flops  772.8 um2           772.8 um2
-counted area               8,738.9 um2         8,743.0 um2
-free area                  16,500.5 um2        16,500.5 um2
-starting utilization       53.0% (52.96%)      53.0% (52.99%)
-W x H (um)                 154.548 x 180.360   154.548 x 180.360
-bounding-box area          27,874 um2          27,874 um2
-=========================  ==================  ==================
+=========================  ==================  ==================  ==================
+quantity                   release 1.0 (R11)   release 1.2 (R20)   release 1.3 (R24)
+=========================  ==================  ==================  ==================
+synthesized cells          55,927              56,090              56,090
+synthesized cell area      7,966.1 um2         7,970.1 um2         7,970.1 um2
+scan growth, 10,601 flops  772.8 um2           772.8 um2           772.8 um2
+counted area               8,738.9 um2         8,743.0 um2         8,743.0 um2
+free area                  16,500.5 um2        16,500.5 um2        16,500.5 um2
+starting utilization       53.0% (52.96%)      53.0% (52.99%)      53.0% (52.99%)
+placed cells, spares apart 61,095              62,337              60,898
+placed area, spares apart  9,406 um2           9,473 um2           9,298 um2
+W x H (um)                 154.548 x 180.360   154.548 x 180.360   154.548 x 180.360
+bounding-box area          27,874 um2          27,874 um2          27,874 um2
+=========================  ==================  ==================  ==================
+
+The planned size follows the measured count: about 56,000 synthesized and
+61,000 placed cells, with 10,601 flops. Release 1.3 keeps the netlist of 1.2,
+so its starting utilization is the same, and the area that it recovers in the
+layout (175 um2 of placed cells) is margin for later fixes.
 
 The RTL is frozen. A later RTL change needs a reason from a report, a review or
 a failing test, written in its commit.

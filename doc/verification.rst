@@ -754,6 +754,31 @@ layer would be listed as unchanged. ``logic`` would not be kept, because the fix
 on purpose, and the changed cones go to the equivalence check against the
 changed RTL. No such ECO has been written, since no change needs one yet.
 
+Vt recovery and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The Vt recovery stage after routing checks its own rules and stops on a miss.
+The floor is the worst setup slack at SS before the stage, and every swapped
+cell, its drivers and its loads must keep the floor plus 10 ps at their output
+pins. The block's worst slack may not fall below the floor, the slew and
+capacitance violations may not grow, and hold at FF, in separate sessions for
+the functional and shift constraints, may not fall by more than 1 ps or below
+zero. Sign-off then times the swapped database in full.
+
+``make power_breakdown`` reruns the sign-off's power in one timing session per
+corner, each with that corner's views of all three flavours, and stops if the
+TT session's logic total differs from the sign-off's instance table by more
+than 1%, or if its classes do not add up to the logic total within 1%. ``make
+enable_registers`` finds the registers with a load enable in the RTL, counts
+their loads in a probed simulation of the workload, and stops if that run fails
+or if an enable it found is not seen in the simulation.
+
+Register polarity was tried on the synthesized netlist and left out. The
+strict equivalence check found no relation between the registers of a netlist
+with 1,102 registers flipped, and refused every job form that lets a register
+hold its complement, so synthesis keeps every register at its RTL polarity.
+The sign-off RTL check was not tried on that netlist.
+
 How each was seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -784,3 +809,15 @@ How each was seen to fail
   PLACED was found unfixed, and a cluster removed from its grid point left a
   grid point with room and no cluster (and broke a chain). A case that spoils
   nothing is reported as a miss.
+* Vt recovery. In a scratch copy with the step that undoes a swap taken out,
+  the stage swapped 40,541 cells and stopped with "a path through a swapped
+  cell has 32.12 ps, below the floor of 32.12 ps plus the guard of 10 ps"
+  (exit 2), and wrote no stamp.
+* Starting utilization. With the limit set to 52.9% in a scratch copy of the
+  floorplan script, the netlist of 1.2 (52.99%) stopped the floorplan with
+  "lies above 0.529 in the fixed outline" (exit 1).
+* Power breakdown. With the sign-off's instance table cut off at 5 MB, the
+  script stopped on the cut line (exit 1).
+* Registers with a load enable. A missing instance table, a table line with too
+  few fields, a failed simulator run and a probe built one group short ("1
+  enables not seen in the simulation") each stopped the script (exit 1).

@@ -30,6 +30,43 @@ Three findings shape the levers:
   150 um2) serve only scan inputs, since these paths carry no logic.
 * 521 of the 613 clock buffers are leaves that drive flops only.
 
+Split by cell class and corner
+------------------------------
+
+``make power_breakdown`` of commit 9b95c01, run on R21's report and database, cuts the logic's
+15.20 mW as follows (TT, workload). It reruns the power in one timing session per corner, and its
+TT session gives the sign-off table's total to the microwatt.
+
+=================================  =======  ==========  ========  =========  =======  =======
+class                              cells    area (um2)  internal  switching  leakage  total
+=================================  =======  ==========  ========  =========  =======  =======
+flops                              10,961   4,004.0     6.445     0.936      0.031    7.412
+clock-tree buffers                 613      160.9       1.348     1.320      0.004    2.672
+clock wires (656 nets)             --       --          --        0.451      --       0.451
+inverters behind flops             7,171    321.4       0.084     0.440      0.004    0.529
+hold buffers                       2,633    219.0       0.178     0.090      0.004    0.271
+timing repair buffers              2,159    184.4       0.017     0.103      0.036    0.156
+port buffers                       198      14.9        0.013     0.045      0.000    0.059
+clock gates                        43       12.6        0.023     0.003      0.000    0.026
+spare cells                        780      89.1        0.087     0.000      0.001    0.088
+combinational logic                38,559   4,555.5     1.635     1.825      0.081    3.543
+=================================  =======  ==========  ========  =========  =======  =======
+
+Powers are in mW. The flops' internal power is 4.660 mW at the clock pin (72%) and 1.785 mW on
+the data side, taken with the data pins and QN nets held. The combinational logic by unit is, in
+mW: test rotator 1.092, derotator 1.063, metric 0.545, output 0.304, correlator 0.153,
+interpolator 0.135, window 0.127, buffer 0.080, the rest 0.044.
+
+==============  =======  =======  =======  =======
+cell leakage    cells    SS       TT       FF
+==============  =======  =======  =======  =======
+LVT             56,162   0.731    0.077    0.042
+SLVT            6,955    0.520    0.083    0.052
+total           63,117   1.250    0.160    0.095
+==============  =======  =======  =======  =======
+
+The SRAMs leak 0.516 mW at every corner, from their typical-only view.
+
 Levers and their estimates
 --------------------------
 

@@ -58,6 +58,35 @@ The Vt stage swapped 30,043 of 47,991 candidates::
 Its own worst setup at SS stayed at 31.82 ps and its hold at FF at 6.09 ps in both modes, with no
 slew or capacitance violation before or after.
 
+Registers that seldom load
+--------------------------
+
+``make enable_registers`` on R23's report lists 416 register bits in 41 groups that reload
+through a multiplexer on an ungated clock (1,299 more bits with an enable sit behind the clock-gate
+wrapper already). Their load rates come from a probed simulation of the workload run, 3,006 edges
+of ``clk`` and 279 of ``ring_clk`` outside reset. A wrapper for each group would save 383.8 uW at
+TT: a flop's clock pin takes 1.334 uW on ``clk`` and a wrapper 0.553 uW. Nothing is gated in this
+release. The named registers and the largest savings:
+
+==============================  ====  ====================================  =========  ===========
+register                        bits  load enable                           load rate  saving (uW)
+==============================  ====  ====================================  =========  ===========
+``u_buffer.write_data``         64    word to write                         31.17%     58.23
+``u_input.in_data``             64    word at the ports                     31.17%     58.23
+six envelope limits             72    state LIMITS of the setting check     0.00%      92.76
+``u_config.cfg_k``              8     setting applied                       0.00%      10.12
+``u_config.cfg_start_bank``     1     bank switch, revert or apply          0.00%      0.78
+``u_interpolator.seq_first``    6     block start taken (per block)         0.83%      7.39
+``u_interpolator.seq_ptr``      6     block start, pilot or stale entry     2.73%      7.23
+``u_interpolator.probe_ptr``    6     block start, pilot or stale entry     2.73%      7.23
+``u_ring.shift_reg``            69    capture or shift                      0.00%      8.61
+==============================  ====  ====================================  =========  ===========
+
+The workload applies no new setting and runs only 6 ring cycles, so the setting registers and the
+ring load on no edge of it, and about 190 uW of the total rests on that. The saving counts only the
+flops' clock-pin power, not the multiplexers that a gate would remove. Three one-bit groups load on
+most edges and would lose a little (``u_config.ack``, ``u_input.in_valid``, ``u_config.bank_busy``).
+
 Before and after
 ----------------
 

@@ -2,16 +2,16 @@ name,figure,value
 cpr_slice,bench_latency_spread_cycles,0
 cpr_slice,bench_refine_latency_cycles,22
 cpr_slice,bench_words_per_cycle,1
-cpr_slice,cell_area_um2,9561.88
+cpr_slice,cell_area_um2,9387.01
 cpr_slice,core_area_um2,27155.5
 cpr_slice,die_area_um2,27874.3
 cpr_slice,excepted_endpoints,33495
 cpr_slice,exceptions,19
-cpr_slice,hold_slack_ns,0.008396
+cpr_slice,hold_slack_ns,0.006767
 cpr_slice,max_delays_ns,10.941
 cpr_slice,period_ns,0.941
-cpr_slice,power_mw,27.224
-cpr_slice,setup_slack_ns,0.037856
+cpr_slice,power_mw,26.2069
+cpr_slice,setup_slack_ns,0.040116
 cpr_slice,synth_cells,56086
 cpr_slice,timed_endpoints,55923
-cpr_slice,wire_length_um,269490
+cpr_slice,wire_length_um,268867

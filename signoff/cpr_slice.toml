@@ -55,3 +55,11 @@ reason = "the scan flops are swapped in after the floorplan and stitched after a
 [[retimed]]
 registers = ["u_test_rotator.*", "u_metric.*", "u_window.*", "u_min_select.*", "u_output.*"]
 reason = "the RTL check pairs the next states of none of these units' registers (R6, R7), while the equivalence check proves the whole placed netlist equal to the RTL and the bench passes on the synthesized and final netlists from random starts"
+
+# POWER
+# Set at the power of R24, the last full run before the release run of 1.3, so that the release
+# run holds what was measured. A goal summed from the cells that a change removes would count
+# switching power that only moves to another driver.
+[[goal]]
+figure = "power_mw"
+max = 26.21
