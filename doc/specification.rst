@@ -621,8 +621,8 @@ scan growth, 10,601 flops  772.8 um2           772.8 um2           772.8 um2
 counted area               8,738.9 um2         8,743.0 um2         8,743.0 um2
 free area                  16,500.5 um2        16,500.5 um2        16,500.5 um2
 starting utilization       53.0% (52.96%)      53.0% (52.99%)      53.0% (52.99%)
-placed cells, spares apart 61,095              62,337              60,898
-placed area, spares apart  9,406 um2           9,473 um2           9,298 um2
+placed cells (no spares)   61,095              62,337              60,898
+placed area (no spares)    9,406 um2           9,473 um2           9,298 um2
 W x H (um)                 154.548 x 180.360   154.548 x 180.360   154.548 x 180.360
 bounding-box area          27,874 um2          27,874 um2          27,874 um2
 =========================  ==================  ==================  ==================
