@@ -19,6 +19,8 @@ release  commit    signed off   run and verdict
                                 hand-off set built from the ECO's database and checked
 1.2      be8d762   yes          R21: SIGNOFF PASS, 29 passed, 5 not applicable, record
                                 held; hand-off set built and checked
+1.3      5b99bae   yes          R25: SIGNOFF PASS, 29 passed, 5 not applicable, record
+                                and power goal held; hand-off set built and checked
 =======  ========  ===========  ==========================================================
 
 1.0

@@ -33,6 +33,7 @@ R21     release 1.2, clean checkout         be8d762    sign-off     +37.9      0
 R22     power split of 1.2, estimates       8d704ef    R21 report   --         --       --       --        --     9,562
 R23     power levers, clean checkout        d1ffae3    sign-off     +40.1      0        +6.8     0         0      9,387
 R24     power levers, record                d7c31d2    sign-off     +40.1      0        +6.8     0         0      9,387
+R25     release 1.3, clean checkout         5b99bae    sign-off     +40.1      0        +6.8     0         0      9,387
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -58,6 +59,7 @@ Records
 * R22: "Power split of release 1.2 and the estimates for release 1.3"
 * R23: "First run with the power levers, sign-off from a clean checkout"
 * R24: "Record run of the power levers from a clean checkout"
+* R25: "Release 1.3, release run from a clean checkout"
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of the one
