@@ -15,7 +15,7 @@ Verdict::
 
 The target ended with exit 0. The own checks passed (scan shift 9 of 9 chains, 11,026 scan flops,
 reset x 0 unknown, layout figures 0 misses, queue probe 12 of 12 runs), the power breakdown ran, and
-the strict equivalence of the routed netlist with the RTL proved (``equiv: eqcheck exit 0``).
+the strict equivalence of the routed netlist with the RTL proved (exit 0).
 
 The routed DEF is byte for byte R23's (MD5 27401c2c57760495b121963d6339b620), and every sign-off
 figure equals R23's: setup +40.1 ps at SS, hold +6.8 ps at FF in both modes, 26.21 mW, 9,387.0 um2

@@ -15,7 +15,7 @@ The goals include the power goal of this release (26.207 mW, at most 26.21). The
 every figure to R24's. The target ended with exit 0: the own checks passed (scan shift 9 of 9
 chains, 11,026 scan flops, reset x 0 unknown on the RTL and the netlist, layout figures 0 misses,
 queue probe 12 of 12 runs), the power breakdown ran, and the strict equivalence of the routed
-netlist with the RTL proved (``equiv: eqcheck exit 0``).
+netlist with the RTL proved (exit 0).
 
 The routed DEF is byte for byte R23's and R24's (MD5 27401c2c57760495b121963d6339b620), so every
 figure of R24 stands: setup +40.1 ps at SS, hold +6.8 ps at FF in both modes, 26.21 mW on the
