@@ -91,32 +91,7 @@ def read_figures(report_dir):
     return values
 
 
-def read_instances(report_dir):
-    path = f"{report_dir}/power/instances.tsv"
-    lines = read_text(path).splitlines()
-    if not lines or lines[0].split("\t") != TSV_HEADER:
-        fail(f"{path} does not start with the header '{' '.join(TSV_HEADER)}'")
-    rows = {}
-    for number, line in enumerate(lines[1:], 2):
-        fields = line.split("\t")
-        try:
-            if len(fields) != len(TSV_HEADER) or not fields[0] or not fields[1]:
-                raise ValueError
-            total = float(fields[5])
-            if not all(math.isfinite(float(field)) for field in fields[2:]):
-                raise ValueError
-        except ValueError:
-            fail(f"{path}:{number}: cannot read '{line}'")
-        name = plain(fields[0])
-        if name in rows:
-            fail(f"{path}:{number}: {name} is listed twice")
-        rows[name] = (fields[1], total * 1e3)
-    if not rows:
-        fail(f"{path} lists no instances")
-    return rows
-
-
-# TIMING SESSIONS
+# INSTANCE TABLES
 def read_table(path, header):
     lines = read_text(path).splitlines()
     if not lines or lines[0].split("\t") != header:
@@ -501,8 +476,7 @@ def simple_table(header, rows, total):
     return [rule, line(header), rule] + [line(row) for row in rows] + [dashes, line(total), rule]
 
 
-def class_tables(args, instances, masters, unit_rows, physical):
-    signoff = read_table(f"{args.report_dir}/power/instances.tsv", TSV_HEADER)
+def class_tables(args, signoff, instances, masters, unit_rows):
     corners = {}
     for path in args.corners:
         corner = path.rsplit("/", 1)[-1].split(".")[0].upper()
@@ -574,8 +548,6 @@ def class_tables(args, instances, masters, unit_rows, physical):
                   "repair, input* and output* on the ports. Prefixes split*, wire* and clone* are looked for too, "
                   "and the rows present are " + ", ".join(present) + ". Combinational cells without a unit in their "
                   "name are charged as in the unit table, and the cloned flops (suffix _clone) count as flops."]
-    if physical:
-        lines += ["", f"The {count[PHYSICAL_ROW]} fill, tap and decap cells draw no power."]
 
     # FLOP INTERNAL POWER
     flops = [name for name in logic if classes[name] == "flip-flops"]
@@ -632,7 +604,8 @@ def main():
     args = parser.parse_args()
 
     figures = read_figures(args.report_dir)
-    power = read_instances(args.report_dir)
+    signoff = read_table(f"{args.report_dir}/power/instances.tsv", TSV_HEADER)
+    power = {name: (cell, values[3] * 1e3) for name, (cell, values) in signoff.items()}
     table_total = sum(value for _, value in power.values())
     if abs(table_total - figures["power_mw"]) > TOTAL_TOLERANCE * figures["power_mw"]:
         fail(f"the instance table adds up to {table_total:.3f} mW but report.json gives "
@@ -713,7 +686,7 @@ def main():
     if physical:
         lines += ["", f"The {physical} fill, tap and decap cells draw no power."]
 
-    lines += class_tables(args, instances, masters, rows, physical)
+    lines += class_tables(args, signoff, instances, masters, rows)
 
     text = "\n".join(lines) + "\n"
     print(text, end="")
