@@ -301,22 +301,28 @@ proc scan_length {chain} {
   return $length
 }
 
+# The index of the instance nearest to the given point, the first of equals.
+proc nearest {x y members} {
+  set best 0
+  set best_distance Inf
+  set index 0
+  foreach inst $members {
+    lassign [$inst getLocation] mx my
+    set distance [expr {abs($mx - $x) + abs($my - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 # Nearest neighbour first, from the given point.
 proc walk_from {x y members} {
   set order {}
   while {[llength $members] > 0} {
-    set best 0
-    set best_distance Inf
-    set index 0
-    foreach inst $members {
-      lassign [$inst getLocation] mx my
-      set distance [expr {abs($mx - $x) + abs($my - $y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
+    set best [nearest $x $y $members]
     set inst [lindex $members $best]
     lappend order $inst
     set members [lreplace $members $best $best]
@@ -367,20 +373,10 @@ foreach head $scan_heads {
   lassign [$head getLocation] x y
   set order {}
   while {[dict size $groups] > 0} {
-    set nearest {}
-    set best_distance Inf
-    dict for {leaf members} $groups {
-      foreach inst $members {
-        lassign [$inst getLocation] mx my
-        set distance [expr {abs($mx - $x) + abs($my - $y)}]
-        if {$distance < $best_distance} {
-          set nearest $leaf
-          set best_distance $distance
-        }
-      }
-    }
-    set walked [walk_from $x $y [dict get $groups $nearest]]
-    dict unset groups $nearest
+    set remaining [concat {*}[dict values $groups]]
+    set leaf [leaf_of [lindex $remaining [nearest $x $y $remaining]]]
+    set walked [walk_from $x $y [dict get $groups $leaf]]
+    dict unset groups $leaf
     lappend order {*}$walked
     lassign [[lindex $walked end] getLocation] x y
   }
