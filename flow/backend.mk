@@ -2,9 +2,14 @@
 # The typical and fast views of the cells sit beside the slow ones. The SRAM has one view for all.
 TT_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES))
 FF_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
-FINAL_LIB_FILES := $(filter-out %/fakeram_256x64.lib,$(LIB_FILES)) $(call kit_logic,RVT,SS) $(LIB_DIR)/fakeram_256x64.lib
-FINAL_TT_LIB_FILES := $(subst _SS_,_TT_,$(FINAL_LIB_FILES))
-FINAL_FF_LIB_FILES := $(subst _SS_,_FF_,$(FINAL_LIB_FILES))
+
+# The Vt recovery after routing leaves RVT cells in the database, so every stage and check from there
+# on reads all three flavours of each library at its corner, with the SRAM's view last.
+all_flavours = $(foreach flavour,LVT SLVT RVT,$(call kit_logic,$(flavour),$(1)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(LIB_DIR)/fakeram_256x64.lib
+FINAL_LIB_FILES := $(call all_flavours,SS)
+FINAL_TT_LIB_FILES := $(call all_flavours,TT)
+FINAL_FF_LIB_FILES := $(call all_flavours,FF)
 ROUTE_THREADS := 8
 export TT_LIB_FILES FF_LIB_FILES
 
@@ -49,13 +54,10 @@ route: cts
 # VT RECOVERY
 # Logic cells with slack to spare move to the slower flavour of the same footprint on the routed
 # database, which needs no new routing. Flops and the clock network keep theirs, so the tree's loads
-# and insertion delay stay as routed. Every stage from here on reads the RVT views too.
-swap_lib_files = $(call kit_logic,LVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
-  $(call kit_logic,SLVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_$(1)_nldm_220123.lib \
-  $(call kit_logic,RVT,$(1)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(LIB_DIR)/fakeram_256x64.lib
+# and insertion delay stay as routed.
 SWAP_GUARD := 10
-SWAP_SS = SDC_FILE=$(FLOW_SDC) SWAP_LIB_FILES="$(call swap_lib_files,SS)" $(PNR) flow/vt_swap.tcl
-SWAP_HOLD = SWAP_STEP=hold SWAP_LIB_FILES="$(call swap_lib_files,FF)" $(PNR) flow/vt_swap.tcl
+SWAP_SS = SDC_FILE=$(FLOW_SDC) SWAP_LIB_FILES="$(FINAL_LIB_FILES)" $(PNR) flow/vt_swap.tcl
+SWAP_HOLD = SWAP_STEP=hold SWAP_LIB_FILES="$(FINAL_FF_LIB_FILES)" $(PNR) flow/vt_swap.tcl
 
 vt: route
 	rm -f $(REPORTS)/vt_swap_*
@@ -63,7 +65,7 @@ vt: route
 	SWAP_OUTPUT_DEF=$(FLOW_DIR)/6_final.def REPORTS_DIR=$(REPORTS) SWAP_GUARD=$(SWAP_GUARD) THREADS=$(ROUTE_THREADS) \
 	$(STAMP) $(FLOW_DIR)/6_final.sha256 \
 	  --inputs $(FLOW_DIR)/5_3_route.odb flow/vt_swap.tcl $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) \
-	    $(call swap_lib_files,SS) $(call swap_lib_files,FF) $(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(FINAL_LIB_FILES) $(FINAL_FF_LIB_FILES) $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --values "SWAP_GUARD=$(SWAP_GUARD)" \
 	  --outputs $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(REPORTS)/vt_swap.rpt \
 	  --log $(LOGS)/6_vt.log \

@@ -61,20 +61,10 @@ SIGNOFF_REPORT_DIR ?= build/signoff/cpr_slice
 POWER_DB ?= $(FLOW_DIR)/6_final.odb
 POWER_DIR := $(CHECKS_DIR)/power
 
-# The flow's lists hold LVT and SLVT logic and LVT flops. Leakage needs every flavour at each corner,
-# so the LVT names give the SLVT and RVT ones, and the SRAM's view stays last. A pattern of make has one
-# wildcard only, so the names are picked with findstring.
-lvt_files = $(foreach file,$(1),$(if $(findstring _LVT_,$(file)),$(file)))
-all_flavours = $(foreach flavour,LVT SLVT RVT,$(subst _LVT_,_$(flavour)_,$(call lvt_files,$(1)))) \
-  $(foreach file,$(1),$(if $(findstring _LVT_,$(file))$(findstring _SLVT_,$(file)),,$(file)))
-POWER_LIB_FILES_SS := $(call all_flavours,$(LIB_FILES))
-POWER_LIB_FILES_TT := $(call all_flavours,$(TT_LIB_FILES))
-POWER_LIB_FILES_FF := $(call all_flavours,$(FF_LIB_FILES))
-
 # One timing session per corner, with the sign-off's own port loads and workload activity. Only TT
 # also gives the flops' internal power with their data held.
 define power_corner
-CORNER=$(1) POWER_LIB_FILES="$(POWER_LIB_FILES_$(1))" POWER_DB=$(POWER_DB) \
+CORNER=$(1) POWER_LIB_FILES="$(call all_flavours,$(1))" POWER_DB=$(POWER_DB) \
   SPEF_FILE=$(SIGNOFF_REPORT_DIR)/parasitics/$(1).spef PORTS_SDC=$(SIGNOFF_REPORT_DIR)/power/ports.sdc \
   ACTIVITY_FILE=$(SIGNOFF_REPORT_DIR)/activity/activity.tcl POWER_DUMP=$(POWER_DIR)/$(1).tsv $(2) \
   timeout 1800 $(PNR) scripts/report_power_corner.tcl > $(POWER_DIR)/$(1).log 2>&1
