@@ -330,10 +330,7 @@ if {$step eq "apply"} {
 
 # FLOOR
 # No swap may bring a path through its cell within the guard of the block's worst setup slack.
-set guard 10.0
-if {[info exists ::env(SWAP_GUARD)] && $::env(SWAP_GUARD) ne ""} {
-  set guard $::env(SWAP_GUARD)
-}
+set guard $::env(SWAP_GUARD)
 set floor [sta::worst_slack -max]
 set threshold [expr {$floor + $guard}]
 lassign [limit_violations] slew_before cap_before
@@ -424,8 +421,9 @@ puts "[llength $candidates] candidates after [elapsed] s, left alone: $skipped"
 # SWAPS
 # A group is put on the slowest rung. Of the cells that break the floor rule, the half with the least
 # slack before the swaps steps back one rung, and this repeats until none breaks it. Cells on one
-# path break it together, so stepping all of them back at once would give up more than needed. Where the limit counts rise or the block's worst slack falls below the floor,
-# the group is undone and tried in halves.
+# path break it together, so stepping all of them back at once would give up more than needed. Where
+# the limit counts rise or the block's worst slack falls below the floor, the group is undone and
+# tried in halves.
 proc set_level {cell level} {
   set ::level($cell) $level
   if {![replace_cell $cell [lindex $::rungs($cell) $level]]} {
