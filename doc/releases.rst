@@ -146,3 +146,15 @@ signoff`` and ``make handoff`` as for any release, which is how R21 built it. It
 routed database as ``6_final.odb`` straight from the router, reads no RVT view, and builds R21's
 routed DEF (MD5 ea39d714918ce97d59f0cc16d73d466b). Main after 1.2 rebuilt that DEF byte for byte up
 to 8d704ef. The locked files of 1.3 are those of 1.2, so the lock check passes on either commit.
+
+On main after 1.3
+-----------------
+
+The commits after 5b99bae record R25 and only restructure scripts: the power breakdown reads the
+sign-off instance table once, the scan reordering finds the nearest instance with one procedure,
+one make function gives every list of all three flavours' views, and the Vt stage takes its guard
+from make alone. Rebuilt from the tree stage, the routed DEF is byte-identical to R25's (MD5
+27401c2c57760495b121963d6339b620), and so are the LEF, the netlist, the Liberty models and the
+SPEF. The written mode constraints differ only in the header line that lists the libraries read,
+which now includes the SLVT and RVT flop libraries. The own checks, the power breakdown and the
+routed netlist's equivalence give R25's results.
