@@ -4,7 +4,16 @@ SHELL := /bin/bash
 TOP := cpr_slice
 TEST_PHASES := $(shell sed -n 's/.*parameter int TEST_PHASES = \([0-9]*\).*/\1/p' rtl/cpr_slice.sv)
 THREADS := 4
-FLOW_DIR ?= build/flow
+
+# SPEED GRADES
+# The released layout runs clk at 941 ps. GRADE=1g125 builds the 1.125 GHz grade (888 ps) from the same
+# scripts and the same synthesized netlist, with its own constraints, configuration, design file,
+# settings and build folders. Each grade's files carry its suffix.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+FLOW_DIR ?= build/flow$(GRADE_SUFFIX)
+DESIGN_FILE := design$(GRADE_SUFFIX).json
+CLK_PERIOD_PS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"] if c["port"] == "clk"][0] * 1000)')
 
 include tools/tools.mk
 
@@ -36,33 +45,38 @@ export TOP TEST_PHASES THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAKE
 
 # DESIGN
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/cpr_slice_func.sdc
-SHIFT_SDC := constraints/cpr_slice_shift.sdc
-FLOW_SDC := constraints/cpr_slice_flow.sdc
-SIGNOFF := signoff/cpr_slice.toml
+FUNC_SDC := constraints/cpr_slice$(GRADE_SUFFIX)_func.sdc
+SHIFT_SDC := constraints/cpr_slice$(GRADE_SUFFIX)_shift.sdc
+FLOW_SDC := constraints/cpr_slice$(GRADE_SUFFIX)_flow.sdc
+SIGNOFF := signoff/cpr_slice$(GRADE_SUFFIX).toml
 
 STAMP := python3 flow/stamp.py
 LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
-SYNTH_DIR := $(FLOW_DIR)/1_synth
+# Every grade starts from the netlist synthesized for 941 ps, in the released layout's folder.
+SYNTH_FLOW_DIR := $(if $(GRADE),build/flow,$(FLOW_DIR))
+SYNTH_SDC := constraints/cpr_slice_flow.sdc
+SYNTH_DIR := $(SYNTH_FLOW_DIR)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: synth floorplan place check check_cases early equiv final_equiv bench ci signoff picture
 
 # SYNTHESIS
 synth:
-	@mkdir -p $(SYNTH_DIR) $(LOGS)
-	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FLOW_SDC) SYNTH_DIR=$(SYNTH_DIR) \
-	$(STAMP) $(FLOW_DIR)/1_synth.sha256 \
-	  --inputs $(RTL_FILES) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	@mkdir -p $(SYNTH_DIR) $(SYNTH_FLOW_DIR)/logs
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) SYNTH_DIR=$(SYNTH_DIR) \
+	$(STAMP) $(SYNTH_FLOW_DIR)/1_synth.sha256 \
+	  --inputs $(RTL_FILES) $(SYNTH_SDC) constraints/cpr_slice_func.sdc tools/synth.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) \
+	    $(ADDITIONAL_LEFS) \
 	  --values "TEST_PHASES=$(TEST_PHASES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
-	  --outputs $(NETLIST) --log $(LOGS)/1_synth.log \
+	  --outputs $(NETLIST) --log $(SYNTH_FLOW_DIR)/logs/1_synth.log \
 	  -- $(SYNTH)
 
 # FLOORPLAN
 FLOORPLAN_VARS := $(FLOW_DIR)/2_floorplan_vars.tcl
 
 floorplan: synth
+	@mkdir -p $(LOGS)
 	NETLIST=$(NETLIST) FLOORPLAN_VARS=$(FLOORPLAN_VARS) RESULTS_DIR=$(FLOW_DIR) \
 	$(STAMP) $(FLOW_DIR)/2_floorplan.sha256 \
 	  --inputs $(NETLIST) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
@@ -84,7 +98,7 @@ place: floorplan
 
 # CHECKS
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --vars $(FLOORPLAN_VARS) \
-  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/cpr_slice.limits.toml \
+  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/cpr_slice$(GRADE_SUFFIX).limits.toml \
   --scripts flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
 
 check: place
@@ -127,34 +141,52 @@ final_equiv: views
 
 # The run has its own folder, so that it never empties a whole run's.
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench$(GRADE_SUFFIX)
 
+# The grade shares the synthesized netlist, the floorplan script and the checks that the first line
+# runs on it, and gets its own bench runs, queue probe and early sign-off of its placed design.
 ci: bench queue_probe place check check_cases equiv early
+	$(MAKE) bench queue_probe early GRADE=1g125
 
 include flow/backend.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# The command runs first, then the own checks on the routed database, the power breakdown of the
-# command's report and the strict equivalence of the routed netlist with the RTL. A miss in any of
-# them fails the target. Each step is a line of its own, so that make -n only prints the sign-off run.
-SIGNOFF_MISSES := build/signoff/misses.txt
+# make signoff rebuilds and signs off both layouts, the released one at 941 ps and the 1.125 GHz grade,
+# each in a make of its own after the shared synthesis; make -j2 signoff runs the two side by side.
+# make signoff_layout GRADE=... signs off one. For each layout the command runs first, then the own
+# checks on the routed database, the power breakdown of the command's report and the strict
+# equivalence of the routed netlist with the RTL. A miss in any of them fails the target. Each step is
+# a line of its own, so that make -n only prints the sign-off run.
+SIGNOFF_MISSES := build/signoff/misses$(GRADE_SUFFIX).txt
 
-signoff: final
+.PHONY: signoff_941 signoff_1g125 signoff_layout
+
+signoff:
+	$(MAKE) synth GRADE=
+	$(MAKE) -k signoff_941 signoff_1g125
+
+signoff_941:
+	$(MAKE) signoff_layout GRADE=
+
+signoff_1g125:
+	$(MAKE) signoff_layout GRADE=1g125
+
+signoff_layout: final
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || echo "$(SIGNOFF)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own_checks CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_DB=$(FLOW_DIR)/6_final.odb \
 	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || echo "own checks of $(FLOW_DIR)" >> $(SIGNOFF_MISSES)
 	$(MAKE) power_breakdown CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v || echo "power breakdown" >> $(SIGNOFF_MISSES)
 	$(MAKE) final_equiv || echo "final_equiv" >> $(SIGNOFF_MISSES)
-	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff $(SIGNOFF): misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # PICTURE
 # The router draws no picture, so OpenROAD itself reads the routed DEF. The second picture marks the
 # spare cells.
-picture: route
+picture: vt
 	mkdir -p doc/images
-	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice_routed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(GRADE_SUFFIX)_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice_spares.png PICTURE_MARK='spare_*' \
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(GRADE_SUFFIX)_spares.png PICTURE_MARK='spare_*' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_spares.log

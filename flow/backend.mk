@@ -126,9 +126,15 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.
   _ss.spef _tt.spef _ff.spef _fanout.rpt _stage_slack.rpt)
 HANDOFF_SPEF = $(HANDOFF_SOURCE)/views/$(TOP)_ss.spef
 
-.PHONY: handoff
+.PHONY: handoff handoff_layout
 
-handoff: final
+# Both sets, the released layout's and the grade's. The grade's LEF must be the released layout's byte
+# for byte, so that the top places either grade in the same slot.
+handoff:
+	$(MAKE) handoff_layout GRADE=
+	$(MAKE) handoff_layout GRADE=1g125
+
+handoff_layout: final
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_SOURCE)/reports $(HANDOFF_SOURCE)/logs
 	rm -f $(HANDOFF_FILES)
 	status=0; \
@@ -139,12 +145,17 @@ handoff: final
 	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(HANDOFF_SOURCE)/6_final.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_final.txt SDC_FILE=$(FUNC_SDC) \
 	  SPEF_FILE=$(HANDOFF_SPEF) timeout 1800 $(PNR) scripts/report_layout.tcl > $(HANDOFF_SOURCE)/logs/handoff_final.log 2>&1 || status=1; \
 	python3 scripts/layout_figures.py --start $(HANDOFF_SOURCE)/reports/handoff_start.txt --final $(HANDOFF_SOURCE)/reports/handoff_final.txt \
-	  --parasitics $(HANDOFF_SPEF) --fanout-report $(HANDOFF_DIR)/$(TOP)_fanout.rpt \
+	  --parasitics $(HANDOFF_SPEF) --period-ps $(CLK_PERIOD_PS) --fanout-report $(HANDOFF_DIR)/$(TOP)_fanout.rpt \
 	  --stage-report $(HANDOFF_DIR)/$(TOP)_stage_slack.rpt 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_figures.log || status=1; \
 	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/3_place.def --handoff-lef $(HANDOFF_DIR)/$(TOP).lef \
 	  2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_floorplan.log || status=1; \
 	python3 scripts/check_gds_quarter.py --gds $(HANDOFF_DIR)/$(TOP).gds --vars $(FLOORPLAN_VARS) \
 	  --technology $(KLAYOUT_TECH) 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_gds.log || status=1; \
+	if [ -n "$(GRADE)" ]; then \
+	  if cmp build/flow/views/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef; then \
+	    echo "handoff: $(HANDOFF_DIR)/$(TOP).lef is the released layout's LEF byte for byte"; \
+	  else echo "handoff: $(HANDOFF_DIR)/$(TOP).lef differs from build/flow/views/$(TOP).lef"; status=1; fi; \
+	fi; \
 	for file in $(HANDOFF_FILES); do \
 	  if [ -s $$file ]; then echo "handoff: $$file $$(stat -c %s $$file) bytes"; \
 	  else echo "handoff: $$file is missing or empty"; status=1; fi; \

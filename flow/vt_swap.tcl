@@ -47,10 +47,12 @@ proc elapsed {} {
 # REPORT
 # The report step reads no design, only the figures of the other sessions.
 if {$step eq "report"} {
-  set swap [read_figures swap {design floor guard setup_before slew_before cap_before candidates swapped seconds
+  set swap [read_figures swap {design floor guard setup_before tns_before failing_before slew_before cap_before
+    candidates swapped seconds
     count_before_L count_before_SL count_before_R area_before_L area_before_SL area_before_R
     leakage_before_L leakage_before_SL leakage_before_R leakage_before_sram}]
-  set applied [read_figures apply {setup_after touched_slack touched_cells slew_after cap_after seconds
+  set applied [read_figures apply {setup_after tns_after failing_after touched_slack touched_cells slew_after
+    cap_after seconds
     count_after_L count_after_SL count_after_R area_after_L area_after_SL area_after_R
     leakage_after_L leakage_after_SL leakage_after_R leakage_after_sram}]
   set hold [dict create]
@@ -74,8 +76,17 @@ if {$step eq "report"} {
     lappend failures [format "a path through a swapped cell has %.2f ps, below the floor of %.2f ps plus the\
       guard of %.2f ps" [dict get $applied touched_slack] $floor $guard]
   }
-  if {[dict get $applied setup_after] < $floor} {
-    lappend failures [format "worst setup at SS fell from %.2f ps to %.2f ps" $floor [dict get $applied setup_after]]
+  if {[dict get $applied setup_after] < [dict get $swap setup_before]} {
+    lappend failures [format "worst setup at SS fell from %.2f ps to %.2f ps" [dict get $swap setup_before] \
+      [dict get $applied setup_after]]
+  }
+  if {[dict get $applied failing_after] > [dict get $swap failing_before]} {
+    lappend failures "failing setup endpoints at SS rose from [dict get $swap failing_before] to\
+      [dict get $applied failing_after]"
+  }
+  if {[dict get $applied tns_after] < [dict get $swap tns_before]} {
+    lappend failures [format "total negative setup slack at SS fell from %.2f ps to %.2f ps" \
+      [dict get $swap tns_before] [dict get $applied tns_after]]
   }
   foreach limit {slew cap} {
     if {[dict get $applied ${limit}_after] > [dict get $swap ${limit}_before]} {
@@ -118,6 +129,10 @@ if {$step eq "report"} {
     [dict get $swap leakage_before_sram] [dict get $applied leakage_after_sram]]
   puts $channel [format "%-26s %12.2f %12.2f" "worst setup SS (ps)" \
     [dict get $swap setup_before] [dict get $applied setup_after]]
+  puts $channel [format "%-26s %12.2f %12.2f" "total neg. setup SS (ps)" \
+    [dict get $swap tns_before] [dict get $applied tns_after]]
+  puts $channel [format "%-26s %12d %12d" "failing endpoints SS" \
+    [dict get $swap failing_before] [dict get $applied failing_after]]
   foreach mode {func shift} {
     puts $channel [format "%-26s %12.2f %12.2f" "worst hold FF $mode (ps)" \
       [dict get $hold $mode before] [dict get $hold $mode after]]
@@ -317,6 +332,8 @@ if {$step eq "apply"} {
   lassign [limit_violations] slew cap
   set figures [census after]
   dict set figures setup_after [sta::worst_slack -max]
+  dict set figures tns_after [sta::total_negative_slack -max]
+  dict set figures failing_after [sta::endpoint_violation_count max]
   dict set figures touched_slack $touched
   dict set figures touched_cells [llength $swapped_cells]
   dict set figures slew_after $slew
@@ -329,9 +346,14 @@ if {$step eq "apply"} {
 }
 
 # FLOOR
-# No swap may bring a path through its cell within the guard of the block's worst setup slack.
+# No swap may bring a path through its cell within the guard of the floor: the block's worst setup
+# slack, or zero where that is negative, so that no passing path is slowed into failure. The worst
+# slack, the failing endpoints and their total negative slack may not grow.
 set guard $::env(SWAP_GUARD)
-set floor [sta::worst_slack -max]
+set setup_before [sta::worst_slack -max]
+set tns_before [sta::total_negative_slack -max]
+set failing_before [sta::endpoint_violation_count max]
+set floor [expr {max($setup_before, 0.0)}]
 set threshold [expr {$floor + $guard}]
 lassign [limit_violations] slew_before cap_before
 set figures [census before]
@@ -422,8 +444,8 @@ puts "[llength $candidates] candidates after [elapsed] s, left alone: $skipped"
 # A group is put on the slowest rung. Of the cells that break the floor rule, the half with the least
 # slack before the swaps steps back one rung, and this repeats until none breaks it. Cells on one
 # path break it together, so stepping all of them back at once would give up more than needed. Where
-# the limit counts rise or the block's worst slack falls below the floor, the group is undone and
-# tried in halves.
+# the limit counts rise, or the block's worst slack, failing endpoints or total negative slack get
+# worse than before the stage, the group is undone and tried in halves.
 proc set_level {cell level} {
   set ::level($cell) $level
   if {![replace_cell $cell [lindex $::rungs($cell) $level]]} {
@@ -454,7 +476,9 @@ proc swap_group {cells} {
   }
   settle $cells
   lassign [limit_violations] slew cap
-  if {$slew <= $::slew_before && $cap <= $::cap_before && [sta::worst_slack -max] >= $::floor} {
+  if {$slew <= $::slew_before && $cap <= $::cap_before && [sta::worst_slack -max] >= $::setup_before \
+    && [sta::endpoint_violation_count max] <= $::failing_before \
+    && [sta::total_negative_slack -max] >= $::tns_before} {
     return
   }
   foreach cell $cells {
@@ -503,7 +527,10 @@ foreach candidate $candidates {
 }
 puts [format "%d of %d candidates swapped, worst setup %.2f ps, max slew violations %d, max cap violations %d" \
   [llength $swaps] [llength $candidates] $setup_after $slew_after $cap_after]
-if {$setup_after < $floor || $slew_after > $slew_before || $cap_after > $cap_before} {
+set tns_after [sta::total_negative_slack -max]
+set failing_after [sta::endpoint_violation_count max]
+if {$setup_after < $setup_before || $failing_after > $failing_before || $tns_after < $tns_before
+    || $slew_after > $slew_before || $cap_after > $cap_before} {
   error "the swaps broke the floor or a limit, no swap list is handed on"
 }
 
@@ -515,7 +542,9 @@ close $channel
 dict set figures design [$block getName]
 dict set figures floor $floor
 dict set figures guard $guard
-dict set figures setup_before $floor
+dict set figures setup_before $setup_before
+dict set figures tns_before $tns_before
+dict set figures failing_before $failing_before
 dict set figures slew_before $slew_before
 dict set figures cap_before $cap_before
 dict set figures candidates [llength $candidates]

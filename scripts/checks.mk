@@ -1,4 +1,4 @@
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(GRADE_SUFFIX)
 CHECK_NETLIST ?= $(FLOW_DIR)/3_place.v
 CHECK_START_DB ?= $(FLOW_DIR)/2_floorplan.odb
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
@@ -30,14 +30,14 @@ layout_figures:
 	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(CHECK_DB) LAYOUT_DUMP=$(CHECKS_DIR)/layout/final.txt SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(CHECK_SPEF) \
 	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(CHECKS_DIR)/layout/final.log 2>&1
 	python3 scripts/layout_figures.py --start $(CHECKS_DIR)/layout/start.txt --final $(CHECKS_DIR)/layout/final.txt \
-	  2>&1 | tee $(CHECKS_DIR)/layout_figures.log
+	  --period-ps $(CLK_PERIOD_PS) 2>&1 | tee $(CHECKS_DIR)/layout_figures.log
 
 # PILOT QUEUE OCCUPANCY
 # The sign-off bench may not read inside the design, so the probe of the queue's occupancy runs the
 # same bench runs in a build of its own.
 queue_probe:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/queue_probe.py --simulator "$(SIM)" --build $(CHECKS_DIR)/queue_probe \
+	python3 scripts/queue_probe.py --simulator "$(SIM)" --design $(DESIGN_FILE) --build $(CHECKS_DIR)/queue_probe \
 	  2>&1 | tee $(CHECKS_DIR)/queue_probe.log
 
 # SCAN ENABLE
@@ -57,7 +57,7 @@ scan_enable:
 # Sign-off's power figures and instance table on the workload at TT, cut by category, by unit and by
 # cell class, and the leakage of the routed database at SS, TT and FF by Vt flavour. It reads the
 # report of a whole sign-off run of that database.
-SIGNOFF_REPORT_DIR ?= build/signoff/cpr_slice
+SIGNOFF_REPORT_DIR ?= build/signoff/cpr_slice$(GRADE_SUFFIX)
 POWER_DB ?= $(FLOW_DIR)/6_final.odb
 POWER_DIR := $(CHECKS_DIR)/power
 

@@ -4,10 +4,11 @@ import re
 import subprocess
 import sys
 
-PERIOD_PS = 941.0
+PERIOD_PS = 941.0  # the released layout's clk period; --period-ps sets a grade's
 SLVT_SHARE_LIMIT = 0.25
 FANOUT_LIMIT = 24
-STAGE_SPREAD_LIMIT_PS = 0.15 * PERIOD_PS
+STAGE_SPREAD_SHARE = 0.15
+STAGE_SPREAD_LIMIT_PS = STAGE_SPREAD_SHARE * PERIOD_PS
 START_UTILIZATION = 0.53
 START_TOLERANCE = 0.005  # outline rounding to rows and sites
 
@@ -219,7 +220,11 @@ def main():
     parser.add_argument("--fanout-report", help="file for every refine-path register's loads, worst first")
     parser.add_argument("--stage-report", help="file for the worst setup slack of each refine-path stage")
     parser.add_argument("--parasitics", default="estimated from placement", help="SPEF of the final report, named in the stage report")
+    parser.add_argument("--period-ps", type=float, default=PERIOD_PS,
+                        help="clk period of the layout, which sets the limit of the stage-slack spread")
     args = parser.parse_args()
+    global STAGE_SPREAD_LIMIT_PS
+    STAGE_SPREAD_LIMIT_PS = STAGE_SPREAD_SHARE * args.period_ps
 
     start = read_dump(args.start, need_timing=False)
     final = read_dump(args.final, need_timing=True)
