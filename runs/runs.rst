@@ -34,6 +34,7 @@ R22     power split of 1.2, estimates       8d704ef    R21 report   --         -
 R23     power levers, clean checkout        d1ffae3    sign-off     +40.1      0        +6.8     0         0      9,387
 R24     power levers, record                d7c31d2    sign-off     +40.1      0        +6.8     0         0      9,387
 R25     release 1.3, clean checkout         5b99bae    sign-off     +40.1      0        +6.8     0         0      9,387
+R26     1.3 timed at 888 ps, before Vt     aeb9aac    routed       -21.2      -556.2   +6.1     --        --     --
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -60,6 +61,8 @@ Records
 * R23: "First run with the power levers, sign-off from a clean checkout"
 * R24: "Record run of the power levers from a clean checkout"
 * R25: "Release 1.3, release run from a clean checkout"
+* R26: "Measurement of release 1.3 at the 1.125 GHz grade's clock" (the grade's constraints on
+  1.3's routed database before its Vt stage)
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of the one
