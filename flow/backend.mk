@@ -11,6 +11,17 @@ FINAL_LIB_FILES := $(call all_flavours,SS)
 FINAL_TT_LIB_FILES := $(call all_flavours,TT)
 FINAL_FF_LIB_FILES := $(call all_flavours,FF)
 ROUTE_THREADS := 8
+
+# GRADE SETTINGS
+# The released layout keeps every default. The 1.125 GHz grade's own settings, each with the run that
+# showed its cause, are here.
+CTS_BUFFER_DISTANCE :=
+ifeq ($(GRADE),1g125)
+# R27: the grade's tree came out with a root net of eight loads over 173 um, whose loads saw 60 to
+# 68 ps at TT, and a BUFx24 root still gave 58.9 ps. With no wire of the tree over 60 um, no net
+# passed 50 ps.
+CTS_BUFFER_DISTANCE := 60
+endif
 export TT_LIB_FILES FF_LIB_FILES
 
 VIEWS_DIR := $(FLOW_DIR)/views
@@ -34,9 +45,10 @@ clone: place
 # CLOCK TREES
 cts: clone
 	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) THREADS=$(ROUTE_THREADS) \
+	CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) \
 	$(STAMP) $(FLOW_DIR)/4_cts.sha256 \
 	  --inputs $(FLOW_DIR)/3_4_clone.odb flow/cts.tcl $(BACKEND_INPUTS) \
-	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" "CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE)" \
 	  --outputs $(FLOW_DIR)/4_cts.odb \
 	  --log $(LOGS)/4_cts.log -- $(PNR) flow/cts.tcl
 

@@ -50,8 +50,14 @@ puts "cts: [llength $srams] SRAM clock pins taken off, [llength $sram_domain] fl
 
 # TREES
 set tree_buffer BUFx12f_ASAP7_75t_L
+# A layout may also bound the way between two cells of the tree (CTS_BUFFER_DISTANCE, um). The
+# released layout sets none.
+set tree_options {}
+if {[info exists ::env(CTS_BUFFER_DISTANCE)] && $::env(CTS_BUFFER_DISTANCE) ne ""} {
+  lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+}
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # SLEW AT TT
