@@ -709,3 +709,44 @@ that the routed database had before, plus 10 ps. Hold at FF in both modes may
 not fall by more than 1 ps or below zero. The flops, the clock network and the
 spare cells keep their flavour, so the tree's loads and insertion delay stay as
 routed.
+
+Speed grades
+------------
+
+The slice comes in two layouts of the same RTL and synthesized netlist, in the same outline, SRAM
+slots, pins and LEF abstract, so that the top places either one without a change to its floorplan.
+The top balances its tree to the grade that it places, from that grade's views.
+
+==========================  =====================  ======================================
+quantity                    released layout        1.125 GHz grade (``1g125``)
+==========================  =====================  ======================================
+``clk`` in func             941 ps (1.0625 GHz)    888 ps (1.125 GHz, rounded down to 1 ps)
+line rate, 32 slices        136 GBd                144 GBd
+``ring_clk`` in func        10 ns, async           10 ns, async
+both clocks in shift        10 ns                  10 ns
+symbol input budget         375 ps                 375 ps
+symbol output budget        425 ps                 425 ps
+ring ports                  5 ns                   5 ns
+scan ports, func            half the period        half the period (444 ps)
+crossing and reset bounds   941 ps                 888 ps
+configuration               ``cpr_slice``          ``cpr_slice_1g125``
+==========================  =====================  ======================================
+
+* The symbol budgets stay absolute, because the equalizer's and the demapper's delays do not shrink
+  with the period. The crossing and reset bounds are one functional core period.
+* Every other target holds for the grade as for the released layout: setup at SS and hold at FF in
+  both modes with 30/8 ps of uncertainty and 5% OCV (10% on the SRAM's typical-only view), SLVT at
+  most 25% of the cells, static IR drop at most 3% per rail, signals on M1 to M7, refine-path
+  register loads at most 24 after routing, refine throughput of one word per cycle and a latency
+  of 22 cycles, and the die-area goal. The refine rows' worst setup slacks lie within 15% of the
+  grade's own period (133.2 ps) of one another.
+* The netlist that enters placement is the released layout's, at a starting utilization of 52.99%,
+  within the rule of at most 53.5%. Post-placement repair is not counted in that figure; the final
+  utilization is reported.
+* The bench runs at each grade's period, and the grade's runs use vectors written for 888 ps
+  (``tests/cases/NAME_1g125``), because ring commands and reset releases land on other core cycles at
+  another ratio of the two clocks. The testbench is the same.
+* The grade's tree is built with no wire between two of its cells longer than 60 um, since at 888 ps
+  its placement gave the tree a root net over 170 um that broke the clock slew limit at TT. Its Vt
+  recovery after routing keeps at least its own worst setup slack before the stage plus 10 ps, or
+  10 ps where that slack is negative, and may not add failing endpoints or total negative slack.
