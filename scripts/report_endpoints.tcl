@@ -81,8 +81,9 @@ foreach path_end $ends {
 puts $dump "endpoints [llength $ends]"
 
 # PATH GROUPS
-# The one-cycle loops, whose register feeds itself, the arctangent's stages, the SRAMs' sides and the
-# ports under their absolute budgets.
+# The registers that failed first at 888 ps on release 1.3's database, the one-cycle loops, whose
+# register feeds itself, the arctangent's stages, the SRAMs' sides and the ports under their absolute
+# budgets.
 proc group_slack {dump delay name args} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
   if {[llength $paths] == 0} {
@@ -98,6 +99,10 @@ set window_sums [get_cells u_window.accumulator*]
 set residual [get_cells u_min_select.previous_residual*]
 set atan [get_cells u_correlator.u_atan.*_stage*]
 set srams [get_cells -filter "ref_name == fakeram_256x64" *]
+group_slack $dump $delay test_rotator_products -to [get_cells u_test_rotator.*product*]
+group_slack $dump $delay interpolator -to [get_cells u_interpolator.*]
+group_slack $dump $delay correlator -to [get_cells u_correlator.*]
+group_slack $dump $delay window_sums -to $window_sums
 group_slack $dump $delay window_running_sums -from $window_sums -to $window_sums
 group_slack $dump $delay quadrant_unwrap -from $residual -to $residual
 group_slack $dump $delay arctangent_stages -to $atan
