@@ -2,7 +2,9 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Timing is at SS with 5% OCV and 30 ps
-uncertainty (hold at FF), from the flow's own reports unless the run is a sign-off run. Cell area
+uncertainty (hold at FF), from the flow's own reports unless the run is a sign-off run. From R26
+on, a row of the 1.125 GHz grade says so and is timed at 888 ps; the other rows are the released
+layout at 941 ps. Cell area
 counts standard cells without taps, fill and SRAMs. A dash means the stage was not reached or the
 figure was not taken.
 
@@ -35,6 +37,7 @@ R23     power levers, clean checkout        d1ffae3    sign-off     +40.1      0
 R24     power levers, record                d7c31d2    sign-off     +40.1      0        +6.8     0         0      9,387
 R25     release 1.3, clean checkout         5b99bae    sign-off     +40.1      0        +6.8     0         0      9,387
 R26     1.3 timed at 888 ps, before Vt     aeb9aac    routed       -21.2      -556.2   +6.1     --        --     --
+R27     grade 1g125, first sign-off        665c49c    sign-off     +24.7      0        +9.3     0         0      9,432
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -63,6 +66,7 @@ Records
 * R25: "Release 1.3, release run from a clean checkout"
 * R26: "Measurement of release 1.3 at the 1.125 GHz grade's clock" (the grade's constraints on
   1.3's routed database before its Vt stage)
+* R27: "First layout and sign-off of the 1.125 GHz grade"
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of the one
