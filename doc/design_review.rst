@@ -564,3 +564,99 @@ note.
      - The ``clk`` insertion stays within 10 ps of release 1.2's at SS and FF,
        and the integration notes give it from the release run's views.
      - R25: the integration notes' table from the release run's views
+   * - DR-51
+     - The shared design file gives ``clk`` 0.941 ns to every bench run and
+       to the power workload, which must run at the constraints' period
+       within 1%, so the grade's power and drop checks would fail with its
+       timing closed.
+     - high
+     - The grade has its own design file, ``design_1g125.json``, with
+       ``clk`` at 0.888 ns and its own bench runs, named by its sign-off
+       configuration.
+     - R27: the grade's sign-off power (27.98 mW, workload of 2,674.7 ns at
+       888 ps) and drop figures
+   * - DR-52
+     - The bench's vectors place ring commands and reset releases by the
+       941 ps ratio of the two clocks. At 888 ps five of the twelve runs
+       failed on the RTL (envelope, update, core_reset, ring_reset,
+       spacing), because a setting landed on other blocks than the vectors
+       expect.
+     - high
+     - The generator takes the core period as an argument and writes the
+       grade's vectors beside the locked ones (``NAME_1g125``); at 0.941 it
+       writes the 24 locked files byte for byte. The testbench does not
+       change.
+     - The byte comparison in R26's commit; the grade's bench on the RTL
+       (16 of 16) and gatesim on both netlists in R27
+   * - DR-53
+     - With a negative floor, the Vt stage may slow passing paths into
+       failure and still pass its own rules.
+     - medium
+     - The floor is the worst setup slack before the stage or zero,
+       whichever is larger, and the stage fails when the worst slack, the
+       failing endpoints or the total negative slack at SS get worse.
+     - R27: the stage's report on the grade (floor 18.47 ps, 0 failing
+       endpoints before and after), and its report step failing with three
+       FAIL lines on spoiled session figures
+   * - DR-54
+     - Timing release 1.3's database after its Vt stage would show the
+       recovery's wall of slack (every touched path slowed to 41.8 ps at
+       941 ps, about -11 ps at 888 ps), not what the grade needs.
+     - medium
+     - The measurement times the routed database before the Vt stage,
+       with the same wires' parasitics and the grade's constraints.
+     - R26: the measurement record, written before the grade's first run
+   * - DR-55
+     - The grade draws more current, so the top may keep less of the 3%
+       drop limit than with the released layout.
+     - medium
+     - The integration notes give the grade's current, its drop on each
+       rail and the share left to the top, and tell a top that places the
+       grade to check its grid against the grade's current.
+     - R27: the grade's sign-off drop (1.20% and 1.00%, at 40.0 mA a rail)
+   * - DR-56
+     - The grade's limits file is new in the lock, so the lock check fails
+       on commits before release 1.4.
+     - low
+     - The lock is copied and checked first; the release list says that
+       earlier releases fail the check under the new lock and that the
+       941 ps layout is rebuilt from 1.4's commit.
+     - The lock check of the release run of 1.4
+   * - DR-57
+     - At 888 ps the placement changed enough for the tree builder to hang
+       eight loads on a 173 um root net, and six clock pins broke the 60 ps
+       limit at TT; a BUFx24 root still gave 58.9 ps.
+     - medium
+     - The grade's tree is built with no wire between two of its cells
+       longer than 60 um (``CTS_BUFFER_DISTANCE``). The released layout
+       keeps its tree.
+     - R27: the tree stage's slew check (32.2 ps at the worst clock pin),
+       and sign-off's clocks check
+   * - DR-58
+     - Two layouts from one flow could drift: a script change for the grade
+       could move the released layout, and both share the synthesized
+       netlist in the released layout's folder.
+     - high
+     - Every setting of the grade is a make variable that the released
+       layout leaves empty; ``make signoff`` synthesizes once and then
+       signs off each layout in a make of its own. The released layout's
+       routed DEF is compared with R25's after each change to a shared
+       script.
+     - The release run of 1.4: the released layout's routed DEF against
+       R25's MD5
+   * - DR-59
+     - A grade whose abstract differs from the released one would need a
+       new floorplan at the top.
+     - medium
+     - Both layouts take the outline, SRAM slots and pins as fixed inputs,
+       and the grade's hand-off fails unless its LEF is the released
+       layout's byte for byte.
+     - The release run of 1.4: ``make handoff``
+   * - DR-60
+     - The stage-slack spread limit and the scan ports' budget were written
+       for 941 ps.
+     - low
+     - The spread limit is 15% of the layout's own period
+       (``--period-ps``), and the grade's constraints give the scan ports
+       half of 888 ps.
+     - R27: the grade's layout figures (11.3 ps against 133 ps)

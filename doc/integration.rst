@@ -4,6 +4,7 @@ Isbergues-CPR integration notes
 ``cpr_slice`` is one carrier phase recovery slice of the DSP, and the top places 64 of them, 32
 per polarization. Each slice is closed flat in ASAP7 at 941 ps (SS, 0.63 V, 100 C) with hold at
 FF, and comes to the top as a hard block with its own clock trees, supply straps and scan chains.
+A second layout of the same block, the 1.125 GHz grade (888 ps), has its own section below.
 These notes give what the top needs to place, connect, time and program it. The function itself is
 in the specification and the port behaviour in the interface note.
 
@@ -479,6 +480,79 @@ The target also runs three checks, and each must pass:
 
 ``make gds`` and ``make views`` rebuild the GDS or the views alone. Like every stage, they first
 redo the earlier stages whose inputs changed.
+
+The 1.125 GHz grade
+-------------------
+
+Release 1.4 adds a second layout of the same RTL and netlist with ``clk`` at 888 ps (1.125 GHz, so
+that 32 slices carry 144 GBd), signed off as the configuration ``cpr_slice_1g125``. It has the same
+outline, SRAM slots, pins and pin order, and its LEF abstract is the released layout's byte for
+byte (``make handoff`` compares them), so the top places either grade in the same slot without a
+change to its floorplan. Everything above holds for the grade except what this section gives. Its
+figures come from R27, its first sign-off run.
+
+``make handoff`` builds the grade's set into ``build/flow_1g125/handoff/`` with the same thirteen
+files and names as the released set: GDS, LEF, final netlist, both mode constraints, Liberty and
+SPEF at SS, TT and FF, the load report and the stage-slack report, whose spread limit is 15% of
+888 ps (133 ps).
+
+Port budgets: the symbol budgets stay absolute (375 ps in, 425 ps out), because the equalizer's and
+the demapper's delays do not shrink with the period, and the ring ports keep 5 ns. The scan ports'
+functional budget is half the period, 444 ps, and the reset and crossing bounds are 888 ps. Shift
+mode is the released layout's (both clocks at 100 MHz).
+
+Clock insertion from the grade's timing models, for a 20 ps transition at the pin. The top balances
+its tree to the grade that it places:
+
+============  ======  =======  =======  ===================  =====
+clock         corner  max      min      released layout      run
+============  ======  =======  =======  ===================  =====
+``clk``       SS      235 ps   196 ps   214 / 178 ps         R27
+``clk``       TT      177 ps   146 ps   160 / 134 ps         R27
+``clk``       FF      143 ps   118 ps   130 / 108 ps         R27
+``ring_clk``  SS      105 ps   89 ps    88 / 77 ps           R27
+============  ======  =======  =======  ===================  =====
+
+The grade's ``clk`` arrives about 20 ps later at SS and 13 ps later at FF, because its tree bounds
+every wire between two of its cells to 60 um and so has nine levels where the released layout's has
+seven. A top built for one grade must be balanced again for the other. The input capacitance of
+``clk`` is 5.8 fF at SS (released layout 12.0 fF) and of ``ring_clk`` 6.6 fF (11.8 fF).
+
+Power and drop, on the same workload at TT at the grade's own period (sign-off run R27):
+
+===========================================  ===================  ===================  =====
+figure                                       1.125 GHz grade      released layout      run
+===========================================  ===================  ===================  =====
+power, workload at TT                        27.98 mW             26.21 mW             R27
+of which the four SRAMs                      12.71 mW             12.02 mW             R27
+clock network / registers / combinational    2.77 / 7.91 / 4.59   2.48 / 7.47 / 4.23   R27
+leakage (in the rows above)                  0.64 mW              0.61 mW              R27
+mean current per rail (power / 0.70 V)       40.0 mA              37.4 mA              R27
+static drop, VDD                             1.20% (8.39 mV)      1.23% (8.63 mV)      R27
+static drop, VSS                             1.00% (7.00 mV)      1.17% (8.18 mV)      R27
+left to the top, VDD                         1.80% (12.61 mV)     1.77% (12.37 mV)     R27
+left to the top, VSS                         2.00% (14.00 mV)     1.83% (12.82 mV)     R27
+===========================================  ===================  ===================  =====
+
+The grade draws 7% more current. Its worst static drop came out lower than the released layout's,
+since the worst point depends on where the cells sit around the SRAMs' clock buffers, so the share
+left to the top is not smaller in this run. A top that places the grade should still check its
+grid against the grade's current (40.0 mA a rail for each slice), not the released layout's. The
+cells leak 0.921 / 0.122 / 0.074 mW at SS / TT / FF (LVT 0.471 / 0.051 / 0.029, SLVT 0.413 /
+0.068 / 0.044, RVT 0.037 / 0.003 / 0.002), and the SRAMs 0.516 mW at every corner.
+
+Views and cells: the grade's final netlist holds 5,930 SLVT, 28,304 LVT and 27,999 RVT cells (9.5%
+SLVT), so a top that reads it needs the kit's SLVT and RVT views as well as LVT, as for the released
+layout. Its timing models are made as above, in one session a corner, and on the hand-off
+parasitics they read +10.1 ps of setup at SS where sign-off measured +24.7 ps.
+
+What else differs from the released layout:
+
+* 61,453 placed cells without spares (60,898) and 9,432 um2 of cell area (9,387), with 555 more
+  timing-repair buffers; hold buffers are the same count (1,142).
+* Setup at SS +24.7 ps (released +40.1 ps) and hold at FF +9.3 ps (+6.8 ps) in sign-off.
+* The same spare pool (780 cells on the same grid), the same nine chains and ports, and the same
+  refine latency (22 cycles) and throughput (one word per cycle).
 
 Not signed off, or estimated
 ----------------------------

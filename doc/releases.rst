@@ -158,3 +158,36 @@ from make alone. Rebuilt from the tree stage, the routed DEF is byte-identical t
 SPEF. The written mode constraints differ only in the header line that lists the libraries read,
 which now includes the SLVT and RVT flop libraries. The own checks, the power breakdown and the
 routed netlist's equivalence give R25's results.
+
+1.4
+---
+
+Adds the 1.125 GHz grade: the RTL, testbench and synthesized netlist of 1.3 laid out again at
+888 ps in the same outline, SRAM slots, pins and LEF abstract, beside the released 941 ps layout,
+which stays as in 1.3.
+
+* The grade's configuration is ``signoff/cpr_slice_1g125.toml``, with the locked limits
+  ``signoff/cpr_slice_1g125.limits.toml``, its own design file ``design_1g125.json`` and its own
+  constraints (``constraints/cpr_slice_1g125_*.sdc``). ``GRADE=1g125`` selects them and the build
+  folder ``build/flow_1g125``.
+* The vector generator takes the core period, and the grade's bench runs its own vectors
+  (``tests/cases/NAME_1g125``). The locked vectors are unchanged.
+* The grade's tree bounds every wire between two of its cells to 60 um. The Vt stage's floor is
+  its worst setup slack before the stage or zero, whichever is larger, and the stage fails on more
+  failing endpoints or total negative slack. Neither changes the released layout: main rebuilds
+  R25's routed DEF byte for byte (MD5 27401c2c57760495b121963d6339b620).
+* ``make signoff`` synthesizes once and signs off both layouts, with the own checks, the power
+  breakdown and the strict equivalence of each routed netlist. ``make handoff`` builds both sets
+  and fails unless the grade's LEF is the released layout's byte for byte.
+* ``runs/signoff.csv`` holds both configurations' rows, the grade's from R28.
+
+How to build each release: clone the repository, check out the release's commit, make ``build/``
+a folder of its own (or a link to one), and run ``make signoff SIGNOFF_ARGS=--release`` and then
+``make handoff``. From 1.4 on these build and sign off both layouts, and ``make signoff_layout``
+and ``make handoff_layout`` with ``GRADE=`` (released layout) or ``GRADE=1g125`` build one. The
+941 ps layout of 1.3 is rebuilt from 1.4's commit, which gives R25's routed DEF byte for byte.
+
+The lock of 1.4 holds the grade's limits file, which earlier commits lack, so ``signoff lock``
+against this lock fails on the commits of 1.3 and before, and their release runs would fail the lock
+check. They stay buildable from their own commits against the lock they were released with, and a
+release run of one of them under the lock of 1.4 is expected to fail that check alone.

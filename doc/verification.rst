@@ -51,6 +51,16 @@ Generating the vectors
 they must be written again whenever ``TEST_PHASES`` changes. Every run has its
 own fixed seed, and the output does not change from one call to the next.
 
+The core period is an argument too. ``--core-period`` (default 0.941 ns) sets
+where ring commands and reset releases land in core cycles, and ``--suffix``
+names the files of another period beside the locked ones. The 1.125 GHz
+grade's vectors come from ``python3 tests/gen_cases.py --test-phases 6
+--core-period 0.888 --suffix _1g125`` (``NAME_1g125.stim`` and ``.exp``), and
+``design_1g125.json`` runs them at 0.888 ns with the same testbench. At the
+default the generator writes the locked files byte for byte. The locked
+vectors run at 888 ps fail five runs on the RTL, because a setting lands on
+other blocks than they expect (R26); the grade's own vectors pass all twelve.
+
 The traffic is built as follows.
 
 * Data symbols are PCS-64QAM points at odd multiples of 12 on each axis. Each
@@ -145,7 +155,9 @@ Timing rules
 
 The generator places every ring command in core time from the queue and the
 two clocks. Ring rising edges fall at 3.3 ns + 10 ns x n and core edges at
-0.941 ns x (c + 0.5), so the vectors hold only for a 941 ps core period. Each
+P x (c + 0.5) for the core period P given to the generator (0.941 ns for the
+locked vectors, 0.888 ns for the grade's), so a set of vectors holds only for
+its own core period. Each
 ring edge is known to within a few ring cycles, and every window below takes the
 earliest and latest case and adds 3 core cycles at each end. Where a rule leaves
 the outcome open, the generator stops with an error rather than guess, and we
@@ -482,7 +494,9 @@ without it, and each run then prints ``BENCH queue occupancy not probed in this
 build``. ``make queue_probe`` builds the bench with the define in the simulator
 and runs all twelve runs (``scripts/queue_probe.py``). It fails on a failed run,
 on a run without the occupancy line, and on a maximum above its bound, and it
-is part of ``make ci`` and of the own checks of ``make signoff``. With the cap
+is part of ``make ci`` and of the own checks of ``make signoff``. For the
+1.125 GHz grade (``GRADE=1g125``) it runs the grade's twelve runs at 888 ps from
+``design_1g125.json``. With the cap
 lowered to 30 in a scratch copy of the bench it failed ``ring_reset`` and
 ``overflow``, and with the probe left out it failed all twelve runs.
 

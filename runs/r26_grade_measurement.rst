@@ -109,3 +109,26 @@ starting utilization of 53.50%, at the limit of the specification's rule with no
 941 ps netlist starts at 52.99%, its equivalence with the RTL is proven, and the measurement above
 shows its paths at most 21 ps short, which levers 1 and 4 cover. The grade therefore shares the
 released layout's synthesized netlist, and its own layout starts at the floorplan.
+
+The bench at 888 ps
+-------------------
+
+Run at 888 ps with the locked vectors (a scratch design file with ``clk`` at 0.888 ns and the locked
+runs), the bench fails five of its twelve runs on the RTL: envelope (60 errors), update (4),
+core_reset (1: "block 84 (p) from cycle 7361 alternative 0 word 0: expected df21222222212323
+1344d1344d, got dd1f20241f241f26 10c410fc3d"), ring_reset (40) and spacing (11). The vector
+generator placed ring commands and reset releases by a fixed core period of 0.941 ns, so at 888 ps
+a setting lands on other blocks than the vectors expect. It now takes the period as an argument
+(``--core-period``, with ``--suffix`` for the file names):
+
+* ``python3 tests/gen_cases.py --test-phases 6`` writes all 24 locked files in ``tests/cases/``
+  byte for byte (each compared with ``cmp`` against a copy taken before the run: 24 of 24 equal).
+* ``python3 tests/gen_cases.py --test-phases 6 --core-period 0.888 --suffix _1g125`` writes the
+  grade's 24 files beside them. Their runs differ from the locked ones in length and in the blocks
+  that take each setting (core_reset 8,464 cycles and 103 blocks, against 8,111 and 94).
+* With ``design_1g125.json``, which names these runs at ``clk`` 0.888 ns, the bench passes all 16
+  items on the RTL, coverage passes, and the mutants give the released layout's figures (29 of 30
+  and 17 of 20 caught, the same four survivors).
+
+So the five failures came from the vectors, not from the RTL, and no RTL fault is listed for the
+grade.
