@@ -143,9 +143,18 @@ final_equiv: views
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench$(GRADE_SUFFIX)
 
-# The grade shares the synthesized netlist, the floorplan script and the checks that the first line
-# runs on it, and gets its own bench runs, queue probe and early sign-off of its placed design.
-ci: bench queue_probe place check check_cases equiv early
+# The grade shares the synthesized netlist, the floorplan script and the checks that the released
+# layout's line runs on it, and gets its own bench runs, queue probe and early sign-off of its placed
+# design. After the shared synthesis the two lines run side by side.
+.PHONY: ci_941 ci_1g125
+
+ci:
+	$(MAKE) synth GRADE=
+	$(MAKE) -j2 ci_941 ci_1g125
+
+ci_941: bench queue_probe place check check_cases equiv early
+
+ci_1g125:
 	$(MAKE) bench queue_probe early GRADE=1g125
 
 include flow/backend.mk
