@@ -65,8 +65,11 @@ free, and there it kept 28.5 ps through every swapped cell; timed in the functio
 not traced further. Sign-off, with its own extraction, gives +24.7 ps for the whole block. The
 released layout shows the same gap: own functional reading +27.9 ps, sign-off +40.1 ps.
 
-Vt and repair
--------------
+Vt, clock tree and repair
+-------------------------
+
+The insertion figures are the clock-tree paths of each layout's timing models for a 20 ps transition
+at the pin; the clock power is sign-off's, and the buffers' power that of the power breakdown.
 
 =================================  ===========================  ===========================
 figure                             1.125 GHz grade (R27)        released layout (R25)
@@ -80,6 +83,12 @@ hold buffers (hold*)               1,142, 97.4 um2              1,142, 97.3 um2
 repair buffers (rebuffer*)         2,703, 222.7 um2             2,148, 185.9 um2
 slew repair (load_slew*)           48, 4.7 um2                  48, 4.8 um2
 leakage SS / TT / FF, cells        0.921 / 0.122 / 0.074 mW     0.760 / 0.095 / 0.057 mW
+clk insertion SS, max / min        235 / 196 ps                 214 / 178 ps
+clk insertion FF, max / min        143 / 118 ps                 130 / 108 ps
+clk tree levels (tree builder)     9                            7
+clk skew (sign-off)                23.4 ps                      14.8 ps
+clock network power (TT)           2.77 mW                      2.48 mW
+clock-tree buffers, power          635, 2.27 mW                 613, 2.01 mW
 =================================  ===========================  ===========================
 
 The repairs at 888 ps took 2,851 more cells to SLVT before the Vt stage and added 555 repair

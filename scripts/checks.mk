@@ -88,6 +88,7 @@ power_breakdown:
 # its own, and the power figures from the instance table and activity of a sign-off run.
 enable_registers:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/enable_registers.py --simulator "$(SIM)" --build $(CHECKS_DIR)/enable_registers \
+	python3 scripts/enable_registers.py --simulator "$(SIM)" --design $(DESIGN_FILE) --test workload$(GRADE_SUFFIX) \
+	  --build $(CHECKS_DIR)/enable_registers \
 	  --instances $(SIGNOFF_REPORT_DIR)/power/instances.tsv --activity $(SIGNOFF_REPORT_DIR)/activity/activity.tcl \
 	  --output $(CHECKS_DIR)/enable_registers.rst 2>&1 | tee $(CHECKS_DIR)/enable_registers.log
