@@ -38,6 +38,7 @@ R24     power levers, record                d7c31d2    sign-off     +40.1      0
 R25     release 1.3, clean checkout         5b99bae    sign-off     +40.1      0        +6.8     0         0      9,387
 R26     1.3 timed at 888 ps, before Vt     aeb9aac    routed       -21.2      -556.2   +6.1     --        --     --
 R27     grade 1g125, first sign-off        665c49c    sign-off     +24.7      0        +9.3     0         0      9,432
+R28     grade 1g125, record, clean clone   14a6a67    sign-off     +24.7      0        +9.3     0         0      9,432
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -67,9 +68,10 @@ Records
 * R26: "Measurement of release 1.3 at the 1.125 GHz grade's clock" (the grade's constraints on
   1.3's routed database before its Vt stage)
 * R27: "First layout and sign-off of the 1.125 GHz grade"
+* R28: "Record run of the 1.125 GHz grade from a clean checkout"
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
-wrote them, and its ``record`` check holds later runs to them. It holds the rows of the one
-configuration, ``cpr_slice``. The rows of the ECO's configuration of release 1.1 (R16) were taken
+wrote them, and its ``record`` check holds later runs to them. It holds the rows of both
+configurations: ``cpr_slice`` from R24 and ``cpr_slice_1g125`` from R28. The rows of the ECO's configuration of release 1.1 (R16) were taken
 out before R24, since that configuration no longer exists. From R13 on,
 the hold column is the worst of both modes at any corner, since the shift mode times ``scan_en``.

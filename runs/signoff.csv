@@ -15,3 +15,19 @@ cpr_slice,setup_slack_ns,0.040116
 cpr_slice,synth_cells,56086
 cpr_slice,timed_endpoints,55923
 cpr_slice,wire_length_um,268867
+cpr_slice_1g125,bench_latency_spread_cycles,0
+cpr_slice_1g125,bench_refine_latency_cycles,22
+cpr_slice_1g125,bench_words_per_cycle,1
+cpr_slice_1g125,cell_area_um2,9432.02
+cpr_slice_1g125,core_area_um2,27155.5
+cpr_slice_1g125,die_area_um2,27874.3
+cpr_slice_1g125,excepted_endpoints,33495
+cpr_slice_1g125,exceptions,19
+cpr_slice_1g125,hold_slack_ns,0.009333
+cpr_slice_1g125,max_delays_ns,10.888
+cpr_slice_1g125,period_ns,0.888
+cpr_slice_1g125,power_mw,27.9806
+cpr_slice_1g125,setup_slack_ns,0.024672
+cpr_slice_1g125,synth_cells,56086
+cpr_slice_1g125,timed_endpoints,55923
+cpr_slice_1g125,wire_length_um,272057

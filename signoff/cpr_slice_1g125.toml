@@ -58,3 +58,10 @@ reason = "the scan flops are swapped in after the floorplan and stitched after a
 registers = ["u_test_rotator.*", "u_metric.*", "u_window.*", "u_min_select.*", "u_output.*"]
 reason = "the RTL check pairs the next states of none of these units' registers (R6, R7), while the equivalence check proves the whole placed netlist equal to the RTL and the bench passes on the synthesized and final netlists from random starts"
 
+
+# POWER
+# Set at the power of R28, the grade's record run and the last full run before the release run of
+# 1.4 (27.981 mW on the workload at 888 ps), as the released layout's goal was set for 1.3.
+[[goal]]
+figure = "power_mw"
+max = 27.99
