@@ -534,6 +534,12 @@ left to the top, VDD                         1.80% (12.61 mV)     1.77% (12.37 m
 left to the top, VSS                         2.00% (14.00 mV)     1.83% (12.82 mV)     R27
 ===========================================  ===================  ===================  =====
 
+By unit, in mW (grade / released layout, from each layout's power breakdown): SRAMs 12.71 / 12.02,
+test rotator 3.02 / 2.79, clock tree 2.74 / 2.45, output 2.36 / 2.23, derotator 2.35 / 2.21, metric
+1.47 / 1.39, interpolator 0.97 / 0.91, window 0.83 / 0.78, buffer without its SRAMs 0.50 / 0.47,
+correlator 0.28 / 0.26, configuration 0.24 / 0.23, input 0.19 / 0.18, the rest 0.30 / 0.30. Every
+unit draws 4 to 12% more, about the ratio of the periods (6%), the clock tree most (12%).
+
 The grade draws 7% more current. Its worst static drop came out lower than the released layout's,
 since the worst point depends on where the cells sit around the SRAMs' clock buffers, so the share
 left to the top is not smaller in this run. A top that places the grade should still check its
