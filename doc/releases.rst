@@ -21,6 +21,10 @@ release  commit    signed off   run and verdict
                                 held; hand-off set built and checked
 1.3      5b99bae   yes          R25: SIGNOFF PASS, 29 passed, 5 not applicable, record
                                 and power goal held; hand-off set built and checked
+1.4      b42ee00   yes, both    R29: SIGNOFF PASS for the released layout and for the
+                   layouts      1.125 GHz grade, 29 passed each, 5 not applicable,
+                                record and power goals held; both hand-off sets built
+                                and checked, the grade's LEF the released one's
 =======  ========  ===========  ==========================================================
 
 1.0
@@ -180,6 +184,8 @@ which stays as in 1.3.
   breakdown and the strict equivalence of each routed netlist. ``make handoff`` builds both sets
   and fails unless the grade's LEF is the released layout's byte for byte.
 * ``runs/signoff.csv`` holds both configurations' rows, the grade's from R28.
+* The release run R29 built the released layout's routed DEF byte for byte R25's and the grade's
+  byte for byte R28's, and passed the lock check before and after.
 
 How to build each release: clone the repository, check out the release's commit, make ``build/``
 a folder of its own (or a link to one), and run ``make signoff SIGNOFF_ARGS=--release`` and then

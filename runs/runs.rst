@@ -39,6 +39,8 @@ R25     release 1.3, clean checkout         5b99bae    sign-off     +40.1      0
 R26     1.3 timed at 888 ps, before Vt     aeb9aac    routed       -21.2      -556.2   +6.1     --        --     --
 R27     grade 1g125, first sign-off        665c49c    sign-off     +24.7      0        +9.3     0         0      9,432
 R28     grade 1g125, record, clean clone   14a6a67    sign-off     +24.7      0        +9.3     0         0      9,432
+R29     release 1.4, clean checkout        b42ee00    sign-off     +40.1      0        +6.8     0         0      9,387
+R29     release 1.4, grade 1g125           b42ee00    sign-off     +24.7      0        +9.3     0         0      9,432
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -69,6 +71,7 @@ Records
   1.3's routed database before its Vt stage)
 * R27: "First layout and sign-off of the 1.125 GHz grade"
 * R28: "Record run of the 1.125 GHz grade from a clean checkout"
+* R29: "Release 1.4, release run from a clean checkout" (both layouts)
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of both
