@@ -36,11 +36,11 @@ R22     power split of 1.2, estimates       8d704ef    R21 report   --         -
 R23     power levers, clean checkout        d1ffae3    sign-off     +40.1      0        +6.8     0         0      9,387
 R24     power levers, record                d7c31d2    sign-off     +40.1      0        +6.8     0         0      9,387
 R25     release 1.3, clean checkout         5b99bae    sign-off     +40.1      0        +6.8     0         0      9,387
-R26     1.3 timed at 888 ps, before Vt     aeb9aac    routed       -21.2      -556.2   +6.1     --        --     --
-R27     grade 1g125, first sign-off        665c49c    sign-off     +24.7      0        +9.3     0         0      9,432
-R28     grade 1g125, record, clean clone   14a6a67    sign-off     +24.7      0        +9.3     0         0      9,432
-R29     release 1.4, clean checkout        b42ee00    sign-off     +40.1      0        +6.8     0         0      9,387
-R29     release 1.4, grade 1g125           b42ee00    sign-off     +24.7      0        +9.3     0         0      9,432
+R26     1.3 timed at 888 ps, before Vt      aeb9aac    routed       -21.2      -556.2   +6.1     --        --     --
+R27     grade 1g125, first sign-off         665c49c    sign-off     +24.7      0        +9.3     0         0      9,432
+R28     grade 1g125, record, clean clone    14a6a67    sign-off     +24.7      0        +9.3     0         0      9,432
+R29     release 1.4, clean checkout         b42ee00    sign-off     +40.1      0        +6.8     0         0      9,387
+R29     release 1.4, grade 1g125            b42ee00    sign-off     +24.7      0        +9.3     0         0      9,432
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
