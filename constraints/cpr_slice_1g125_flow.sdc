@@ -1,7 +1,3 @@
-# The 1.125 GHz grade (888 ps). It differs from the 941 ps layout's file only in the functional core
-# period and the bounds and budgets taken from it: the crossing and reset bounds (888 ps) and the scan
-# ports' functional budget (half the period, 444 ps). The symbol and ring budgets stay absolute.
-
 # Synthesis and layout time the functional mode with scan_en left free. Held at 0, scan_en would hide
 # every scan input, and the shift paths would get no hold repair. Sign-off times each mode with its own file.
 source [file join [file dirname [info script]] cpr_slice_1g125_func.sdc]

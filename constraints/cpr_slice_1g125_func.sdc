@@ -1,7 +1,3 @@
-# The 1.125 GHz grade (888 ps). It differs from the 941 ps layout's file only in the functional core
-# period and the bounds and budgets taken from it: the crossing and reset bounds (888 ps) and the scan
-# ports' functional budget (half the period, 444 ps). The symbol and ring budgets stay absolute.
-
 # CLOCKS
 create_clock -name clk -period 888 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

@@ -19,7 +19,10 @@ release 1.2, the base laid out again from the RTL of 1.1 with spare cells, in
 which the flow itself mends the shift-mode hold miss. DR-41 to DR-50 come from
 the plan of release 1.3, which recovers power and area on the layout of 1.2
 with the RTL fixed: one row for each lever's hazard and one for each case
-raised in the review of that plan. Bench
+raised in the review of that plan. DR-51 to DR-60 come from release 1.4, which
+adds the 1.125 GHz grade beside the released layout. DR-51 to DR-56 are the
+cases raised in the review of its plan, and the rest are hazards met in the
+grade's runs. Bench
 runs are named by their ``+test=`` value and are described in the verification
 note.
 
@@ -586,22 +589,27 @@ note.
        grade's vectors beside the locked ones (``NAME_1g125``); at 0.941 it
        writes the 24 locked files byte for byte. The testbench does not
        change.
-     - The byte comparison in R26's commit; the grade's bench on the RTL
-       (16 of 16) and gatesim on both netlists in R27
+     - R26: the byte comparison of the generator's output with the
+       committed vectors (commit 9087a7f, and again in a fresh clone of the
+       release commit, 48 of 48 files equal), the locked vectors failing
+       five runs at 888 ps, and the grade's bench on the RTL (16 of 16);
+       R27: gatesim on both netlists
    * - DR-53
      - With a negative floor, the Vt stage may slow passing paths into
        failure and still pass its own rules.
      - medium
      - The floor is the worst setup slack before the stage or zero,
-       whichever is larger, and the stage fails when the worst slack, the
-       failing endpoints or the total negative slack at SS get worse.
+       whichever is larger. Every path through a swapped cell, its drivers
+       and its loads must keep the floor plus 10 ps, and the stage fails
+       when the block's worst slack, its failing endpoints or its total
+       negative slack at SS get worse.
      - R27: the stage's report on the grade (floor 18.47 ps, 0 failing
        endpoints before and after), and its report step failing with three
        FAIL lines on spoiled session figures
    * - DR-54
      - Timing release 1.3's database after its Vt stage would show the
-       recovery's wall of slack (every touched path slowed to 41.8 ps at
-       941 ps, about -11 ps at 888 ps), not what the grade needs.
+       recovery's wall of slack (every touched path slowed to as little as
+       41.8 ps at 941 ps, about -11 ps at 888 ps), not what the grade needs.
      - medium
      - The measurement times the routed database before the Vt stage,
        with the same wires' parasitics and the grade's constraints.
@@ -621,17 +629,18 @@ note.
      - The lock is copied and checked first; the release list says that
        earlier releases fail the check under the new lock and that the
        941 ps layout is rebuilt from 1.4's commit.
-     - The lock check of the release run of 1.4
+     - R29: the lock check passing on 1.4 before and after the release
+       run, and failing on 5b99bae (release 1.3) on the one missing file
    * - DR-57
      - At 888 ps the placement changed enough for the tree builder to hang
        eight loads on a 173 um root net, and six clock pins broke the 60 ps
        limit at TT; a BUFx24 root still gave 58.9 ps.
      - medium
-     - The grade's tree is built with no wire between two of its cells
-       longer than 60 um (``CTS_BUFFER_DISTANCE``). The released layout
-       keeps its tree.
-     - R27: the tree stage's slew check (32.2 ps at the worst clock pin),
-       and sign-off's clocks check
+     - The grade's tree is built with a buffer distance of 60 um
+       (``CTS_BUFFER_DISTANCE``), the tree builder's longest way between
+       two of its cells. The released layout keeps its tree.
+     - R27: the tree stage's slew check (39.4 ps at the worst clock pin at
+       TT), and sign-off's clocks check (32.2 ps at a register)
    * - DR-58
      - Two layouts from one flow could drift: a script change for the grade
        could move the released layout, and both share the synthesized

@@ -484,81 +484,146 @@ redo the earlier stages whose inputs changed.
 The 1.125 GHz grade
 -------------------
 
-Release 1.4 adds a second layout of the same RTL and netlist with ``clk`` at 888 ps (1.125 GHz, so
-that 32 slices carry 144 GBd), signed off as the configuration ``cpr_slice_1g125``. It has the same
-outline, SRAM slots, pins and pin order, and its LEF abstract is the released layout's byte for
-byte (``make handoff`` compares them), so the top places either grade in the same slot without a
-change to its floorplan. Everything above holds for the grade except what this section gives. Its
-figures come from R27, its first sign-off run.
+Release 1.4 adds a second layout of the same RTL and synthesized netlist with ``clk`` at 888 ps
+(1.125 GHz, so that 32 slices carry 144 GBd), signed off as the configuration ``cpr_slice_1g125``.
+It has the same outline, SRAM slots, pins and pin order, and its LEF abstract is the released
+layout's byte for byte (``make handoff`` compares them), so the top places either layout in the
+same slot without a change to its floorplan. The sections above hold for the grade except where
+this section gives its own figures. These come from R28, the grade's record run, and R29, the
+release run, which gave the same figures.
 
 ``make handoff`` builds the grade's set into ``build/flow_1g125/handoff/`` with the same thirteen
-files and names as the released set: GDS, LEF, final netlist, both mode constraints, Liberty and
-SPEF at SS, TT and FF, the load report and the stage-slack report, whose spread limit is 15% of
-888 ps (133 ps).
+files and names as the released set. Its stage-slack report holds the spread to 15% of 888 ps
+(133 ps).
 
-Port budgets: the symbol budgets stay absolute (375 ps in, 425 ps out), because the equalizer's and
-the demapper's delays do not shrink with the period, and the ring ports keep 5 ns. The scan ports'
-functional budget is half the period, 444 ps, and the reset and crossing bounds are 888 ps. Shift
-mode is the released layout's (both clocks at 100 MHz).
+The symbol budgets stay absolute (375 ps in, 425 ps out), because the equalizer's and the
+demapper's delays do not shrink with the period, and the ring ports keep 5 ns. The scan ports'
+functional budget is half the period (444 ps), and the reset and crossing bounds are 888 ps. Shift
+mode is the same as for the released layout, with both clocks at 100 MHz.
 
-Clock insertion from the grade's timing models, for a 20 ps transition at the pin. The top balances
-its tree to the grade that it places:
+Clocks
+~~~~~~
 
-============  ======  =======  =======  ===================  =====
-clock         corner  max      min      released layout      run
-============  ======  =======  =======  ===================  =====
-``clk``       SS      235 ps   196 ps   214 / 178 ps         R27
-``clk``       TT      177 ps   146 ps   160 / 134 ps         R27
-``clk``       FF      143 ps   118 ps   130 / 108 ps         R27
-``ring_clk``  SS      105 ps   89 ps    88 / 77 ps           R27
-============  ======  =======  =======  ===================  =====
+The clock-tree paths of the grade's timing models, for a 20 ps transition at the pin, are these.
+The top balances its tree to the layout that it places.
 
-The grade's ``clk`` arrives about 20 ps later at SS and 13 ps later at FF, because its tree bounds
-every wire between two of its cells to 60 um and so has nine levels where the released layout's has
-seven. A top built for one grade must be balanced again for the other. The input capacitance of
-``clk`` is 5.8 fF at SS (released layout 12.0 fF) and of ``ring_clk`` 6.6 fF (11.8 fF).
+============  ======  =======  =======  =====================  =====
+clock         corner  max      min      released layout (R24)  run
+============  ======  =======  =======  =====================  =====
+``clk``       SS      235 ps   196 ps   214 / 178 ps           R28
+``clk``       TT      177 ps   146 ps   160 / 134 ps           R28
+``clk``       FF      143 ps   118 ps   130 / 108 ps           R28
+``ring_clk``  SS      105 ps   89 ps    88 / 77 ps             R28
+============  ======  =======  =======  =====================  =====
 
-Power and drop, on the same workload at TT at the grade's own period (sign-off run R27):
+The grade's ``clk`` arrives about 20 ps later at SS and 13 ps later at FF. Its tree is built with a
+buffer distance of 60 um and has nine levels, where the released layout's has seven. ``ring_clk``
+arrives 17 ps later at SS, with four levels against three. A top built for one layout must be
+balanced again for the other. The input capacitance at SS is 5.8 fF on ``clk`` (released layout
+12.0 fF) and 6.6 fF on ``ring_clk`` (11.8 fF).
+
+Power
+~~~~~
+
+The power is taken on the same workload at TT at the grade's own period.
 
 ===========================================  ===================  ===================  =====
 figure                                       1.125 GHz grade      released layout      run
 ===========================================  ===================  ===================  =====
-power, workload at TT                        27.98 mW             26.21 mW             R27
-of which the four SRAMs                      12.71 mW             12.02 mW             R27
-clock network / registers / combinational    2.77 / 7.91 / 4.59   2.48 / 7.47 / 4.23   R27
-leakage (in the rows above)                  0.64 mW              0.61 mW              R27
-mean current per rail (power / 0.70 V)       40.0 mA              37.4 mA              R27
-static drop, VDD                             1.20% (8.39 mV)      1.23% (8.63 mV)      R27
-static drop, VSS                             1.00% (7.00 mV)      1.17% (8.18 mV)      R27
-left to the top, VDD                         1.80% (12.61 mV)     1.77% (12.37 mV)     R27
-left to the top, VSS                         2.00% (14.00 mV)     1.83% (12.82 mV)     R27
+power, workload at TT                        27.98 mW             26.21 mW             R28
+of which the four SRAMs                      12.71 mW             12.02 mW             R28
+clock network                                2.77 mW              2.48 mW              R28
+registers                                    7.91 mW              7.47 mW              R28
+combinational logic                          4.59 mW              4.23 mW              R28
+leakage (in the rows above)                  0.64 mW              0.61 mW              R28
+mean current per rail (power / 0.70 V)       40.0 mA              37.4 mA              R28
+static drop, VDD                             1.20% (8.39 mV)      1.23% (8.63 mV)      R28
+static drop, VSS                             1.00% (7.00 mV)      1.17% (8.18 mV)      R28
+left to the top, VDD                         1.80% (12.61 mV)     1.77% (12.37 mV)     R28
+left to the top, VSS                         2.00% (14.00 mV)     1.83% (12.82 mV)     R28
 ===========================================  ===================  ===================  =====
 
-By unit, in mW (grade / released layout, from each layout's power breakdown): SRAMs 12.71 / 12.02,
-test rotator 3.02 / 2.79, clock tree 2.74 / 2.45, output 2.36 / 2.23, derotator 2.35 / 2.21, metric
-1.47 / 1.39, interpolator 0.97 / 0.91, window 0.83 / 0.78, buffer without its SRAMs 0.50 / 0.47,
-correlator 0.28 / 0.26, configuration 0.24 / 0.23, input 0.19 / 0.18, the rest 0.30 / 0.30. Every
-unit draws 4 to 12% more, about the ratio of the periods (6%), the clock tree most (12%).
+=======================  =====================  =====================
+unit                     grade (mW)             released layout (mW)
+=======================  =====================  =====================
+SRAMs                    12.71                  12.02
+test rotator             3.02                   2.79
+clock tree               2.74                   2.45
+output                   2.36                   2.23
+derotator                2.35                   2.21
+metric                   1.47                   1.39
+interpolator             0.97                   0.91
+window                   0.83                   0.78
+buffer without SRAMs     0.50                   0.47
+correlator               0.28                   0.26
+configuration            0.24                   0.23
+input                    0.19                   0.18
+the rest                 0.30                   0.30
+=======================  =====================  =====================
 
-The grade draws 7% more current. Its worst static drop came out lower than the released layout's,
-since the worst point depends on where the cells sit around the SRAMs' clock buffers, so the share
-left to the top is not smaller in this run. A top that places the grade should still check its
-grid against the grade's current (40.0 mA a rail for each slice), not the released layout's. The
-cells leak 0.921 / 0.122 / 0.074 mW at SS / TT / FF (LVT 0.471 / 0.051 / 0.029, SLVT 0.413 /
-0.068 / 0.044, RVT 0.037 / 0.003 / 0.002), and the SRAMs 0.516 mW at every corner.
+Every unit above 0.2 mW draws 4 to 12% more, about the ratio of the periods (6%), and the clock
+tree draws the most extra (12%). The grade draws 7% more current, yet its worst static drop sits
+at the same place as the released layout's (beside the clock buffer of the lowest west SRAM) and
+came out slightly lower. We did not trace why. A top that places the grade should check its grid
+against the grade's current (40.0 mA a rail for each slice), not the released layout's. The cells
+leak 0.921 mW at SS, 0.122 mW at TT and 0.074 mW at FF:
 
-Views and cells: the grade's final netlist holds 5,930 SLVT, 28,304 LVT and 27,999 RVT cells (9.5%
-SLVT), so a top that reads it needs the kit's SLVT and RVT views as well as LVT, as for the released
-layout. Its timing models are made as above, in one session a corner, and on the hand-off
-parasitics they read +10.1 ps of setup at SS where sign-off measured +24.7 ps.
+==========  ======  =========  =========  =========
+flavour     cells   SS (mW)    TT (mW)    FF (mW)
+==========  ======  =========  =========  =========
+LVT         28,304  0.471      0.051      0.029
+SLVT        5,930   0.413      0.068      0.044
+RVT         27,999  0.037      0.003      0.002
+==========  ======  =========  =========  =========
 
-What else differs from the released layout:
+The SRAMs leak 0.516 mW at every corner.
 
-* 61,453 placed cells without spares (60,898) and 9,432 um2 of cell area (9,387), with 555 more
-  timing-repair buffers; hold buffers are the same count (1,142).
-* Setup at SS +24.7 ps (released +40.1 ps) and hold at FF +9.3 ps (+6.8 ps) in sign-off.
-* The same spare pool (780 cells on the same grid), the same nine chains and ports, and the same
-  refine latency (22 cycles) and throughput (one word per cycle).
+Scan
+~~~~
+
+The grade has the same nine chains and ports, but the flops are ordered by the grade's own tree,
+so the chain lengths differ.
+
+=======  ============  =======  =======================  =====
+chain    clock         flops    released layout (R24)    run
+=======  ============  =======  =======================  =====
+0        ``clk``       1,315    1,315                    R29
+1        ``clk``       1,325    1,325                    R29
+2        ``clk``       1,334    1,338                    R29
+3        ``clk``       1,386    1,422                    R29
+4        ``clk``       1,488    1,448                    R29
+5        ``clk``       1,320    1,320                    R29
+6        ``clk``       1,327    1,331                    R29
+7        ``clk``       1,383    1,379                    R29
+8        ``ring_clk``  148      148                      R29
+=======  ============  =======  =======================  =====
+
+=====================================  ===============  ===============
+path from ``scan_en``, grade           SS, R29          FF, R29
+=====================================  ===============  ===============
+setup to a flop's SE                   +4,584.7 ps      +4,754.4 ps
+setup to a clock gate's SE             +4,591.2 ps      +4,747.4 ps
+hold to a flop's SE                    +29.0 ps         +21.1 ps
+hold to a clock gate's SE              +124.0 ps        +70.8 ps
+largest slew in the tree               157.5 ps         75.7 ps
+=====================================  ===============  ===============
+
+Views and cells
+~~~~~~~~~~~~~~~
+
+The grade's final netlist holds 5,930 SLVT, 28,304 LVT and 27,999 RVT cells (9.5% SLVT), so a top
+that reads it needs the kit's SLVT and RVT views as well as LVT, as for the released layout. Its
+timing models are made as above, one session a corner. On the hand-off parasitics they read
++10.1 ps of setup at SS, where sign-off measured +24.7 ps, and +8.9 ps of hold at FF against
++9.3 ps.
+
+Other differences from the released layout:
+
+* 61,453 placed cells without spares (60,898) and 9,432 um2 of cell area (9,387). The grade has
+  555 more timing-repair buffers and the same count of hold buffers (1,142).
+* Setup at SS is +24.7 ps (released +40.1 ps) and hold at FF +9.3 ps (+6.8 ps) in sign-off.
+* The spare pool is the same (780 cells on the same grid), and so are the refine latency (22
+  cycles) and the throughput (one word per cycle).
 
 Not signed off, or estimated
 ----------------------------

@@ -176,10 +176,11 @@ which stays as in 1.3.
   folder ``build/flow_1g125``.
 * The vector generator takes the core period, and the grade's bench runs its own vectors
   (``tests/cases/NAME_1g125``). The locked vectors are unchanged.
-* The grade's tree bounds every wire between two of its cells to 60 um. The Vt stage's floor is
-  its worst setup slack before the stage or zero, whichever is larger, and the stage fails on more
-  failing endpoints or total negative slack. Neither changes the released layout: main rebuilds
-  R25's routed DEF byte for byte (MD5 27401c2c57760495b121963d6339b620).
+* The grade's tree is built with a buffer distance of 60 um. The Vt stage's floor is its worst
+  setup slack before the stage or zero, whichever is larger. Every path through a swapped cell
+  keeps the floor plus 10 ps, and the stage fails if the block's worst slack, failing endpoints or
+  total negative slack get worse. Neither changes the released layout: main rebuilds R25's routed
+  DEF byte for byte (MD5 27401c2c57760495b121963d6339b620).
 * ``make signoff`` synthesizes once and signs off both layouts, with the own checks, the power
   breakdown and the strict equivalence of each routed netlist. ``make handoff`` builds both sets
   and fails unless the grade's LEF is the released layout's byte for byte.
@@ -194,6 +195,7 @@ and ``make handoff_layout`` with ``GRADE=`` (released layout) or ``GRADE=1g125``
 941 ps layout of 1.3 is rebuilt from 1.4's commit, which gives R25's routed DEF byte for byte.
 
 The lock of 1.4 holds the grade's limits file, which earlier commits lack, so ``signoff lock``
-against this lock fails on the commits of 1.3 and before, and their release runs would fail the lock
-check. They stay buildable from their own commits against the lock they were released with, and a
-release run of one of them under the lock of 1.4 is expected to fail that check alone.
+against this lock fails on the commits of 1.3 and before. On 5b99bae (release 1.3) it gave "LOCK
+FAIL" with "1 of 51 locked files are missing or changed: signoff/cpr_slice_1g125.limits.toml".
+Their release runs would fail the lock check under this lock. They stay buildable from their own
+commits against the lock they were released with.

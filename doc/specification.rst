@@ -715,7 +715,8 @@ Speed grades
 
 The slice comes in two layouts of the same RTL and synthesized netlist, in the same outline, SRAM
 slots, pins and LEF abstract, so that the top places either one without a change to its floorplan.
-The top balances its tree to the grade that it places, from that grade's views.
+The top balances its tree to the layout that it places, from that layout's views. The released
+layout runs at 941 ps, and the 1.125 GHz grade at 888 ps.
 
 ==========================  =====================  ======================================
 quantity                    released layout        1.125 GHz grade (``1g125``)
@@ -737,16 +738,19 @@ configuration               ``cpr_slice``          ``cpr_slice_1g125``
 * Every other target holds for the grade as for the released layout: setup at SS and hold at FF in
   both modes with 30/8 ps of uncertainty and 5% OCV (10% on the SRAM's typical-only view), SLVT at
   most 25% of the cells, static IR drop at most 3% per rail, signals on M1 to M7, refine-path
-  register loads at most 24 after routing, refine throughput of one word per cycle and a latency
-  of 22 cycles, and the die-area goal. The refine rows' worst setup slacks lie within 15% of the
+  register loads at most 24 after routing, refine throughput of one word per cycle, a refine
+  latency of 22 cycles as in the released layout (the limit is 28), and the die-area goal. The refine rows' worst setup slacks lie within 15% of the
   grade's own period (133.2 ps) of one another.
 * The netlist that enters placement is the released layout's, at a starting utilization of 52.99%,
   within the rule of at most 53.5%. Post-placement repair is not counted in that figure; the final
   utilization is reported.
-* The bench runs at each grade's period, and the grade's runs use vectors written for 888 ps
+* The bench runs at each layout's period, and the grade's runs use vectors written for 888 ps
   (``tests/cases/NAME_1g125``), because ring commands and reset releases land on other core cycles at
   another ratio of the two clocks. The testbench is the same.
-* The grade's tree is built with no wire between two of its cells longer than 60 um, since at 888 ps
-  its placement gave the tree a root net over 170 um that broke the clock slew limit at TT. Its Vt
-  recovery after routing keeps at least its own worst setup slack before the stage plus 10 ps, or
-  10 ps where that slack is negative, and may not add failing endpoints or total negative slack.
+* The grade's tree is built with a buffer distance of 60 um, the tree builder's longest way between
+  two of its cells.
+* In the Vt recovery after routing, the floor is the worst setup slack at SS before the stage, or
+  zero where that is negative. Every path through a moved cell, its drivers and its loads keeps at
+  least the floor plus 10 ps, and the block's worst slack, failing endpoints and total negative
+  slack at SS may not get worse. The released layout's floor is positive, so for it this is the
+  rule of the section above.

@@ -2,8 +2,9 @@ Measurement of release 1.3 at the 1.125 GHz grade's clock
 ==========================================================
 
 R26 times the routed database of release 1.3 at 888 ps before any layout of the grade, to find what
-the grade needs and choose its starting netlist. It was written before the first run of the grade
-(R27) was started.
+the grade needs and choose its starting netlist. The sections up to the starting netlist were
+committed (6fd88e4) before the first run of the grade, R27. The section on the bench was added
+after R27.
 
 What was timed
 --------------
@@ -26,8 +27,8 @@ What was timed
 Setup at SS, functional mode
 ----------------------------
 
-WNS -21.2 ps, TNS -556.2 ps, 86 failing endpoints (1.3 at 941 ps read +31.8 ps on this database in
-the flow's extraction, so the loss is the 53 ps of period).
+WNS -21.2 ps, TNS -556.2 ps, 86 failing endpoints. At 941 ps the flow's extraction read +31.8 ps
+on this database, so the loss is the 53 ps of period.
 
 By unit:
 
@@ -40,9 +41,19 @@ correlator      8          -11.9       -36.5       input in_data[0] to x_q[9], a
 window          15         -10.9       -79.1       window_value[2] of the configuration to accumulator[17]
 ==============  =========  ==========  ==========  ====================================================
 
-By refine row: test_rotation 53 endpoints, worst -21.2 ps, total -388.7 ps; window 15, -10.9,
--79.1; read 2, -0.5, -0.7; and 16 endpoints outside the refine rows (interpolator and correlator,
-the pilot path), worst -16.7, total -87.5. The other seven rows pass.
+By refine row:
+
+==================================  =========  ==========  ==========
+row                                 endpoints  worst (ps)  total (ps)
+==================================  =========  ==========  ==========
+test_rotation                       53         -21.2       -388.7
+window                              15         -10.9       -79.1
+read                                2          -0.5        -0.7
+outside the rows (pilot path)       16         -16.7       -87.5
+==================================  =========  ==========  ==========
+
+The other seven rows pass. The endpoints outside the rows are the interpolator's and the
+correlator's.
 
 Path groups (worst setup slack at SS):
 
@@ -67,8 +78,8 @@ Vt and cells
 ------------
 
 The database has 61,678 timed cells: SLVT 6,590 (10.7%, the share the Vt stage's report gives
-before its swaps), LVT 55,088, RVT 0. The cap of 25% leaves 8,829 cells of SLVT headroom (12,829
-counted against the 6.2% that 1.3 keeps after its Vt stage). The worst paths to the 86 failing
+before its swaps), LVT 55,088, RVT 0. The cap of 25% leaves 8,829 cells of SLVT headroom (11,616
+counted against the 3,803 SLVT cells, 6.2%, that 1.3 keeps after its Vt stage). The worst paths to the 86 failing
 endpoints hold 1,130 distinct logic cells, 503 of them SLVT and 627 LVT. Making all 627 SLVT would
 use 7% of the headroom.
 
@@ -122,7 +133,9 @@ a setting lands on other blocks than the vectors expect. It now takes the period
 (``--core-period``, with ``--suffix`` for the file names):
 
 * ``python3 tests/gen_cases.py --test-phases 6`` writes all 24 locked files in ``tests/cases/``
-  byte for byte (each compared with ``cmp`` against a copy taken before the run: 24 of 24 equal).
+  byte for byte. Each was compared with ``cmp`` against a copy taken before the run (24 of 24
+  equal), and again in a fresh clone of the release commit, where both calls below left ``git
+  status`` clean and ``cmp`` found all 48 files equal to the committed ones.
 * ``python3 tests/gen_cases.py --test-phases 6 --core-period 0.888 --suffix _1g125`` writes the
   grade's 24 files beside them. Their runs differ from the locked ones in length and in the blocks
   that take each setting (core_reset 8,464 cycles and 103 blocks, against 8,111 and 94).

@@ -4,8 +4,8 @@ First layout and sign-off of the 1.125 GHz grade
 R27 is the first run of the grade: ``make signoff_layout GRADE=1g125`` in the build folder of main,
 whose released layout rebuilds R25's routed DEF byte for byte. The grade starts from the netlist
 synthesized for 941 ps (R26) and runs the same scripts with its own constraints (``clk`` at 888 ps)
-from the floorplan on. The first pass was at d068e37; the run that signed off was at 665c49c, which
-adds the tree setting below.
+from the floorplan on. Its first pass, at d068e37, stopped in the tree stage. The second pass, at
+665c49c with the tree setting below, ran to the end and met every target.
 
 Aim
 ---
@@ -23,15 +23,24 @@ First pass: the clock tree
 
 The tree stage stopped on its own check: six clock pins broke the 60 ps slew limit at TT, up to
 67.5 ps at ``clkbuf_2_1__f_clk/A``, and also ``u_output``'s clock gate and a leaf buffer. The
-grade's placement differs from 1.3's, and the tree builder gave it one level more below a root net
-that reached eight loads over 173 um (1.3's root net has four loads over 116 um). All six pins sat
-on that net. Sizing the root buffer up (a scratch change that sized every buffer above the leaves up
-to BUFx24 while its net passed 50 ps at TT) still left the root net at 58.9 ps with BUFx24, so the
-wire, not the driver, set the slew. The grade's tree is therefore built with
+grade's placement differs from 1.3's, and the tree builder, with the same seven levels, hung eight
+loads on a root net over 173 um (1.3's root net has four loads over 116 um). All six pins sat on
+that net. A scratch change that sized every buffer above the leaves up to BUFx24 while its net
+passed 50 ps at TT still left the root net at 58.9 ps with BUFx24, so the wire, not the driver, set
+the slew. These net figures come from a scratch timing session on the failed database and the
+scratch change's stage log, which were not kept. The grade's tree is therefore built with
 ``-distance_between_buffers 60`` (``CTS_BUFFER_DISTANCE`` in ``flow/backend.mk``, the grade's
-alone), so that no wire between two cells of the tree is longer than 60 um. The tree then has nine
-levels, no net above the leaves passes 50 ps at TT (the scratch sizing found nothing to size and was
-dropped), and the stage's check passes with 32.2 ps at the worst clock pin. The released layout's
+alone), the tree builder's longest way between two of its cells. The tree then has nine levels,
+and no net above the leaves passes 50 ps at TT, so the scratch sizing found nothing to size and was
+dropped. The stage's check passes with 39.4 ps at its worst clock pin at TT:
+
+::
+
+  Pin                                    Limit    Slew   Slack
+  clkbuf_3_6__f__010866_/A               60.00   39.37   20.63 (MET)
+  clock_tap_u_buffer_g_bank2_u_sram_u_ram/Y   60.00   38.65   21.35 (MET)
+
+Sign-off gives 32.2 ps at the worst register clock pin. The released layout's
 tree stage runs the same script without the option, and its database and routed DEF came out byte
 for byte as before.
 
@@ -58,12 +67,14 @@ symbol outputs (425 ps)                   +171.8 ps       +142.5 ps           +5
 whole block: WNS / failing endpoints      -21.2 / 86      +18.5 / 0           +10.1 / 0
 ========================================  ==============  ==================  ==================
 
-Every aimed path passes. The Vt stage works on the flow's constraints, which leave ``scan_en``
-free, and there it kept 28.5 ps through every swapped cell; timed in the functional mode, with
-``scan_en`` held at 0, the arctangent's worst stage (``y_stage[13]`` to ``z_stage[26]``) reads
-10.1 ps in the same database. The two readings of one path differ by about 18 ps, and the cause was
-not traced further. Sign-off, with its own extraction, gives +24.7 ps for the whole block. The
-released layout shows the same gap: own functional reading +27.9 ps, sign-off +40.1 ps.
+Every aimed path passes. The Vt stage times with the flow's constraints, which leave ``scan_en``
+free. Before the stage these and the functional constraints agree (+18.5 ps for the block). After
+it they do not. Timed on the final database with the same parasitics, the arctangent's worst stage
+(``y_stage[13]`` to ``z_stage[26]``) arrives at 1,033.1 ps with ``scan_en`` free (+35.2 ps) and at
+1,058.2 ps with it held at 0 (+10.1 ps), through the same cells. Several full-adder arcs on it are
+slower in the functional reading (``_097568_/CON`` 49.8 against 40.6 ps), and we did not trace why.
+Sign-off, with its own extraction, gives +24.7 ps for the block. The released layout shows a gap
+of the same kind: +27.9 ps in the project's functional reading against +40.1 ps in sign-off.
 
 Vt, clock tree and repair
 -------------------------
@@ -96,9 +107,19 @@ buffers; faster cells added no hold buffer. The Vt stage's floor was its own wor
 so the rule for a negative floor did not act. Its report adds the total negative slack and the
 failing endpoints at SS before and after (0 and 0). On a scratch copy of this run's session figures
 with the worst slack after the stage set to -6.2 ps, three failing endpoints and -12.5 ps of total
-negative slack, the report step failed with exit 1 and three FAIL lines, one for each rule. The
-stage itself, run again from the routed database into a scratch folder, wrote the same DEF byte for
-byte (MD5 7dc57ed0e3adac8d63487d3a16297621).
+negative slack, the report step failed with exit 1 and three FAIL lines, one for each rule:
+
+::
+
+  worst setup SS (ps)               18.47        -6.20
+  total neg. setup SS (ps)           0.00       -12.50
+  failing endpoints SS                  0            3
+  FAIL worst setup at SS fell from 18.47 ps to -6.20 ps
+  FAIL failing setup endpoints at SS rose from 0 to 3
+  FAIL total negative setup slack at SS fell from 0.00 ps to -12.50 ps
+
+The stage itself, run again from the routed database into a scratch folder, wrote the same DEF byte
+for byte (MD5 7dc57ed0e3adac8d63487d3a16297621).
 
 Sign-off
 --------
@@ -119,5 +140,3 @@ routed netlist proved equivalent to the RTL (exit 0).
 The grade draws 27.98 mW against the released layout's 26.21 mW: the SRAMs 12.71 mW (12.02), the
 clock network 2.77 (2.48), registers 7.91 (7.47), combinational logic 4.59 (4.23). The workload's
 energy is nearly the same (74.84 against 74.28 nJ); it runs 6% faster.
-
-Three attempts were not needed: this first run closed the grade.

@@ -5,7 +5,9 @@ R29 is the release run of 1.4: a fresh clone of b42ee00 with an empty build fold
 lock``, then ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``.
 
 * ``signoff lock`` passed in the clone before the run and again after it (51 locked files of the
-  lock with the grade's limits file).
+  lock with the grade's limits file). Both outputs were kept in the run's folder. On a clone of
+  5b99bae (release 1.3) the same lock gave "LOCK FAIL", with "1 of 51 locked files are missing or
+  changed: signoff/cpr_slice_1g125.limits.toml".
 * ``make signoff`` synthesized once, then signed off the released layout and the grade in turn.
   It ended with exit 0 after 67 min 50 s (03:27:49 to 04:35:39 UTC).
 * ``make handoff`` built both sets, 13 files each, in 54 s, passed the floorplan, abstract and GDS

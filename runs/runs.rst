@@ -2,11 +2,10 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Timing is at SS with 5% OCV and 30 ps
-uncertainty (hold at FF), from the flow's own reports unless the run is a sign-off run. From R26
-on, a row of the 1.125 GHz grade says so and is timed at 888 ps; the other rows are the released
-layout at 941 ps. Cell area
-counts standard cells without taps, fill and SRAMs. A dash means the stage was not reached or the
-figure was not taken.
+uncertainty (hold at FF), from the flow's own reports unless the run is a sign-off run. From R26 on,
+a row of the 1.125 GHz grade says so and is timed at 888 ps, and the other rows are the released
+layout at 941 ps. Cell area counts standard cells without taps, fill and SRAMs. A dash means the
+stage was not reached or the figure was not taken.
 
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 run     what                                commit     stage        WNS (ps)   TNS      hold     overflow  DRC    area (um2)
@@ -75,6 +74,7 @@ Records
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of both
-configurations: ``cpr_slice`` from R24 and ``cpr_slice_1g125`` from R28. The rows of the ECO's configuration of release 1.1 (R16) were taken
-out before R24, since that configuration no longer exists. From R13 on,
-the hold column is the worst of both modes at any corner, since the shift mode times ``scan_en``.
+configurations: ``cpr_slice`` from R24 and ``cpr_slice_1g125`` from R28. The rows of the ECO's
+configuration of release 1.1 (R16) were taken out before R24, since that configuration no longer
+exists. From R13 on, the hold column is the worst of both modes at any corner, since the shift mode
+times ``scan_en``.

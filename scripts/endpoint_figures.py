@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Sums a dump of scripts/report_endpoints.tcl: the failing endpoints by unit and by refine row, the
-path groups, and for setup the cells on the failing paths by Vt flavour against the SLVT headroom."""
 import argparse
 import re
 import sys
@@ -66,7 +64,8 @@ def table(title, rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Sum an endpoint dump by unit and refine row, with the path groups "
+                                     "and, for setup, the cells on the failing paths by Vt flavour.")
     parser.add_argument("dump", help="dump of scripts/report_endpoints.tcl")
     args = parser.parse_args()
     dump = read(args.dump)

@@ -1,8 +1,4 @@
-# Failing endpoints of one corner and mode, the cells on their worst paths, and the worst slack of the
-# path groups that a period change tightens first. scripts/endpoint_figures.py sums the dump by unit
-# and refine row.
-#
-# REPORT_LIB_FILES, LAYOUT_DB, SDC_FILE, SPEF_FILE, REPORT_FILE, and CHECK (setup or hold).
+# SETUP
 set check $::env(CHECK)
 if {$check ni {setup hold}} {
   error "CHECK must be setup or hold, not $check"

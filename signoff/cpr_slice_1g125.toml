@@ -1,10 +1,8 @@
-# The 1.125 GHz grade (clk at 888 ps): the released RTL and synthesized netlist, laid out again in the
-# same outline, SRAM slots, pins and LEF. Its design file runs the bench's vectors written for 888 ps.
 include = "signoff/cpr_slice_1g125.limits.toml"
-design = "design_1g125.json"
+design = "design_1g125.json"  # clk at 0.888 ns, and the bench runs written for that period
 
 [files]
-synth = "build/flow/1_synth/cpr_slice.v"
+synth = "build/flow/1_synth/cpr_slice.v"  # the released layout's netlist
 def = "build/flow_1g125/6_final.def"
 gds = "build/flow_1g125/6_final.gds"
 
