@@ -11,7 +11,8 @@ THREADS := 4
 # settings and build folders. Each grade's files carry its suffix.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-FLOW_DIR ?= build/flow$(GRADE_SUFFIX)
+RELEASED_FLOW_DIR := build/flow
+FLOW_DIR ?= $(RELEASED_FLOW_DIR)$(GRADE_SUFFIX)
 DESIGN_FILE := design$(GRADE_SUFFIX).json
 CLK_PERIOD_PS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"] if c["port"] == "clk"][0] * 1000)')
 
@@ -54,7 +55,7 @@ STAMP := python3 flow/stamp.py
 LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
 # Every grade starts from the netlist synthesized for 941 ps, in the released layout's folder.
-SYNTH_FLOW_DIR := $(if $(GRADE),build/flow,$(FLOW_DIR))
+SYNTH_FLOW_DIR := $(if $(GRADE),$(RELEASED_FLOW_DIR),$(FLOW_DIR))
 SYNTH_SDC := constraints/cpr_slice_flow.sdc
 SYNTH_DIR := $(SYNTH_FLOW_DIR)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v

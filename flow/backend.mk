@@ -164,9 +164,9 @@ handoff_layout: final
 	python3 scripts/check_gds_quarter.py --gds $(HANDOFF_DIR)/$(TOP).gds --vars $(FLOORPLAN_VARS) \
 	  --technology $(KLAYOUT_TECH) 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_gds.log || status=1; \
 	if [ -n "$(GRADE)" ]; then \
-	  if cmp build/flow/views/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef; then \
+	  if cmp $(RELEASED_FLOW_DIR)/views/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef; then \
 	    echo "handoff: $(HANDOFF_DIR)/$(TOP).lef is the released layout's LEF byte for byte"; \
-	  else echo "handoff: $(HANDOFF_DIR)/$(TOP).lef differs from build/flow/views/$(TOP).lef"; status=1; fi; \
+	  else echo "handoff: $(HANDOFF_DIR)/$(TOP).lef differs from $(RELEASED_FLOW_DIR)/views/$(TOP).lef"; status=1; fi; \
 	fi; \
 	for file in $(HANDOFF_FILES); do \
 	  if [ -s $$file ]; then echo "handoff: $$file $$(stat -c %s $$file) bytes"; \

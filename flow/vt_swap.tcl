@@ -317,6 +317,14 @@ proc limit_violations {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Whether the design as it stands is no worse than before the stage in limits and setup at SS.
+proc held {} {
+  lassign [limit_violations] slew cap
+  return [expr {$slew <= $::slew_before && $cap <= $::cap_before && [sta::worst_slack -max] >= $::setup_before
+    && [sta::endpoint_violation_count max] <= $::failing_before
+    && [sta::total_negative_slack -max] >= $::tns_before}]
+}
+
 # VERIFY
 # The output database is timed anew with its own extraction. Every swapped cell is checked against
 # the floor and guard that the swap session used.
@@ -475,10 +483,7 @@ proc swap_group {cells} {
     set_level $cell 0
   }
   settle $cells
-  lassign [limit_violations] slew cap
-  if {$slew <= $::slew_before && $cap <= $::cap_before && [sta::worst_slack -max] >= $::setup_before \
-    && [sta::endpoint_violation_count max] <= $::failing_before \
-    && [sta::total_negative_slack -max] >= $::tns_before} {
+  if {[held]} {
     return
   }
   foreach cell $cells {
@@ -527,10 +532,7 @@ foreach candidate $candidates {
 }
 puts [format "%d of %d candidates swapped, worst setup %.2f ps, max slew violations %d, max cap violations %d" \
   [llength $swaps] [llength $candidates] $setup_after $slew_after $cap_after]
-set tns_after [sta::total_negative_slack -max]
-set failing_after [sta::endpoint_violation_count max]
-if {$setup_after < $setup_before || $failing_after > $failing_before || $tns_after < $tns_before
-    || $slew_after > $slew_before || $cap_after > $cap_before} {
+if {![held]} {
   error "the swaps broke the floor or a limit, no swap list is handed on"
 }
 
