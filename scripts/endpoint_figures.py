@@ -50,10 +50,9 @@ def read(path):
 
 
 def unit_of(pin):
-    name = pin.rsplit("/", 1)[0] if "/" in pin else pin
     if "/" not in pin:
         return "ports"
-    return name.split(".", 1)[0]
+    return pin.split(".", 1)[0]
 
 
 def table(title, rows):

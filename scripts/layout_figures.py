@@ -8,7 +8,6 @@ PERIOD_PS = 941.0  # the released layout's clk period; --period-ps sets a grade'
 SLVT_SHARE_LIMIT = 0.25
 FANOUT_LIMIT = 24
 STAGE_SPREAD_SHARE = 0.15
-STAGE_SPREAD_LIMIT_PS = STAGE_SPREAD_SHARE * PERIOD_PS
 START_UTILIZATION = 0.53
 START_TOLERANCE = 0.005  # outline rounding to rows and sites
 
@@ -173,7 +172,7 @@ def write_fanout_report(path, final, commit):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_stage_report(path, final, commit, parasitics, worst, worst_register):
+def write_stage_report(path, final, commit, parasitics, worst, worst_register, spread_limit):
     timed = {row: value for row, value in worst.items() if value is not None}
     lines = ["Refine-path stage slack",
              "",
@@ -195,9 +194,9 @@ def write_stage_report(path, final, commit, parasitics, worst, worst_register):
         low = min(timed, key=timed.get)
         high = max(timed, key=timed.get)
         spread = timed[high] - timed[low]
-        verdict = "within" if spread <= STAGE_SPREAD_LIMIT_PS else "above"
+        verdict = "within" if spread <= spread_limit else "above"
         lines.append(f"spread {spread:.1f} ps ({low} {timed[low]:.1f} to {high} {timed[high]:.1f}), "
-                     f"{verdict} the limit of {STAGE_SPREAD_LIMIT_PS:.0f} ps")
+                     f"{verdict} the limit of {spread_limit:.0f} ps")
     else:
         lines.append(f"spread not measured: {len(ROWS) - len(timed)} stages have no timed register")
     with open(path, "w") as handle:
@@ -223,8 +222,7 @@ def main():
     parser.add_argument("--period-ps", type=float, default=PERIOD_PS,
                         help="clk period of the layout, which sets the limit of the stage-slack spread")
     args = parser.parse_args()
-    global STAGE_SPREAD_LIMIT_PS
-    STAGE_SPREAD_LIMIT_PS = STAGE_SPREAD_SHARE * args.period_ps
+    spread_limit = STAGE_SPREAD_SHARE * args.period_ps
 
     start = read_dump(args.start, need_timing=False)
     final = read_dump(args.final, need_timing=True)
@@ -282,10 +280,10 @@ def main():
     if timed_rows:
         spread = max(timed_rows) - min(timed_rows)
         print(f"FIGURE stage_slack_spread_ps {spread:.1f}")
-        if spread > STAGE_SPREAD_LIMIT_PS:
+        if spread > spread_limit:
             low = min(worst, key=lambda row: float("inf") if worst[row] is None else worst[row])
             high = max(worst, key=lambda row: float("-inf") if worst[row] is None else worst[row])
-            misses.append(f"stage slacks spread over {spread:.1f} ps, above {STAGE_SPREAD_LIMIT_PS:.0f} ps "
+            misses.append(f"stage slacks spread over {spread:.1f} ps, above {spread_limit:.0f} ps "
                           f"({low} {worst[low]:.1f} at {worst_register[low]}, "
                           f"{high} {worst[high]:.1f} at {worst_register[high]})")
 
@@ -305,7 +303,8 @@ def main():
         if args.fanout_report:
             write_fanout_report(args.fanout_report, final, commit)
         if args.stage_report:
-            write_stage_report(args.stage_report, final, commit, args.parasitics, worst, worst_register)
+            write_stage_report(args.stage_report, final, commit, args.parasitics, worst, worst_register,
+                               spread_limit)
 
     for miss in misses:
         print(f"MISS {miss}")

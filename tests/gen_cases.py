@@ -18,9 +18,10 @@ from model.cpr_model import DEFAULT_SETTING, Setting  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
-# The core period sets where ring commands and reset releases land in core cycles. It is 0.941 ns for
-# the locked vectors and is set per speed grade with --core-period (main() rebinds both values).
-CORE_PERIOD = 0.941
+# The core period sets where ring commands and reset releases land in core cycles. The locked vectors
+# are written at 0.941 ns, and --core-period sets another for a speed grade (main() rebinds both values).
+LOCKED_CORE_PERIOD = 0.941
+CORE_PERIOD = LOCKED_CORE_PERIOD
 RING_PERIOD = 10.0
 RING_FIRST_EDGE = 3.3
 RING_IN_CORE = RING_PERIOD / CORE_PERIOD
@@ -1469,7 +1470,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench vectors from the reference model.")
     parser.add_argument("--test-phases", type=int, required=True, help="TEST_PHASES (B), 6 to 12")
     parser.add_argument("--only", nargs="+", help="write only these runs")
-    parser.add_argument("--core-period", type=float, default=0.941,
+    parser.add_argument("--core-period", type=float, default=LOCKED_CORE_PERIOD,
                         help="core clock period in ns that the bench runs at (default 0.941)")
     parser.add_argument("--suffix", default="",
                         help="appended to each run's file names, as in NAME_1g125.stim")
@@ -1478,7 +1479,7 @@ def main():
         parser.error("--test-phases must lie from 6 to 12")
     if not 0.5 <= args.core_period < RING_PERIOD:
         parser.error("--core-period must lie from 0.5 ns to below the ring period")
-    if args.core_period != 0.941 and not args.suffix:
+    if args.core_period != LOCKED_CORE_PERIOD and not args.suffix:
         parser.error("vectors at another core period than 0.941 ns need a --suffix, beside the locked ones")
 
     global CORE_PERIOD, RING_IN_CORE
@@ -1488,7 +1489,7 @@ def main():
     check_identity(args.test_phases)
     CASES.mkdir(parents=True, exist_ok=True)
     command_line = f"--test-phases {args.test_phases}"
-    if args.core_period != 0.941 or args.suffix:
+    if args.core_period != LOCKED_CORE_PERIOD or args.suffix:
         command_line += f" --core-period {args.core_period:g} --suffix {args.suffix}"
     for builder in RUNS:
         if args.only and builder.__name__ not in args.only:
