@@ -754,3 +754,80 @@ configuration               ``cpr_slice``          ``cpr_slice_1g125``
   least the floor plus 10 ps, and the block's worst slack, failing endpoints and total negative
   slack at SS may not get worse. The released layout's floor is positive, so for it this is the
   rule of the section above.
+
+Derivative with two 256 x 128 SRAMs
+-----------------------------------
+
+The derivative (configuration ``cpr_slice_2x128``) holds the symbol buffer in two
+``fakeram_256x128`` SRAMs in place of the four ``fakeram_256x64``, for a memory set with 128-bit
+words. A top can take it in place of the released layout with no other change: the function, the
+outline, the pins and their order, the abstract's blockages and the ``clk`` insertion are those of
+release 1.3, and so are every target and limit. Only the symbol buffer and its SRAM wrapper differ,
+in files of their own (``rtl_2x128/``). ``cpr_symbol_buffer`` keeps its module name and ports, so
+``cpr_slice`` and every other unit are shared, and the wrapper ``cpr_sram_row`` has 128-bit data.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Words and cycles are counted as in Latency and the symbol buffer: the write address a advances on
+every edge, valid word or not, and the read address is ``a - 4k - 2``. The buffer still holds 1,024
+words.
+
+* A row of a macro holds the even word 2m in its low half and the odd word 2m + 1 in its high half.
+  Bit 1 of the word address picks the macro, bits 9:2 the row, bit 0 the half. Each macro holds
+  256 rows.
+* Write. The even word waits one cycle in the low half of the write register, and the odd word
+  loads the high half. The pair is written on the odd word's cycle whenever either of its words is
+  valid. A well-formed block of jP + 1 words that starts on an even address ends on an even one,
+  so its closing pilot has no valid odd word beside it and would otherwise never be stored. The
+  invalid half carries the last valid word that half took, and is never read as valid, as an
+  unwritten slot of the released buffer is not.
+* Read. A pair is read on the even word's cycle. The even word is on ``rd_word`` two edges after
+  the read address pointed at it, as in the released buffer, and the odd word is held one cycle in a
+  64-bit register and follows on the next edge.
+
+No macro sees two accesses in one cycle. A write of macro m is set up in a cycle whose write
+address is odd with bit 1 equal to m, and a read in a cycle whose read address is even with bit 1
+equal to m. The distance 4k + 2 is even, so the read address has the write address's parity in
+every cycle, whatever k is. The two therefore never fall in the same cycle: macro 0 is written on
+write addresses 1 mod 4 and read on 2 mod 4, macro 1 on 3 and 0. The argument uses only the parity
+of one cycle's addresses, so it holds for every k, across a change of k, and across a reset, which
+sets the write address to 0 and clears the macros' enables.
+
+Every pair is in its macro before it is read. The even word of a row reaches the input registers on
+edge e, the pair is written on edge e + 3, and the read address points at it 4k + 2 cycles later,
+so the macro reads the row on edge e + 4k + 4, 4k + 1 edges after the write: 21 at the smallest
+accepted k of 5 (a residency of 22 words), 957 at the largest of 239. The same row is written again
+only 1,024 edges after its write, after both its words have been read. The even word is stored one
+edge later than in the released buffer, the odd word on the same edge, and ``rd_word`` is the
+released buffer's on every cycle whose word was written valid, so E = 4k + 26 holds.
+
+* A change of k waits for the slice to drain (Applying a setting), with no valid word in the input
+  registers, the buffer or the refine pipeline. The read address then jumps, and no word written
+  before the change is read as valid afterwards, the odd word that the hold register may carry
+  across the change among them. Words written after it are read 4k + 2 cycles later under the new k,
+  as above.
+* A core reset clears the write address, the macros' enables and the registered read address
+  bits, and the pilot queue and the interpolator with them, so no word written before it is read as valid.
+  If the reset falls in the cycle of an odd word, the pair is not written: the staged even word is
+  dropped, as that cycle's odd word is dropped by the released buffer too. The released buffer would
+  have stored that even word, but it belongs to a block that the reset ended and is never read as
+  valid. A reset in the even word's cycle drops the even word in both buffers.
+* A ring reset reaches only the ring's registers and a request not yet applied, and does not touch
+  the buffer. A setting dropped by it leaves k as it was.
+
+What differs
+~~~~~~~~~~~~
+
+* Two macros of 16.72 x 84 um take the two columns of the released 2 x 2 cluster in the upper arm,
+  pin edges facing the central channel, the west one mirrored. The write register's 128 bits, the
+  read select and the odd word's hold register sit in the channel's mouth. The outline, the rows,
+  the pins, the power grid's pitch and the spare cells' grid are the released layout's.
+* About 128 flops are added (the write register's high half and the hold register) against the
+  released buffer.
+* The kit's views of both macros charge 1.345 pJ on every clock edge, whether or not the macro is
+  accessed, and 128.9 uW of leakage, so each macro draws about 3 mW on any workload. The pair draws
+  about 6 mW against the released layout's 12 mW only because two fewer macros are clocked; each
+  macro still takes one write and one read every four cycles, as each 64-bit bank did. A compiler
+  memory charges by access and by width, and would not give that saving. Static IR analysis takes
+  3 mW per SRAM, as for the released layout.
