@@ -5,16 +5,36 @@ TOP := cpr_slice
 TEST_PHASES := $(shell sed -n 's/.*parameter int TEST_PHASES = \([0-9]*\).*/\1/p' rtl/cpr_slice.sv)
 THREADS := 4
 
-# SPEED GRADES
+# LAYOUTS
 # The released layout runs clk at 941 ps. GRADE=1g125 builds the 1.125 GHz grade (888 ps) from the same
 # scripts and the same synthesized netlist, with its own constraints, configuration, design file,
-# settings and build folders. Each grade's files carry its suffix.
+# settings and build folders. DERIVATIVE=2x128 builds the derivative with two 256 x 128 SRAMs from its
+# own design file and netlist, at 941 ps. Each layout's files carry its suffix.
 GRADE ?=
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+DERIVATIVE ?=
+ifneq ($(and $(GRADE),$(DERIVATIVE)),)
+$(error give GRADE or DERIVATIVE, not both)
+endif
+LAYOUT_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
+CASE_SUFFIX := $(if $(GRADE),_$(GRADE))
 RELEASED_FLOW_DIR := build/flow
-FLOW_DIR ?= $(RELEASED_FLOW_DIR)$(GRADE_SUFFIX)
-DESIGN_FILE := design$(GRADE_SUFFIX).json
+FLOW_DIR ?= $(RELEASED_FLOW_DIR)$(LAYOUT_SUFFIX)
+DESIGN_FILE := design$(LAYOUT_SUFFIX).json
+LIMITS_FILE := signoff/cpr_slice$(if $(GRADE),_$(GRADE)).limits.toml
 CLK_PERIOD_PS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"] if c["port"] == "clk"][0] * 1000)')
+
+# SRAM
+MACRO := fakeram_256x64
+MACRO_MODEL := tb/models/fakeram_256x64.sv
+MACRO_COUNT := 4
+MACRO_SLOTS :=
+ifeq ($(DERIVATIVE),2x128)
+MACRO := fakeram_256x128
+MACRO_MODEL := tb_2x128/models/fakeram_256x128.sv
+MACRO_COUNT := 2
+# The two columns of the released cluster, each macro flush with the top of the upper arm's core.
+MACRO_SLOTS := 26.730 93.264 MY 57.456 93.264 R0
+endif
 
 include tools/tools.mk
 
@@ -25,7 +45,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/$(MACRO).lef
 MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Logic comes from LVT and SLVT, flops from LVT alone. The SRAM's view is read last, since the first
@@ -35,28 +55,30 @@ kit_logic = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
 LIB_FILES := $(call kit_logic,LVT,SS) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-  $(call kit_logic,SLVT,SS) $(LIB_DIR)/fakeram_256x64.lib
+  $(call kit_logic,SLVT,SS) $(LIB_DIR)/$(MACRO).lib
 
 # Flops without a scan twin and the scan flops themselves (placed by the scan swap) are barred. The
 # kit's fractional-drive cells are barred for pin access, as in its own flow, and so are its larger
 # DC clock gates. The clock-tree stage sizes each clock gate from ICGx1 to ICGx5 for its load.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* ICGx*DC*
 
-export TOP TEST_PHASES THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAKE_TRACKS LIB_FILES DONT_USE_CELLS
+export TOP TEST_PHASES THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAKE_TRACKS LIB_FILES DONT_USE_CELLS MACRO
 
 # DESIGN
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/cpr_slice$(GRADE_SUFFIX)_func.sdc
-SHIFT_SDC := constraints/cpr_slice$(GRADE_SUFFIX)_shift.sdc
-FLOW_SDC := constraints/cpr_slice$(GRADE_SUFFIX)_flow.sdc
-SIGNOFF := signoff/cpr_slice$(GRADE_SUFFIX).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+FUNC_SDC := constraints/cpr_slice$(LAYOUT_SUFFIX)_func.sdc
+SHIFT_SDC := constraints/cpr_slice$(LAYOUT_SUFFIX)_shift.sdc
+FLOW_SDC := constraints/cpr_slice$(LAYOUT_SUFFIX)_flow.sdc
+SIGNOFF := signoff/cpr_slice$(LAYOUT_SUFFIX).toml
 
 STAMP := python3 flow/stamp.py
 LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
-# Every grade starts from the netlist synthesized for 941 ps, in the released layout's folder.
+# Every grade starts from the netlist synthesized for 941 ps, in the released layout's folder. The
+# derivative has RTL of its own, and so its own netlist.
 SYNTH_FLOW_DIR := $(if $(GRADE),$(RELEASED_FLOW_DIR),$(FLOW_DIR))
-SYNTH_SDC := constraints/cpr_slice_flow.sdc
+SYNTH_SDC := constraints/cpr_slice$(if $(DERIVATIVE),_$(DERIVATIVE))_flow.sdc
+SYNTH_FUNC_SDC := constraints/cpr_slice$(if $(DERIVATIVE),_$(DERIVATIVE))_func.sdc
 SYNTH_DIR := $(SYNTH_FLOW_DIR)/1_synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
@@ -67,7 +89,7 @@ synth:
 	@mkdir -p $(SYNTH_DIR) $(SYNTH_FLOW_DIR)/logs
 	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) SYNTH_DIR=$(SYNTH_DIR) \
 	$(STAMP) $(SYNTH_FLOW_DIR)/1_synth.sha256 \
-	  --inputs $(RTL_FILES) $(SYNTH_SDC) constraints/cpr_slice_func.sdc tools/synth.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) \
+	  --inputs $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_FUNC_SDC) tools/synth.tcl $(LIB_FILES) $(TECH_LEF) $(SC_LEF) \
 	    $(ADDITIONAL_LEFS) \
 	  --values "TEST_PHASES=$(TEST_PHASES)" "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
 	  --outputs $(NETLIST) --log $(SYNTH_FLOW_DIR)/logs/1_synth.log \
@@ -82,9 +104,11 @@ floorplan: synth
 	$(STAMP) $(FLOW_DIR)/2_floorplan.sha256 \
 	  --inputs $(NETLIST) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	    $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(MAKE_TRACKS) \
+	  $(if $(MACRO_SLOTS),--values "MACRO=$(MACRO)" "MACRO_SLOTS=$(MACRO_SLOTS)") \
 	  --outputs $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def --log $(LOGS)/2_floorplan.log \
 	  -- bash -o pipefail -c 'python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(LIB_FILES) \
-	    --macro-lef $(ADDITIONAL_LEFS) --output $(FLOORPLAN_VARS) && $(PNR) flow/floorplan.tcl'
+	    --macro-lef $(ADDITIONAL_LEFS) --macro $(MACRO) $(if $(MACRO_SLOTS),--slots $(MACRO_SLOTS)) \
+	    --output $(FLOORPLAN_VARS) && $(PNR) flow/floorplan.tcl'
 
 # PLACEMENT
 place: floorplan
@@ -99,7 +123,7 @@ place: floorplan
 
 # CHECKS
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --vars $(FLOORPLAN_VARS) \
-  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --limits signoff/cpr_slice$(GRADE_SUFFIX).limits.toml \
+  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --limits $(LIMITS_FILE) --macro $(MACRO) --macros $(MACRO_COUNT) \
   --scripts flow/floorplan.tcl flow/pdn.tcl flow/place.tcl
 
 check: place
@@ -142,45 +166,53 @@ final_equiv: views
 
 # The run has its own folder, so that it never empties a whole run's.
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench$(GRADE_SUFFIX)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench$(LAYOUT_SUFFIX)
 
 # The grade shares the synthesized netlist, the floorplan script and the checks that the released
 # layout's line runs on it, and gets its own bench runs, queue probe and early sign-off of its placed
-# design. After the shared synthesis the two lines run side by side.
-.PHONY: ci_941 ci_1g125
+# design. The derivative's line synthesizes, places and checks its own netlist, with the unit test of
+# its symbol buffer beside the released one. After the shared synthesis the three lines run side by
+# side.
+.PHONY: ci_941 ci_1g125 ci_2x128
 
 ci:
 	$(MAKE) synth GRADE=
-	$(MAKE) -j2 ci_941 ci_1g125
+	$(MAKE) -j3 ci_941 ci_1g125 ci_2x128
 
 ci_941: bench queue_probe place check check_cases equiv early
 
 ci_1g125:
 	$(MAKE) bench queue_probe early GRADE=1g125
 
+ci_2x128:
+	$(MAKE) bench queue_probe buffer_pair place check equiv early DERIVATIVE=2x128
+
 include flow/backend.mk
 include scripts/checks.mk
 
 # SIGN-OFF
-# make signoff rebuilds and signs off both layouts, the released one at 941 ps and the 1.125 GHz grade,
-# each in a make of its own after the shared synthesis; make -j2 signoff runs the two side by side.
-# make signoff_layout GRADE=... signs off one. For each layout the command runs first, then the own
-# checks on the routed database, the power breakdown of the command's report and the strict
-# equivalence of the routed netlist with the RTL. A miss in any of them fails the target. Each step is
-# a line of its own, so that make -n only prints the sign-off run.
-SIGNOFF_MISSES := build/signoff/misses$(GRADE_SUFFIX).txt
+# make signoff rebuilds and signs off the three layouts, the released one at 941 ps, the 1.125 GHz
+# grade and the derivative with two 256 x 128 SRAMs, each in a make of its own after the shared
+# synthesis. make signoff_layout GRADE=... or DERIVATIVE=... signs off one. For each layout the command
+# runs first, then the own checks on the routed database, the power breakdown of the command's report
+# and the strict equivalence of the routed netlist with the RTL. A miss in any of them fails the
+# target. Each step is a line of its own, so that make -n only prints the sign-off run.
+SIGNOFF_MISSES := build/signoff/misses$(LAYOUT_SUFFIX).txt
 
-.PHONY: signoff_941 signoff_1g125 signoff_layout
+.PHONY: signoff_941 signoff_1g125 signoff_2x128 signoff_layout
 
 signoff:
 	$(MAKE) synth GRADE=
-	$(MAKE) -k signoff_941 signoff_1g125
+	$(MAKE) -k signoff_941 signoff_1g125 signoff_2x128
 
 signoff_941:
 	$(MAKE) signoff_layout GRADE=
 
 signoff_1g125:
 	$(MAKE) signoff_layout GRADE=1g125
+
+signoff_2x128:
+	$(MAKE) signoff_layout DERIVATIVE=2x128
 
 signoff_layout: final
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
@@ -196,7 +228,7 @@ signoff_layout: final
 # spare cells.
 picture: vt
 	mkdir -p doc/images
-	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(GRADE_SUFFIX)_routed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(LAYOUT_SUFFIX)_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(GRADE_SUFFIX)_spares.png PICTURE_MARK='spare_*' \
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(LAYOUT_SUFFIX)_spares.png PICTURE_MARK='spare_*' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_spares.log

@@ -6,21 +6,28 @@ FF_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 # The Vt recovery after routing leaves RVT cells in the database, so every stage and check from there
 # on reads all three flavours of each library at its corner, with the SRAM's view last.
 all_flavours = $(foreach flavour,LVT SLVT RVT,$(call kit_logic,$(flavour),$(1)) \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(LIB_DIR)/fakeram_256x64.lib
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(LIB_DIR)/$(MACRO).lib
 FINAL_LIB_FILES := $(call all_flavours,SS)
 FINAL_TT_LIB_FILES := $(call all_flavours,TT)
 FINAL_FF_LIB_FILES := $(call all_flavours,FF)
 ROUTE_THREADS := 8
 
-# GRADE SETTINGS
-# The released layout keeps every default. The 1.125 GHz grade's own settings, each with the run that
-# showed its cause, are here.
+# LAYOUT SETTINGS
+# The released layout keeps every default. The 1.125 GHz grade's and the derivative's own settings,
+# each with the run that showed its cause, are here.
 CTS_BUFFER_DISTANCE :=
+GLOBAL_ROUTE_ARGS :=
 ifeq ($(GRADE),1g125)
 # R27: the grade's tree came out with a root net of eight loads over 173 um, whose loads saw 60 to
 # 68 ps at TT, and a BUFx24 root still gave 58.9 ps. With no wire of the tree over 60 um, no net
 # passed 50 ps.
 CTS_BUFFER_DISTANCE := 60
+endif
+ifeq ($(DERIVATIVE),2x128)
+# D1: the first global route left one gcell edge a track over the adjusted capacity, among the output
+# pipeline's flops, where a route of the same database without timing weights came out clean. Nets are
+# then routed by length alone.
+GLOBAL_ROUTE_ARGS := -critical_nets_percentage 0
 endif
 export TT_LIB_FILES FF_LIB_FILES
 
@@ -55,11 +62,11 @@ cts: clone
 # ROUTING
 route: cts
 	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) THREADS=$(ROUTE_THREADS) \
-	FLOORPLAN_VARS=$(FLOORPLAN_VARS) \
+	FLOORPLAN_VARS=$(FLOORPLAN_VARS) GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" \
 	$(STAMP) $(FLOW_DIR)/5_route.sha256 \
 	  --inputs $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/loads.tcl $(FLOORPLAN_VARS) $(BACKEND_INPUTS) \
 	    $(PLATFORM_DIR)/rcx_patterns.rules \
-	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
+	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(if $(GLOBAL_ROUTE_ARGS),"GLOBAL_ROUTE_ARGS=$(GLOBAL_ROUTE_ARGS)") \
 	  --outputs $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_route.odb $(FLOW_DIR)/5_3_route.def \
 	  --log $(LOGS)/5_route.log -- $(PNR) flow/route.tcl
 
@@ -95,7 +102,7 @@ $(STAMP) $(1)/6_final_gds.sha256 \
   --inputs $(1)/6_final.def flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(CELL_GDS) \
   --outputs $(1)/6_final.gds --log $(1)/logs/6_gds.log \
   -- python3 flow/gds.py --def $(1)/6_final.def --technology $(KLAYOUT_TECH) \
-    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) --black-box fakeram_256x64 \
+    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) --black-box $(MACRO) \
     --output $(1)/6_final.gds
 endef
 
@@ -140,11 +147,12 @@ HANDOFF_SPEF = $(HANDOFF_SOURCE)/views/$(TOP)_ss.spef
 
 .PHONY: handoff handoff_layout
 
-# Both sets, the released layout's and the grade's. The grade's LEF must be the released layout's byte
-# for byte, so that the top places either grade in the same slot.
+# The three sets, the released layout's, the grade's and the derivative's. The other two LEFs must be
+# the released layout's byte for byte, so that the top places any of them in the same slot.
 handoff:
 	$(MAKE) handoff_layout GRADE=
 	$(MAKE) handoff_layout GRADE=1g125
+	$(MAKE) handoff_layout DERIVATIVE=2x128
 
 handoff_layout: final
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_SOURCE)/reports $(HANDOFF_SOURCE)/logs
@@ -163,7 +171,7 @@ handoff_layout: final
 	  2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_floorplan.log || status=1; \
 	python3 scripts/check_gds_quarter.py --gds $(HANDOFF_DIR)/$(TOP).gds --vars $(FLOORPLAN_VARS) \
 	  --technology $(KLAYOUT_TECH) 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_gds.log || status=1; \
-	if [ -n "$(GRADE)" ]; then \
+	if [ -n "$(LAYOUT_SUFFIX)" ]; then \
 	  if cmp $(RELEASED_FLOW_DIR)/views/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef; then \
 	    echo "handoff: $(HANDOFF_DIR)/$(TOP).lef is the released layout's LEF byte for byte"; \
 	  else echo "handoff: $(HANDOFF_DIR)/$(TOP).lef differs from $(RELEASED_FLOW_DIR)/views/$(TOP).lef"; status=1; fi; \

@@ -126,6 +126,18 @@ def check_slots(slots, width, height, macro_width, macro_height):
         sys.exit("floorplan: the SRAM columns leave less than the channel between them")
 
 
+def column_blocked_area(slots, macro_width, macro_height):
+    """Each column's SRAMs with their halos, where the halos of stacked SRAMs meet across the gap."""
+    area = 0.0
+    for column in sorted({x for x, _, _ in slots}):
+        rows = sorted(y for x, y, _ in slots if x == column)
+        for lower, upper in zip(rows, rows[1:]):
+            if upper - lower - macro_height > 2 * HALO + 1e-9:
+                sys.exit(f"floorplan: the SRAMs at {column:.3f} leave a gap between their halos")
+        area += (macro_width + 2 * HALO) * (rows[-1] + macro_height + HALO - (rows[0] - HALO))
+    return area
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist")
@@ -136,6 +148,8 @@ def main():
     parser.add_argument("--macro-lef", required=True)
     parser.add_argument("--macro", default="fakeram_256x64")
     parser.add_argument("--macros", type=int, default=4, help="SRAM count, with --cell-area")
+    parser.add_argument("--slots", nargs="+", help="x y orientation of each SRAM in the fixed outline, "
+                        "in place of the released layout's four")
     parser.add_argument("--output", required=True)
     parser.add_argument("--derive", action="store_true",
                         help="size the outline by the rule of release 1.0 instead of keeping it")
@@ -179,6 +193,7 @@ def main():
     free_area_needed = counted_area / UTILIZATION
 
     # SRAM CLUSTER
+    # The rule of release 1.0 stacks the SRAMs in two columns of two.
     column_width = macro_width + 2 * HALO
     cluster_height = 2 * macro_height + STACK_GAP + 2 * HALO
     blocked_area = macros / 2 * column_width * cluster_height if macros else 0.0
@@ -192,6 +207,14 @@ def main():
         derived = outline_for(free_area_needed, blocked_area, macro_width, macro_height)
         print(f"floorplan: the rule of release 1.0 would give {derived[0]:.3f} x {derived[1]:.3f} um; "
               f"the outline of release 1.1 stays")
+        if args.slots:
+            if len(args.slots) % 3:
+                sys.exit("floorplan: --slots takes x, y and an orientation for each SRAM")
+            slots = [(float(args.slots[i]), float(args.slots[i + 1]), args.slots[i + 2])
+                     for i in range(0, len(args.slots), 3)]
+            if len(slots) != macros:
+                sys.exit(f"floorplan: {len(slots)} slots for {macros} {args.macro} instances")
+            blocked_area = column_blocked_area(slots, macro_width, macro_height)
     core_area = (width - 2 * margin) * (height - 2 * margin) - width * height / 4
     free_area = core_area - blocked_area
     utilization = counted_area / free_area

@@ -2,6 +2,7 @@ set netlist $::env(NETLIST)
 set tech_lef $::env(TECH_LEF)
 set cell_lefs $::env(SC_LEF)
 set macro_lefs $::env(ADDITIONAL_LEFS)
+set macro_name $::env(MACRO)
 set lib_files $::env(LIB_FILES)
 set make_tracks $::env(MAKE_TRACKS)
 set floorplan_vars $::env(FLOORPLAN_VARS)
@@ -69,13 +70,13 @@ foreach row [$block getRows] {
 # SRAM CLUSTER
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+  if {[[$inst getMaster] getName] eq $macro_name} {
     lappend srams [$inst getName]
   }
 }
 set srams [lsort -dictionary $srams]
 if {[llength $srams] != [llength $macro_slots]} {
-  error "found [llength $srams] fakeram_256x64 instances for [llength $macro_slots] slots"
+  error "found [llength $srams] $macro_name instances for [llength $macro_slots] slots"
 }
 foreach name $srams slot $macro_slots {
   lassign $slot x y orient

@@ -55,7 +55,7 @@ proc router_violations {report} {
 }
 
 file delete $congestion_report
-global_route -congestion_report_file $congestion_report -verbose
+global_route -congestion_report_file $congestion_report -verbose {*}$::env(GLOBAL_ROUTE_ARGS)
 stop_on_overflow $congestion_report
 
 # TIMING ON GLOBAL ROUTES

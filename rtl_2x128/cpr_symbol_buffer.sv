@@ -1,7 +1,4 @@
-// Symbol buffer of two 256 x 128 SRAMs, each row holding an even word and the odd word after it, with
-// one word written and one word read a cycle at the ports. Ports and timing are those of the buffer
-// of four 256 x 64 banks: the word written at address a is on rd_word two cycles after read_addr
-// points at it.
+// Symbol buffer of two 256 x 128 SRAMs, each row holding an even word and the odd word after it.
 module cpr_symbol_buffer (
   input  logic        clk,
   input  logic        rst,

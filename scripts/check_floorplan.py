@@ -7,7 +7,6 @@ import tomllib
 
 sys.setrecursionlimit(100000)
 
-SRAM = "fakeram_256x64"
 UTILIZATION = 0.53
 START_TOLERANCE = 0.005  # outline rounding to rows and sites
 REPAIR_ALLOWANCE = 0.05  # buffers that placement repair adds before the DEF is written
@@ -285,7 +284,10 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--scripts", nargs="*", default=[], help="flow scripts whose routing layers are held")
     parser.add_argument("--handoff-lef", help="abstract of the block for the top, held to the L")
+    parser.add_argument("--macro", default="fakeram_256x64", help="the SRAM's master")
+    parser.add_argument("--macros", type=int, default=4, help="SRAM count, in two columns")
     args = parser.parse_args()
+    sram = args.macro
 
     macros, layer_order = read_lef(args.lef)
     design = read_def(args.def_file)
@@ -371,15 +373,15 @@ def main():
                  "supply pins only on M8 and M9")
 
     # SRAMS
-    srams = {name: c for name, c in design["components"].items() if c["master"] == SRAM}
-    report.check(len(srams) == 4, f"{len(srams)} {SRAM} instances, 4 wanted")
+    srams = {name: c for name, c in design["components"].items() if c["master"] == sram}
+    report.check(len(srams) == args.macros, f"{len(srams)} {sram} instances, {args.macros} wanted")
     halo = um(settings["macro_halo"])
     upper_arm = [0, notch[1], notch[0], height]
-    boxes = {name: component_box(c, macros[SRAM], dbu) for name, c in srams.items()} if SRAM in macros else {}
+    boxes = {name: component_box(c, macros[sram], dbu) for name, c in srams.items()} if sram in macros else {}
     if boxes:
         channel = sum((box[0] + box[2]) / 2 for box in boxes.values()) / len(boxes)
-        pin_x = [p["x"] for p in macros[SRAM]["pins"].values() if p["use"] == "SIGNAL"]
-        pins_west = sum(pin_x) / len(pin_x) < macros[SRAM]["width"] / 2
+        pin_x = [p["x"] for p in macros[sram]["pins"].values() if p["use"] == "SIGNAL"]
+        pins_west = sum(pin_x) / len(pin_x) < macros[sram]["width"] / 2
         for name, c in sorted(srams.items()):
             box = boxes[name]
             mirrored = c["orient"] in ("FN", "S")
@@ -394,13 +396,13 @@ def main():
         east = [box for box in boxes.values() if (box[0] + box[2]) / 2 >= channel]
         if west and east:
             gap = min(box[0] for box in east) - max(box[2] for box in west)
-            report.check(gap >= 2 * halo and len(west) == len(east) == 2,
+            report.check(gap >= 2 * halo and len(west) == len(east) == args.macros // 2,
                          f"two columns with a channel of {gap / dbu:.2f} um between their pin edges")
             mouth = [max(box[2] for box in west), notch[1], min(box[0] for box in east), min(box[1] for box in boxes.values())]
             blocked = [name for name, box in boxes.items() if overlaps(box, mouth)]
             report.check(not blocked, "the channel opens down into the lower arm")
         crowded = [name for name, c in design["components"].items()
-                   if c["master"] in macros and c["master"] != SRAM and c["placed"]
+                   if c["master"] in macros and c["master"] != sram and c["placed"]
                    and not NON_LOGIC.match(c["master"])
                    and any(overlaps(component_box(c, macros[c["master"]], dbu),
                                     [b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo]) for b in boxes.values())]

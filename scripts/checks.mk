@@ -1,8 +1,9 @@
-CHECKS_DIR := build/checks$(GRADE_SUFFIX)
+CHECKS_DIR := build/checks$(LAYOUT_SUFFIX)
 CHECK_NETLIST ?= $(FLOW_DIR)/3_place.v
 CHECK_START_DB ?= $(FLOW_DIR)/2_floorplan.odb
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 CHECK_SPEF ?=
+CHECK_MODELS := tb/models/icg_asap7.sv $(MACRO_MODEL)
 
 .PHONY: own_checks scan_shift reset_x layout_figures queue_probe scan_enable power_breakdown enable_registers
 
@@ -11,13 +12,13 @@ own_checks: scan_shift reset_x layout_figures queue_probe scan_enable
 # SCAN SHIFT
 scan_shift:
 	@mkdir -p $(CHECKS_DIR)
-	LIB_FILES="$(FINAL_LIB_FILES)" python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --simulator "$(SIM)" --build $(CHECKS_DIR)/scan \
+	LIB_FILES="$(FINAL_LIB_FILES)" python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --models $(CHECK_MODELS) --simulator "$(SIM)" --build $(CHECKS_DIR)/scan \
 	  2>&1 | tee $(CHECKS_DIR)/scan_shift.log
 
 # RESET
 reset_x:
 	@mkdir -p $(CHECKS_DIR)
-	LIB_FILES="$(FINAL_LIB_FILES)" python3 scripts/reset_x.py --rtl $(RTL_FILES) --netlist $(CHECK_NETLIST) --simulator "$(SIM)" \
+	LIB_FILES="$(FINAL_LIB_FILES)" python3 scripts/reset_x.py --rtl $(RTL_FILES) --netlist $(CHECK_NETLIST) --models $(CHECK_MODELS) --simulator "$(SIM)" \
 	  --build $(CHECKS_DIR)/reset 2>&1 | tee $(CHECKS_DIR)/reset_x.log
 
 # LAYOUT FIGURES
@@ -37,7 +38,7 @@ layout_figures:
 # same bench runs in a build of its own.
 queue_probe:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/queue_probe.py --simulator "$(SIM)" --design $(DESIGN_FILE) --build $(CHECKS_DIR)/queue_probe \
+	python3 scripts/queue_probe.py --simulator "$(SIM)" --design $(DESIGN_FILE) --models $(CHECK_MODELS) --build $(CHECKS_DIR)/queue_probe \
 	  2>&1 | tee $(CHECKS_DIR)/queue_probe.log
 
 # SCAN ENABLE
@@ -57,7 +58,7 @@ scan_enable:
 # Sign-off's power figures and instance table on the workload at TT, cut by category, by unit and by
 # cell class, and the leakage of the routed database at SS, TT and FF by Vt flavour. It reads the
 # report of a whole sign-off run of that database.
-SIGNOFF_REPORT_DIR ?= build/signoff/cpr_slice$(GRADE_SUFFIX)
+SIGNOFF_REPORT_DIR ?= build/signoff/cpr_slice$(LAYOUT_SUFFIX)
 POWER_DB ?= $(FLOW_DIR)/6_final.odb
 POWER_DIR := $(CHECKS_DIR)/power
 
@@ -88,7 +89,13 @@ power_breakdown:
 # its own, and the power figures from the instance table and activity of a sign-off run.
 enable_registers:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/enable_registers.py --simulator "$(SIM)" --design $(DESIGN_FILE) --test workload$(GRADE_SUFFIX) \
+	python3 scripts/enable_registers.py --simulator "$(SIM)" --design $(DESIGN_FILE) --test workload$(CASE_SUFFIX) \
 	  --build $(CHECKS_DIR)/enable_registers \
 	  --instances $(SIGNOFF_REPORT_DIR)/power/instances.tsv --activity $(SIGNOFF_REPORT_DIR)/activity/activity.tcl \
 	  --output $(CHECKS_DIR)/enable_registers.rst 2>&1 | tee $(CHECKS_DIR)/enable_registers.log
+
+# SYMBOL BUFFER PAIR
+.PHONY: buffer_pair
+buffer_pair:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/buffer_pair.py --simulator "$(SIM)" --build $(CHECKS_DIR)/buffer_pair 2>&1 | tee $(CHECKS_DIR)/buffer_pair.log

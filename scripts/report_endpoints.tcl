@@ -12,13 +12,22 @@ read_db $::env(LAYOUT_DB)
 # The port budgets count from the clock's mean arrival at its sinks, which the routed tree gives.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF_FILE)
-set_propagated_clock [all_clocks]
+# Before detailed routing there is nothing to extract, so wires are estimated from the placement.
+if {$::env(SPEF_FILE) eq ""} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(SPEF_FILE)
+}
+# A placed database has no tree yet, so its clocks stay ideal.
+if {![info exists ::env(IDEAL_CLOCKS)] || $::env(IDEAL_CLOCKS) ne "1"} {
+  set_propagated_clock [all_clocks]
+}
 
 set dump [open $::env(REPORT_FILE) w]
 puts $dump "database $::env(LAYOUT_DB)"
 puts $dump "constraints $::env(SDC_FILE)"
-puts $dump "parasitics $::env(SPEF_FILE)"
+puts $dump "parasitics [expr {$::env(SPEF_FILE) eq "" ? "estimated from the placement" : $::env(SPEF_FILE)}]"
 puts $dump "check $check"
 puts $dump [format "worst %.1f" [expr {[sta::worst_slack_cmd $delay] * 1e12}]]
 puts $dump [format "total %.1f" [expr {[sta::total_negative_slack_cmd $delay] * 1e12}]]
@@ -94,7 +103,7 @@ proc group_slack {dump delay name args} {
 set window_sums [get_cells u_window.accumulator*]
 set residual [get_cells u_min_select.previous_residual*]
 set atan [get_cells u_correlator.u_atan.*_stage*]
-set srams [get_cells -filter "ref_name == fakeram_256x64" *]
+set srams [get_cells -filter "ref_name =~ fakeram_*" *]
 group_slack $dump $delay test_rotator_products -to [get_cells u_test_rotator.*product*]
 group_slack $dump $delay interpolator -to [get_cells u_interpolator.*]
 group_slack $dump $delay correlator -to [get_cells u_correlator.*]

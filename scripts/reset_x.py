@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--rtl", nargs="+", help="RTL files, by default those of design.json")
     parser.add_argument("--netlist", default="build/flow/3_place.v")
     parser.add_argument("--liberty", nargs="+", default=os.environ.get("LIB_FILES", "").split())
+    parser.add_argument("--models", nargs="+", default=MODELS, help="models of the clock gate and the SRAM")
     parser.add_argument("--simulator", default=os.environ.get("SIM", ""),
                         help="the simulator's command, to which sources and --top are added")
     parser.add_argument("--build", default="build/checks/reset")
@@ -57,9 +58,9 @@ def main():
     kit_models = os.path.join(args.build, "kit_cells.v")
     stubs = os.path.join(args.build, "physical_cells.v")
     try:
-        known = cell_models.write_kit_models(args.liberty, MODELS, kit_models,
+        known = cell_models.write_kit_models(args.liberty, args.models, kit_models,
                                              os.path.join(args.build, "kit_cells.log"))
-        for path in MODELS:
+        for path in args.models:
             known.update(cell_models.module_ports(open(path).read()))
         cell_models.write_stubs(args.netlist, known, stubs)
     except (OSError, RuntimeError, subprocess.TimeoutExpired) as error:
@@ -67,8 +68,8 @@ def main():
         return 1
 
     runs = [
-        ("rtl", rtl + MODELS + [HARNESS]),
-        ("netlist", [kit_models, stubs] + MODELS + [args.netlist, HARNESS]),
+        ("rtl", rtl + args.models + [HARNESS]),
+        ("netlist", [kit_models, stubs] + args.models + [args.netlist, HARNESS]),
     ]
     failures = 0
     for name, sources in runs:

@@ -108,6 +108,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/flow/3_place.v")
     parser.add_argument("--liberty", nargs="+", default=os.environ.get("LIB_FILES", "").split())
+    parser.add_argument("--models", nargs="+", default=MODELS, help="models of the clock gate and the SRAM")
     parser.add_argument("--simulator", default=os.environ.get("SIM", ""),
                         help="the simulator's command, to which sources, --top and plusargs are added")
     parser.add_argument("--build", default="build/checks/scan")
@@ -123,11 +124,11 @@ def main():
     # CELL MODELS
     kit_models = os.path.join(args.build, "kit_cells.v")
     try:
-        directions = cell_models.write_kit_models(args.liberty, MODELS, kit_models,
+        directions = cell_models.write_kit_models(args.liberty, args.models, kit_models,
                                                   os.path.join(args.build, "kit_cells.log"))
     except (RuntimeError, subprocess.TimeoutExpired) as error:
         fail(str(error))
-    for path in MODELS:
+    for path in args.models:
         directions.update(cell_models.module_ports(open(path).read()))
 
     ports, instances, resolve = read_netlist(args.netlist)
@@ -248,7 +249,7 @@ def main():
     trace = os.path.join(args.build, "shift_trace.txt")
     if os.path.exists(trace):
         os.remove(trace)
-    sources = [kit_models, stubs] + MODELS + [args.netlist, HARNESS]
+    sources = [kit_models, stubs] + args.models + [args.netlist, HARNESS]
     command = shlex.split(args.simulator) + sources + ["--top", "scan_shift_tb", f"+cycles={cycles}",
                                                         f"+trace={trace}", f"+seed={args.seed}"]
     log = os.path.join(args.build, "shift_sim.log")
