@@ -198,6 +198,8 @@ include scripts/checks.mk
 # and the strict equivalence of the routed netlist with the RTL. A miss in any of them fails the
 # target. Each step is a line of its own, so that make -n only prints the sign-off run.
 SIGNOFF_MISSES := build/signoff/misses$(LAYOUT_SUFFIX).txt
+# The derivative's reports take sign-off's slow parasitics, the released layouts' those of the views.
+REPORT_SPEF = $(if $(DERIVATIVE),build/signoff/cpr_slice$(LAYOUT_SUFFIX)/parasitics/SS.spef,$(VIEWS_DIR)/$(TOP)_ss.spef)
 
 .PHONY: signoff_941 signoff_1g125 signoff_2x128 signoff_layout
 
@@ -218,7 +220,7 @@ signoff_layout: final
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || echo "$(SIGNOFF)" >> $(SIGNOFF_MISSES)
 	$(MAKE) own_checks CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v CHECK_DB=$(FLOW_DIR)/6_final.odb \
-	  CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_ss.spef || echo "own checks of $(FLOW_DIR)" >> $(SIGNOFF_MISSES)
+	  CHECK_SPEF=$(REPORT_SPEF) || echo "own checks of $(FLOW_DIR)" >> $(SIGNOFF_MISSES)
 	$(MAKE) power_breakdown CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v || echo "power breakdown" >> $(SIGNOFF_MISSES)
 	$(MAKE) final_equiv || echo "final_equiv" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff $(SIGNOFF): misses in"; cat $(SIGNOFF_MISSES); exit 1; fi

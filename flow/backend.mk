@@ -16,7 +16,9 @@ ROUTE_THREADS := 8
 # The released layout keeps every default. The 1.125 GHz grade's and the derivative's own settings,
 # each with the run that showed its cause, are here.
 CTS_BUFFER_DISTANCE :=
+CTS_CLOCK_ROOT :=
 GLOBAL_ROUTE_ARGS :=
+SWAP_GUARD := 10
 ifeq ($(GRADE),1g125)
 # R27: the grade's tree came out with a root net of eight loads over 173 um, whose loads saw 60 to
 # 68 ps at TT, and a BUFx24 root still gave 58.9 ps. With no wire of the tree over 60 um, no net
@@ -28,6 +30,14 @@ ifeq ($(DERIVATIVE),2x128)
 # pipeline's flops, where a route of the same database without timing weights came out clean. Nets are
 # then routed by length alone.
 GLOBAL_ROUTE_ARGS := -critical_nets_percentage 0
+# D2: the tree builder put the clk root buffer 60 um from the pin, where the released layout's stands
+# 79 um away, and the pin read 9.4 fF at SS against 12.0 fF. The root takes the released layout's
+# place.
+CTS_CLOCK_ROOT := 74.682 77.490
+# D3: on the 20 worst functional endpoints at SS of R31, the Vt stage's own timing read 0.3 to 7.8 ps
+# below sign-off, never above, and a reading with sign-off's parasitics came within 0.93 ps of it. The
+# guard keeps 1 ps for that agreement.
+SWAP_GUARD := 1
 endif
 export TT_LIB_FILES FF_LIB_FILES
 
@@ -52,10 +62,11 @@ clone: place
 # CLOCK TREES
 cts: clone
 	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) THREADS=$(ROUTE_THREADS) \
-	CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) \
+	CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_CLOCK_ROOT="$(CTS_CLOCK_ROOT)" \
 	$(STAMP) $(FLOW_DIR)/4_cts.sha256 \
 	  --inputs $(FLOW_DIR)/3_4_clone.odb flow/cts.tcl $(BACKEND_INPUTS) \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" "CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE)" \
+	    $(if $(CTS_CLOCK_ROOT),"CTS_CLOCK_ROOT=$(CTS_CLOCK_ROOT)") \
 	  --outputs $(FLOW_DIR)/4_cts.odb \
 	  --log $(LOGS)/4_cts.log -- $(PNR) flow/cts.tcl
 
@@ -74,7 +85,6 @@ route: cts
 # Logic cells with slack to spare move to the slower flavour of the same footprint on the routed
 # database, which needs no new routing. Flops and the clock network keep theirs, so the tree's loads
 # and insertion delay stay as routed.
-SWAP_GUARD := 10
 SWAP_SS = SDC_FILE=$(FLOW_SDC) SWAP_LIB_FILES="$(FINAL_LIB_FILES)" $(PNR) flow/vt_swap.tcl
 SWAP_HOLD = SWAP_STEP=hold SWAP_LIB_FILES="$(FINAL_FF_LIB_FILES)" $(PNR) flow/vt_swap.tcl
 
@@ -143,7 +153,7 @@ HANDOFF_SOURCE = $(FLOW_DIR)
 HANDOFF_DIR = $(HANDOFF_SOURCE)/handoff
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib \
   _ss.spef _tt.spef _ff.spef _fanout.rpt _stage_slack.rpt)
-HANDOFF_SPEF = $(HANDOFF_SOURCE)/views/$(TOP)_ss.spef
+HANDOFF_SPEF = $(if $(DERIVATIVE),$(REPORT_SPEF),$(HANDOFF_SOURCE)/views/$(TOP)_ss.spef)
 
 .PHONY: handoff handoff_layout
 
@@ -163,7 +173,8 @@ handoff_layout: final
 	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(FLOW_DIR)/2_floorplan.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_start.txt SDC_FILE= \
 	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(HANDOFF_SOURCE)/logs/handoff_start.log 2>&1 || status=1; \
 	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(HANDOFF_SOURCE)/6_final.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_final.txt SDC_FILE=$(FUNC_SDC) \
-	  SPEF_FILE=$(HANDOFF_SPEF) timeout 1800 $(PNR) scripts/report_layout.tcl > $(HANDOFF_SOURCE)/logs/handoff_final.log 2>&1 || status=1; \
+	  SPEF_FILE=$(HANDOFF_SPEF) TIMING_HOOK=$(LAYOUT_TIMING_HOOK) timeout 1800 $(PNR) scripts/report_layout.tcl \
+	  > $(HANDOFF_SOURCE)/logs/handoff_final.log 2>&1 || status=1; \
 	python3 scripts/layout_figures.py --start $(HANDOFF_SOURCE)/reports/handoff_start.txt --final $(HANDOFF_SOURCE)/reports/handoff_final.txt \
 	  --parasitics $(HANDOFF_SPEF) --period-ps $(CLK_PERIOD_PS) --fanout-report $(HANDOFF_DIR)/$(TOP)_fanout.rpt \
 	  --stage-report $(HANDOFF_DIR)/$(TOP)_stage_slack.rpt 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_figures.log || status=1; \

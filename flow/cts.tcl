@@ -60,6 +60,22 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# CLOCK ROOT
+# The wire from the clk pin to the root buffer is most of the pin's capacitance, which a top balanced
+# for another layout of the block reads. A layout may set where that buffer stands
+# (CTS_CLOCK_ROOT, x and y in um) before the tree is legalized. The released layout sets none.
+if {[info exists ::env(CTS_CLOCK_ROOT)] && $::env(CTS_CLOCK_ROOT) ne ""} {
+  lassign $::env(CTS_CLOCK_ROOT) root_x root_y
+  set root [$block findInst clkbuf_0_clk]
+  if {$root eq "NULL"} {
+    error "cts: no root buffer clkbuf_0_clk to move"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+  $root setPlacementStatus PLACED
+  puts "cts: clkbuf_0_clk moved to $root_x $root_y"
+}
+
 # SLEW AT TT
 # The worst slew on a net's pins at the typical corner, or nothing if the report gives none.
 proc tt_slew {net report} {

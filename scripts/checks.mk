@@ -4,10 +4,13 @@ CHECK_START_DB ?= $(FLOW_DIR)/2_floorplan.odb
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 CHECK_SPEF ?=
 CHECK_MODELS := tb/models/icg_asap7.sv $(MACRO_MODEL)
+# The released layouts' functional report keeps its set-up. The derivative's reads sign-off's
+# parasitics with the timer's settings that match sign-off (R33).
+LAYOUT_TIMING_HOOK := $(if $(DERIVATIVE),$(TIMING_HOOK))
 
-.PHONY: own_checks scan_shift reset_x layout_figures queue_probe scan_enable power_breakdown enable_registers
+.PHONY: own_checks scan_shift reset_x layout_figures queue_probe scan_enable power_breakdown enable_registers clock_views
 
-own_checks: scan_shift reset_x layout_figures queue_probe scan_enable
+own_checks: scan_shift reset_x layout_figures queue_probe scan_enable clock_views
 
 # SCAN SHIFT
 scan_shift:
@@ -29,6 +32,7 @@ layout_figures:
 	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(CHECK_START_DB) LAYOUT_DUMP=$(CHECKS_DIR)/layout/start.txt SDC_FILE= \
 	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(CHECKS_DIR)/layout/start.log 2>&1
 	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(CHECK_DB) LAYOUT_DUMP=$(CHECKS_DIR)/layout/final.txt SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(CHECK_SPEF) \
+	  TIMING_HOOK=$(LAYOUT_TIMING_HOOK) \
 	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(CHECKS_DIR)/layout/final.log 2>&1
 	python3 scripts/layout_figures.py --start $(CHECKS_DIR)/layout/start.txt --final $(CHECKS_DIR)/layout/final.txt \
 	  --period-ps $(CLK_PERIOD_PS) 2>&1 | tee $(CHECKS_DIR)/layout_figures.log
@@ -53,6 +57,14 @@ scan_enable:
 	  SDC_FILE=$(SHIFT_SDC) REPORT_FILE=$(CHECKS_DIR)/scan_enable/ff.rpt \
 	  timeout 1800 $(PNR) scripts/report_scan_enable.tcl > $(CHECKS_DIR)/scan_enable/ff.log 2>&1
 	cat $(CHECKS_DIR)/scan_enable/ss.rpt $(CHECKS_DIR)/scan_enable/ff.rpt
+
+# CLOCK PINS
+# The pin capacitance and insertion delay of each clock in the timing views. The derivative stands in
+# for the released layout at the top, so its clk is held to the released layout's views.
+clock_views:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/clock_views.py --views $(VIEWS_DIR) $(if $(DERIVATIVE),--reference $(RELEASED_FLOW_DIR)/views) \
+	  2>&1 | tee $(CHECKS_DIR)/clock_views.log
 
 # POWER BREAKDOWN
 # Sign-off's power figures and instance table on the workload at TT, cut by category, by unit and by

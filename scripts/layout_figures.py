@@ -97,7 +97,8 @@ def read_dump(path, need_timing):
         lines = open(path).read().splitlines()
     except OSError as error:
         sys.exit(f"layout figures: cannot read {path}: {error}")
-    dump = {"masters": {}, "registers": [], "skew": {}, "tree": None, "area": None, "worst": None,
+    dump = {"masters": {}, "registers": [], "skew": {}, "arrival": {}, "sram_clock": {}, "tree": None, "area": None,
+            "worst": None,
             "patterns": None, "spares": None}
     ended = False
     for number, line in enumerate(lines, 1):
@@ -120,6 +121,10 @@ def read_dump(path, need_timing):
                 dump["worst"] = float(fields[1])
             elif kind == "skew" and len(fields) == 3:
                 dump["skew"][fields[1]] = float(fields[2])
+            elif kind == "arrival" and len(fields) == 4:
+                dump["arrival"][fields[1]] = (float(fields[2]), float(fields[3]))
+            elif kind == "sram_clock" and len(fields) == 3:
+                dump["sram_clock"][fields[1]] = float(fields[2])
             elif kind == "refine_patterns" and len(fields) > 1:
                 dump["patterns"] = fields[1:]
             elif kind == "register" and len(fields) == 5:
@@ -244,6 +249,10 @@ def main():
     if tree_built:
         for clock, skew in sorted(final["skew"].items()):
             print(f"FIGURE clock_skew_{clock}_ps {skew:.1f}")
+        for clock, (early, late) in sorted(final["arrival"].items()):
+            print(f"note: {clock} reaches its registers from {early:.1f} to {late:.1f} ps")
+        for name, arrival in sorted(final["sram_clock"].items()):
+            print(f"note: {name} is clocked at {arrival:.1f} ps")
     else:
         print(f"note: no clock tree yet (one clock net reaches {largest_net} pins), so skew is not measured "
               f"and slack is taken with ideal clocks")

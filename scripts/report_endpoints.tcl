@@ -9,8 +9,12 @@ foreach lib $::env(REPORT_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_DB)
-# The port budgets count from the clock's mean arrival at its sinks, which the routed tree gives.
-set ::clock_tree_built 1
+# The port budgets count from the clock's mean arrival at its sinks, which the routed tree gives. A
+# placed database has no tree yet, so its clocks stay ideal.
+set ideal_clocks [expr {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"}]
+if {!$ideal_clocks} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 # Before detailed routing there is nothing to extract, so wires are estimated from the placement.
 if {$::env(SPEF_FILE) eq ""} {
@@ -19,8 +23,7 @@ if {$::env(SPEF_FILE) eq ""} {
 } else {
   read_spef $::env(SPEF_FILE)
 }
-# A placed database has no tree yet, so its clocks stay ideal.
-if {![info exists ::env(IDEAL_CLOCKS)] || $::env(IDEAL_CLOCKS) ne "1"} {
+if {!$ideal_clocks} {
   set_propagated_clock [all_clocks]
 }
 

@@ -145,6 +145,10 @@ if {$spef_file ne ""} {
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
+# A layout may give settings of the timer that bring this report to sign-off's reading (TIMING_HOOK).
+if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} {
+  source $::env(TIMING_HOOK)
+}
 puts $dump [format "worst_slack %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
 # CLOCK SKEW
@@ -168,7 +172,17 @@ if {$tree_built} {
     }
     if {$early ne ""} {
       puts $dump [format "skew %s %.1f" $name [expr {$late - $early}]]
+      puts $dump [format "arrival %s %.1f %.1f" $name $early $late]
     }
+  }
+
+  # SRAM CLOCK PINS
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property [get_pins [get_full_name [sta::db_inst_to_sta $inst]]/clk] arrival_max_rise]
+    puts $dump [format "sram_clock %s %.1f" [$inst getName] $arrival]
   }
 }
 
