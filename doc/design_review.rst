@@ -22,7 +22,9 @@ with the RTL fixed: one row for each lever's hazard and one for each case
 raised in the review of that plan. DR-51 to DR-60 come from release 1.4, which
 adds the 1.125 GHz grade beside the released layout. DR-51 to DR-56 are the
 cases raised in the review of its plan, and the rest are hazards met in the
-grade's runs. Bench
+grade's runs. DR-61 to DR-69 come from release 1.5, which adds the derivative with two
+256 x 128 SRAMs: DR-61 and DR-62 are the open questions of release 1.4, DR-63 to DR-67 the cases
+raised in the review of the derivative's plan, and DR-68 and DR-69 hazards met in its runs. Bench
 runs are named by their ``+test=`` value and are described in the verification
 note.
 
@@ -669,3 +671,105 @@ note.
        (``--period-ps``), and the grade's constraints give the scan ports
        half of 888 ps.
      - R27: the grade's layout figures (11.3 ps against 133 ps)
+   * - DR-61
+     - Three timing readings of one routed database disagree. On the
+       grade's final database the arctangent's worst stage reads +35.2 ps
+       in the flow's timing as the Vt stage sees it, +10.1 ps in the
+       project's functional report, and sign-off gives +24.7 ps for the
+       block. The Vt stage decides on the most optimistic reading, so most
+       of its 10 ps guard is spent before it starts.
+     - medium
+     - Two causes were found (R33). The functional report holds
+       ``scan_en`` at 0, and the layout tool then models gates whose
+       inputs carry one signal, which sign-off does not do; the
+       derivative's reports turn that model off and read sign-off's
+       parasitics. The Vt stage's own extraction reads more capacitance
+       than sign-off's, so it is pessimistic on logic and slightly
+       optimistic on the SRAM read. The derivative's guard is the 1 ps that
+       its flow and sign-off timing agree within once corrected. The
+       released layouts keep their stages.
+     - R33: the correlation record (released layout, grade and
+       derivative); R32: the derivative's sign-off with its 1 ps guard
+   * - DR-62
+     - The grade's drop (1.20% and 1.00%) is below the released layout's
+       (1.23% and 1.17%) with 7% more current, untraced, so the share that
+       the integration notes leave to the top rests on a figure nobody has
+       explained.
+     - low
+     - Both layouts' worst points lie on one rail segment in the channel
+       between the SRAM columns, fed by a single via stack per rail and
+       loaded by the SRAMs' clock-tap buffers at its ends. In the grade one
+       tap buffer stands one row higher, which moves the load off that
+       segment. The integration notes give the cause.
+     - R33: the drop section (drop maps and worst instances of both
+       layouts from ``scripts/ir_map.py``)
+   * - DR-63
+     - A block that starts on an even address ends on an even one, so its
+       closing pilot waits in the staging register for an odd word that
+       never comes. Writing a row only with a valid odd word would lose it,
+       and the read would return an old row or x.
+     - high
+     - The pair is written on the odd word's cycle whenever either word is
+       valid (specification, section "Bank schedule").
+     - ``make buffer_pair`` (fault ``odd_word_only`` fails it); the locked
+       bench on the derivative's RTL and netlists
+   * - DR-64
+     - Shared flow and constraint files named the released macro and its
+       four slots: the floorplan, the power grid, both SDCs' derate, the
+       library lists, the floorplan check and the scan, reset and
+       queue-probe scripts. Edited in place they would move the released
+       layouts.
+     - medium
+     - The macro, its model, its count and slots are make variables with
+       the released values as defaults; the derivative has its own SDC pair
+       with the derate on ``fakeram_256x128``.
+     - R32: both released DEFs and the LEF rebuilt byte for byte in the
+       clone of the record run, after the last shared change; the
+       derivative's constraint check in R31 and R32
+   * - DR-65
+     - The released SRAM wrapper has an 8-bit address and 64-bit data and
+       cannot carry a 128-bit row.
+     - low
+     - Only ``cpr_symbol_buffer`` keeps its ports; the derivative's wrapper
+       ``cpr_sram_row`` has 128-bit data, in a folder of its own.
+     - The derivative's design file; strict equivalence of its routed
+       netlist (R32)
+   * - DR-66
+     - The SRAM power saving of the derivative was put down to fewer
+       accesses. Each macro takes one write and one read every four cycles,
+       as each 64-bit bank did, and the kit's views charge every clock
+       edge, accessed or not.
+     - low
+     - The integration notes give the reason (two fewer clocked macros) and
+       say that a compiler memory charges by access and width.
+     - R32: the derivative's power breakdown beside release 1.3's
+   * - DR-67
+     - Two figures of the plan were wrong: no halo lay between stacked
+       macros, only a 0.96 um gap, so the free area grows by about 40 um2
+       and starting utilization comes to about 53.1%; and the smallest
+       accepted D is 24 words (k = 5), not 20.
+     - low
+     - The specification states k from 5 to 239; the derivative reports its
+       starting utilization against the 53.5% bound.
+     - R30: free area 16,540.3 um2 against 16,500.5, starting
+       utilization 52.89%; R32: the derivative's layout figures
+   * - DR-68
+     - In the derivative's first global route, timing-driven weights sent
+       the output pipeline's nets over one edge beyond its adjusted
+       capacity, where a route of the same database by length alone came
+       out clean.
+     - medium
+     - The derivative routes globally with no critical-net weighting
+       (``GLOBAL_ROUTE_ARGS``). The released layouts keep their setting.
+     - R30: global route with no overflow; R31 and R32: detailed route
+       with no violation
+   * - DR-69
+     - The derivative's tree builder put the ``clk`` root buffer 60 um from
+       the pin, where the released layout's stands 79 um away, so the pin
+       read 9.4 fF at SS against 12.0 fF, and a top balanced to the
+       released views would see another input load.
+     - medium
+     - The derivative's root buffer takes the released layout's place
+       (``CTS_CLOCK_ROOT``), and ``make clock_views`` holds its ``clk`` pin
+       capacitance and insertion delay within bounds of the released views.
+     - R31: ``make clock_views`` failing; R32: ``make clock_views`` passing

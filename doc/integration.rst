@@ -564,7 +564,12 @@ the rest                 0.30                   0.30
 Every unit above 0.2 mW draws 4 to 12% more, about the ratio of the periods (6%), and the clock
 tree draws the most extra (12%). The grade draws 7% more current, yet its worst static drop sits
 at the same place as the released layout's (beside the clock buffer of the lowest west SRAM) and
-came out slightly lower. We did not trace why. A top that places the grade should check its grid
+came out slightly lower. Both worst points lie on one short rail segment between the SRAM columns,
+fed near its middle, with the clock-tap buffers of the lower SRAM pair at its ends. In the grade
+the tap buffer of the east SRAM stands one row higher, so its VSS pin is on the next rail and the
+segment's VSS current falls from 82.0 to 61.8 uA (8.18 to 7.00 mV). On VDD both taps stay on the
+segment, and the grid above it reads 0.47 mV more in the grade, but the rail's own drop from its
+feed to the tap is 0.70 mV less, which was not traced further (R33). A top that places the grade should check its grid
 against the grade's current (40.0 mA a rail for each slice), not the released layout's. The cells
 leak 0.921 mW at SS, 0.122 mW at TT and 0.074 mW at FF:
 
@@ -625,6 +630,154 @@ Other differences from the released layout:
 * The spare pool is the same (780 cells on the same grid), and so are the refine latency (22
   cycles) and the throughput (one word per cycle).
 
+The derivative with two 256 x 128 SRAMs
+---------------------------------------
+
+Release 1.5 adds a derivative for a memory set with 128-bit words: the symbol buffer is held in two
+``fakeram_256x128`` in place of the four ``fakeram_256x64``, and nothing else that a top sees
+changes. The cell is still ``cpr_slice``, with the same outline, pins, pin order and LEF abstract,
+byte for byte the released layout's (``make handoff`` compares them), so the top swaps it for the
+released slice with no change to its floorplan. Its function is the released slice's cycle for
+cycle (the specification, Derivative with two 256 x 128 SRAMs), and every target and limit of the
+941 ps layout holds. It is signed off as the configuration ``cpr_slice_2x128`` and selected with
+``DERIVATIVE=2x128``. The sections above hold for it except where this section gives its own
+figures, which come from R32, the derivative's record run.
+
+``make handoff`` builds its set into ``build/flow_2x128/handoff/`` with the same thirteen files and
+names as the released set. The GDS holds the two SRAMs as empty cells, since the kit has no layout
+for ``fakeram_256x128``, and the top's merge needs that macro's view in place of
+``fakeram_256x64``. The set's two refine-path reports are read with sign-off's slow parasitics and
+the timer setting of R33, which the released sets do not use.
+
+Clocks
+~~~~~~
+
+The clock-tree paths of the derivative's timing models, for a 20 ps transition at the pin, and the
+pins' input capacitance, beside the released layout's (both from R32's build, whose released layout
+is R25's byte for byte):
+
+============  ======  =======  =======  ==========  =======================  =====
+clock         corner  max      min      pin         released layout          run
+============  ======  =======  =======  ==========  =======================  =====
+``clk``       SS      217 ps   180 ps   11.2 fF     214 / 178 ps, 12.0 fF    R32
+``clk``       TT      163 ps   134 ps   11.4 fF     160 / 134 ps, 12.2 fF    R32
+``clk``       FF      133 ps   107 ps   11.7 fF     130 / 108 ps, 12.4 fF    R32
+``ring_clk``  SS      87 ps    75 ps    10.1 fF     88 / 77 ps, 11.8 fF      R32
+============  ======  =======  =======  ==========  =======================  =====
+
+The ``clk`` insertion lies within 4 ps of the released layout's at every corner, so a top balanced
+for the released slice needs no change. ``make clock_views`` holds the derivative's ``clk`` within
+10 ps and 10% of the released views at each corner and fails otherwise. The tree builder first put
+the ``clk`` root buffer 60 um from the pin, and the pin read 9.4 fF (R31); the root now stands at
+the released layout's place. ``ring_clk``'s pin reads 14% below the released layout's and is not
+held by the check. Both SRAMs are clocked at 250.3 ps at SS, the latest register arrival of the
+tree (layout figures of R32).
+
+Power
+~~~~~
+
+The power is taken on the same workload at TT at 941 ps.
+
+===========================================  ===================  ===================  =====
+figure                                       derivative (R32)     released (R24)       run
+===========================================  ===================  ===================  =====
+power, workload at TT                        20.29 mW             26.21 mW             R32
+of which the SRAMs                           6.01 mW (two)        12.02 mW (four)      R32
+clock network                                2.56 mW              2.48 mW              R32
+registers                                    7.59 mW              7.47 mW              R32
+combinational logic                          4.13 mW              4.23 mW              R32
+leakage (in the rows above)                  0.35 mW              0.61 mW              R32
+mean current per rail (power / 0.70 V)       29.0 mA              37.4 mA              R32
+static drop, VDD                             0.98% (6.84 mV)      1.23% (8.63 mV)      R32
+static drop, VSS                             0.78% (5.48 mV)      1.17% (8.18 mV)      R32
+left to the top, VDD                         2.02% (14.16 mV)     1.77% (12.37 mV)     R32
+left to the top, VSS                         2.22% (15.52 mV)     1.83% (12.82 mV)     R32
+===========================================  ===================  ===================  =====
+
+=======================  ======================  =====================
+unit                     derivative (mW)         released layout (mW)
+=======================  ======================  =====================
+SRAMs                    6.01                    12.02
+test rotator             2.73                    2.79
+clock tree               2.53                    2.45
+output                   2.22                    2.23
+derotator                2.11                    2.21
+metric                   1.40                    1.39
+interpolator             0.90                    0.91
+window                   0.78                    0.78
+buffer without SRAMs     0.61                    0.47
+correlator               0.26                    0.26
+configuration            0.23                    0.23
+input                    0.20                    0.18
+the rest                 0.31                    0.30
+=======================  ======================  =====================
+
+The SRAM share halves only because two fewer macros are clocked. The kit's views of both macros
+charge 1.345 pJ on every clock edge, whether or not the macro is accessed, and 128.9 uW of leakage,
+so each draws about 3.0 mW on any workload; each macro still takes one write and one read every
+four cycles, as each 64-bit bank did. A compiler memory charges by access and by width, so with
+real memories the saving will not be this: a 128-bit access costs more than a 64-bit one, and the
+two memory sets would have to be compared on their own views. The buffer's logic draws 0.14 mW more
+(the write register's high half and the odd word's hold register), and the other units are within
+5% of the released layout's where they draw over 0.5 mW.
+
+The worst static drop moves to the top of the channel between the two SRAMs, beside the west
+SRAM's clock-tap buffer (R33). The cells leak 0.718 mW at SS, 0.089 mW at TT and 0.053 mW at FF:
+
+==========  ======  =========  =========  =========
+flavour     cells   SS (mW)    TT (mW)    FF (mW)
+==========  ======  =========  =========  =========
+LVT         26,293  0.451      0.049      0.027
+SLVT        3,356   0.221      0.036      0.023
+RVT         32,312  0.046      0.003      0.002
+==========  ======  =========  =========  =========
+
+The two SRAMs leak 0.258 mW at every corner.
+
+Scan
+~~~~
+
+The same nine chains and ports; the flops are ordered by the derivative's own tree.
+
+=======  ============  =======  =======================  =====
+chain    clock         flops    released layout (R24)    run
+=======  ============  =======  =======================  =====
+0        ``clk``       1,329    1,315                    R32
+1        ``clk``       1,338    1,325                    R32
+2        ``clk``       1,331    1,338                    R32
+3        ``clk``       1,423    1,422                    R32
+4        ``clk``       1,486    1,448                    R32
+5        ``clk``       1,341    1,320                    R32
+6        ``clk``       1,333    1,331                    R32
+7        ``clk``       1,404    1,379                    R32
+8        ``ring_clk``  148      148                      R32
+=======  ============  =======  =======================  =====
+
+=====================================  ===============  ===============
+path from ``scan_en``, derivative      SS, R32          FF, R32
+=====================================  ===============  ===============
+setup to a flop's SE                   +4,552.6 ps      +4,745.8 ps
+setup to a clock gate's SE             +4,562.0 ps      +4,745.8 ps
+hold to a flop's SE                    +43.0 ps         +27.5 ps
+hold to a clock gate's SE              +145.0 ps        +80.8 ps
+largest slew in the tree               120.3 ps         66.9 ps
+=====================================  ===============  ===============
+
+Views and cells
+~~~~~~~~~~~~~~~
+
+The derivative's final netlist holds 3,356 SLVT, 26,293 LVT and 32,312 RVT cells (5.4% SLVT), so a
+top that reads it needs the kit's three flavours' views, as for the released layout, and
+``fakeram_256x128``'s views in place of ``fakeram_256x64``'s. Other differences from the released
+layout:
+
+* 61,181 placed cells without spares (60,898) and 9,450 um2 of cell area (9,387), with 1,454 hold
+  buffers (1,142).
+* Setup at SS is +26.2 ps (released +40.1 ps), hold at FF +9.5 ps (+6.8 ps) and shift-mode setup
+  +720.0 ps (+706.5 ps) in sign-off.
+* The spare pool is the same (780 cells on the same grid), and so are the refine latency (22
+  cycles), the throughput (one word per cycle) and E = 4k + 26.
+
 Not signed off, or estimated
 ----------------------------
 
@@ -647,3 +800,9 @@ Not signed off, or estimated
   layout.
 * The queue's ``overflow`` flag, the interpolator's drop of a stale entry and the window's rule for
   blocks shorter than 9 words are guards that no traffic inside the envelope reaches.
+* The derivative (R32): each item above holds for it too, with 1,542 of 33,988 compare points of its
+  RTL check on random cycles, the same four surviving mutants and 36,274 stock markers of the
+  design-rule deck. Its SRAMs have only a typical view as well, so its SRAM paths, its power and
+  its drop are estimates. Its ``ring_clk`` pin capacitance (10.1 fF at SS) is 14% below the
+  released layout's and is held by no check. Its Vt guard of 1 ps rests on the agreement of the
+  flow's timing with sign-off on R31's and R32's databases (R33), not on a bound.

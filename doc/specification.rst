@@ -820,11 +820,13 @@ What differs
 ~~~~~~~~~~~~
 
 * Two macros of 16.72 x 84 um take the two columns of the released 2 x 2 cluster in the upper arm,
-  pin edges facing the central channel, the west one mirrored. The write register's 128 bits, the
-  read select and the odd word's hold register sit in the channel's mouth. The outline, the rows,
+  pin edges facing the central channel, the west one mirrored. In R32 the placer put the write
+  register's 128 bits in the channel's upper half (y 141 to 169 um), the odd word's hold register
+  and the read select in its lower half (y 96 to 129 um), and the macros' address and enable
+  registers at its top. The outline, the rows,
   the pins, the power grid's pitch and the spare cells' grid are the released layout's.
-* About 128 flops are added (the write register's high half and the hold register) against the
-  released buffer.
+* The write register's high half and the odd word's hold register add flops against the released
+  buffer. After synthesis the derivative holds 10,708 registers against 10,601 (R30).
 * The kit's views of both macros charge 1.345 pJ on every clock edge, whether or not the macro is
   accessed, and 128.9 uW of leakage, so each macro draws about 3 mW on any workload. The pair draws
   about 6 mW against the released layout's 12 mW only because two fewer macros are clocked; each

@@ -616,6 +616,8 @@ target                     scripts                                   limit
 ``make queue_probe``       ``queue_probe.py``                        queue occupancy within its bound in every
                                                                      run
 ``make scan_enable``       ``report_scan_enable.tcl``                none, reported at SS and FF
+``make clock_views``       ``clock_views.py``                        the derivative's ``clk`` within 10 ps and
+                                                                     10% of the released views
 =========================  ========================================  ==========================================
 
 ``make own_checks`` runs all of them on ``build/flow``. ``CHECK_NETLIST``,
@@ -835,3 +837,76 @@ How each was seen to fail
 * Registers with a load enable. A missing instance table, a table line with too
   few fields, a failed simulator run and a probe built one group short ("1
   enables not seen in the simulation") each stopped the script (exit 1).
+
+The derivative with two 256 x 128 SRAMs
+---------------------------------------
+
+The derivative's configuration (``cpr_slice_2x128``) runs the same twelve bench runs on the same
+locked vectors, with its own design file, which lists ``rtl_2x128/cpr_symbol_buffer.sv`` and
+``rtl_2x128/cpr_sram_row.sv`` in place of the released buffer and SRAM wrapper, and its own SRAM
+model (``tb_2x128/models/fakeram_256x128.sv``, written for the project: a write replaces the row,
+and the read output holds between reads). The testbench and vectors do not change. In R32 the bench
+passed on the RTL (16 of 16 items) and on both netlists from three random starts and from all ones
+(24 of 24), coverage reached 99.42% of lines and 98.50% of branches, and the mutants check caught 29
+of 30 and 17 of 20. The four survivors are the ones explained above, in units that the derivative
+shares; none lies in its buffer. The routed netlist is proved equal to the RTL by
+``make final_equiv``.
+
+Two buffers side by side
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make buffer_pair`` (``scripts/buffer_pair.py``, ``scripts/buffer_pair_tb.sv``) runs the
+released and the derivative's ``cpr_symbol_buffer`` on the same random stream, each with its own
+SRAM wrapper and model. The derivative's copy is renamed at run time, so both modules stand in one
+build. The stream has gaps of every length from 1 to 40 and longer ones, blocks that start on even
+and on odd addresses, even-start blocks of odd length followed by a gap (the case of DR-63), core
+resets at random cycles (some right after a valid even word), and changes of k with the drain
+that the specification asks for, through k = 5 and k = 239. On every cycle whose word was written
+valid, the bench compares ``rd_word`` of the two buffers and with the word written, and it checks
+the derivative's macro pins against the bank schedule: no macro sees two accesses in one cycle,
+and each access is the one that the schedule puts on that cycle. The run fails if any count it
+needs (k = 5 and k = 239, closing even words read, resets after a valid even word) stays at zero.
+
+Three faults in ``tests/cases/buffer_faults`` are planted by sed in copies of the derivative's buffer,
+and each must fail the bench. In CI's run of commit 3420ea0:
+
+::
+
+  BENCH counts: 19145 words compared, 102 closing even words read, 27 resets (15 after a valid
+    even word), 15 k changes, 94 even-start blocks of odd length before a gap, 107 odd-start
+    blocks, 43410 cycles
+  run                      expected  result       seconds
+  clean                    PASS      PASS             0.3
+  held_odd_other_macro     FAIL      FAIL             0.2
+  odd_word_only            FAIL      FAIL             0.2
+  reset_keeps_enables      FAIL      FAIL             0.3
+  odd_word_only: BENCH FAIL derivative 102 of 19145 words wrong; the two differ on 102 words;
+    derivative macro pins off the schedule 141 times
+  buffer pair: 4 runs, 3 faults, 0 misses
+
+``odd_word_only`` writes a pair only with a valid odd word, and loses exactly the 102 closing even
+words. A fault that passes, a clean run that fails, a run without a verdict or past its time is a
+miss, and the target fails.
+
+Clock views
+~~~~~~~~~~~
+
+``make clock_views`` (``scripts/clock_views.py``) reads the pin capacitance and the clock-tree
+paths of ``clk`` and ``ring_clk`` from the timing models at SS, TT and FF, at a 20 ps transition.
+For the derivative it compares them with the released layout's views and fails when ``clk``'s
+insertion differs by more than 10 ps or its pin capacitance by more than 10% at any corner. It
+failed on R31's views (9.4 fF against 12.0 fF at SS), and it fails on a missing view file or a pin
+without a capacitance or clock-tree path. Given the grade's views against the released ones, it
+gave 6 misses and exit 1, and a folder without views stopped it with "cannot read". It runs in
+``make own_checks``.
+
+Correlation and drop maps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/timing_correlation.py`` and ``scripts/ir_map.py`` make the tables of R33; neither is a
+sign-off check. The first stops on a sign-off timing file without a functional setup slack (an
+empty file gave "holds no setup slack of a functional endpoint", exit 1), on an endpoint that
+sign-off does not time ("gives no setup slack at u_nothing/D", exit 1), on a reading that fails or
+writes no result, and on an endpoint not timed in both readings. The second stops on a missing
+report ("cannot read .../ir/VDD.log", exit 1) and on a value it cannot read (a voltage spoiled to
+``abc``: "line 5: 'abc' is not a number", exit 1).

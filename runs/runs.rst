@@ -3,8 +3,8 @@ Runs
 
 Every run of the flow that decided something, in order. Timing is at SS with 5% OCV and 30 ps
 uncertainty (hold at FF), from the flow's own reports unless the run is a sign-off run. From R26 on,
-a row of the 1.125 GHz grade says so and is timed at 888 ps, and the other rows are the released
-layout at 941 ps. Cell area counts standard cells without taps, fill and SRAMs. A dash means the
+a row of the 1.125 GHz grade says so and is timed at 888 ps, and from R30 on a row of the
+derivative with two 256 x 128 SRAMs says so; the other rows are the released layout at 941 ps. Cell area counts standard cells without taps, fill and SRAMs. A dash means the
 stage was not reached or the figure was not taken.
 
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
@@ -40,6 +40,10 @@ R27     grade 1g125, first sign-off         665c49c    sign-off     +24.7      0
 R28     grade 1g125, record, clean clone    14a6a67    sign-off     +24.7      0        +9.3     0         0      9,432
 R29     release 1.4, clean checkout         b42ee00    sign-off     +40.1      0        +6.8     0         0      9,387
 R29     release 1.4, grade 1g125            b42ee00    sign-off     +24.7      0        +9.3     0         0      9,432
+R30     derivative 2x128, measurement       f9bd975    global rte   +15.6      0        +10.1    0         --     --
+R31     derivative 2x128, first sign-off    f9bd975    sign-off     +32.7      0        +8.0     0         0      9,388
+R32     derivative 2x128, record, clone     3420ea0    sign-off     +26.2      0        +9.5     0         0      9,450
+R33     correlation of the three layouts    3420ea0    analysis     --         --       --       --         --     --
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -71,10 +75,16 @@ Records
 * R27: "First layout and sign-off of the 1.125 GHz grade"
 * R28: "Record run of the 1.125 GHz grade from a clean checkout"
 * R29: "Release 1.4, release run from a clean checkout" (both layouts)
+* R30: "Measurement of the derivative before detailed routing" (its placed and globally routed
+  databases against R29's)
+* R31: "First layout and sign-off of the derivative with two 256 x 128 SRAMs"
+* R32: "Record run of the derivative with two 256 x 128 SRAMs from a clean checkout"
+* R33: "Timing and drop correlation of the three layouts"
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
-wrote them, and its ``record`` check holds later runs to them. It holds the rows of both
-configurations: ``cpr_slice`` from R24 and ``cpr_slice_1g125`` from R28. The rows of the ECO's
+wrote them, and its ``record`` check holds later runs to them. It holds the rows of the three
+configurations: ``cpr_slice`` from R24, ``cpr_slice_1g125`` from R28 and ``cpr_slice_2x128`` from
+R32. The rows of the ECO's
 configuration of release 1.1 (R16) were taken out before R24, since that configuration no longer
 exists. From R13 on, the hold column is the worst of both modes at any corner, since the shift mode
 times ``scan_en``.

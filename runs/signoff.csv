@@ -31,3 +31,19 @@ cpr_slice_1g125,setup_slack_ns,0.024672
 cpr_slice_1g125,synth_cells,56086
 cpr_slice_1g125,timed_endpoints,55923
 cpr_slice_1g125,wire_length_um,272057
+cpr_slice_2x128,bench_latency_spread_cycles,0
+cpr_slice_2x128,bench_refine_latency_cycles,22
+cpr_slice_2x128,bench_words_per_cycle,1
+cpr_slice_2x128,cell_area_um2,9450.22
+cpr_slice_2x128,core_area_um2,27155.5
+cpr_slice_2x128,die_area_um2,27874.3
+cpr_slice_2x128,excepted_endpoints,33816
+cpr_slice_2x128,exceptions,19
+cpr_slice_2x128,hold_slack_ns,0.009545
+cpr_slice_2x128,max_delays_ns,10.941
+cpr_slice_2x128,period_ns,0.941
+cpr_slice_2x128,power_mw,20.2868
+cpr_slice_2x128,setup_slack_ns,0.02617
+cpr_slice_2x128,synth_cells,55954
+cpr_slice_2x128,timed_endpoints,56418
+cpr_slice_2x128,wire_length_um,267481

@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--signoff", default="", help="sign-off's timing/func/SS/sta.tsv of the same layout")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
     parser.add_argument("--count", type=int, default=20)
+    parser.add_argument("--endpoint", action="append", default=[],
+                        help="an endpoint pin to add to the table, such as one that a review names")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", required=True, help="folder for the readings and their logs")
     args = parser.parse_args()
@@ -79,6 +81,10 @@ def main():
     if args.signoff and not signoff:
         sys.exit(f"{args.signoff} holds no setup slack of a functional endpoint")
     listed = sorted(signoff, key=signoff.get)[:args.count]
+    missing = [pin for pin in args.endpoint if args.signoff and pin not in signoff]
+    if missing:
+        sys.exit(f"{args.signoff} gives no setup slack at {missing[0]}")
+    listed += [pin for pin in args.endpoint if pin not in listed]
     corrected = run_reading(args, "corrected", args.func_sdc, args.spef, args.hook, listed)
     if not listed:
         listed = corrected["worst_endpoints"]
