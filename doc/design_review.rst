@@ -673,23 +673,24 @@ note.
      - R27: the grade's layout figures (11.3 ps against 133 ps)
    * - DR-61
      - Three timing readings of one routed database disagree. On the
-       grade's final database the arctangent's worst stage reads +35.2 ps
-       in the flow's timing as the Vt stage sees it, +10.1 ps in the
+       grade's final database the arctangent's worst stage read +35.2 ps
+       in the endpoint report with ``scan_en`` free (R27), +10.1 ps in the
        project's functional report, and sign-off gives +24.7 ps for the
-       block. The Vt stage decides on the most optimistic reading, so most
-       of its 10 ps guard is spent before it starts.
+       block. The Vt stage decides on the flow's own reading, so an error
+       there either spends its 10 ps guard or exceeds it.
      - medium
      - Two causes were found (R33). The functional report holds
        ``scan_en`` at 0, and the layout tool then models gates whose
-       inputs carry one signal, which sign-off does not do; the
+       inputs carry one signal, which sign-off does not do. The
        derivative's reports turn that model off and read sign-off's
-       parasitics. The Vt stage's own extraction reads more capacitance
-       than sign-off's, so it is pessimistic on logic and slightly
-       optimistic on the SRAM read. The derivative's guard is the 1 ps that
-       its flow and sign-off timing agree within once corrected. The
-       released layouts keep their stages.
+       parasitics. The Vt stage's own extraction reads about 12% more wire
+       capacitance than sign-off's, so it is pessimistic on logic and, on
+       the released layouts, slightly optimistic on the SRAM read (up to
+       1.79 and 3.51 ps). On the derivative the flow read below sign-off on
+       each of the 20 worst endpoints, and its guard is 1 ps. The released
+       layouts keep their stages.
      - R33: the correlation record (released layout, grade and
-       derivative); R32: the derivative's sign-off with its 1 ps guard
+       derivative). R32: the derivative's sign-off with its 1 ps guard
    * - DR-62
      - The grade's drop (1.20% and 1.00%) is below the released layout's
        (1.23% and 1.17%) with 7% more current, untraced, so the share that
@@ -697,10 +698,11 @@ note.
        explained.
      - low
      - Both layouts' worst points lie on one rail segment in the channel
-       between the SRAM columns, fed by a single via stack per rail and
-       loaded by the SRAMs' clock-tap buffers at its ends. In the grade one
-       tap buffer stands one row higher, which moves the load off that
-       segment. The integration notes give the cause.
+       between the SRAM columns, fed near its middle and loaded by the
+       SRAMs' clock-tap buffers at its ends. In the grade one tap buffer
+       stands one row higher, which moves its VSS load to the next rail.
+       Why the grade's VDD drop is 0.24 mV lower was not traced. The
+       integration notes give the cause.
      - R33: the drop section (drop maps and worst instances of both
        layouts from ``scripts/ir_map.py``)
    * - DR-63
@@ -711,8 +713,8 @@ note.
      - high
      - The pair is written on the odd word's cycle whenever either word is
        valid (specification, section "Bank schedule").
-     - ``make buffer_pair`` (fault ``odd_word_only`` fails it); the locked
-       bench on the derivative's RTL and netlists
+     - ``make buffer_pair`` (fault ``odd_word_only`` fails it), and the
+       locked bench on the derivative's RTL and netlists (R32)
    * - DR-64
      - Shared flow and constraint files named the released macro and its
        four slots: the floorplan, the power grid, both SDCs' derate, the
@@ -721,18 +723,18 @@ note.
        layouts.
      - medium
      - The macro, its model, its count and slots are make variables with
-       the released values as defaults; the derivative has its own SDC pair
+       the released values as defaults. The derivative has its own SDC pair
        with the derate on ``fakeram_256x128``.
      - R32: both released DEFs and the LEF rebuilt byte for byte in the
-       clone of the record run, after the last shared change; the
+       clone of the record run, after the last shared change, and the
        derivative's constraint check in R31 and R32
    * - DR-65
      - The released SRAM wrapper has an 8-bit address and 64-bit data and
        cannot carry a 128-bit row.
      - low
-     - Only ``cpr_symbol_buffer`` keeps its ports; the derivative's wrapper
+     - Only ``cpr_symbol_buffer`` keeps its ports. The derivative's wrapper
        ``cpr_sram_row`` has 128-bit data, in a folder of its own.
-     - The derivative's design file; strict equivalence of its routed
+     - The derivative's design file, and strict equivalence of its routed
        netlist (R32)
    * - DR-66
      - The SRAM power saving of the derivative was put down to fewer
@@ -745,14 +747,14 @@ note.
      - R32: the derivative's power breakdown beside release 1.3's
    * - DR-67
      - Two figures of the plan were wrong: no halo lay between stacked
-       macros, only a 0.96 um gap, so the free area grows by about 40 um2
-       and starting utilization comes to about 53.1%; and the smallest
-       accepted D is 24 words (k = 5), not 20.
+       macros, only a 0.96 um gap, so the free area grows by about 40 um2,
+       and the plan's 53.1% starting utilization rested on that. The
+       smallest accepted D is 24 words (k = 5), not 20.
      - low
-     - The specification states k from 5 to 239; the derivative reports its
+     - The specification states k from 5 to 239, and the derivative reports its
        starting utilization against the 53.5% bound.
      - R30: free area 16,540.3 um2 against 16,500.5, starting
-       utilization 52.89%; R32: the derivative's layout figures
+       utilization 52.89%. R32: the derivative's layout figures (52.9%)
    * - DR-68
      - In the derivative's first global route, timing-driven weights sent
        the output pipeline's nets over one edge beyond its adjusted
@@ -761,7 +763,7 @@ note.
      - medium
      - The derivative routes globally with no critical-net weighting
        (``GLOBAL_ROUTE_ARGS``). The released layouts keep their setting.
-     - R30: global route with no overflow; R31 and R32: detailed route
+     - R30: global route with no overflow. R31 and R32: detailed route
        with no violation
    * - DR-69
      - The derivative's tree builder put the ``clk`` root buffer 60 um from
@@ -772,4 +774,5 @@ note.
      - The derivative's root buffer takes the released layout's place
        (``CTS_CLOCK_ROOT``), and ``make clock_views`` holds its ``clk`` pin
        capacitance and insertion delay within bounds of the released views.
-     - R31: ``make clock_views`` failing; R32: ``make clock_views`` passing
+     - R31: ``make clock_views`` failing (reports not kept). R32: ``make
+       clock_views`` passing

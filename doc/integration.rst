@@ -561,17 +561,17 @@ input                    0.19                   0.18
 the rest                 0.30                   0.30
 =======================  =====================  =====================
 
-Every unit above 0.2 mW draws 4 to 12% more, about the ratio of the periods (6%), and the clock
-tree draws the most extra (12%). The grade draws 7% more current, yet its worst static drop sits
-at the same place as the released layout's (beside the clock buffer of the lowest west SRAM) and
-came out slightly lower. Both worst points lie on one short rail segment between the SRAM columns,
-fed near its middle, with the clock-tap buffers of the lower SRAM pair at its ends. In the grade
-the tap buffer of the east SRAM stands one row higher, so its VSS pin is on the next rail and the
-segment's VSS current falls from 82.0 to 61.8 uA (8.18 to 7.00 mV). On VDD both taps stay on the
-segment, and the grid above it reads 0.47 mV more in the grade, but the rail's own drop from its
-feed to the tap is 0.70 mV less, which was not traced further (R33). A top that places the grade should check its grid
-against the grade's current (40.0 mA a rail for each slice), not the released layout's. The cells
-leak 0.921 mW at SS, 0.122 mW at TT and 0.074 mW at FF:
+Every unit above 0.2 mW draws 4 to 12% more, about the ratio of the periods (6%), and the clock tree
+draws the most extra (12%). The grade draws 7% more current, yet its worst static drop sits at the
+same place as the released layout's (beside the clock buffer of the lowest west SRAM) and came out
+slightly lower. Both worst points lie on one short rail segment between the SRAM columns, fed near
+its middle, with the clock-tap buffers of the lower SRAM pair at its ends. In the grade the tap
+buffer of the east SRAM stands one row higher, so its VSS pin is on the next rail and the segment's
+VSS current falls from 82.0 to 61.8 uA (8.18 to 7.00 mV). On VDD both taps stay on the segment, and
+the grid above it reads 0.47 mV more in the grade, but the rail's own drop from its feed to the tap
+is 0.70 mV less, which was not traced further (R33). A top that places the grade should check its
+grid against the grade's current (40.0 mA a rail for each slice), not the released layout's. The
+cells leak 0.921 mW at SS, 0.122 mW at TT and 0.074 mW at FF:
 
 ==========  ======  =========  =========  =========
 flavour     cells   SS (mW)    TT (mW)    FF (mW)
@@ -633,15 +633,15 @@ Other differences from the released layout:
 The derivative with two 256 x 128 SRAMs
 ---------------------------------------
 
-Release 1.5 adds a derivative for a memory set with 128-bit words: the symbol buffer is held in two
-``fakeram_256x128`` in place of the four ``fakeram_256x64``, and nothing else that a top sees
-changes. The cell is still ``cpr_slice``, with the same outline, pins, pin order and LEF abstract,
-byte for byte the released layout's (``make handoff`` compares them), so the top swaps it for the
-released slice with no change to its floorplan. Its function is the released slice's cycle for
-cycle (the specification, Derivative with two 256 x 128 SRAMs), and every target and limit of the
-941 ps layout holds. It is signed off as the configuration ``cpr_slice_2x128`` and selected with
-``DERIVATIVE=2x128``. The sections above hold for it except where this section gives its own
-figures, which come from R32, the derivative's record run.
+Release 1.5 adds a derivative for a memory set with 128-bit words, which holds the symbol buffer in
+two ``fakeram_256x128`` in place of the four ``fakeram_256x64``. The cell is still ``cpr_slice``,
+with the same outline, pins, pin order and LEF abstract, byte for byte the released layout's (``make
+handoff`` compares them), so the top swaps it for the released slice with no change to its
+floorplan. Its function is the released slice's cycle for cycle (the specification, Derivative with
+two 256 x 128 SRAMs), and every target and limit of the 941 ps layout holds. It is signed off as the
+configuration ``cpr_slice_2x128`` and selected with ``DERIVATIVE=2x128``. The sections above hold
+for it except where this section gives its own figures, which come from R32, the derivative's record
+run.
 
 ``make handoff`` builds its set into ``build/flow_2x128/handoff/`` with the same thirteen files and
 names as the released set. The GDS holds the two SRAMs as empty cells, since the kit has no layout
@@ -668,10 +668,10 @@ clock         corner  max      min      pin         released layout          run
 The ``clk`` insertion lies within 4 ps of the released layout's at every corner, so a top balanced
 for the released slice needs no change. ``make clock_views`` holds the derivative's ``clk`` within
 10 ps and 10% of the released views at each corner and fails otherwise. The tree builder first put
-the ``clk`` root buffer 60 um from the pin, and the pin read 9.4 fF (R31); the root now stands at
+the ``clk`` root buffer 60 um from the pin, and the pin read 9.4 fF (R31). The root now stands at
 the released layout's place. ``ring_clk``'s pin reads 14% below the released layout's and is not
-held by the check. Both SRAMs are clocked at 250.3 ps at SS, the latest register arrival of the
-tree (layout figures of R32).
+held by the check. Both SRAMs are clocked at 250.3 ps at SS, the latest register arrival of the tree
+(layout figures of R32).
 
 Power
 ~~~~~
@@ -714,7 +714,7 @@ the rest                 0.31                    0.30
 
 The SRAM share halves only because two fewer macros are clocked. The kit's views of both macros
 charge 1.345 pJ on every clock edge, whether or not the macro is accessed, and 128.9 uW of leakage,
-so each draws about 3.0 mW on any workload; each macro still takes one write and one read every
+so each draws about 3.0 mW on any workload. Each macro still takes one write and one read every
 four cycles, as each 64-bit bank did. A compiler memory charges by access and by width, so with
 real memories the saving will not be this: a 128-bit access costs more than a 64-bit one, and the
 two memory sets would have to be compared on their own views. The buffer's logic draws 0.14 mW more
@@ -722,7 +722,8 @@ two memory sets would have to be compared on their own views. The buffer's logic
 5% of the released layout's where they draw over 0.5 mW.
 
 The worst static drop moves to the top of the channel between the two SRAMs, beside the west
-SRAM's clock-tap buffer (R33). The cells leak 0.718 mW at SS, 0.089 mW at TT and 0.053 mW at FF:
+SRAM's clock-tap buffer (R33). The power breakdown's corner sessions give the cells' leakage as
+0.718 mW at SS, 0.089 mW at TT and 0.053 mW at FF:
 
 ==========  ======  =========  =========  =========
 flavour     cells   SS (mW)    TT (mW)    FF (mW)
@@ -737,7 +738,7 @@ The two SRAMs leak 0.258 mW at every corner.
 Scan
 ~~~~
 
-The same nine chains and ports; the flops are ordered by the derivative's own tree.
+The chains and ports are the same nine, and the flops are ordered by the derivative's own tree.
 
 =======  ============  =======  =======================  =====
 chain    clock         flops    released layout (R24)    run

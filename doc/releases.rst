@@ -211,18 +211,19 @@ grade, which stay as in 1.4.
   constraints (``constraints/cpr_slice_2x128_*.sdc``, the SRAM derate on ``fakeram_256x128``), its
   SRAM model and its power goal (20.29 mW, from R32). ``DERIVATIVE=2x128`` selects them and the
   build folder ``build/flow_2x128``.
-* Its symbol buffer and SRAM wrapper are in ``rtl_2x128/``; every other unit, the testbench and the
-  locked vectors are shared. The bank schedule and its argument are in the specification
+* Its symbol buffer and SRAM wrapper are in ``rtl_2x128/``, and every other unit, the testbench and
+  the locked vectors are shared. The bank schedule and its argument are in the specification
   (Derivative with two 256 x 128 SRAMs).
-* The macro, its model, count, slots and derate are make variables with the released values as
-  defaults. The derivative's layout settings (D1 global route by length, D2 the ``clk`` root at the
-  released layout's place, D3 a Vt guard of 1 ps) are its own. After these changes, the clone of
-  R32 rebuilt R25's and R28's routed DEFs (MD5 27401c2c57760495b121963d6339b620 and
-  7dc57ed0e3adac8d63487d3a16297621) and the LEF (7e1c8f06ae770666c19877598f8bebeb) byte for byte.
+* The macro, its model, count and slots are make variables with the released values as defaults, and
+  each layout's constraints name the macro that carries the SRAM derate. The derivative's layout
+  settings (D1 global route by length, D2 the ``clk`` root at the released layout's place, D3 a Vt
+  guard of 1 ps) are its own. After these changes, the clone of R32 rebuilt R25's and R28's routed
+  DEFs (MD5 27401c2c57760495b121963d6339b620 and 7dc57ed0e3adac8d63487d3a16297621) and the LEF
+  (7e1c8f06ae770666c19877598f8bebeb) byte for byte.
 * New own checks and tests: ``make clock_views`` (the derivative's ``clk`` against the released
-  views) and ``make buffer_pair`` (the two buffers side by side, with three planted faults), which
-  CI runs. The derivative's layout figures and hand-off reports read sign-off's parasitics with
-  the timer setting of R33.
+  views), which runs with the own checks, and ``make buffer_pair`` (the two buffers side by side,
+  with three planted faults), which CI runs. The derivative's layout figures and hand-off reports
+  read sign-off's parasitics with the timer setting of R33.
 * ``make signoff`` signs off the three layouts in turn, and ``make handoff`` builds three sets and
   fails unless the grade's and the derivative's LEF are the released layout's byte for byte.
 * ``runs/signoff.csv`` holds the three configurations' rows, the derivative's from R32.
@@ -232,6 +233,6 @@ folder of its own (or a link to one), and run ``make signoff SIGNOFF_ARGS=--rele
 ``make handoff``. These build and sign off the released layout (``build/flow``), the grade
 (``GRADE=1g125``, ``build/flow_1g125``) and the derivative (``DERIVATIVE=2x128``,
 ``build/flow_2x128``). ``make signoff_layout`` and ``make handoff_layout`` with one of those
-variables, or neither for the released layout, build one; the derivative's own checks need the
-released layout built first. The lock of 1.5 is that of 1.4, so ``signoff lock`` passes on 1.4's
-commit as well.
+variables, or neither for the released layout, build one. The derivative's own checks need the
+released layout built first. The lock of 1.5 is that of 1.4, and ``signoff lock`` passed on a
+clone of b42ee00 (release 1.4) under it.

@@ -823,8 +823,8 @@ What differs
   pin edges facing the central channel, the west one mirrored. In R32 the placer put the write
   register's 128 bits in the channel's upper half (y 141 to 169 um), the odd word's hold register
   and the read select in its lower half (y 96 to 129 um), and the macros' address and enable
-  registers at its top. The outline, the rows,
-  the pins, the power grid's pitch and the spare cells' grid are the released layout's.
+  registers at its top. The outline, the rows, the pins, the power grid's pitch and the spare
+  cells' grid are the released layout's.
 * The write register's high half and the odd word's hold register add flops against the released
   buffer. After synthesis the derivative holds 10,708 registers against 10,601 (R30).
 * The kit's views of both macros charge 1.345 pJ on every clock edge, whether or not the macro is

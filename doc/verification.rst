@@ -891,22 +891,23 @@ miss, and the target fails.
 Clock views
 ~~~~~~~~~~~
 
-``make clock_views`` (``scripts/clock_views.py``) reads the pin capacitance and the clock-tree
-paths of ``clk`` and ``ring_clk`` from the timing models at SS, TT and FF, at a 20 ps transition.
-For the derivative it compares them with the released layout's views and fails when ``clk``'s
-insertion differs by more than 10 ps or its pin capacitance by more than 10% at any corner. It
-failed on R31's views (9.4 fF against 12.0 fF at SS), and it fails on a missing view file or a pin
-without a capacitance or clock-tree path. Given the grade's views against the released ones, it
-gave 6 misses and exit 1, and a folder without views stopped it with "cannot read". It runs in
-``make own_checks``.
+``make clock_views`` (``scripts/clock_views.py``) reads the pin capacitance and the clock-tree paths
+of ``clk`` and ``ring_clk`` from the timing models at SS, TT and FF, at a 20 ps transition. For the
+derivative it compares them with the released layout's views and fails when ``clk``'s insertion
+differs by more than 10 ps or its pin capacitance by more than 10% at any corner. It failed on R31's
+views (9.4 fF against 12.0 fF at SS, from R31's console, whose logs were not kept), and it is
+written to stop on a missing view file and on a pin without a capacitance or clock-tree path. Run by
+hand on the builds of R32's clone, it gave 6 misses and exit 1 on the grade's views against the
+released ones, and a folder without views stopped it with "cannot read". It runs in ``make
+own_checks``.
 
 Correlation and drop maps
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/timing_correlation.py`` and ``scripts/ir_map.py`` make the tables of R33; neither is a
-sign-off check. The first stops on a sign-off timing file without a functional setup slack (an
-empty file gave "holds no setup slack of a functional endpoint", exit 1), on an endpoint that
-sign-off does not time ("gives no setup slack at u_nothing/D", exit 1), on a reading that fails or
-writes no result, and on an endpoint not timed in both readings. The second stops on a missing
-report ("cannot read .../ir/VDD.log", exit 1) and on a value it cannot read (a voltage spoiled to
-``abc``: "line 5: 'abc' is not a number", exit 1).
+``scripts/timing_correlation.py`` and ``scripts/ir_map.py`` make the tables of R33, and neither is a
+sign-off check. Run by hand on the outputs of R33, the first stops on a sign-off timing file without
+a functional setup slack (an empty file gave "holds no setup slack of a functional endpoint", exit
+1) and on an endpoint that sign-off does not time ("gives no setup slack at u_nothing/D", exit 1),
+and it is written to stop on a reading that fails or writes no result and on an endpoint not timed
+in both readings. The second stops on a missing report ("cannot read .../ir/VDD.log", exit 1) and on
+a value it cannot read (a voltage spoiled to ``abc``: "line 5: 'abc' is not a number", exit 1).

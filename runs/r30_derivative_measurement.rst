@@ -9,7 +9,8 @@ placement and at global route, against the released layout's databases of the re
 What was timed
 --------------
 
-* Synthesis figures are the synthesis estimate at 941 ps.
+* Synthesis figures are the synthesis estimate at 941 ps and the synthesis log's cell count, which
+  counts two cells more than sign-off's count of the same netlist (55,954 and 56,086).
 * Placement and global route are timed by ``scripts/report_endpoints.tcl`` with each layout's
   functional constraints (``scan_en`` at 0) at SS, wires estimated from the placement. The placed
   databases have ideal clocks, and the global-route databases (``5_1_grt.odb``, after the route
@@ -23,7 +24,7 @@ Synthesis and floorplan
 ===============================  ==================  ==================
 figure                           derivative          released (R29)
 ===============================  ==================  ==================
-cells after synthesis            55,956              56,090
+cells in the synthesis log       55,956              56,090
 registers                        10,708              10,601
 synthesis estimate at 941 ps     +3 ps               +8 ps
 counted area at placement start  8,748.6 um2         8,743.0 um2
@@ -72,7 +73,7 @@ A global route with a fixed number of rounds ended the same way, since the route
 overflowing edge has free tracks. The route stage of the derivative therefore routes by length
 alone (``GLOBAL_ROUTE_ARGS``, D1 in the layout settings). Its first global route then ended with no
 overflow after one extra round, and the repaired database read +15.6 ps of setup and +10.1 ps of
-hold in the flow's timing (``scan_en`` free). Detailed routing ended with no violation.
+hold in the flow's timing (``scan_en`` free). The first detailed route followed in R31.
 
 Not checked here
 ----------------

@@ -1,7 +1,7 @@
 First layout and sign-off of the derivative with two 256 x 128 SRAMs
 =====================================================================
 
-R31 is the first run of the derivative through detailed routing and sign-off:
+R31 is the first detailed route and sign-off of the derivative:
 ``make signoff_layout DERIVATIVE=2x128`` in the build folder of main at f9bd975, with the
 clock-view check and the report changes that landed later in 3420ea0 present as uncommitted
 files. Its route stage routes globally by length alone (D1, from R30). The released layout's floorplan
@@ -49,7 +49,7 @@ What followed
 * D2: the root buffer of ``clk`` takes the released layout's place (``CTS_CLOCK_ROOT``). A build of
   main with it read 11.2 fF at SS (6.7% below 12.0 fF) and 217.4/179.6 ps of insertion at SS,
   163.1/133.8 at TT and 132.5/106.7 at FF, so the clock-view check passes. ``ring_clk`` reads
-  10.1 fF against 11.8 fF; the check holds only ``clk`` to the released layout.
+  10.1 fF against 11.8 fF, and the check holds only ``clk`` to the released layout.
 * D3: on R31's database, the Vt stage's own timing read 0.31 to 7.80 ps below sign-off on the 20
   worst functional endpoints at SS, never above. With sign-off's parasitics and the timer setting of
   the correlation record, the reading came within 0.93 ps of sign-off's. The derivative's guard is

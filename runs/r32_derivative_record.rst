@@ -3,7 +3,7 @@ Record run of the derivative with two 256 x 128 SRAMs from a clean checkout
 
 R32 is ``make signoff_layout DERIVATIVE=2x128 SIGNOFF_ARGS=--record`` on the build of a fresh clone
 of commit 3420ea0, whose build folder was empty. The released layout was built first in the same
-clone (``make final``), since the clock-view check compares the derivative's views with it; its
+clone (``make final``), since the clock-view check compares the derivative's views with it. Its
 routed DEF came out byte for byte R25's (MD5 27401c2c57760495b121963d6339b620) and its LEF
 7e1c8f06ae770666c19877598f8bebeb. A build of the grade in the same clone gave R28's routed DEF
 (7dc57ed0e3adac8d63487d3a16297621). The derivative's LEF abstract is the released one byte for
@@ -69,7 +69,7 @@ Every own check passed on the routed database:
   89.1 um2. Both SRAMs are clocked at 250.3 ps at SS, the latest register arrival.
 * Queue probe: 12 of 12 runs within the bound.
 * Scan enable at SS: +4,552.6 ps of setup and +43.0 ps of hold to a flop's SE, +145.0 ps of hold to
-  a clock gate's SE, largest slew 120.3 ps; at FF +27.5 ps and +80.8 ps of hold.
+  a clock gate's SE and a largest slew of 120.3 ps. At FF the hold is +27.5 ps and +80.8 ps.
 * Clock views against the released layout's (``make clock_views``):
 
 ::
@@ -90,9 +90,10 @@ Vt recovery
 -----------
 
 With the guard of 1 ps (D3), the stage's floor was 23.31 ps and it swapped 33,284 of 49,355
-candidates (R31, with 10 ps: 31,000). Its own worst setup read 23.34 ps after the stage, and sign-off
-read +26.2 ps; SLVT fell from 6,876 to 3,356 cells and the cells' leakage at SS from 0.982 to
-0.616 mW. R33 compares the stage's timing with sign-off's on this database.
+candidates (R31, with 10 ps: 31,000). Its own worst setup read 23.34 ps after the stage, and
+sign-off read +26.2 ps. SLVT fell from 6,876 to 3,356 cells, and the cells' leakage at SS in the
+stage's own session from 0.982 to 0.616 mW (the power breakdown's SS session gives 0.718 mW after
+it). R33 compares the stage's timing with sign-off's on this database.
 
 Power goal
 ----------
@@ -100,3 +101,13 @@ Power goal
 The derivative's configuration holds its power at 20.29 mW (``[[goal]]`` in
 ``signoff/cpr_slice_2x128.toml``), from this run, as the other layouts' goals were set from their
 record runs.
+
+Not checked here
+----------------
+
+* The power goal was added after this run, so R32's goals check held four figures and not the
+  power. The release run checks it.
+* The hand-off set was not built (``make handoff`` is not part of ``signoff_layout``). The LEF
+  comparison rests on the views' MD5 above.
+* ``ring_clk``'s pin capacitance (10.1 fF against 11.8 fF at SS) is held by no check.
+* The Vt stage times with the tool's own extraction, uncorrected. R33 measures its error.

@@ -3,9 +3,10 @@ Runs
 
 Every run of the flow that decided something, in order. Timing is at SS with 5% OCV and 30 ps
 uncertainty (hold at FF), from the flow's own reports unless the run is a sign-off run. From R26 on,
-a row of the 1.125 GHz grade says so and is timed at 888 ps, and from R30 on a row of the
-derivative with two 256 x 128 SRAMs says so; the other rows are the released layout at 941 ps. Cell area counts standard cells without taps, fill and SRAMs. A dash means the
-stage was not reached or the figure was not taken.
+a row of the 1.125 GHz grade says so and is timed at 888 ps, and from R30 on a row of the derivative
+with two 256 x 128 SRAMs says so. The other rows are the released layout at 941 ps. Cell area counts
+standard cells without taps, fill and SRAMs. A dash means the stage was not reached or the figure
+was not taken.
 
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 run     what                                commit     stage        WNS (ps)   TNS      hold     overflow  DRC    area (um2)
@@ -79,7 +80,8 @@ Records
   databases against R29's)
 * R31: "First layout and sign-off of the derivative with two 256 x 128 SRAMs"
 * R32: "Record run of the derivative with two 256 x 128 SRAMs from a clean checkout"
-* R33: "Timing and drop correlation of the three layouts"
+* R33: "Timing and drop correlation of the three layouts" (at 3420ea0, with the correlation
+  script's ``--endpoint`` option that landed in e49f671)
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of the three
