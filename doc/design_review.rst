@@ -725,9 +725,10 @@ note.
      - The macro, its model, its count and slots are make variables with
        the released values as defaults. The derivative has its own SDC pair
        with the derate on ``fakeram_256x128``.
-     - R32: both released DEFs and the LEF rebuilt byte for byte in the
-       clone of the record run, after the last shared change, and the
-       derivative's constraint check in R31 and R32
+     - R32 and R34: both released DEFs and the LEF rebuilt byte for byte
+       in the clone of the record run, after the last shared change, and
+       in the release run. The derivative's constraint check in R31, R32
+       and R34
    * - DR-65
      - The released SRAM wrapper has an 8-bit address and 64-bit data and
        cannot carry a 128-bit row.

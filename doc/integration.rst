@@ -644,7 +644,7 @@ for it except where this section gives its own figures, which come from R32, the
 run.
 
 ``make handoff`` builds its set into ``build/flow_2x128/handoff/`` with the same thirteen files and
-names as the released set. The GDS holds the two SRAMs as empty cells, since the kit has no layout
+names as the released set, as it did in the release run R34. The GDS holds the two SRAMs as empty cells, since the kit has no layout
 for ``fakeram_256x128``, and the top's merge needs that macro's view in place of
 ``fakeram_256x64``. The set's two refine-path reports are read with sign-off's slow parasitics and
 the timer setting of R33, which the released sets do not use.
@@ -806,4 +806,6 @@ Not signed off, or estimated
   design-rule deck. Its SRAMs have only a typical view as well, so its SRAM paths, its power and
   its drop are estimates. Its ``ring_clk`` pin capacitance (10.1 fF at SS) is 14% below the
   released layout's and is held by no check. Its Vt guard of 1 ps rests on the agreement of the
-  flow's timing with sign-off on R31's and R32's databases (R33), not on a bound.
+  flow's timing with sign-off on R31's and R32's databases (R33), not on a bound. Its hand-off load
+  and stage-slack reports read the released layout's refine-path list, so its ``u_buffer.macro_*``
+  address and enable registers are in neither.

@@ -25,6 +25,11 @@ release  commit    signed off   run and verdict
                    layouts      1.125 GHz grade, 29 passed each, 5 not applicable,
                                 record and power goals held; both hand-off sets built
                                 and checked, the grade's LEF the released one's
+1.5      e49f671   yes, three   R34: SIGNOFF PASS for the released layout, the grade and
+                   layouts      the derivative with two 256 x 128 SRAMs, 29 passed each,
+                                5 not applicable, records and power goals held; three
+                                hand-off sets built and checked, both other LEFs the
+                                released one's
 =======  ========  ===========  ==========================================================
 
 1.0
@@ -227,6 +232,9 @@ grade, which stay as in 1.4.
 * ``make signoff`` signs off the three layouts in turn, and ``make handoff`` builds three sets and
   fails unless the grade's and the derivative's LEF are the released layout's byte for byte.
 * ``runs/signoff.csv`` holds the three configurations' rows, the derivative's from R32.
+* The release run R34 built R25's, R28's and R32's routed DEFs byte for byte and passed the lock
+  check before and after. The commits after e49f671 correct the release's documents after an
+  independent read against R32's and R33's outputs and record R34.
 
 How to build each layout from 1.5 on: clone the repository, check out the commit, make ``build/`` a
 folder of its own (or a link to one), and run ``make signoff SIGNOFF_ARGS=--release`` and then

@@ -45,6 +45,9 @@ R30     derivative 2x128, measurement       f9bd975    global rte   +15.6      0
 R31     derivative 2x128, first sign-off    f9bd975    sign-off     +32.7      0        +8.0     0         0      9,388
 R32     derivative 2x128, record, clone     3420ea0    sign-off     +26.2      0        +9.5     0         0      9,450
 R33     correlation of the three layouts    3420ea0    analysis     --         --       --       --         --     --
+R34     release 1.5, clean checkout         e49f671    sign-off     +40.1      0        +6.8     0         0      9,387
+R34     release 1.5, grade 1g125            e49f671    sign-off     +24.7      0        +9.3     0         0      9,432
+R34     release 1.5, derivative 2x128       e49f671    sign-off     +26.2      0        +9.5     0         0      9,450
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -82,6 +85,7 @@ Records
 * R32: "Record run of the derivative with two 256 x 128 SRAMs from a clean checkout"
 * R33: "Timing and drop correlation of the three layouts" (at 3420ea0, with the correlation
   script's ``--endpoint`` option that landed in e49f671)
+* R34: "Release 1.5, release run from a clean checkout" (three layouts)
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of the three
