@@ -11,6 +11,8 @@ import textwrap
 import time
 from collections import defaultdict
 
+from report_files import read_text
+
 ENABLE_CELLS = {"$dffe", "$sdffe", "$sdffce", "$adffe", "$aldffe", "$dffsre"}
 REGISTER_CELLS = ENABLE_CELLS | {"$dff", "$sdff", "$adff", "$aldff", "$dffsr"}
 GATE_CELL = "ICGx1_ASAP7_75t_L"
@@ -86,14 +88,6 @@ CONDITIONS = {
 
 def fail(text):
     sys.exit(f"enable registers: {text}")
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except (OSError, UnicodeDecodeError) as error:
-        fail(f"cannot read {path}: {error}")
 
 
 def run(command, log, timeout, env=None):
@@ -289,7 +283,7 @@ def write_probe(enables, top, rows, build):
     log = os.path.join(build, "probed.log")
     if run(["yosys", "-q", "-l", log, "-s", script], os.path.join(build, "probed.out"), 600, env) != 0:
         fail(f"yosys could not write the probed netlist (see {log})")
-    text = read_text(netlist)
+    text = read_text(netlist, fail)
     for number, row in enumerate(rows):
         wanted = [f"{PROBE_PREFIX}{number}"] + ([f"{PROBE_PREFIX}{number}_reset"] if row["reset"] is not None else [])
         for net in wanted:
@@ -347,7 +341,7 @@ def simulate(design, simulator, models, netlist, counter, test, build, timeout):
         ["--top", bench["top"], "--top", "enable_register_probe", plusargs, f"+period_ns={period}"]
     log = os.path.join(build, f"{test}.log")
     code = run(command, log, timeout)
-    text = read_text(log)
+    text = read_text(log, fail)
     verdicts = VERDICT.findall(text)
     if code != 0 or not verdicts or verdicts[-1] != "PASS" or "FAIL" in verdicts:
         fail(f"the probed {test} run failed (exit {code}, see {log})")
@@ -364,7 +358,7 @@ def simulate(design, simulator, models, netlist, counter, test, build, timeout):
 # The file ends with the Tcl that applies the figures, which is skipped.
 def read_activity(path):
     activity = {}
-    for number, line in enumerate(read_text(path).splitlines(), 1):
+    for number, line in enumerate(read_text(path, fail).splitlines(), 1):
         if not line.startswith('set "::so::activity('):
             continue
         match = ACTIVITY_LINE.match(line)
@@ -381,7 +375,7 @@ def read_activity(path):
 
 
 def read_instances(path):
-    text = read_text(path)
+    text = read_text(path, fail)
     reader = csv.reader(text.splitlines(), delimiter="\t")
     header = next(reader, None)
     if header != TSV_HEADER:

@@ -6,11 +6,12 @@ import re
 import sys
 from collections import defaultdict
 
+from report_files import plain, read_text
+
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 POWER_COLUMNS = ["instance", "cell", "total_w"]
 SUPPLY_LINE = re.compile(r"^Supply voltage\s*:\s*(\S+)\s*V", re.M)
 WORST_LINE = re.compile(r"^Worstcase IR drop\s*:\s*(\S+)\s*V", re.M)
-ESCAPE = re.compile(r"\\(.)")
 DEF_POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN_SHAPE = re.compile(r"\+ LAYER (\S+)(?: \+ \S+ \d+)? \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 PLACED = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
@@ -19,18 +20,6 @@ HALO = re.compile(r"\+ HALO (\d+) (\d+) (\d+) (\d+)")
 
 def fail(text):
     sys.exit(f"ir map: {text}")
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except (OSError, UnicodeDecodeError) as error:
-        fail(f"cannot read {path}: {error}")
-
-
-def plain(name):
-    return ESCAPE.sub(r"\1", name)
 
 
 def number(text, where):
@@ -45,7 +34,7 @@ def number(text, where):
 
 # SIGN-OFF FILES
 def read_power(path):
-    rows = csv.reader(read_text(path).splitlines(), delimiter="\t")
+    rows = csv.reader(read_text(path, fail).splitlines(), delimiter="\t")
     header = next(rows, None)
     if header is None or any(column not in header for column in POWER_COLUMNS):
         fail(f"{path}: expected the columns {', '.join(POWER_COLUMNS)}, found {header}")
@@ -61,7 +50,7 @@ def read_power(path):
 
 
 def read_voltage(path):
-    rows = csv.reader(read_text(path).splitlines())
+    rows = csv.reader(read_text(path, fail).splitlines())
     header = next(rows, None)
     if header != VOLTAGE_HEADER:
         fail(f"{path}: expected the header {','.join(VOLTAGE_HEADER)}, found {header}")
@@ -77,7 +66,7 @@ def read_voltage(path):
 
 
 def read_log(path):
-    text = read_text(path)
+    text = read_text(path, fail)
     supply = SUPPLY_LINE.search(text)
     worst = WORST_LINE.search(text)
     if not supply or not worst:
@@ -91,7 +80,7 @@ def read_macro_sizes(paths):
     blocks = set()
     for path in paths:
         macro = None
-        for line in read_text(path).splitlines():
+        for line in read_text(path, fail).splitlines():
             words = line.split()
             if len(words) == 2 and words[0] == "MACRO":
                 macro = words[1]

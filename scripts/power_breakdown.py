@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+from report_files import plain, read_text
+
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw",
            "workload_ns", "workload_energy_nj"]
@@ -44,25 +46,10 @@ PHYSICAL_ROW = "fill, tap and decap cells"
 TOP_ROW = "top level"
 
 TOKEN = re.compile(r"//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S", re.S)
-ESCAPE = re.compile(r"\\(.)")
 
 
 def fail(text):
     sys.exit(f"power breakdown: {text}")
-
-
-def read_text(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except (OSError, UnicodeDecodeError) as error:
-        fail(f"cannot read {path}: {error}")
-
-
-# Netlist names are escaped identifiers and the power table may escape brackets, so both drop every
-# backslash before they are compared.
-def plain(name):
-    return ESCAPE.sub(r"\1", name)
 
 
 def unit_of(name):
@@ -73,7 +60,7 @@ def unit_of(name):
 def read_figures(report_dir):
     path = f"{report_dir}/report.json"
     try:
-        figures = json.loads(read_text(path))["figures"]
+        figures = json.loads(read_text(path, fail))["figures"]
     except (ValueError, KeyError, TypeError) as error:
         fail(f"{path} has no figures: {error}")
     if not isinstance(figures, dict):
@@ -93,7 +80,7 @@ def read_figures(report_dir):
 
 # INSTANCE TABLES
 def read_table(path, header):
-    lines = read_text(path).splitlines()
+    lines = read_text(path, fail).splitlines()
     if not lines or lines[0].split("\t") != header:
         fail(f"{path} does not start with the header '{' '.join(header)}'")
     rows = {}
@@ -121,7 +108,7 @@ def read_lef(paths):
     masters = {}
     for path in paths:
         macro = pin = macro_name = None
-        for line in read_text(path).splitlines():
+        for line in read_text(path, fail).splitlines():
             fields = line.replace(";", " ").split()
             if not fields:
                 continue
@@ -163,7 +150,7 @@ def is_stop(master):
 class Tokens:
     def __init__(self, path):
         self.path = path
-        self.tokens = [token for token in TOKEN.findall(read_text(path)) if not token.startswith(("//", "/*"))]
+        self.tokens = [token for token in TOKEN.findall(read_text(path, fail)) if not token.startswith(("//", "/*"))]
         self.index = 0
 
     def peek(self):
