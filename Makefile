@@ -10,12 +10,16 @@ THREADS := 4
 # scripts and the same synthesized netlist, with its own constraints, configuration, design file,
 # settings and build folders. DERIVATIVE=2x128 builds the derivative with two 256 x 128 SRAMs from its
 # own design file and netlist, at 941 ps. Each layout's files carry its suffix.
+# ECO=eco2 builds the metal-only ECO of the released layout from its routed database, with the patched
+# RTL, model and testbench copies that eco/ makes, in its own folders.
 GRADE ?=
 DERIVATIVE ?=
-ifneq ($(and $(GRADE),$(DERIVATIVE)),)
-$(error give GRADE or DERIVATIVE, not both)
+ECO ?=
+ifneq ($(word 2,$(GRADE) $(DERIVATIVE) $(ECO)),)
+$(error give at most one of GRADE, DERIVATIVE and ECO)
 endif
-LAYOUT_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
+CONSTRAINT_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
+LAYOUT_SUFFIX := $(CONSTRAINT_SUFFIX)$(if $(ECO),_$(ECO))
 CASE_SUFFIX := $(if $(GRADE),_$(GRADE))
 RELEASED_FLOW_DIR := build/flow
 FLOW_DIR ?= $(RELEASED_FLOW_DIR)$(LAYOUT_SUFFIX)
@@ -66,9 +70,9 @@ export TOP TEST_PHASES THREADS PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS MAKE
 
 # DESIGN
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
-FUNC_SDC := constraints/cpr_slice$(LAYOUT_SUFFIX)_func.sdc
-SHIFT_SDC := constraints/cpr_slice$(LAYOUT_SUFFIX)_shift.sdc
-FLOW_SDC := constraints/cpr_slice$(LAYOUT_SUFFIX)_flow.sdc
+FUNC_SDC := constraints/cpr_slice$(CONSTRAINT_SUFFIX)_func.sdc
+SHIFT_SDC := constraints/cpr_slice$(CONSTRAINT_SUFFIX)_shift.sdc
+FLOW_SDC := constraints/cpr_slice$(CONSTRAINT_SUFFIX)_flow.sdc
 SIGNOFF := signoff/cpr_slice$(LAYOUT_SUFFIX).toml
 
 STAMP := python3 flow/stamp.py
@@ -84,8 +88,50 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: synth floorplan place check check_cases early equiv final_equiv bench ci signoff picture
 
+# ECO SOURCES
+# Each patch in eco/ applies to a copy of the file that its header names, in the ECO's source folder.
+# Files that a patched copy needs beside it are copied unchanged.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIES := model/__init__.py
+ECO_SOURCE_DIR := build/flow_eco2/src
+
+.PHONY: eco_sources
+eco_sources:
+	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
+	for file in $(ECO_COPIES); do mkdir -p $(ECO_SOURCE_DIR)/$$(dirname $$file) && cp $$file $(ECO_SOURCE_DIR)/$$file || exit 1; done
+	for patch in $(ECO_PATCHES); do \
+	  file=$$(sed -n 's|^+++ b/||p' $$patch | head -1); \
+	  mkdir -p $(ECO_SOURCE_DIR)/$$(dirname $$file) && cp $$file $(ECO_SOURCE_DIR)/$$file \
+	    && patch --quiet --forward -p1 -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
+	done
+
+# ECO VECTORS
+# The patched generator writes the vectors of every run of the ECO's design file beside its copy, and
+# each file must equal the committed one byte for byte. Each sed script in tests/cases/eco_vectors
+# spoils a copy of the committed file that its first comment names, and the comparison must find it.
+ECO_VECTOR_DIR := $(ECO_SOURCE_DIR)/tests/cases
+ECO_VECTOR_FAULTS := $(wildcard tests/cases/eco_vectors/*.sed)
+
+.PHONY: eco_vectors
+eco_vectors: eco_sources
+	@test -n "$(ECO)" || { echo "eco_vectors needs ECO=eco2"; exit 1; }
+	python3 $(ECO_SOURCE_DIR)/tests/gen_cases.py --test-phases $(TEST_PHASES)
+	@status=0; \
+	runs=$$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))'); \
+	for run in $$runs; do for kind in stim exp; do \
+	  if cmp -s $(ECO_VECTOR_DIR)/$$run.$$kind tests/cases/$$run.$$kind; then echo "eco vectors $$run.$$kind: same"; \
+	  else echo "eco vectors $$run.$$kind: DIFFER from tests/cases"; status=1; fi; \
+	done; done; \
+	for fault in $(ECO_VECTOR_FAULTS); do \
+	  name=$$(basename $$fault .sed); file=$$(sed -n '1s/^# file: //p' $$fault); \
+	  sed -f $$fault tests/cases/$$file > $(ECO_VECTOR_DIR)/$$name.spoiled; \
+	  if [ -n "$$file" ] && ! cmp -s $(ECO_VECTOR_DIR)/$$name.spoiled $(ECO_VECTOR_DIR)/$$file; then \
+	    echo "eco vector fault $$name: found in $$file"; \
+	  else echo "eco vector fault $$name: MISS, the spoiled copy of '$$file' equals the generated one"; status=1; fi; \
+	done; exit $$status
+
 # SYNTHESIS
-synth:
+synth: $(if $(ECO),eco_sources)
 	@mkdir -p $(SYNTH_DIR) $(SYNTH_FLOW_DIR)/logs
 	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) SYNTH_DIR=$(SYNTH_DIR) \
 	$(STAMP) $(SYNTH_FLOW_DIR)/1_synth.sha256 \
@@ -96,7 +142,9 @@ synth:
 	  -- $(SYNTH)
 
 # FLOORPLAN
-FLOORPLAN_VARS := $(FLOW_DIR)/2_floorplan_vars.tcl
+# The ECO keeps the released layout's floorplan and placement, and reads them from its folder.
+BASE_FLOW_DIR := $(if $(ECO),$(RELEASED_FLOW_DIR),$(FLOW_DIR))
+FLOORPLAN_VARS := $(BASE_FLOW_DIR)/2_floorplan_vars.tcl
 
 floorplan: synth
 	@mkdir -p $(LOGS)
@@ -145,14 +193,25 @@ check_cases: place
 	  else echo "floorplan case $$name: MISS, exit $$result without the line '$$expect'"; status=1; fi; \
 	done; exit $$status
 
+# The ECO is never placed by this flow, so its early run reads the patched RTL's synthesized netlist.
+ifeq ($(ECO),)
 early: place
 	signoff run $(SIGNOFF) --early $(FLOW_DIR)/3_place.def
+else
+early: synth
+	signoff run $(SIGNOFF) --early $(NETLIST)
+endif
 
 # The equivalence of a netlist with the RTL, as stage $(2) of the flow folder.
+# The ECO's netlist is the released synthesis's with the patch in spare gates. The patched RTL's
+# synthesis alone guides the proof. With the released synthesis as a guide, beside it or alone, the
+# proof had no answer after 10 minutes, and with the patched one alone it passed in about 30 s.
+EQUIV_STAGES := $(SYNTH_DIR)/stages
+
 define equiv_stage
-RTL_FILES="$(RTL_FILES)" NETLIST=$(1) STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_DIR=$(FLOW_DIR)/$(2) \
+RTL_FILES="$(RTL_FILES)" NETLIST=$(1) STAGES_DIR="$(EQUIV_STAGES)" EQUIV_DIR=$(FLOW_DIR)/$(2) \
 LIB_FILES="$(FINAL_LIB_FILES)" $(STAMP) $(FLOW_DIR)/$(2).sha256 \
-  --inputs $(RTL_FILES) $(1) $(SYNTH_DIR)/stages tools/equiv.py tools/findings.py $(FINAL_LIB_FILES) \
+  --inputs $(RTL_FILES) $(1) $(EQUIV_STAGES) tools/equiv.py tools/findings.py $(FINAL_LIB_FILES) \
   --log $(LOGS)/$(2).log \
   -- $(EQUIV)
 endef
@@ -165,19 +224,23 @@ final_equiv: views
 	$(call equiv_stage,$(VIEWS_DIR)/$(TOP).v,7_equiv)
 
 # The run has its own folder, so that it never empties a whole run's.
-bench:
+bench: $(if $(ECO),eco_sources)
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench$(LAYOUT_SUFFIX)
 
 # The grade shares the synthesized netlist, the floorplan script and the checks that the released
 # layout's line runs on it, and gets its own bench runs, queue probe and early sign-off of its placed
 # design. The derivative's line synthesizes, places and checks its own netlist, with the unit test of
-# its symbol buffer beside the released one. After the shared synthesis the three lines run side by
-# side.
-.PHONY: ci_941 ci_1g125 ci_2x128
+# its symbol buffer beside the released one. The ECO's line patches the sources, reproduces its case
+# files, proves the patched configuration unit against the released one, probes the setting's
+# application in its runs, and runs its bench, queue probe and an early sign-off of the patched RTL's
+# netlist. Its layout needs the released routed database, which
+# CI does not build, so make signoff takes the rest. After the shared synthesis the four lines run
+# side by side.
+.PHONY: ci_941 ci_1g125 ci_2x128 ci_eco2
 
 ci:
 	$(MAKE) synth GRADE=
-	$(MAKE) -j3 ci_941 ci_1g125 ci_2x128
+	$(MAKE) -j4 ci_941 ci_1g125 ci_2x128 ci_eco2
 
 ci_941: bench queue_probe place check check_cases equiv early
 
@@ -187,25 +250,33 @@ ci_1g125:
 ci_2x128:
 	$(MAKE) bench queue_probe buffer_pair place check equiv early DERIVATIVE=2x128
 
+ci_eco2:
+	$(MAKE) eco_sources ECO=eco2
+	$(MAKE) eco_vectors eco_proof setting_probe bench queue_probe early ECO=eco2
+
 include flow/backend.mk
 include scripts/checks.mk
+include formal/eco_proof.mk
 
 # SIGN-OFF
-# make signoff rebuilds and signs off the three layouts, the released one at 941 ps, the 1.125 GHz
-# grade and the derivative with two 256 x 128 SRAMs, each in a make of its own after the shared
-# synthesis. make signoff_layout GRADE=... or DERIVATIVE=... signs off one. For each layout the command
-# runs first, then the own checks on the routed database, the power breakdown of the command's report
-# and the strict equivalence of the routed netlist with the RTL. A miss in any of them fails the
+# make signoff rebuilds and signs off the four layouts, the released one at 941 ps, the 1.125 GHz
+# grade, the derivative with two 256 x 128 SRAMs and the metal-only ECO of the released one, each in a
+# make of its own after the syntheses. make signoff_layout GRADE=..., DERIVATIVE=... or ECO=... signs
+# off one. For each layout the command runs first, then the own checks on the routed database, the
+# power breakdown of the command's report and the strict equivalence of the routed netlist with the
+# RTL, and for the ECO the comparison of its GDS with the base's. A miss in any of them fails the
 # target. Each step is a line of its own, so that make -n only prints the sign-off run.
 SIGNOFF_MISSES := build/signoff/misses$(LAYOUT_SUFFIX).txt
-# The derivative's reports take sign-off's slow parasitics, the released layouts' those of the views.
-REPORT_SPEF = $(if $(DERIVATIVE),build/signoff/cpr_slice$(LAYOUT_SUFFIX)/parasitics/SS.spef,$(VIEWS_DIR)/$(TOP)_ss.spef)
+# The derivative's and the ECO's reports take sign-off's slow parasitics, the released layouts' those
+# of the views.
+REPORT_SPEF = $(if $(DERIVATIVE)$(ECO),build/signoff/cpr_slice$(LAYOUT_SUFFIX)/parasitics/SS.spef,$(VIEWS_DIR)/$(TOP)_ss.spef)
 
-.PHONY: signoff_941 signoff_1g125 signoff_2x128 signoff_layout
+.PHONY: signoff_941 signoff_1g125 signoff_2x128 signoff_eco2 signoff_layout
 
 signoff:
 	$(MAKE) synth GRADE=
-	$(MAKE) -k signoff_941 signoff_1g125 signoff_2x128
+	$(MAKE) synth ECO=eco2
+	$(MAKE) -k signoff_941 signoff_1g125 signoff_2x128 signoff_eco2
 
 signoff_941:
 	$(MAKE) signoff_layout GRADE=
@@ -216,6 +287,9 @@ signoff_1g125:
 signoff_2x128:
 	$(MAKE) signoff_layout DERIVATIVE=2x128
 
+signoff_eco2:
+	$(MAKE) signoff_layout ECO=eco2
+
 signoff_layout: final
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)
 	signoff run $(SIGNOFF) $(SIGNOFF_ARGS) || echo "$(SIGNOFF)" >> $(SIGNOFF_MISSES)
@@ -223,14 +297,21 @@ signoff_layout: final
 	  CHECK_SPEF=$(REPORT_SPEF) || echo "own checks of $(FLOW_DIR)" >> $(SIGNOFF_MISSES)
 	$(MAKE) power_breakdown CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v || echo "power breakdown" >> $(SIGNOFF_MISSES)
 	$(MAKE) final_equiv || echo "final_equiv" >> $(SIGNOFF_MISSES)
+	$(if $(ECO),$(MAKE) gds_compare || echo "gds_compare" >> $(SIGNOFF_MISSES))
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff $(SIGNOFF): misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 
 # PICTURE
 # The router draws no picture, so OpenROAD itself reads the routed DEF. The second picture marks the
 # spare cells.
-picture: vt
+# The ECO's second picture marks the spare cells that it uses.
+PICTURE_SPARES = $(if $(ECO),$(shell sed -n 's/^cell \(spare_[^ ]*\) .*/\1/p' $(REPORTS)/eco_edit.txt),spare_*)
+
+picture: $(ROUTED_STAGE)
 	mkdir -p doc/images
 	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(LAYOUT_SUFFIX)_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(LAYOUT_SUFFIX)_spares.png PICTURE_MARK='spare_*' \
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(LAYOUT_SUFFIX)_spares.png PICTURE_MARK='$(PICTURE_SPARES)' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_spares.log
+	$(if $(ECO),PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/images/cpr_slice$(LAYOUT_SUFFIX)_spares_detail.png \
+	  PICTURE_MARK='$(PICTURE_SPARES)' PICTURE_ZOOM=6 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture_detail.log)

@@ -105,6 +105,55 @@ vt: route
 	    && SWAP_WHEN=after SWAP_MODE=shift SDC_FILE=$(SHIFT_SDC) $(SWAP_HOLD) \
 	    && SWAP_STEP=report $(PNR) flow/vt_swap.tcl'
 
+# METAL-ONLY ECO
+# The ECO starts from the released routed database, which the released line of this flow rebuilds. The
+# edit reconnects spare gates and leaves the touched nets unrouted. The router then takes them alone,
+# in a session that holds every other net as special wiring, and their new wiring is spliced into the
+# edited DEF. The comparison with the base DEF fails if any other net's pins or wiring, or any cell,
+# differ. The database is read from a copy of the spliced DEF that lists the supply pins last, the
+# order in which the released database made them, so that the abstract lists its pins as the
+# released one does, and is written only if its placement and the router's rules check clean.
+ECO_BASE_DB := $(RELEASED_FLOW_DIR)/6_final.odb
+ECO_BASE_DEF := $(RELEASED_FLOW_DIR)/6_final.def
+ECO_EDIT_DEF := $(FLOW_DIR)/6_1_eco_edit.def
+ECO_NETS := $(FLOW_DIR)/6_1_eco_nets.txt
+ECO_ROUTED_DEF := $(FLOW_DIR)/6_2_eco_route.def
+ECO_LEFS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+.PHONY: eco eco_base
+
+eco_base:
+	$(MAKE) vt ECO=
+
+eco: eco_base
+	@mkdir -p $(LOGS) $(REPORTS)
+	ECO_BASE_DB=$(ECO_BASE_DB) ECO_EDIT_DEF=$(ECO_EDIT_DEF) ECO_NETS=$(ECO_NETS) ECO_RECORD=$(REPORTS)/eco_edit.txt \
+	$(STAMP) $(FLOW_DIR)/6_1_eco_edit.sha256 \
+	  --inputs $(ECO_BASE_DB) flow/eco.tcl \
+	  --outputs $(ECO_EDIT_DEF) $(ECO_NETS) $(REPORTS)/eco_edit.txt --log $(LOGS)/6_1_eco_edit.log \
+	  -- $(PNR) flow/eco.tcl
+	ECO_DEF=$(ECO_EDIT_DEF) ECO_NETS=$(ECO_NETS) ECO_ROUTED_DEF=$(ECO_ROUTED_DEF) REPORTS_DIR=$(REPORTS) \
+	FLOORPLAN_VARS=$(FLOORPLAN_VARS) THREADS=$(ROUTE_THREADS) \
+	$(STAMP) $(FLOW_DIR)/6_2_eco_route.sha256 \
+	  --inputs $(ECO_EDIT_DEF) $(ECO_NETS) flow/eco_route.tcl $(FLOORPLAN_VARS) $(ECO_LEFS) \
+	  --outputs $(ECO_ROUTED_DEF) --log $(LOGS)/6_2_eco_route.log \
+	  -- $(PNR) flow/eco_route.tcl
+	ECO_SPLICED_DEF=$(FLOW_DIR)/6_3_eco_database.def ECO_SPLICED_DB=$(FLOW_DIR)/6_final.odb REPORTS_DIR=$(REPORTS) \
+	THREADS=$(ROUTE_THREADS) \
+	$(STAMP) $(FLOW_DIR)/6_final.sha256 \
+	  --inputs $(ECO_BASE_DEF) $(ECO_EDIT_DEF) $(ECO_ROUTED_DEF) $(ECO_NETS) flow/eco_splice.py \
+	    scripts/compare_wiring.py flow/supply_pins_last.py flow/eco_check.tcl $(ECO_LEFS) \
+	  --outputs $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.odb $(REPORTS)/eco_wiring.rpt --log $(LOGS)/6_3_eco_splice.log \
+	  -- bash -o pipefail -c 'python3 flow/eco_splice.py --eco-def $(ECO_EDIT_DEF) --routed-def $(ECO_ROUTED_DEF) \
+	      --nets $(ECO_NETS) --output $(FLOW_DIR)/6_final.def \
+	    && python3 scripts/compare_wiring.py $(ECO_BASE_DEF) $(FLOW_DIR)/6_final.def --allow $(ECO_NETS) --same-cells \
+	      | tee $(REPORTS)/eco_wiring.rpt \
+	    && python3 flow/supply_pins_last.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_3_eco_database.def \
+	    && $(PNR) flow/eco_check.tcl'
+
+# The ECO's routed database comes from its own stage above, the others' from the Vt recovery.
+ROUTED_STAGE := $(if $(ECO),eco,vt)
+
 # GDS
 # The stage and the views below take the folder of a routed database.
 define gds_stage
@@ -116,8 +165,54 @@ $(STAMP) $(1)/6_final_gds.sha256 \
     --output $(1)/6_final.gds
 endef
 
-gds: vt
+gds: $(ROUTED_STAGE)
 	$(call gds_stage,$(FLOW_DIR))
+
+# GDS COMPARISON
+# A metal-only ECO's GDS against the released one, layer by layer, with the supply nets of the two DEFs.
+# Only V1 to V6 and M2 to M7 may differ. Run it with ECO=eco2, so that the report goes to the ECO's
+# folder.
+GDS_BASE ?= $(RELEASED_FLOW_DIR)/6_final.gds
+GDS_ECO ?= build/flow_eco2/6_final.gds
+GDS_BASE_DEF ?= $(GDS_BASE:.gds=.def)
+GDS_ECO_DEF ?= $(GDS_ECO:.gds=.def)
+COMPARE_GDS := timeout 1200 python3 scripts/compare_gds_layers.py --technology $(KLAYOUT_TECH) --threads $(THREADS)
+
+.PHONY: gds_compare gds_compare_cases
+
+gds_compare:
+	@mkdir -p $(REPORTS)
+	$(COMPARE_GDS) --base $(GDS_BASE) --eco $(GDS_ECO) --base-def $(GDS_BASE_DEF) --eco-def $(GDS_ECO_DEF) \
+	  2>&1 | tee $(REPORTS)/gds_layers.rpt
+
+# Each case edits a copy of the released GDS or DEF with a recipe from tests/cases/gds_compare. The
+# comparison must end with the exit status given and print the lines given. The released files against
+# themselves must pass.
+GDS_CASES_DIR ?= build/checks/gds_compare
+
+define gds_case
+$(COMPARE_GDS) --base $(GDS_BASE) --eco $(2) --base-def $(GDS_BASE_DEF) --eco-def $(3) \
+  > $(GDS_CASES_DIR)/$(1).rpt 2>&1; result=$$?; \
+if [ $$result -eq $(4) ] && grep -q '$(5)' $(GDS_CASES_DIR)/$(1).rpt && grep -q '$(6)' $(GDS_CASES_DIR)/$(1).rpt; then \
+  echo "gds case $(1): exit $$result as it should, $$(grep -c '^FAIL' $(GDS_CASES_DIR)/$(1).rpt) FAIL lines:" \
+    "$$(grep -m1 '$(5)' $(GDS_CASES_DIR)/$(1).rpt)"; \
+else echo "gds case $(1): MISS, exit $$result without '$(5)' '$(6)', see $(GDS_CASES_DIR)/$(1).rpt"; status=1; fi
+endef
+
+gds_compare_cases:
+	@mkdir -p $(GDS_CASES_DIR)
+	python3 tests/cases/gds_compare/edit_gds.py moved_cell --input $(GDS_BASE) --output $(GDS_CASES_DIR)/moved_cell.gds
+	python3 tests/cases/gds_compare/edit_gds.py m3_wire --input $(GDS_BASE) --output $(GDS_CASES_DIR)/m3_wire.gds
+	python3 tests/cases/gds_compare/edit_gds.py strap --input $(GDS_BASE) --output $(GDS_CASES_DIR)/strap.gds
+	sed -f tests/cases/gds_compare/strap.sed $(GDS_BASE_DEF) > $(GDS_CASES_DIR)/strap.def
+	! cmp -s $(GDS_BASE_DEF) $(GDS_CASES_DIR)/strap.def
+	@status=0; \
+	$(call gds_case,same,$(GDS_BASE),$(GDS_BASE_DEF),0,^PASS); \
+	$(call gds_case,moved_cell,$(GDS_CASES_DIR)/moved_cell.gds,$(GDS_BASE_DEF),1,^FAIL  M1 (19/0) is kept,^FAIL  Gate (7/0) is kept); \
+	$(call gds_case,m3_wire,$(GDS_CASES_DIR)/m3_wire.gds,$(GDS_BASE_DEF),0,^re-cut masks: M3$$); \
+	$(call gds_case,strap,$(GDS_CASES_DIR)/strap.gds,$(GDS_CASES_DIR)/strap.def,1,^FAIL  VDD wires on M5,^FAIL  SPECIALNETS VDD); \
+	rm -f $(GDS_CASES_DIR)/*.gds $(GDS_CASES_DIR)/strap.def; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # One session a corner, so that no view takes another corner's delays. The abstract comes out over the
@@ -140,7 +235,7 @@ $(STAMP) $(1)/7_views.sha256 \
     && VIEW_LIB_FILES="$(FINAL_FF_LIB_FILES)" VIEW_SDC=$(FUNC_SDC) VIEW=ff $(PNR) flow/views.tcl'
 endef
 
-views: vt
+views: $(ROUTED_STAGE)
 	$(call views_stage,$(FLOW_DIR))
 
 final: gds views
@@ -153,16 +248,17 @@ HANDOFF_SOURCE = $(FLOW_DIR)
 HANDOFF_DIR = $(HANDOFF_SOURCE)/handoff
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib \
   _ss.spef _tt.spef _ff.spef _fanout.rpt _stage_slack.rpt)
-HANDOFF_SPEF = $(if $(DERIVATIVE),$(REPORT_SPEF),$(HANDOFF_SOURCE)/views/$(TOP)_ss.spef)
+HANDOFF_SPEF = $(if $(DERIVATIVE)$(ECO),$(REPORT_SPEF),$(HANDOFF_SOURCE)/views/$(TOP)_ss.spef)
 
 .PHONY: handoff handoff_layout
 
-# The three sets, the released layout's, the grade's and the derivative's. The other two LEFs must be
-# the released layout's byte for byte, so that the top places any of them in the same slot.
+# The four sets, the released layout's, the grade's, the derivative's and the ECO's. The other three
+# LEFs must be the released layout's byte for byte, so that the top places any of them in the same slot.
 handoff:
 	$(MAKE) handoff_layout GRADE=
 	$(MAKE) handoff_layout GRADE=1g125
 	$(MAKE) handoff_layout DERIVATIVE=2x128
+	$(MAKE) handoff_layout ECO=eco2
 
 handoff_layout: final
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_SOURCE)/reports $(HANDOFF_SOURCE)/logs
@@ -170,7 +266,7 @@ handoff_layout: final
 	status=0; \
 	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds || status=1; \
 	cp $(call view_files,$(HANDOFF_SOURCE)) $(HANDOFF_DIR)/ || status=1; \
-	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(FLOW_DIR)/2_floorplan.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_start.txt SDC_FILE= \
+	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(BASE_FLOW_DIR)/2_floorplan.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_start.txt SDC_FILE= \
 	  timeout 1800 $(PNR) scripts/report_layout.tcl > $(HANDOFF_SOURCE)/logs/handoff_start.log 2>&1 || status=1; \
 	LIB_FILES="$(FINAL_LIB_FILES)" LAYOUT_DB=$(HANDOFF_SOURCE)/6_final.odb LAYOUT_DUMP=$(HANDOFF_SOURCE)/reports/handoff_final.txt SDC_FILE=$(FUNC_SDC) \
 	  SPEF_FILE=$(HANDOFF_SPEF) TIMING_HOOK=$(LAYOUT_TIMING_HOOK) timeout 1800 $(PNR) scripts/report_layout.tcl \
@@ -178,7 +274,7 @@ handoff_layout: final
 	python3 scripts/layout_figures.py --start $(HANDOFF_SOURCE)/reports/handoff_start.txt --final $(HANDOFF_SOURCE)/reports/handoff_final.txt \
 	  --parasitics $(HANDOFF_SPEF) --period-ps $(CLK_PERIOD_PS) --fanout-report $(HANDOFF_DIR)/$(TOP)_fanout.rpt \
 	  --stage-report $(HANDOFF_DIR)/$(TOP)_stage_slack.rpt 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_figures.log || status=1; \
-	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/3_place.def --handoff-lef $(HANDOFF_DIR)/$(TOP).lef \
+	$(CHECK_FLOORPLAN) --def $(BASE_FLOW_DIR)/3_place.def --handoff-lef $(HANDOFF_DIR)/$(TOP).lef \
 	  2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_floorplan.log || status=1; \
 	python3 scripts/check_gds_quarter.py --gds $(HANDOFF_DIR)/$(TOP).gds --vars $(FLOORPLAN_VARS) \
 	  --technology $(KLAYOUT_TECH) 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_gds.log || status=1; \

@@ -22,14 +22,14 @@ lappend display -display_option {Instances/Physical/* false}
 lappend display -display_option [list "Misc/Detailed view" true]
 
 # SPARE CELLS
-# Cells whose names match PICTURE_MARK are highlighted. Highlights exist only in the GUI, so that
+# Cells whose names match a pattern of PICTURE_MARK are highlighted. Highlights exist only in the GUI, so that
 # picture is drawn inside a hidden GUI session.
 proc save_marked_image {} {
   foreach name $::marked {
     select -type Inst -name $name -highlight 0
   }
   gui::clear_selections
-  save_image -width 600 {*}$::display $::picture
+  save_image -width 600 {*}$::area {*}$::display $::picture
 }
 
 if {![info exists ::env(PICTURE_MARK)]} {
@@ -37,13 +37,29 @@ if {![info exists ::env(PICTURE_MARK)]} {
 } else {
   set ::marked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
-      lappend ::marked [$inst getName]
+    foreach pattern $::env(PICTURE_MARK) {
+      if {[string match $pattern [$inst getName]]} {
+        lappend ::marked [$inst getName]
+        break
+      }
     }
   }
   puts "picture: [llength $::marked] cells marked"
   if {[llength $::marked] == 0} {
     error "no cell matches $::env(PICTURE_MARK)"
+  }
+
+  # PICTURE_ZOOM draws only the marked cells' bounding box with that margin in microns.
+  set ::area {}
+  if {[info exists ::env(PICTURE_ZOOM)]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes [lmap name $::marked {[$block findInst $name] getBBox}]
+    set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu) - $::env(PICTURE_ZOOM)}]
+    set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($dbu) - $::env(PICTURE_ZOOM)}]
+    set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu) + $::env(PICTURE_ZOOM)}]
+    set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double($dbu) + $::env(PICTURE_ZOOM)}]
+    set ::area [list -area [list $x0 $y0 $x1 $y1]]
   }
   lappend display -display_option {Layers/M2 false} -display_option {Layers/M3 false} \
     -display_option {Layers/M4 false}
