@@ -248,7 +248,7 @@ ci_1g125:
 	$(MAKE) bench queue_probe early GRADE=1g125
 
 ci_2x128:
-	$(MAKE) bench queue_probe buffer_pair place check equiv early DERIVATIVE=2x128
+	$(MAKE) bench queue_probe buffer_pair refine_list_cases place check equiv early DERIVATIVE=2x128
 
 ci_eco2:
 	$(MAKE) eco_sources ECO=eco2

@@ -17,6 +17,7 @@ ROUTE_THREADS := 8
 # each with the run that showed its cause, are here.
 CTS_BUFFER_DISTANCE :=
 CTS_CLOCK_ROOT :=
+CTS_CLUSTER_DIAMETER :=
 GLOBAL_ROUTE_ARGS :=
 SWAP_GUARD := 10
 ifeq ($(GRADE),1g125)
@@ -38,6 +39,11 @@ CTS_CLOCK_ROOT := 74.682 77.490
 # below sign-off, never above, and a reading with sign-off's parasitics came within 0.93 ps of it. The
 # guard keeps 1 ps for that agreement.
 SWAP_GUARD := 1
+# D4 (R35): once the clone stage copied the hold registers, the tree built with 40 um leaf clusters came out a
+# level deeper (238.6 to 254.5 ps at placement, against 219.6 to 242.5 ps before), and the clk views
+# read 228.2/187.3 ps at SS against the released 213.7/178.5 ps. Clusters of 35 and 45 um both gave
+# the shallower tree and passed the clock views. 45 um takes 502 leaf buffers against 538.
+CTS_CLUSTER_DIAMETER := 45
 endif
 export TT_LIB_FILES FF_LIB_FILES
 
@@ -50,11 +56,37 @@ FINAL_INPUTS := $(FLOW_SDC) $(FUNC_SDC) $(FINAL_LIB_FILES) $(FINAL_TT_LIB_FILES)
 
 .PHONY: clone cts route vt gds views final
 
+# REFINE-PATH REGISTERS
+# flow/loads.tcl lists the released buffer's registers. The derivative's buffer adds its hold, held
+# odd word and macro registers, which the clone stage, the load check and the reports must count.
+REFINE_LIST :=
+ifeq ($(DERIVATIVE),2x128)
+REFINE_LIST := flow/refine_registers_2x128.txt
+endif
+export REFINE_LIST
+
+# A list that names no register would let the load check pass on nothing. Each file in
+# tests/cases/refine_list must be refused, and the layout's own list read.
+REFINE_LIST_CASES := $(wildcard tests/cases/refine_list/*.txt)
+
+.PHONY: refine_list_cases
+refine_list_cases:
+	@status=0; \
+	for case in $(REFINE_LIST_CASES); do \
+	  message=$$(REFINE_LIST=$$case tclsh flow/loads.tcl 2>&1 | head -1); \
+	  if [ "$$message" = "$$case names no refine-path registers" ]; then \
+	    echo "refine list case $$case: refused as it should: $$message"; \
+	  else echo "refine list case $$case: MISS, $${message:-the list is taken}"; status=1; fi; \
+	done; \
+	if tclsh flow/loads.tcl; then echo "refine list $${REFINE_LIST:-of flow/loads.tcl}: read"; \
+	else echo "refine list $$REFINE_LIST: MISS, not read"; status=1; fi; \
+	exit $$status
+
 # CLONING
 clone: place
 	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) THREADS=$(ROUTE_THREADS) \
 	$(STAMP) $(FLOW_DIR)/3_4_clone.sha256 \
-	  --inputs $(FLOW_DIR)/3_place.odb flow/clone.tcl flow/loads.tcl $(BACKEND_INPUTS) \
+	  --inputs $(FLOW_DIR)/3_place.odb flow/clone.tcl flow/loads.tcl $(REFINE_LIST) $(BACKEND_INPUTS) \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" \
 	  --outputs $(FLOW_DIR)/3_4_clone.odb \
 	  --log $(LOGS)/3_4_clone.log -- $(PNR) flow/clone.tcl
@@ -63,10 +95,12 @@ clone: place
 cts: clone
 	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) THREADS=$(ROUTE_THREADS) \
 	CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE) CTS_CLOCK_ROOT="$(CTS_CLOCK_ROOT)" \
+	CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	$(STAMP) $(FLOW_DIR)/4_cts.sha256 \
 	  --inputs $(FLOW_DIR)/3_4_clone.odb flow/cts.tcl $(BACKEND_INPUTS) \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" "CTS_BUFFER_DISTANCE=$(CTS_BUFFER_DISTANCE)" \
 	    $(if $(CTS_CLOCK_ROOT),"CTS_CLOCK_ROOT=$(CTS_CLOCK_ROOT)") \
+	    $(if $(CTS_CLUSTER_DIAMETER),"CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER)") \
 	  --outputs $(FLOW_DIR)/4_cts.odb \
 	  --log $(LOGS)/4_cts.log -- $(PNR) flow/cts.tcl
 
@@ -75,7 +109,7 @@ route: cts
 	SDC_FILE=$(FLOW_SDC) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(REPORTS) THREADS=$(ROUTE_THREADS) \
 	FLOORPLAN_VARS=$(FLOORPLAN_VARS) GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" \
 	$(STAMP) $(FLOW_DIR)/5_route.sha256 \
-	  --inputs $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/loads.tcl $(FLOORPLAN_VARS) $(BACKEND_INPUTS) \
+	  --inputs $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/loads.tcl $(REFINE_LIST) $(FLOORPLAN_VARS) $(BACKEND_INPUTS) \
 	    $(PLATFORM_DIR)/rcx_patterns.rules \
 	  --values "DONT_USE_CELLS=$(DONT_USE_CELLS)" $(if $(GLOBAL_ROUTE_ARGS),"GLOBAL_ROUTE_ARGS=$(GLOBAL_ROUTE_ARGS)") \
 	  --outputs $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_3_route.odb $(FLOW_DIR)/5_3_route.def \

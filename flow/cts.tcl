@@ -56,8 +56,14 @@ set tree_options {}
 if {[info exists ::env(CTS_BUFFER_DISTANCE)] && $::env(CTS_BUFFER_DISTANCE) ne ""} {
   lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 }
+# A layout may also give the largest span of a leaf cluster (CTS_CLUSTER_DIAMETER, um). The released
+# layout keeps 40.
+set cluster_diameter 40
+if {[info exists ::env(CTS_CLUSTER_DIAMETER)] && $::env(CTS_CLUSTER_DIAMETER) ne ""} {
+  set cluster_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -max_skew 40 \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$tree_options
+  -sink_clustering_size 24 -sink_clustering_max_diameter $cluster_diameter {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # CLOCK ROOT

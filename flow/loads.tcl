@@ -8,6 +8,17 @@ set ::refine_patterns {
   u_interpolator.rd_* u_buffer.read_* u_buffer.bank_*
 }
 
+# A layout whose read side holds other registers gives its whole list in a file (REFINE_LIST), as
+# whitespace-separated patterns.
+if {[info exists ::env(REFINE_LIST)] && $::env(REFINE_LIST) ne ""} {
+  set channel [open $::env(REFINE_LIST)]
+  set ::refine_patterns [string trim [read $channel]]
+  close $channel
+  if {[llength $::refine_patterns] == 0} {
+    error "$::env(REFINE_LIST) names no refine-path registers"
+  }
+}
+
 # LOAD TRACING
 # The clone stage moves the pins that a register's output reaches through a tree of buffers and
 # inverters, and rebuilds that tree. A repeater in front of an output port is kept and moved as one

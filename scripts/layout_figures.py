@@ -31,10 +31,13 @@ ROWS = [
 # accumulators are its row as a whole, because the older line positions only keep words for the
 # subtraction. The output's sine and cosine registers and the first of its phase and quadrant
 # registers load in the unwrap's cycle. The read side's registers load at the read edge or one cycle
-# before it, and are held in the read row, whose bank select and coarse products they drive.
+# before it, and are held in the read row, whose bank select and coarse products they drive. In the
+# derivative's buffer the macro registers load one cycle before the read edge, the hold controls at
+# it, and the held odd word in cycle 1, on the edge that takes the even word into the derotator.
 STAGE_REGISTERS = [
     (r"u_interpolator\.rd_", "read", None),
-    (r"u_buffer\.(read|bank)_", "read", None),
+    (r"u_buffer\.(read|bank|macro|hold)_", "read", None),
+    (r"u_buffer\.odd_hold\[", 1, None),
 
     (r"u_derotator\.(valid|start|bank)_pipe\[(?P<index>\d+)\]", 1, 1),
     (r"u_derotator\.coarse_pipe\[(?P<index>\d+)\]", 1, 40),

@@ -57,8 +57,9 @@ registers = ["u_test_rotator.*", "u_metric.*", "u_window.*", "u_min_select.*", "
 reason = "the RTL check pairs the next states of none of these units' registers (R6, R7), while the equivalence check proves the whole placed netlist equal to the RTL and the bench passes on the synthesized and final netlists from random starts"
 
 # POWER
-# Set at the power of R32, the derivative's record run and the last full run before the release
-# run of 1.5 (20.287 mW on the workload at 941 ps), as the other layouts' goals were set.
+# Set at the power of R36, the derivative's record run after its own refine-path registers were
+# cloned (20.316 mW on the workload at 941 ps), as the other layouts' goals were set. R32's layout
+# had 20.287 mW.
 [[goal]]
 figure = "power_mw"
-max = 20.29
+max = 20.32
