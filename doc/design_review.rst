@@ -24,7 +24,8 @@ adds the 1.125 GHz grade beside the released layout. DR-51 to DR-56 are the
 cases raised in the review of its plan, and the rest are hazards met in the
 grade's runs. DR-61 to DR-69 come from release 1.5, which adds the derivative with two
 256 x 128 SRAMs: DR-61 and DR-62 are the open questions of release 1.4, DR-63 to DR-67 the cases
-raised in the review of the derivative's plan, and DR-68 and DR-69 hazards met in its runs. Bench
+raised in the review of the derivative's plan, and DR-68 and DR-69 hazards met in its runs. DR-70
+to DR-74 come from release 1.6, the metal-only ECO of the released layout. Bench
 runs are named by their ``+test=`` value and are described in the verification
 note.
 
@@ -777,3 +778,76 @@ note.
        capacitance and insertion delay within bounds of the released views.
      - R31: ``make clock_views`` failing (reports not kept). R32: ``make
        clock_views`` passing
+
+Release 1.5 and the plan of release 1.6
+---------------------------------------
+
+DR-70 comes from the review of release 1.5 and closes the derivative's refine-path gap that R34
+listed. DR-71 to DR-74 come from the review of the plan of release 1.6, a metal-only ECO of the
+released layout on its spare cells (``cpr_slice_eco2``) that changes one rule of the configuration
+unit. DR-71 and DR-72 concern the new rule and its bench runs, and DR-73 and DR-74 the layout of a
+metal-only change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-70
+     - The derivative's clone stage, load check and stage-slack report read the released list of
+       refine-path registers, which names the released buffer's ``u_buffer.bank_*``. The
+       derivative's own read-side registers were in none of them, although ``hold_macro`` selects
+       64 two-way multiplexers and ``hold_load`` enables 64 bits with no clock gate.
+     - medium
+     - The refine-path list is an input of each configuration. The derivative's adds exactly
+       ``u_buffer.hold_*``, ``u_buffer.odd_hold`` and ``u_buffer.macro_*`` to the released list
+       (``u_buffer.read_*`` already matches its read registers), and leaves out ``write_addr``.
+     - The derivative's load check and stage-slack report on its record run R36, after the
+       measurement R35
+   * - DR-71
+     - On the ECO layout a core reset after a same-k setting was applied on a drained slice
+       returns the slice to the defaults with nothing pending. The released layout took the
+       still-open request again after the hold-off, so the blocks after the reset differ.
+     - medium
+     - The specification lists this among the three outcomes that change, and tells the host to
+       repeat ``ring_capture`` and ``ring_update`` after a core reset.
+     - ``core_reset_eco2``: the segment "core reset after a drained apply", which fails on the
+       released RTL with 53 blocks carrying the re-taken setting
+   * - DR-72
+     - The plan named the wrong locked cases as changed. The ``ring_reset`` cases at k = 239 never
+       drain and pass unchanged. The DR-19 race of ``core_reset`` loses its purpose, since under
+       the new rule no core reset meets a raised acknowledge before a ring edge, and the run still
+       passes.
+     - medium
+     - ``core_reset_eco2`` keeps the setting waiting when the racing block starts, and ``make
+       setting_probe ECO=eco2`` shows the race reached and ``ring_reset`` never applying a
+       setting on a drained slice.
+     - ``core_reset_eco2`` and ``make setting_probe ECO=eco2``, which fails with the race not
+       run on the locked ``core_reset``
+   * - DR-73
+     - Incremental routing does not keep the untouched nets' wiring. In release 1.1's ECO about
+       5,240 nets changed their pins, and sign-off's frozen check counted 8,235 nets rerouted
+       (R16), because it also counts the neighbours that the router moved.
+     - high
+     - The touched nets are routed in a session that holds every other net as special wiring
+       with its own shapes and vias, their new wiring is spliced into the edited DEF, and the
+       result is compared with the base DEF net by net. On test ECOs here a plain incremental
+       route also left every other net unchanged, so this layout did not reproduce the 8,235
+       moved nets. The held-net route is kept because it holds by construction.
+     - Sign-off's frozen figures (``nets_rerouted`` at most the 10 touched nets) and the wiring
+       comparison on the ECO's sign-off runs R37 and R38 (record). The ECO stage read
+       ``nets_rerouted`` 10, and 10 nets differing in pins and in wiring, all 10 allowed
+   * - DR-74
+     - The planned mask check would fail by construction, since every spare input taken off its
+       tie and every used output changes a V1 cut, so V1 always changes.
+     - medium
+     - Keep every layer up to and including M1, and V7, M8, V8, M9 and the power grid. V1 to V6
+       and M2 to M7 may change, and the check names the layers that changed. Sign-off's frozen
+       list leaves M1 out, because it counts the V1 cuts on M1, and the GDS comparison holds it.
+     - ``make gds_compare ECO=eco2`` (in the ECO stage all twelve masks V1 to V6 and M2 to M7
+       re-cut, every kept layer the same) and ``make gds_compare_cases`` (fails on a cell moved
+       one site and on a moved VDD strap, and names M3 for an added M3 wire)

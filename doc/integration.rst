@@ -202,9 +202,11 @@ A setting is loaded in this order.
 #. The core takes the request through a synchronizer and checks the setting against the envelope.
    A refused setting is acknowledged at once. A setting with the same k is applied at a block start,
    and every block from a fixed number of core cycles after the ``ring_update`` edge uses it. After a
-   core reset that count starts at the end of the core's hold-off instead, if that comes later. A
-   setting that changes k waits until the slice is drained (the specification, Applying a
-   setting).
+   core reset that count starts at the end of the core's hold-off instead, if that comes later. On
+   the released layout, the 1.125 GHz grade and the derivative, such a setting waits for a start
+   however long the slice stays drained. On the ECO layout it is also applied as soon as the slice
+   is drained (Metal-only ECO). A setting that changes k waits until the slice is drained on every
+   layout (the specification, Applying a setting).
 #. Capture with ``ring_capture`` for one cycle, then shift 64 x 69 times, reading ``ring_out``
    before each shift. ``pending`` stays set until the setting has reached every unit, and the host
    sends the next update only after every slice shows ``pending`` clear.
@@ -240,9 +242,10 @@ After a core reset the slice runs on the defaults with ``defaults`` set, and its
 still hold the last setting. If a request was open, the core applies it again by itself once its
 hold-off has ended, and ``pending`` shows it. Otherwise the host asserts ``ring_capture`` and then
 ``ring_update`` on a later edge with no shift between, which puts the hold registers back into every
-slice's shift register and applies them again across the whole chain. After a ring reset the core
-keeps its setting, and a capture on the third or fourth ring edge after the release reads the core's
-bits as 0.
+slice's shift register and applies them again across the whole chain. On the ECO layout a same-k
+setting that was applied on a drained slice leaves no request open, so after a core reset the host
+repeats the two commands. After a ring reset the core keeps its setting, and a capture on the third
+or fourth ring edge after the release reads the core's bits as 0.
 
 Scan
 ----
@@ -462,7 +465,8 @@ needs the kit's RVT views as well. The LEF abstract of R24 is byte for byte that
 
 Both reports cover the scan flops of the six refine units (``u_derotator``, ``u_test_rotator``,
 ``u_metric``, ``u_window``, ``u_min_select`` and ``u_output``) and the read side's registers
-(``u_interpolator.rd_*``, ``u_buffer.read_*`` and ``u_buffer.bank_*``), which hold the coarse phase,
+(``u_interpolator.rd_*``, ``u_buffer.read_*`` and ``u_buffer.bank_*``, and in the derivative also
+``u_buffer.hold_*``, ``u_buffer.odd_hold`` and ``u_buffer.macro_*``), which hold the coarse phase,
 sine and cosine that all four lanes read, the bank select and the SRAM controls. This is the list
 that the flow clones from and that the router's load check reads, and each report names it in its
 header. A load is an input pin or output port that the register reaches through buffers and
@@ -640,11 +644,11 @@ handoff`` compares them), so the top swaps it for the released slice with no cha
 floorplan. Its function is the released slice's cycle for cycle (the specification, Derivative with
 two 256 x 128 SRAMs), and every target and limit of the 941 ps layout holds. It is signed off as the
 configuration ``cpr_slice_2x128`` and selected with ``DERIVATIVE=2x128``. The sections above hold
-for it except where this section gives its own figures, which come from R32, the derivative's record
-run.
+for it except where this section gives its own figures, which come from R36, the derivative's record
+run of release 1.6, after its own read-side registers were cloned.
 
 ``make handoff`` builds its set into ``build/flow_2x128/handoff/`` with the same thirteen files and
-names as the released set, as it did in the release run R34. The GDS holds the two SRAMs as empty cells, since the kit has no layout
+names as the released set. The GDS holds the two SRAMs as empty cells, since the kit has no layout
 for ``fakeram_256x128``, and the top's merge needs that macro's view in place of
 ``fakeram_256x64``. The set's two refine-path reports are read with sign-off's slow parasitics and
 the timer setting of R33, which the released sets do not use.
@@ -653,25 +657,26 @@ Clocks
 ~~~~~~
 
 The clock-tree paths of the derivative's timing models, for a 20 ps transition at the pin, and the
-pins' input capacitance, beside the released layout's (both from R32's build, whose released layout
+pins' input capacitance, beside the released layout's (both from R36's build, whose released layout
 is R25's byte for byte):
 
 ============  ======  =======  =======  ==========  =======================  =====
 clock         corner  max      min      pin         released layout          run
 ============  ======  =======  =======  ==========  =======================  =====
-``clk``       SS      217 ps   180 ps   11.2 fF     214 / 178 ps, 12.0 fF    R32
-``clk``       TT      163 ps   134 ps   11.4 fF     160 / 134 ps, 12.2 fF    R32
-``clk``       FF      133 ps   107 ps   11.7 fF     130 / 108 ps, 12.4 fF    R32
-``ring_clk``  SS      87 ps    75 ps    10.1 fF     88 / 77 ps, 11.8 fF      R32
+``clk``       SS      219 ps   181 ps   11.5 fF     214 / 178 ps, 12.0 fF    R36
+``clk``       TT      164 ps   136 ps   11.7 fF     160 / 134 ps, 12.2 fF    R36
+``clk``       FF      133 ps   109 ps   11.9 fF     130 / 108 ps, 12.4 fF    R36
+``ring_clk``  SS      88 ps    77 ps    10.7 fF     88 / 77 ps, 11.8 fF      R36
 ============  ======  =======  =======  ==========  =======================  =====
 
-The ``clk`` insertion lies within 4 ps of the released layout's at every corner, so a top balanced
+The ``clk`` insertion lies within 6 ps of the released layout's at every corner, so a top balanced
 for the released slice needs no change. ``make clock_views`` holds the derivative's ``clk`` within
 10 ps and 10% of the released views at each corner and fails otherwise. The tree builder first put
 the ``clk`` root buffer 60 um from the pin, and the pin read 9.4 fF (R31). The root now stands at
-the released layout's place. ``ring_clk``'s pin reads 14% below the released layout's and is not
-held by the check. Both SRAMs are clocked at 250.3 ps at SS, the latest register arrival of the tree
-(layout figures of R32).
+the released layout's place. With its read-side registers cloned, the tree built with 40 um leaf
+clusters came out a level deeper and read 228/187 ps at SS, so the derivative's leaf clusters are 45
+um (R35). ``ring_clk``'s pin reads 9% below the released layout's and is not held by the check. Both
+SRAMs are clocked at 245.6 ps at SS (layout figures of R36).
 
 Power
 ~~~~~
@@ -679,19 +684,19 @@ Power
 The power is taken on the same workload at TT at 941 ps.
 
 ===========================================  ===================  ===================  =====
-figure                                       derivative (R32)     released (R24)       run
+figure                                       derivative (R36)     released (R24)       run
 ===========================================  ===================  ===================  =====
-power, workload at TT                        20.29 mW             26.21 mW             R32
-of which the SRAMs                           6.01 mW (two)        12.02 mW (four)      R32
-clock network                                2.56 mW              2.48 mW              R32
-registers                                    7.59 mW              7.47 mW              R32
-combinational logic                          4.13 mW              4.23 mW              R32
-leakage (in the rows above)                  0.35 mW              0.61 mW              R32
-mean current per rail (power / 0.70 V)       29.0 mA              37.4 mA              R32
-static drop, VDD                             0.98% (6.84 mV)      1.23% (8.63 mV)      R32
-static drop, VSS                             0.78% (5.48 mV)      1.17% (8.18 mV)      R32
-left to the top, VDD                         2.02% (14.16 mV)     1.77% (12.37 mV)     R32
-left to the top, VSS                         2.22% (15.52 mV)     1.83% (12.82 mV)     R32
+power, workload at TT                        20.32 mW             26.21 mW             R36
+of which the SRAMs                           6.01 mW (two)        12.02 mW (four)      R36
+clock network                                2.54 mW              2.48 mW              R36
+registers                                    7.63 mW              7.47 mW              R36
+combinational logic                          4.13 mW              4.23 mW              R36
+leakage (in the rows above)                  0.35 mW              0.61 mW              R36
+mean current per rail (power / 0.70 V)       29.0 mA              37.4 mA              R36
+static drop, VDD                             0.96% (6.75 mV)      1.23% (8.63 mV)      R36
+static drop, VSS                             0.71% (4.96 mV)      1.17% (8.18 mV)      R36
+left to the top, VDD                         2.04% (14.25 mV)     1.77% (12.37 mV)     R36
+left to the top, VSS                         2.29% (16.04 mV)     1.83% (12.82 mV)     R36
 ===========================================  ===================  ===================  =====
 
 =======================  ======================  =====================
@@ -743,25 +748,25 @@ The chains and ports are the same nine, and the flops are ordered by the derivat
 =======  ============  =======  =======================  =====
 chain    clock         flops    released layout (R24)    run
 =======  ============  =======  =======================  =====
-0        ``clk``       1,329    1,315                    R32
-1        ``clk``       1,338    1,325                    R32
-2        ``clk``       1,331    1,338                    R32
-3        ``clk``       1,423    1,422                    R32
-4        ``clk``       1,486    1,448                    R32
-5        ``clk``       1,341    1,320                    R32
-6        ``clk``       1,333    1,331                    R32
-7        ``clk``       1,404    1,379                    R32
-8        ``ring_clk``  148      148                      R32
+0        ``clk``       1,329    1,315                    R36
+1        ``clk``       1,338    1,325                    R36
+2        ``clk``       1,346    1,338                    R36
+3        ``clk``       1,423    1,422                    R36
+4        ``clk``       1,486    1,448                    R36
+5        ``clk``       1,341    1,320                    R36
+6        ``clk``       1,333    1,331                    R36
+7        ``clk``       1,404    1,379                    R36
+8        ``ring_clk``  148      148                      R36
 =======  ============  =======  =======================  =====
 
 =====================================  ===============  ===============
-path from ``scan_en``, derivative      SS, R32          FF, R32
+path from ``scan_en``, derivative      SS, R36          FF, R36
 =====================================  ===============  ===============
-setup to a flop's SE                   +4,552.6 ps      +4,745.8 ps
-setup to a clock gate's SE             +4,562.0 ps      +4,745.8 ps
-hold to a flop's SE                    +43.0 ps         +27.5 ps
-hold to a clock gate's SE              +145.0 ps        +80.8 ps
-largest slew in the tree               120.3 ps         66.9 ps
+setup to a flop's SE                   +4,559.7 ps      +4,751.2 ps
+setup to a clock gate's SE             +4,563.5 ps      +4,746.7 ps
+hold to a flop's SE                    +40.2 ps         +27.1 ps
+hold to a clock gate's SE              +160.0 ps        +87.9 ps
+largest slew in the tree               129.6 ps         81.0 ps
 =====================================  ===============  ===============
 
 Views and cells
@@ -778,6 +783,87 @@ layout:
   +720.0 ps (+706.5 ps) in sign-off.
 * The spare pool is the same (780 cells on the same grid), and so are the refine latency (22
   cycles), the throughput (one word per cycle) and E = 4k + 26.
+
+Metal-only ECO
+--------------
+
+Release 1.6 adds a fourth layout, a metal-only functional ECO of the released 941 ps layout on its
+spare cells. It is signed off as the configuration ``cpr_slice_eco2`` and built with ``ECO=eco2``
+into ``build/flow_eco2``, from the released routed database. It changes one rule of the
+configuration unit, and its function is otherwise the released layout's. The cell is still
+``cpr_slice`` on the released base layers, with the released outline, pins and pin order, and its
+LEF abstract is the released one byte for byte (MD5 7e1c8f06ae770666c19877598f8bebeb). The 1.125 GHz
+grade and the derivative keep the released rule.
+
+Programming
+~~~~~~~~~~~
+
+The rules differ only for a setting that keeps k and is written before traffic or in a pause. On
+the ECO layout such a setting is taken once the slice drains: it is applied, ``pending`` clears
+within 5 ring cycles of the update at B = 6, ``defaults`` clears, and the next update is accepted.
+On the released layout, the grade and the derivative it waits for a block start with ``pending``
+set, and every update meanwhile is refused. A setting that changes k is taken on a drained slice on
+every layout.
+
+Firmware for the ECO layout repeats ``ring_capture`` and ``ring_update`` after a core reset, as it
+already does after an applied change of k, because a setting applied on a drained slice leaves no
+request for the core to take again. The specification (Applying a setting) gives the bound and the
+three cases in which the blocks differ from the released layout's under the same ring traffic.
+
+Masks and views
+~~~~~~~~~~~~~~~
+
+The ECO re-cuts twelve masks, V1 to V6 and M2 to M7. Every touched net is routed again whole, and
+the ``drained`` net alone runs about 67 um (from y = 121.8 to 55 um), so every routing mask from V1
+to M7 changes. Every layer up to and including M1 (the cells' layers, V0 and M1), V7, M8, V8 and M9
+stays as released, and so does the power grid on every layer. ``make gds_compare ECO=eco2``
+compares the two GDS files layer by layer, with the supply wires of each net on M2 to M7 and the
+DEF's special nets, and fails on any change to a kept layer or to the grid.
+
+=================================  ====================================================
+hand-off file                      against the released layout's
+=================================  ====================================================
+``cpr_slice.lef``                  the same, byte for byte
+``cpr_slice.gds``                  V1 to V6 and M2 to M7 changed
+``cpr_slice.v``                    four spare cells connected
+``cpr_slice_{ss,tt,ff}.lib``       changed
+``cpr_slice_{ss,tt,ff}.spef``      changed
+``cpr_slice_{func,shift}.sdc``     written from the same constraints
+=================================  ====================================================
+
+``make handoff`` builds the ECO's set into ``build/flow_eco2/handoff/`` with the same thirteen
+files and names, and fails unless its LEF is the released one byte for byte. As for the derivative,
+its two refine-path reports read sign-off's slow parasitics.
+
+The change
+~~~~~~~~~~
+
+The new term, armed and drained and not dropped, is ORed into the configuration unit's own copy of
+the accepted block start, which feeds only the unit's apply and revert terms. The revert term needs
+a dropped request, so it does not change. The term's three literals are nets of the released
+netlist: the decode of the waiting state from the three state registers, ``drained`` (the front and
+refine pipelines idle) and ``drop``. Three pins of the unit's copy move to the new nets. The cells
+come from ``spare_c01_r03``, the nearest free cluster to the unit's pins (4.54 um from their
+centre).
+
+==========================  =========  =======================================================
+cell                        type       output
+==========================  =========  =======================================================
+``spare_c01_r03_inv1``      INVx2      not armed
+``spare_c01_r03_nor0``      NOR2x1     armed and not dropped
+``spare_c01_r03_aoi``       AOI21x1    not (start, or armed, drained and not dropped)
+``spare_c01_r03_inv0``      INVx2      start, or armed, drained and not dropped
+==========================  =========  =======================================================
+
+Four of the cluster's twelve cells are used, and its flop stays unused. No cell is added, removed,
+moved or resized, and ten nets change their pins. ``drained`` arrives latest (about 518 ps at SS
+with ideal clocks, in the layout tool's own timing), so the AOI21 takes it one gate ahead of the
+moved pins. A first mapping of NAND2, NOR2, NOR2 and INV passed it through three spare gates, and
+the worst setup path through the new cells read 19.3 ps against the base's 46.3 ps in that timing.
+With the AOI21 the worst setup slack in the same timing equals the base's (46.26 ps), the paths
+through the new cells keep 49.5 ps or more, and hold at FF is unchanged (13.27 ps at worst). These
+figures come from the ECO stage, and sign-off's are those of R37 and of R38, the ECO's record run.
+``doc/images/cpr_slice_eco2_spares_detail.png`` marks the four cells.
 
 Not signed off, or estimated
 ----------------------------
@@ -797,15 +883,18 @@ Not signed off, or estimated
 * The design-rule deck passes at R24 on the 61 of the die's 304 windows that it ran on. Its 35,835
   markers in 13 rules that stock blocks of the kit break too are counted and not judged.
 * Four mutants survive at R24 (29 of 30 and 17 of 20 caught). The verification note explains each.
-* The spare cells have not been used by any fix, and no metal-only ECO has been run on this
-  layout.
+* The released layout, the grade and the derivative leave every spare cell unused. The ECO layout
+  uses four cells of one cluster (Metal-only ECO).
+* The ECO layout's rule was simulated only at B = 6, the RTL's parameter. That the ring accepts a
+  new update from about the eighth ring edge after an update on an idle slice is derived, not
+  tested at that edge (the verification note, The metal-only ECO).
 * The queue's ``overflow`` flag, the interpolator's drop of a stale entry and the window's rule for
   blocks shorter than 9 words are guards that no traffic inside the envelope reaches.
-* The derivative (R32): each item above holds for it too, with 1,542 of 33,988 compare points of its
+* The derivative (R32, R36): each item above holds for it too, with 1,542 of 33,988 compare points of its
   RTL check on random cycles, the same four surviving mutants and 36,274 stock markers of the
   design-rule deck. Its SRAMs have only a typical view as well, so its SRAM paths, its power and
-  its drop are estimates. Its ``ring_clk`` pin capacitance (10.1 fF at SS) is 14% below the
+  its drop are estimates. Its ``ring_clk`` pin capacitance (10.7 fF at SS, R36) is 9% below the
   released layout's and is held by no check. Its Vt guard of 1 ps rests on the agreement of the
-  flow's timing with sign-off on R31's and R32's databases (R33), not on a bound. Its hand-off load
-  and stage-slack reports read the released layout's refine-path list, so its ``u_buffer.macro_*``
-  address and enable registers are in neither.
+  flow's timing with sign-off on R31's and R32's databases (R33), not on a bound. From release 1.6
+  its hand-off load and stage-slack reports also cover its own read-side registers
+  (``u_buffer.hold_*``, ``u_buffer.odd_hold`` and ``u_buffer.macro_*``).

@@ -154,6 +154,26 @@ Where requests meet
 * SRAM write and read: the bank written and the bank read in a cycle are always
   two apart, so no bank sees a write and a read together. This holds for every k.
 
+ECO layout
+~~~~~~~~~~
+
+The metal-only ECO of the released layout (``cpr_slice_eco2``) has the same
+ports, registers and ring commands. It changes one rule: a same-k setting that
+waits for a block start is also applied as soon as the slice is drained, as a
+setting that changes k is. On that layout:
+
+* After an update on an idle slice, ``pending`` clears by the fifth ring edge
+  after the ``ring_update`` edge at B = 6 (the specification, Applying a
+  setting, gives the bound), and the next ``ring_update`` is accepted rather
+  than refused.
+* A ring reset does not drop a setting that has already been applied on a
+  drained slice.
+* A core reset after such an apply leaves nothing pending, so the host applies
+  HOLD again with ``ring_capture`` and then ``ring_update`` on a later edge.
+
+The released layout, the 1.125 GHz grade and the derivative keep the rule
+above, under which such a setting stays pending until a block starts.
+
 Resets
 ------
 

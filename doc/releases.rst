@@ -244,3 +244,41 @@ folder of its own (or a link to one), and run ``make signoff SIGNOFF_ARGS=--rele
 variables, or neither for the released layout, build one. The derivative's own checks need the
 released layout built first. The lock of 1.5 is that of 1.4, and ``signoff lock`` passed on a
 clone of b42ee00 (release 1.4) under it.
+
+1.6
+---
+
+Adds the metal-only ECO of the released 941 ps layout beside the released layout, the 1.125 GHz
+grade and the derivative, and gives the derivative its own refine-path registers.
+
+* The ECO's configuration is ``signoff/cpr_slice_eco2.toml``, which includes the locked limits of the
+  released layout unchanged, with its own design file ``design_eco2.json``, a frozen table on the
+  released routed DEF, goals of no cell added, removed, moved or resized and at most the ten touched
+  nets rerouted, and its power goal (26.21 mW, from R38). ``ECO=eco2`` selects them and the build
+  folder ``build/flow_eco2``. It keeps the released constraints.
+* ``rtl/``, ``tb/``, the model and the locked vectors are unchanged. The patches of the
+  configuration unit, the model, the generator and the testbench are in ``eco/``, and make applies
+  them to copies in ``build/flow_eco2/src``. Two of the twelve runs are the ECO's own
+  (``update_eco2``, ``core_reset_eco2``), and both fail on the released RTL.
+* New checks and tests: ``make eco_vectors``, ``make eco_proof`` (the patched configuration unit
+  against the released one, with two wrong patches that must fail), ``make setting_probe``, which CI
+  runs, and ``make gds_compare``, ``make wiring_compare_cases``, ``make eco_route_cases`` and
+  ``make gds_compare_cases``, which need the released routed database.
+* The ECO stage (``make eco ECO=eco2``) edits the released routed database with four spare gates,
+  routes the ten touched nets with every other net held, splices them in, and fails if any other
+  net or cell differs. The masks re-cut are V1 to V6 and M2 to M7, and the LEF is the released one
+  byte for byte.
+* The derivative's refine-path list adds ``u_buffer.hold_*``, ``u_buffer.odd_hold`` and
+  ``u_buffer.macro_*`` (``flow/refine_registers_2x128.txt``), and its leaf clock clusters are 45 um
+  (D4). Its routed DEF changed (R36, MD5 bdbb94c4cafde8cbb6bf08c3bad8eec7) and its power goal is
+  20.32 mW, from R36.
+* ``make signoff`` signs off the four layouts in turn, and ``make handoff`` builds four sets and
+  fails unless the other three LEFs are the released layout's byte for byte.
+* ``runs/signoff.csv`` holds the four configurations' rows, the derivative's from R36 and the ECO's
+  from R38.
+
+How to build each layout from 1.6 on: as from 1.5, ``make signoff SIGNOFF_ARGS=--release`` and then
+``make handoff`` in a fresh clone, which now also build and sign off the ECO (``ECO=eco2``,
+``build/flow_eco2``) after the released layout, from its routed database. ``make signoff_layout
+ECO=eco2`` builds the released layout's database first if it is not built. The lock of 1.6 is that
+of 1.5.

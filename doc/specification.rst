@@ -468,6 +468,62 @@ An update crosses into the core by a request and acknowledge handshake.
   occupancy bound above leaves an entry free with any traffic, so this cannot
   happen and the bit only guards the queue.
 
+These rules hold for the released layout, the 1.125 GHz grade and the
+derivative with two 256 x 128 SRAMs. The metal-only ECO of the released layout
+(sign-off level ``cpr_slice_eco2``) changes one of them.
+
+On the ECO layout, a same-k setting that waits for a block start is also applied
+as soon as the slice is drained and no start is taken, as a change of k is. The
+setting became the start bank when it began to wait, so the apply switches no
+bank, and the next block takes the setting as under the released rule. No word
+is left in the slice, so the setting has reached every unit at once and is
+acknowledged two edges after the apply. A same-k setting that begins to wait in
+a gap long enough to drain the slice is therefore applied in the gap rather than
+at the next start, and every block after it takes it as before. The slice is not
+drained while words wait in the buffer, so at k = 239 with gaps shorter than E
+it never drains, and the setting waits for a start as on the other layouts.
+
+For an update on a drained slice, the ECO layout gives the following edges.
+They are counted from the first ``clk`` edge after the ``ring_update`` edge U,
+and a request synchronizer that resolves late moves each of them one edge on.
+
+=======================================  ===================
+event                                    core edge after U
+=======================================  ===================
+request seen by the core                 2
+setting checked against the envelope     3 to 5
+test-phase table written                 6 to B + 5
+setting becomes the start bank           B + 7
+setting applied on the drained slice     B + 8
+old setting's bank released              B + 9
+acknowledge raised                       B + 10
+=======================================  ===================
+
+The acknowledge therefore rises at most B + 11 core cycles after U, which is 17
+cycles (16.0 ns) at B = 6 and 23 cycles (21.6 ns) at B = 12. The ring's first
+synchronizer stage samples it on the first ring edge r1 after it, or on the
+next if it resolves late, and the request (``pending``) clears on r1 + 2. The
+request is then clear by ring edge ``U + ceil((B + 11) * 0.941 / 10) + 3``,
+which is U + 5 for B = 6 to 10 (50 ns, or 53.1 core cycles) and U + 6 for
+B = 11 and 12. At B = 6 a capture on U + 6 or later reads ``pending`` as 0. The
+ring accepts the next update once it no longer sees the acknowledge, from about
+r1 + 5 (U + 8 or U + 9 at B = 6).
+
+With the same ring traffic, the words and phases of every block on the ECO
+layout are the ones that the released rule gives, except in three cases:
+
+* An update that the released rule refuses, because a same-k setting still
+  waits on a drained slice, is accepted.
+* A ring reset no longer drops a setting that has already been applied on a
+  drained slice, and the blocks after the reset keep it.
+* A core reset after such an apply returns the slice to the defaults with
+  nothing pending. Under the released rule the request was still open, and the
+  core took it again after its hold-off.
+
+After a core reset on the ECO layout the host must therefore repeat
+``ring_capture`` and ``ring_update``, as it already must after an applied
+change of k (Clocks, resets and modes).
+
 Status bits
 ~~~~~~~~~~~
 
@@ -489,8 +545,13 @@ bit         name           set by
 
 Sticky bits are set in the core and cleared only by a core reset, except the
 ring's own ``refused`` copy for an update while a request is open, which only a
-ring reset clears. A same-k setting waits for a block start, so with no further
-block it stays pending, and every ``ring_update`` meanwhile is refused.
+ring reset clears. On the released layout, the 1.125 GHz grade and the
+derivative, a same-k setting waits for a block start, so with no further block
+it stays pending, and every ``ring_update`` meanwhile is refused. On the ECO
+layout (``cpr_slice_eco2``) it is applied once the slice is drained. After an
+update on an idle slice, ``pending`` then clears within the bound given in
+Applying a setting, ``defaults`` clears, and the next ``ring_update`` is
+accepted.
 
 The core bits reach the ring through synchronizers, so a bit that the core sets
 can be captured up to four ring cycles later. After a ring reset the

@@ -28,6 +28,7 @@ window                      ``window_bounds``, ``window_sums``
 minimum select and unwrap   ``select``, ``unwrap``, ``search_block``
 setting                     ``Setting`` (``pack``, ``unpack``), ``accepted``,
                             ``largest_step``, ``shares_queue``, ``needs_drain``
+application, ECO layout     ``application``, in the patched copy of the model
 whole block                 ``process_block``, ``run_stream``
 ==========================  ====================================================
 
@@ -702,6 +703,15 @@ four lanes read, the bank select and the SRAM controls. ``report_layout.tcl``
 takes the list and the load count from ``flow/loads.tcl``, the file that the
 clone stage and the router's load check read, so the figures cover every
 register that the flow may clone.
+The derivative's buffer has registers of its own on the read side: the macro
+controls ``u_buffer.macro_*``, the hold controls ``u_buffer.hold_load`` and
+``u_buffer.hold_macro``, which reach all 64 bits of the held odd word, and that
+word, ``u_buffer.odd_hold``. Its list adds these to the released one, and the
+flow passes it to every stage and report as ``REFINE_LIST``
+(``flow/refine_registers_2x128.txt``). ``u_buffer.write_addr`` is in neither
+list, although each of its bits drives 40 to 42 loads in the derivative's
+routed layout, because it addresses the writes and the pilot queue and is no
+refine-path register.
 Synthesis puts an inverter behind most flops, because the scan flop has only
 QN, and that inverter drives the real loads. The fanout therefore counts input
 pins and output ports through buffers and inverters, hold and clock cells
@@ -725,7 +735,10 @@ cycle 0. The script holds this as a table of name patterns, agreed with the RTL:
 * the read side's registers load at the read edge (``rd_*`` and
   ``read_select``) or the cycle before it (``read_bank`` and the bank
   controls), and are in the read row, whose bank select and coarse products
-  they drive.
+  they drive,
+* in the derivative's buffer the macro controls and ``read_word`` load in the
+  cycle before the read edge, ``read_select`` and the hold controls at it, and
+  ``odd_hold`` in cycle 1, so all of them are in the read row.
 
 A register that no pattern matches is a miss, so a renamed or added stage
 register is seen at once.
@@ -761,14 +774,17 @@ new gates are taken from the clusters nearest to the cone being changed, and
 each used cell's pins are moved from the tie net to the fix's nets. The flop's
 D and QN loads are rewired the same way, and it stays in its chain. The
 function's cells keep their places, only the touched nets are routed again,
-and the cells and wires are then checked as in any run. Such a run's sign-off
-configuration would keep, under ``[frozen]``, ``ports``, ``pins``,
-``pin_order``, ``outline`` and ``base_layers`` (the same cells in the same
-places, fill included), and name the used spare cells under ``except`` with
-their reason. Since a fix reaches the spare cells' pins on M1, no routing
-layer would be listed as unchanged. ``logic`` would not be kept, because the fix changes the logic
-on purpose, and the changed cones go to the equivalence check against the
-changed RTL. No such ECO has been written, since no change needs one yet.
+and the cells and wires are then checked as in any run. The ECO layout of
+release 1.6 is the first such fix (The metal-only ECO, below). Its sign-off
+configuration keeps, under ``[frozen]``, ``ports``, ``clock_tree``,
+``placement``, ``base_layers``, ``pins``, ``pin_order`` and ``outline``, and
+the layers V7, M8, V8 and M9. Its goals allow no cell added, removed, moved or
+resized and at most 10 nets rerouted. M1 is not listed, because the frozen
+check counts the V1 cuts of the signal wires on M1, and every used spare
+output and every input taken off its tie changes one. The GDS comparison holds
+M1 instead. ``logic`` is not kept, because the fix changes the logic on
+purpose, and the routed netlist goes to the strict equivalence check against
+the patched RTL.
 
 Vt recovery and power
 ~~~~~~~~~~~~~~~~~~~~~
@@ -911,3 +927,237 @@ a functional setup slack (an empty file gave "holds no setup slack of a function
 and it is written to stop on a reading that fails or writes no result and on an endpoint not timed
 in both readings. The second stops on a missing report ("cannot read .../ir/VDD.log", exit 1) and on
 a value it cannot read (a voltage spoiled to ``abc``: "line 5: 'abc' is not a number", exit 1).
+
+The metal-only ECO
+------------------
+
+The ECO layout (``cpr_slice_eco2``) adds one term to the configuration unit's apply,
+``(state == ARMED) & drained & ~drop``, so that a same-k setting that waits for a block start is
+also applied on a drained slice (the specification, Applying a setting). Its design file,
+``design_eco2.json``, runs the patched unit with the released files of every other unit, and the
+patched testbench and model.
+
+Patches
+~~~~~~~
+
+==========================  ======================  ================================================
+patch                       file                    change
+==========================  ======================  ================================================
+``eco/cpr_config.patch``    ``rtl/cpr_config.sv``   the term ORed into ``apply``
+``eco/cpr_model.patch``     ``model/cpr_model.py``  ``application(old, new, drained, start)``: a
+                                                    setting that needs a drain is applied on the
+                                                    drained slice, and a same-k setting at the
+                                                    start or on the drained slice, whichever comes
+                                                    first
+``eco/gen_cases.patch``     ``tests/gen_cases.py``  writes exactly the ECO's twelve runs, with
+                                                    ``update_eco2`` and ``core_reset_eco2`` in place
+                                                    of ``update`` and ``core_reset``
+``eco/cpr_slice_tb.patch``  ``tb/cpr_slice_tb.sv``  the setting probe, built only with the define
+                                                    ``SETTING_PROBE``
+==========================  ======================  ================================================
+
+``make eco_sources`` copies each file that a patch names in its header into ``build/flow_eco2/src``
+and applies the patch to the copy, with ``model/__init__.py`` copied beside the model. With
+``ECO=eco2``, synthesis, the bench and the setting probe run it first. The design file names the
+patched copies of ``cpr_config.sv``, the testbench and the model. The files in ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` stay as released, so the other three configurations build as before.
+
+The probe prints every switch of the start bank, every application with its cause, every rise of
+the acknowledge and every change of the request. It counts the races reached and the requests
+dropped in the cycle in which the slice drains. It reads inside ``dut``, which sign-off's design
+check rejects, so like the queue probe it is left out of sign-off's build.
+
+Bench runs
+~~~~~~~~~~
+
+Sign-off's bench takes twelve runs, so the ECO keeps twelve, and the new segments go into two of
+them. Ten runs are the locked files, which the patched generator writes again byte for byte:
+``workload``, ``corners``, ``envelope``, ``short_block``, ``ring_reset``, ``idle_reset``, ``step``,
+``spacing``, ``offset`` and ``overflow``. ``update_eco2`` takes the place of ``update``. Its
+stimulus is the locked run's up to the last line, followed by six segments. ``core_reset_eco2``
+takes the place of ``core_reset``, with one segment added and the DR-19 race rebuilt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - run
+     - segment
+     - contents
+   * - ``update_eco2``
+     - sustained traffic
+     - At k = 191 (E = 790) the setting begins to wait in a 587-cycle gap while words wait in the
+       buffer, so the slice does not drain. A capture after the bound shows it pending, and the next
+       start takes it.
+   * - ``update_eco2``
+     - gap that drains
+     - The setting begins to wait while words are in flight, and the slice drains in a 946-cycle
+       gap. The setting is applied there and acknowledged about 2 cycles later. The capture in the
+       gap reads ``pending`` 0, and the blocks after it take the setting as before.
+   * - ``update_eco2``
+     - back to k = 8
+     - Applied after a drain.
+   * - ``update_eco2``
+     - ring reset after a drained apply
+     - A ring reset 6 ring edges after the update. The blocks after it keep the setting.
+   * - ``update_eco2``
+     - idle update
+     - The update edge U is placed exactly, and a capture exactly on ring edge U + 6 reads
+       ``pending`` 0. The next update is accepted, which a capture shows with the new hold registers
+       and ``refused`` 0, and the blocks under it are checked word for word.
+   * - ``update_eco2``
+     - drop as the slice drains
+     - After a core reset, a ring reset drops the request of a waiting same-k setting in the cycle
+       in which the slice drains, marked as a race.
+   * - ``core_reset_eco2``
+     - core reset after a drained apply
+     - A core reset, an update on the idle slice and a capture (``pending`` 0, ``defaults`` 0), then
+       a second core reset and 300 cycles of blocks under the defaults, each checked to differ under
+       the setting, and a capture (``defaults`` 1, ``pending`` 0).
+   * - ``core_reset_eco2``
+     - the DR-19 race, rebuilt
+     - One long P = 16 block runs from before the update window to the racing block, so the slice
+       never drains and the setting still waits when that block starts. A capture during that block
+       expects ``pending`` 1 and ``defaults`` 1.
+
+The drop segment was added because a copy of the term without ``~drop`` passed all twelve runs
+before it. It now fails there ("ring capture ... shows outcome 1 of the race, block 192 showed 0").
+In the idle update, whose ``ring_update`` edge U is ring edge 1738, the setting began to wait on
+core edge 13, was applied on edge 14 and acknowledged on edge 16 (15.3 core cycles after U), and the
+request closed on ring edge 1742 (U + 4), inside the bound of U + 5. The run's next update comes
+about 145 ring cycles later.
+
+Changed expectations
+~~~~~~~~~~~~~~~~~~~~
+
+* ``core_reset_eco2``, stimulus line 1393. The capture after the ``ru`` that follows an idle core
+  reset no longer checks ``defaults``. The held same-k setting is applied on the drained slice
+  B + 8 cycles after the update, so the capture may read either value. The hold registers are still
+  checked, and the blocks do not change.
+* ``core_reset_eco2``, the DR-19 race. Traffic now runs up to the racing start, and a capture of
+  ``pending`` is added. The first capture after the reset comes 50 cycles after it instead of 106,
+  inside the hold-off, because in the second outcome the re-taken request is applied on the
+  drained slice at once, and a capture at 106 could no longer see it pending. The first outcome
+  reads ``pending`` 0 and the second ``pending`` 1, with ``defaults`` masked for the second. The run
+  has 12 e blocks instead of 9.
+* The generator's rules, which change no locked file. The request of an applied setting is now taken
+  to close 2 ring edges after the first ring edge that follows the acknowledge, or 3 for a late
+  synchronizer, where the locked generator allowed 10 ring cycles after the acknowledge. A core
+  reset before a request has closed is an error unless it is the marked race. A race whose
+  acknowledge comes before its core reset stops the generator with "the race is not run", which was
+  checked to fire on the locked race under the new rule.
+* ``spacing``. Its P = 8 setting is applied on the drained slice rather than at the next start, and
+  no expected word or capture changes.
+
+On the released RTL (``design.json`` with the ECO's twelve runs) ten runs pass and two fail:
+
+* ``update_eco2`` with 38 errors. The capture in the drained gap reads ``pending`` 1. The 9 blocks
+  after the ring reset keep the setting before, because the reset dropped the waiting one. The
+  capture on U + 6 reads ``pending`` 1. The next update is refused, with the hold registers still
+  holding the first setting and ``refused`` and ``pending`` set, and the 8 blocks after it take the
+  first setting, as does the last capture. The sustained-traffic and drop segments pass, as they
+  should.
+* ``core_reset_eco2`` with 109 errors. The capture before the second core reset reads ``pending``
+  1 and ``defaults`` 1, the 53 blocks after that reset carry the re-taken setting instead of the
+  defaults, and the next capture reads ``defaults`` 0.
+
+Checks of the vectors and the probe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco_vectors ECO=eco2`` runs the patched generator from the copies (27 s) and compares the 24
+files of the twelve runs with the committed ones byte for byte. It then spoils a copy of
+``update_eco2.stim`` with ``tests/cases/eco_vectors/pending_bound.sed``, which expects ``pending``
+set at the capture on the bound, and requires the comparison to find the difference. It gave 24
+files the same, and with ``DESIGN_FILE=design.json`` it reported the locked ``update`` and
+``core_reset`` files as "DIFFER" and exited with 1.
+
+``make setting_probe ECO=eco2`` runs the twelve runs in the simulator with the probe (7 s). It
+requires ``core_reset_eco2`` to reach its race, ``update_eco2`` to drop a request in the cycle in
+which the slice drains, and ``ring_reset`` to apply no setting from the start bank on a drained
+slice. The runs are make variables (``SETTING_PROBE_RACE``, ``SETTING_PROBE_DROP``,
+``SETTING_PROBE_UNDRAINED``). It printed "12 of 12 runs probed, 0 misses", and the race run
+printed "BENCH race reached: core reset 1.412 ns after the acknowledge of cycle 10464, before any
+ring edge". Pointed at the locked ``core_reset`` as the race run, it failed with "MISS core_reset:
+no core reset meets a raised acknowledge before a ring edge, so the race is not run", while that
+run still printed BENCH PASS (DR-72). With ``update_eco2`` as a run that may not apply from the
+start bank on a drained slice, it failed with "MISS update_eco2: 4 settings applied from the start
+bank on a drained slice". Both exited with 1.
+
+Mutants of the term
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off drew no mutant in the new term, so four were made by hand in copies of the patched unit,
+and each failed the bench:
+
+=================================  ==============================================================
+term changed to                    caught by
+=================================  ==============================================================
+no ``drained``                     ``core_reset_eco2`` (pending capture) and ``ring_reset``
+no ``~drop``                       ``update_eco2`` (drop as the slice drains)
+READY in place of ARMED            ``update_eco2`` and ``core_reset_eco2``
+``drop`` in place of ``~drop``     ``update_eco2`` and ``core_reset_eco2``
+=================================  ==============================================================
+
+Sign-off's bench, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make bench ECO=eco2`` (sign-off's lock, design, bench, coverage and mutants checks on
+``cpr_slice_eco2``) passed every item. The figures below come from that run.
+
+==============================  ==============================================
+check                           result
+==============================  ==============================================
+lock                            2 of 2
+design                          14 of 14
+bench                           16 of 16
+coverage, lines                 99.416% (1,022 of 1,028)
+coverage, branches              98.485% (520 of 528)
+mutants, all modules            29 of 30 caught
+mutants, control logic          17 of 20 caught
+==============================  ==============================================
+
+The four survivors are the four of the released configuration, explained under Coverage and
+mutants above.
+
+Proof against the released unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco_proof`` proves the patched configuration unit against the released one with the miter
+in ``formal/``. Both units take the same free inputs from equal registers, with ``rst`` high in the
+first cycle, and the miter asserts that their 11 outputs and 46 registers are equal in every cycle
+up to and including the first one in which the released unit is armed, drained, not dropped and
+sees no start. ``ARMED`` is written as code 6 in the miter, and an assertion ties that code to the
+unit's own revert term. The proof is a k-induction of depth 80 (``formal/eco_config.sby``), which
+the 63-cycle hold-off after a reset makes necessary: the earliest armed cycle is 75. The clock gates
+are modelled open, which is exact at the cycle level because every gated register of the unit
+writes only under its own gate's enable or the reset.
+
+The two cases in ``tests/cases/eco_proof`` are the term without ``~drop`` and without ``drained``.
+The target applies each to a copy of the patched unit and requires the proof to fail with an
+output assertion in a trace from the reset; any other end, a time-out included, fails the target.
+In the ECO stage's runs the proof passed in 155 s (induction at step 79), and both cases failed at
+step 76 on ``status_equal`` and ``registers_equal`` in about 115 s each. A case that only adds
+``~start_accepted`` to the term, harmless before the first effect, passed the proof, and the target
+reported it as a miss and failed.
+
+Equivalence of the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final_equiv ECO=eco2`` proves the ECO's routed netlist strictly equal to the patched RTL in
+about 30 s, with the patched RTL's synthesis as the proof's guide. With the released synthesis as
+the guide, beside it or alone, the check had no answer after 10 and after 15 minutes, so the ECO
+uses the patched one alone. These figures come from the ECO stage's runs.
+
+Not checked
+~~~~~~~~~~~
+
+* The generator models ``drained`` as a window, from E - 4 to E + 8 cycles after the last valid
+  word. Only the drop segment places itself on the RTL's exact drain cycle. If the RTL's drain
+  timing moved, the bench would still pass, and only the setting probe would fail.
+* The ECO was simulated only at B = 6, the RTL's parameter.
+* That the ring accepts the next update from about ring edge U + 8 or U + 9 after an update on an
+  idle slice is derived, not tested at that edge.
+* The proof starts both units from equal registers, including the envelope registers, which are
+  reloaded before they are read. Units whose registers power up differently are not covered. The
+  open clock gate is argued from the unit's code and was not run with the kit's latch model.
+* The proof covers ``TEST_PHASES`` = 6 only, and its target fails if the slice's value changes.

@@ -48,6 +48,10 @@ R33     correlation of the three layouts    3420ea0    analysis     --         -
 R34     release 1.5, clean checkout         e49f671    sign-off     +40.1      0        +6.8     0         0      9,387
 R34     release 1.5, grade 1g125            e49f671    sign-off     +24.7      0        +9.3     0         0      9,432
 R34     release 1.5, derivative 2x128       e49f671    sign-off     +26.2      0        +9.5     0         0      9,450
+R35     derivative 2x128, refine list       3c86f5c    sign-off     +30.5      0        +8.5     0         0      9,384
+R36     derivative 2x128, record, D4        3c86f5c    sign-off     +32.0      0        +7.7     0         0      9,400
+R37     ECO eco2, first sign-off            3c86f5c    sign-off     +40.1      0        +6.8     0         0      9,387
+R38     ECO eco2, record, clone             3c86f5c    sign-off     +40.1      0        +6.8     0         0      9,387
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -86,11 +90,16 @@ Records
 * R33: "Timing and drop correlation of the three layouts" (at 3420ea0, with the correlation
   script's ``--endpoint`` option that landed in e49f671)
 * R34: "Release 1.5, release run from a clean checkout" (three layouts)
+* R35: "Measurement of the derivative's own refine-path registers and its first layout with them"
+  (R32's database with the new list, then the first record run with 40 um leaf clusters)
+* R36: "Record run of the derivative with its own refine-path registers" (with D4)
+* R37: "First layout and sign-off of the metal-only ECO"
+* R38: "Record run of the metal-only ECO"
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
-wrote them, and its ``record`` check holds later runs to them. It holds the rows of the three
-configurations: ``cpr_slice`` from R24, ``cpr_slice_1g125`` from R28 and ``cpr_slice_2x128`` from
-R32. The rows of the ECO's
-configuration of release 1.1 (R16) were taken out before R24, since that configuration no longer
-exists. From R13 on, the hold column is the worst of both modes at any corner, since the shift mode
-times ``scan_en``.
+wrote them, and its ``record`` check holds later runs to them. It holds the rows of the four
+configurations: ``cpr_slice`` from R24, ``cpr_slice_1g125`` from R28, ``cpr_slice_2x128`` from R36
+and ``cpr_slice_eco2`` from R38. The rows of the ECO's configuration of release 1.1 (R16) were taken
+out before R24, since that configuration no longer exists. From R13 on, the hold column is the
+worst of both modes at any corner, since the shift mode times ``scan_en``. From R37 on, a row of the
+metal-only ECO says so.

@@ -34,16 +34,32 @@ cpr_slice_1g125,wire_length_um,272057
 cpr_slice_2x128,bench_latency_spread_cycles,0
 cpr_slice_2x128,bench_refine_latency_cycles,22
 cpr_slice_2x128,bench_words_per_cycle,1
-cpr_slice_2x128,cell_area_um2,9450.22
+cpr_slice_2x128,cell_area_um2,9399.68
 cpr_slice_2x128,core_area_um2,27155.5
 cpr_slice_2x128,die_area_um2,27874.3
-cpr_slice_2x128,excepted_endpoints,33816
+cpr_slice_2x128,excepted_endpoints,33861
 cpr_slice_2x128,exceptions,19
-cpr_slice_2x128,hold_slack_ns,0.009545
+cpr_slice_2x128,hold_slack_ns,0.007686
 cpr_slice_2x128,max_delays_ns,10.941
 cpr_slice_2x128,period_ns,0.941
-cpr_slice_2x128,power_mw,20.2868
-cpr_slice_2x128,setup_slack_ns,0.02617
+cpr_slice_2x128,power_mw,20.3158
+cpr_slice_2x128,setup_slack_ns,0.032018
 cpr_slice_2x128,synth_cells,55954
-cpr_slice_2x128,timed_endpoints,56418
-cpr_slice_2x128,wire_length_um,267481
+cpr_slice_2x128,timed_endpoints,56493
+cpr_slice_2x128,wire_length_um,266955
+cpr_slice_eco2,bench_latency_spread_cycles,0
+cpr_slice_eco2,bench_refine_latency_cycles,22
+cpr_slice_eco2,bench_words_per_cycle,1
+cpr_slice_eco2,cell_area_um2,9387.01
+cpr_slice_eco2,core_area_um2,27155.5
+cpr_slice_eco2,die_area_um2,27874.3
+cpr_slice_eco2,excepted_endpoints,33495
+cpr_slice_eco2,exceptions,19
+cpr_slice_eco2,hold_slack_ns,0.006767
+cpr_slice_eco2,max_delays_ns,10.941
+cpr_slice_eco2,period_ns,0.941
+cpr_slice_eco2,power_mw,26.2071
+cpr_slice_eco2,setup_slack_ns,0.040116
+cpr_slice_eco2,synth_cells,55585
+cpr_slice_eco2,timed_endpoints,55923
+cpr_slice_eco2,wire_length_um,268892

@@ -89,3 +89,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 10
+
+# POWER
+# Set at the power of R38, the ECO's record run (26.207 mW on the workload at 941 ps, the released
+# layout's figure).
+[[goal]]
+figure = "power_mw"
+max = 26.21
