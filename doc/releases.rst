@@ -30,6 +30,11 @@ release  commit    signed off   run and verdict
                                 5 not applicable, records and power goals held; three
                                 hand-off sets built and checked, both other LEFs the
                                 released one's
+1.6      3c40a6c   yes, four    R39: SIGNOFF PASS for the released layout, the grade, the
+                   layouts      derivative (29 passed each) and the metal-only ECO (30
+                                passed, frozen and its goals held), records and power
+                                goals held; four hand-off sets built and checked, the
+                                other three LEFs the released one's
 =======  ========  ===========  ==========================================================
 
 1.0
@@ -276,6 +281,9 @@ grade and the derivative, and gives the derivative its own refine-path registers
   fails unless the other three LEFs are the released layout's byte for byte.
 * ``runs/signoff.csv`` holds the four configurations' rows, the derivative's from R36 and the ECO's
   from R38.
+* The release run R39 built R25's, R28's, R36's and R38's routed DEFs byte for byte, passed the
+  lock check before and after, and ran the ECO stage's check cases. The commit after 3c40a6c
+  records R39.
 
 How to build each layout from 1.6 on: as from 1.5, ``make signoff SIGNOFF_ARGS=--release`` and then
 ``make handoff`` in a fresh clone, which now also build and sign off the ECO (``ECO=eco2``,

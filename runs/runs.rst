@@ -52,6 +52,10 @@ R35     derivative 2x128, refine list       3c86f5c    sign-off     +30.5      0
 R36     derivative 2x128, record, D4        3c86f5c    sign-off     +32.0      0        +7.7     0         0      9,400
 R37     ECO eco2, first sign-off            3c86f5c    sign-off     +40.1      0        +6.8     0         0      9,387
 R38     ECO eco2, record, clone             3c86f5c    sign-off     +40.1      0        +6.8     0         0      9,387
+R39     release 1.6, clean checkout         3c40a6c    sign-off     +40.1      0        +6.8     0         0      9,387
+R39     release 1.6, grade 1g125            3c40a6c    sign-off     +24.7      0        +9.3     0         0      9,432
+R39     release 1.6, derivative 2x128       3c40a6c    sign-off     +32.0      0        +7.7     0         0      9,400
+R39     release 1.6, ECO eco2               3c40a6c    sign-off     +40.1      0        +6.8     0         0      9,387
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -95,6 +99,7 @@ Records
 * R36: "Record run of the derivative with its own refine-path registers" (with D4)
 * R37: "First layout and sign-off of the metal-only ECO"
 * R38: "Record run of the metal-only ECO"
+* R39: "Release 1.6, release run from a clean checkout" (four layouts)
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of the four
