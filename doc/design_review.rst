@@ -825,7 +825,7 @@ metal-only change.
      - medium
      - ``core_reset_eco2`` keeps the setting waiting when the racing block starts, and ``make
        setting_probe ECO=eco2`` shows the race reached and ``ring_reset`` never applying a
-       setting on a drained slice.
+       setting from the start bank on a drained slice.
      - ``core_reset_eco2`` and ``make setting_probe ECO=eco2``, which fails with the race not
        run on the locked ``core_reset``
    * - DR-73

@@ -859,7 +859,8 @@ Four of the cluster's twelve cells are used, and its flop stays unused. No cell 
 moved or resized, and ten nets change their pins. ``drained`` arrives latest (about 518 ps at SS
 with ideal clocks, in the layout tool's own timing), so the AOI21 takes it one gate ahead of the
 moved pins. A first mapping of NAND2, NOR2, NOR2 and INV passed it through three spare gates, and
-the worst setup path through the new cells read 19.3 ps against the base's 46.3 ps in that timing.
+the worst setup path through the new cells read 19.3 ps against the base's 46.3 ps in that timing
+(scratch sessions whose logs were not kept).
 With the AOI21 the worst setup slack in the same timing equals the base's (46.26 ps), the paths
 through the new cells keep 49.5 ps or more, and hold at FF is unchanged (13.27 ps at worst). These
 figures come from the ECO stage, and sign-off's are those of R37 and of R38, the ECO's record run.
@@ -886,12 +887,12 @@ Not signed off, or estimated
 * The released layout, the grade and the derivative leave every spare cell unused. The ECO layout
   uses four cells of one cluster (Metal-only ECO).
 * The ECO layout's rule was simulated only at B = 6, the RTL's parameter. That the ring accepts a
-  new update from about the eighth ring edge after an update on an idle slice is derived, not
+  new update from about the seventh ring edge after an update on an idle slice is derived, not
   tested at that edge (the verification note, The metal-only ECO).
 * The queue's ``overflow`` flag, the interpolator's drop of a stale entry and the window's rule for
   blocks shorter than 9 words are guards that no traffic inside the envelope reaches.
-* The derivative (R32, R36): each item above holds for it too, with 1,542 of 33,988 compare points of its
-  RTL check on random cycles, the same four surviving mutants and 36,274 stock markers of the
+* The derivative (R39): each item above holds for it too, with 1,545 of 34,040 compare points of its
+  RTL check on random cycles, the same four surviving mutants and 36,478 stock markers of the
   design-rule deck. Its SRAMs have only a typical view as well, so its SRAM paths, its power and
   its drop are estimates. Its ``ring_clk`` pin capacitance (10.7 fF at SS, R36) is 9% below the
   released layout's and is held by no check. Its Vt guard of 1 ps rests on the agreement of the

@@ -507,7 +507,7 @@ request is then clear by ring edge ``U + ceil((B + 11) * 0.941 / 10) + 3``,
 which is U + 5 for B = 6 to 10 (50 ns, or 53.1 core cycles) and U + 6 for
 B = 11 and 12. At B = 6 a capture on U + 6 or later reads ``pending`` as 0. The
 ring accepts the next update once it no longer sees the acknowledge, from about
-r1 + 5 (U + 8 or U + 9 at B = 6).
+r1 + 5 (U + 7, or U + 8 if a synchronizer resolves late, at B = 6).
 
 With the same ring traffic, the words and phases of every block on the ECO
 layout are the ones that the released rule gives, except in three cases:

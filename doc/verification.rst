@@ -1145,8 +1145,8 @@ Equivalence of the routed netlist
 
 ``make final_equiv ECO=eco2`` proves the ECO's routed netlist strictly equal to the patched RTL in
 about 30 s, with the patched RTL's synthesis as the proof's guide. With the released synthesis as
-the guide, beside it or alone, the check had no answer after 10 and after 15 minutes, so the ECO
-uses the patched one alone. These figures come from the ECO stage's runs.
+the guide, beside it or alone, scratch runs of the same job had no answer after 10 and after 15
+minutes, so the ECO uses the patched one alone. The passing figure comes from the ECO stage's run.
 
 Not checked
 ~~~~~~~~~~~
@@ -1155,7 +1155,7 @@ Not checked
   word. Only the drop segment places itself on the RTL's exact drain cycle. If the RTL's drain
   timing moved, the bench would still pass, and only the setting probe would fail.
 * The ECO was simulated only at B = 6, the RTL's parameter.
-* That the ring accepts the next update from about ring edge U + 8 or U + 9 after an update on an
+* That the ring accepts the next update from about ring edge U + 7 or U + 8 after an update on an
   idle slice is derived, not tested at that edge.
 * The proof starts both units from equal registers, including the envelope registers, which are
   reloaded before they are read. Units whose registers power up differently are not covered. The

@@ -2,8 +2,8 @@ Measurement of the derivative's own refine-path registers and its first layout w
 =========================================================================================
 
 R35 measured the derivative's read-side registers on R32's database and laid it out again with
-them in its refine-path list, in the build folder of main at 3c86f5c with the list, the clone and
-report changes and the tree setting D4 as uncommitted files. The measurement read R32's routed
+them in its refine-path list, in the build folder of main at d895724 with the list and the clone and
+report changes as uncommitted files. The measurement read R32's routed
 database (DEF MD5 b18df72ea40df41df829505ae41a02b6) with R34's sign-off slow parasitics.
 
 The derivative's load check, clone stage and stage-slack report read the released list, which

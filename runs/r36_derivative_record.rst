@@ -48,7 +48,7 @@ odd_hold                      64          3           561.3 ps
 
 Own checks::
 
-  scan shift: 9 of 9 chains traced, 11148 scan flops, 0 misses
+  scan shift: 9 of 9 chains traced, 11148 of 11148 scan flops, 1742 cycles a clock, 0 misses
   layout figures: 8592 refine-path registers in build/flow_2x128/6_final.odb, 0 misses
   clock views: pass, 0 misses against build/flow/views
   equiv: 375 register copies merged into their registers

@@ -1,10 +1,12 @@
 First layout and sign-off of the metal-only ECO
 ===============================================
 
-R37 is the first run of the ECO stage and its sign-off: ``make signoff_layout ECO=eco2`` in the build
-folder of main, with the files that landed in 3c86f5c present as uncommitted files. The released
-layout's stages all kept their outputs, so the ECO started from R34's routed database (DEF MD5
-27401c2c57760495b121963d6339b620). The ECO's routed DEF came out with MD5
+R37 is the ECO's first sign-off: ``make signoff_layout ECO=eco2`` in the build folder of main, with
+the files that landed in 3c86f5c present as uncommitted files. The ECO stage itself had run in the
+same folder before it, from 18:21 to 18:45 UTC (``make eco`` and ``make final`` with ``ECO=eco2``),
+and its strict equivalence stage at 19:13, on the same files. R37's make found their inputs
+unchanged and kept them. The released layout's stages also kept their outputs, so the ECO started
+from R34's routed database (DEF MD5 27401c2c57760495b121963d6339b620). The ECO's routed DEF came out with MD5
 7a7de949b27cfc47b46e378d7bd8d3c6, and its LEF abstract is the released one byte for byte.
 
 The edit
@@ -27,8 +29,8 @@ cell                        type                    function
 
 ``_093062_/B`` moved to ``eco_config_start``, and ``_094701_/A`` and ``_093066_/B`` to
 ``eco_config_start_n``. A first version of the edit used a NAND2, two NOR2 and an inverter, and so
-put three gates behind ``drained``, the latest literal. The layout tool's own timing (ideal clocks)
-then read the worst path through the cells at +19.3 ps against the base's worst +46.3 ps. With the
+put three gates behind ``drained``, the latest literal. The layout tool's own timing (ideal clocks,
+in scratch sessions whose logs were not kept) then read the worst path through the cells at +19.3 ps against the base's worst +46.3 ps. With the
 AOI taking ``drained`` and ``start_accepted`` one gate ahead of the pins, the same timing read the
 base's worst slack unchanged, +49.5 ps or more on the paths through the cells, and hold at FF
 unchanged (+13.3 ps).
@@ -78,13 +80,15 @@ Own checks
   parasitics with the timer setting of R33) and an SLVT share of 6.2%.
 * Queue probe: 12 of 12 runs, no miss. Clock views: pass against the released views, with ``clk``
   at 218.3/181.8 ps at SS against 213.7/178.5 ps (see below).
-* Strict equivalence of the routed netlist with the patched RTL: passed in about 30 s, with the
-  patched RTL's synthesis as the proof's guide. Guided by the released synthesis, alone or beside
-  the patched one, it had no answer after 15 and 10 minutes and was stopped.
+* Strict equivalence of the routed netlist with the patched RTL: passed in about 30 s in the stage
+  run of 19:13, with the patched RTL's synthesis as the proof's guide. In scratch runs of the same
+  job guided by the released synthesis, alone or beside the patched one, it had no answer after 15
+  and 10 minutes and was stopped.
 * GDS comparison: all 32 kept layers the same, re-cut masks M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7, the
   supply wires and the DEF's special nets unchanged.
 
 The views' ``clk`` insertion differs from the released views although the tree is untouched. The
 ECO's database is read from its DEF, and the released DEF read the same way gives 218.3/181.7 ps at
-SS, with a SPEF of 2.20 million lines against 1.83 million from the released database. The
+SS, with a SPEF of 2.20 million lines against 1.83 million from the released database, in a scratch
+views run outside the flow. The
 difference comes from the database's source. It was not traced further.

@@ -30,5 +30,5 @@ Own checks::
   PASS  no kept layer differs
 
 The scan chains keep the released lengths (1,315 to 1,448 flops on ``clk`` and 148 on
-``ring_clk``). The power breakdown was written, and the strict equivalence stage kept R37's proof,
-since its inputs were unchanged.
+``ring_clk``). The power breakdown was written, and the strict equivalence stage kept the proof of the
+stage run of 19:13 (R37), since its inputs were unchanged.

@@ -48,7 +48,7 @@ R33     correlation of the three layouts    3420ea0    analysis     --         -
 R34     release 1.5, clean checkout         e49f671    sign-off     +40.1      0        +6.8     0         0      9,387
 R34     release 1.5, grade 1g125            e49f671    sign-off     +24.7      0        +9.3     0         0      9,432
 R34     release 1.5, derivative 2x128       e49f671    sign-off     +26.2      0        +9.5     0         0      9,450
-R35     derivative 2x128, refine list       3c86f5c    sign-off     +30.5      0        +8.5     0         0      9,384
+R35     derivative 2x128, refine list       d895724    sign-off     +30.5      0        +8.5     0         0      9,384
 R36     derivative 2x128, record, D4        3c86f5c    sign-off     +32.0      0        +7.7     0         0      9,400
 R37     ECO eco2, first sign-off            3c86f5c    sign-off     +40.1      0        +6.8     0         0      9,387
 R38     ECO eco2, record, clone             3c86f5c    sign-off     +40.1      0        +6.8     0         0      9,387
