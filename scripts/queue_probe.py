@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import os
 import re
-import shlex
-import subprocess
 import sys
 
+from probe_runs import design_bench, run_probed
+
 OCCUPANCY = re.compile(r"^BENCH queue occupancy max (\d+) of bound (\d+)\s*$", re.M)
-VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b", re.M)
 
 
 def main():
@@ -23,10 +21,7 @@ def main():
 
     if not args.simulator:
         sys.exit("queue probe: no simulator command (set SIM or give --simulator)")
-    design = json.load(open(args.design))
-    bench = design["bench"]
-    period = design["clocks"][0]["period_ns"]
-    sources = bench["files"] + design["files"] + args.models
+    bench, period, sources = design_bench(args.design, args.models)
     os.makedirs(args.build, exist_ok=True)
 
     # RUNS
@@ -35,22 +30,13 @@ def main():
     rows = []
     for plusargs in bench["plusargs"]:
         name = plusargs.split("=", 1)[1] if "=" in plusargs else plusargs
-        log = os.path.join(args.build, f"{name}.log")
-        command = shlex.split(args.simulator) + ["--cache", os.path.join(args.build, "cache"),
-                                                 "--timescale", bench.get("timescale", "1ns/1ps"),
-                                                 "+define+QUEUE_PROBE"] + sources + \
-            ["--top", bench["top"], plusargs, f"+period_ns={period}"]
-        try:
-            with open(log, "w") as handle:
-                result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            misses.append(f"{name}: no end within {args.timeout} s")
+        log, text, miss = run_probed(args.simulator, args.build, bench, sources, period, "QUEUE_PROBE", name, plusargs,
+                                args.timeout)
+        if miss:
+            misses.append(miss)
+        if text is None:
             continue
-        text = open(log).read()
-        verdicts = VERDICT.findall(text)
         occupancy = OCCUPANCY.findall(text)
-        if result.returncode != 0 or not verdicts or verdicts[-1] != "PASS" or "FAIL" in verdicts:
-            misses.append(f"{name}: the run failed (exit {result.returncode}, see {log})")
         if len(occupancy) != 1:
             misses.append(f"{name}: no single occupancy line, so the probe was not built in (see {log})")
             continue

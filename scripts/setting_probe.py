@@ -1,16 +1,14 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import os
 import re
-import shlex
-import subprocess
 import sys
+
+from probe_runs import design_bench, run_probed
 
 APPLIED = re.compile(r"^BENCH settings applied: (\d+) at a block start, (\d+) from the start bank on a drained slice, "
                      r"(\d+) after a drain\s*$", re.M)
 RACES = re.compile(r"^BENCH races reached: (\d+), requests dropped as the slice drains: (\d+)\s*$", re.M)
-VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b", re.M)
 
 
 def main():
@@ -31,10 +29,7 @@ def main():
 
     if not args.simulator:
         sys.exit("setting probe: no simulator command (set SIM or give --simulator)")
-    design = json.load(open(args.design))
-    bench = design["bench"]
-    period = design["clocks"][0]["period_ns"]
-    sources = bench["files"] + design["files"] + args.models
+    bench, period, sources = design_bench(args.design, args.models)
     runs = args.runs or [plusargs.split("=", 1)[1] for plusargs in bench["plusargs"]]
     os.makedirs(args.build, exist_ok=True)
 
@@ -43,23 +38,14 @@ def main():
     misses = [f"{name}: not among the runs" for name in checked if name not in runs]
     rows = []
     for name in runs:
-        log = os.path.join(args.build, f"{name}.log")
-        command = shlex.split(args.simulator) + ["--cache", os.path.join(args.build, "cache"),
-                                                 "--timescale", bench.get("timescale", "1ns/1ps"),
-                                                 "+define+SETTING_PROBE"] + sources + \
-            ["--top", bench["top"], f"+test={name}", f"+period_ns={period}"]
-        try:
-            with open(log, "w") as handle:
-                result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            misses.append(f"{name}: no end within {args.timeout} s")
+        log, text, miss = run_probed(args.simulator, args.build, bench, sources, period, "SETTING_PROBE", name,
+                                     f"+test={name}", args.timeout)
+        if miss:
+            misses.append(miss)
+        if text is None:
             continue
-        text = open(log).read()
-        verdicts = VERDICT.findall(text)
         applied = APPLIED.findall(text)
         races = RACES.findall(text)
-        if result.returncode != 0 or not verdicts or verdicts[-1] != "PASS" or "FAIL" in verdicts:
-            misses.append(f"{name}: the run failed (exit {result.returncode}, see {log})")
         if len(applied) != 1 or len(races) != 1:
             misses.append(f"{name}: no single summary of the probe, so it was not built in (see {log})")
             continue
