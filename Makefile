@@ -202,16 +202,14 @@ early: synth
 	signoff run $(SIGNOFF) --early $(NETLIST)
 endif
 
-# The equivalence of a netlist with the RTL, as stage $(2) of the flow folder.
-# The ECO's netlist is the released synthesis's with the patch in spare gates. The patched RTL's
-# synthesis alone guides the proof. With the released synthesis as a guide, beside it or alone, the
-# proof had no answer after 10 minutes, and with the patched one alone it passed in about 30 s.
-EQUIV_STAGES := $(SYNTH_DIR)/stages
-
+# The equivalence of a netlist with the RTL, as stage $(2) of the flow folder. The ECO's netlist is
+# the released synthesis's with the patch in spare gates, and its own synthesis of the patched RTL
+# guides the proof. Guided by the released synthesis, beside it or alone, the proof had no answer
+# after 10 minutes, and guided by the patched one alone it passed in about 30 s.
 define equiv_stage
-RTL_FILES="$(RTL_FILES)" NETLIST=$(1) STAGES_DIR="$(EQUIV_STAGES)" EQUIV_DIR=$(FLOW_DIR)/$(2) \
+RTL_FILES="$(RTL_FILES)" NETLIST=$(1) STAGES_DIR=$(SYNTH_DIR)/stages EQUIV_DIR=$(FLOW_DIR)/$(2) \
 LIB_FILES="$(FINAL_LIB_FILES)" $(STAMP) $(FLOW_DIR)/$(2).sha256 \
-  --inputs $(RTL_FILES) $(1) $(EQUIV_STAGES) tools/equiv.py tools/findings.py $(FINAL_LIB_FILES) \
+  --inputs $(RTL_FILES) $(1) $(SYNTH_DIR)/stages tools/equiv.py tools/findings.py $(FINAL_LIB_FILES) \
   --log $(LOGS)/$(2).log \
   -- $(EQUIV)
 endef
@@ -233,9 +231,8 @@ bench: $(if $(ECO),eco_sources)
 # its symbol buffer beside the released one. The ECO's line patches the sources, reproduces its case
 # files, proves the patched configuration unit against the released one, probes the setting's
 # application in its runs, and runs its bench, queue probe and an early sign-off of the patched RTL's
-# netlist. Its layout needs the released routed database, which
-# CI does not build, so make signoff takes the rest. After the shared synthesis the four lines run
-# side by side.
+# netlist. Its layout needs the released routed database, which CI does not build, so make signoff
+# takes the rest. After the shared synthesis the four lines run side by side.
 .PHONY: ci_941 ci_1g125 ci_2x128 ci_eco2
 
 ci:

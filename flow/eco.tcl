@@ -198,8 +198,7 @@ proc state_decode {net} {
     set value 0
     if {[regexp {^INV} [[[$source getInst] getMaster] getName]]} {
       set value 1
-      set source [driver_of [[lindex [lmap pin [[$source getInst] getITerms] \
-        {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]]
+      set source [driver_of [[[$source getInst] findITerm A] getNet]]
     }
     if {$source eq "NULL" || [[$source getMTerm] getName] ne "QN"
         || ![regexp {^u_config\.state\[(\d)\]} [string map {\\ ""} [[$source getInst] getName]] -> bit]} {
