@@ -11,20 +11,23 @@ THREADS := 4
 # settings and build folders. DERIVATIVE=2x128 builds the derivative with two 256 x 128 SRAMs from its
 # own design file and netlist, at 941 ps. Each layout's files carry its suffix.
 # ECO=eco2 builds the metal-only ECO of the released layout from its routed database, with the patched
-# RTL, model and testbench copies that eco/ makes, in its own folders.
+# RTL, model and testbench copies that eco/ makes, in its own folders. OUTLINE=rect lays the released
+# design, netlist and constraints out again in a rectangle of the L's height.
 GRADE ?=
 DERIVATIVE ?=
 ECO ?=
-ifneq ($(word 2,$(GRADE) $(DERIVATIVE) $(ECO)),)
-$(error give at most one of GRADE, DERIVATIVE and ECO)
+OUTLINE ?=
+ifneq ($(word 2,$(GRADE) $(DERIVATIVE) $(ECO) $(OUTLINE)),)
+$(error give at most one of GRADE, DERIVATIVE, ECO and OUTLINE)
 endif
 CONSTRAINT_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
-LAYOUT_SUFFIX := $(CONSTRAINT_SUFFIX)$(if $(ECO),_$(ECO))
+DESIGN_SUFFIX := $(CONSTRAINT_SUFFIX)$(if $(ECO),_$(ECO))
+LAYOUT_SUFFIX := $(DESIGN_SUFFIX)$(if $(OUTLINE),_$(OUTLINE))
 CASE_SUFFIX := $(if $(GRADE),_$(GRADE))
 RELEASED_FLOW_DIR := build/flow
 FLOW_DIR ?= $(RELEASED_FLOW_DIR)$(LAYOUT_SUFFIX)
-DESIGN_FILE := design$(LAYOUT_SUFFIX).json
-LIMITS_FILE := signoff/cpr_slice$(if $(GRADE),_$(GRADE)).limits.toml
+DESIGN_FILE := design$(DESIGN_SUFFIX).json
+LIMITS_FILE := signoff/cpr_slice$(if $(GRADE),_$(GRADE))$(if $(OUTLINE),_$(OUTLINE)).limits.toml
 CLK_PERIOD_PS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"] if c["port"] == "clk"][0] * 1000)')
 
 # SRAM
@@ -38,6 +41,15 @@ MACRO_MODEL := tb_2x128/models/fakeram_256x128.sv
 MACRO_COUNT := 2
 # The two columns of the released cluster, each macro flush with the top of the upper arm's core.
 MACRO_SLOTS := 26.730 93.264 MY 57.456 93.264 R0
+endif
+
+# OUTLINE
+# The L's outline, slots and pin spans are the floorplan's defaults. The rectangle keeps the L's
+# symbol pin span and takes the cluster at the slots that its placement record chose.
+OUTLINE_ARGS :=
+ifeq ($(OUTLINE),rect)
+OUTLINE_ARGS := --outline rect --symbol-pins 3.08 87.10
+MACRO_SLOTS := 26.730 92.304 MY 57.456 92.304 R0 26.730 135.264 MY 57.456 135.264 R0
 endif
 
 include tools/tools.mk
@@ -80,7 +92,7 @@ LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
 # Every grade starts from the netlist synthesized for 941 ps, in the released layout's folder. The
 # derivative has RTL of its own, and so its own netlist.
-SYNTH_FLOW_DIR := $(if $(GRADE),$(RELEASED_FLOW_DIR),$(FLOW_DIR))
+SYNTH_FLOW_DIR := $(if $(GRADE)$(OUTLINE),$(RELEASED_FLOW_DIR),$(FLOW_DIR))
 SYNTH_SDC := constraints/cpr_slice$(if $(DERIVATIVE),_$(DERIVATIVE))_flow.sdc
 SYNTH_FUNC_SDC := constraints/cpr_slice$(if $(DERIVATIVE),_$(DERIVATIVE))_func.sdc
 SYNTH_DIR := $(SYNTH_FLOW_DIR)/1_synth
@@ -152,10 +164,10 @@ floorplan: synth
 	$(STAMP) $(FLOW_DIR)/2_floorplan.sha256 \
 	  --inputs $(NETLIST) flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
 	    $(LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(MAKE_TRACKS) \
-	  $(if $(MACRO_SLOTS),--values "MACRO=$(MACRO)" "MACRO_SLOTS=$(MACRO_SLOTS)") \
+	  $(if $(MACRO_SLOTS),--values "MACRO=$(MACRO)" "MACRO_SLOTS=$(MACRO_SLOTS)" $(if $(OUTLINE_ARGS),"OUTLINE_ARGS=$(OUTLINE_ARGS)")) \
 	  --outputs $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def --log $(LOGS)/2_floorplan.log \
 	  -- bash -o pipefail -c 'python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(LIB_FILES) \
-	    --macro-lef $(ADDITIONAL_LEFS) --macro $(MACRO) $(if $(MACRO_SLOTS),--slots $(MACRO_SLOTS)) \
+	    --macro-lef $(ADDITIONAL_LEFS) --macro $(MACRO) $(if $(MACRO_SLOTS),--slots $(MACRO_SLOTS)) $(OUTLINE_ARGS) \
 	    --output $(FLOORPLAN_VARS) && $(PNR) flow/floorplan.tcl'
 
 # PLACEMENT
@@ -266,7 +278,7 @@ include formal/eco_proof.mk
 SIGNOFF_MISSES := build/signoff/misses$(LAYOUT_SUFFIX).txt
 # The derivative's and the ECO's reports take sign-off's slow parasitics, the released layouts' those
 # of the views.
-REPORT_SPEF = $(if $(DERIVATIVE)$(ECO),build/signoff/cpr_slice$(LAYOUT_SUFFIX)/parasitics/SS.spef,$(VIEWS_DIR)/$(TOP)_ss.spef)
+REPORT_SPEF = $(if $(DERIVATIVE)$(ECO)$(OUTLINE),build/signoff/cpr_slice$(LAYOUT_SUFFIX)/parasitics/SS.spef,$(VIEWS_DIR)/$(TOP)_ss.spef)
 
 .PHONY: signoff_941 signoff_1g125 signoff_2x128 signoff_eco2 signoff_layout
 

@@ -282,7 +282,7 @@ HANDOFF_SOURCE = $(FLOW_DIR)
 HANDOFF_DIR = $(HANDOFF_SOURCE)/handoff
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _ss.lib _tt.lib _ff.lib \
   _ss.spef _tt.spef _ff.spef _fanout.rpt _stage_slack.rpt)
-HANDOFF_SPEF = $(if $(DERIVATIVE)$(ECO),$(REPORT_SPEF),$(HANDOFF_SOURCE)/views/$(TOP)_ss.spef)
+HANDOFF_SPEF = $(if $(DERIVATIVE)$(ECO)$(OUTLINE),$(REPORT_SPEF),$(HANDOFF_SOURCE)/views/$(TOP)_ss.spef)
 
 .PHONY: handoff handoff_layout
 

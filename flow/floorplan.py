@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the L outline of cpr_slice and its SRAM slots, and the starting utilization that the
+"""Write the outline of cpr_slice and its SRAM slots, and the starting utilization that the
 synthesized netlist gives in it."""
 import argparse
 import gzip
@@ -27,6 +27,9 @@ CHANNEL = 14.0  # between the two columns' pin edges
 FIXED_WIDTH = 154.548
 FIXED_HEIGHT = 180.360
 FIXED_SLOTS = [(26.730, 92.304, "MY"), (57.456, 92.304, "R0"), (26.730, 135.264, "MY"), (57.456, 135.264, "R0")]
+# The rectangle of release 1.7 keeps the L's height, and its width came from rect_width_for() on the
+# netlist of release 1.3.
+RECT_SIZE = (115.452, 180.360)
 
 # ALLOWANCES
 PLAIN_FLOP = re.compile(r"^DFFHQNx(\d)_(ASAP7_75t_\w+)$")
@@ -114,13 +117,26 @@ def outline_for(free_area_needed, blocked_area, macro_width, macro_height):
                            (east_x, upper_y, "R0")]
 
 
-def check_slots(slots, width, height, macro_width, macro_height):
-    """The slots keep their halos inside the upper arm's core and the channel between the columns."""
+def rect_width_for(free_area_needed, blocked_area, height):
+    """The rule of release 1.0 for a rectangle of a given height: the smallest width on the two-site
+    grid whose core, less the SRAM cluster, holds the free area."""
     margin = CORE_MARGIN
+    width = (free_area_needed + blocked_area) / (height - 2 * margin) + 2 * margin
+    return snap_up(width, 2 * SITE_WIDTH)
+
+
+def check_slots(slots, width, height, macro_width, macro_height, outline):
+    """The slots keep their halos inside the core, in the L's upper arm, and the channel between the
+    columns."""
+    margin = CORE_MARGIN
+    if outline == "L":
+        region, name = (margin, height / 2, width / 2 - margin, height - margin), "the upper arm"
+    else:
+        region, name = (margin, margin, width - margin, height - margin), "the core"
     for x, y, _ in slots:
-        if x - HALO < margin - 1e-9 or x + macro_width + HALO > width / 2 - margin + 1e-9 \
-                or y - HALO < height / 2 - 1e-9 or y + macro_height + HALO > height - margin + 1e-9:
-            sys.exit(f"floorplan: the SRAM slot at {x:.3f} {y:.3f} does not fit the upper arm")
+        if x - HALO < region[0] - 1e-9 or x + macro_width + HALO > region[2] + 1e-9 \
+                or y - HALO < region[1] - 1e-9 or y + macro_height + HALO > region[3] + 1e-9:
+            sys.exit(f"floorplan: the SRAM slot at {x:.3f} {y:.3f} does not fit {name}")
     columns = sorted({x for x, _, _ in slots})
     if len(columns) == 2 and columns[1] - columns[0] - macro_width < CHANNEL - 1e-9:
         sys.exit("floorplan: the SRAM columns leave less than the channel between them")
@@ -150,6 +166,9 @@ def main():
     parser.add_argument("--macros", type=int, default=4, help="SRAM count, with --cell-area")
     parser.add_argument("--slots", nargs="+", help="x y orientation of each SRAM in the fixed outline, "
                         "in place of the released layout's four")
+    parser.add_argument("--outline", choices=["L", "rect"], default="L")
+    parser.add_argument("--symbol-pins", nargs=2, type=float, metavar=("BOTTOM", "TOP"),
+                        help="span of the symbol pins on the west and east edges, in place of the L's arm")
     parser.add_argument("--output", required=True)
     parser.add_argument("--derive", action="store_true",
                         help="size the outline by the rule of release 1.0 instead of keeping it")
@@ -200,32 +219,46 @@ def main():
 
     # OUTLINE
     margin = CORE_MARGIN
-    if args.derive:
+    if args.outline == "rect":
+        width, height = RECT_SIZE
+        derived = rect_width_for(free_area_needed, blocked_area, height)
+        print(f"floorplan: the rule gives a rectangle of {derived:.3f} x {height:.3f} um for a free area of "
+              f"{free_area_needed:.1f} um2 beside a cluster of {blocked_area:.1f} um2; the outline of release "
+              f"1.7 is {width:.3f} x {height:.3f} um")
+        if args.derive:
+            width = derived
+        if not args.slots:
+            sys.exit("floorplan: the rectangle has no slots of its own, give --slots")
+        slots = []
+    elif args.derive:
         width, height, slots = outline_for(free_area_needed, blocked_area, macro_width, macro_height)
     else:
         width, height, slots = FIXED_WIDTH, FIXED_HEIGHT, FIXED_SLOTS
         derived = outline_for(free_area_needed, blocked_area, macro_width, macro_height)
         print(f"floorplan: the rule of release 1.0 would give {derived[0]:.3f} x {derived[1]:.3f} um; "
               f"the outline of release 1.1 stays")
-        if args.slots:
-            if len(args.slots) % 3:
-                sys.exit("floorplan: --slots takes x, y and an orientation for each SRAM")
-            slots = [(float(args.slots[i]), float(args.slots[i + 1]), args.slots[i + 2])
-                     for i in range(0, len(args.slots), 3)]
-            if len(slots) != macros:
-                sys.exit(f"floorplan: {len(slots)} slots for {macros} {args.macro} instances")
-            blocked_area = column_blocked_area(slots, macro_width, macro_height)
-    core_area = (width - 2 * margin) * (height - 2 * margin) - width * height / 4
+    if args.slots and not (args.derive and args.outline == "L"):
+        if len(args.slots) % 3:
+            sys.exit("floorplan: --slots takes x, y and an orientation for each SRAM")
+        slots = [(float(args.slots[i]), float(args.slots[i + 1]), args.slots[i + 2])
+                 for i in range(0, len(args.slots), 3)]
+        if len(slots) != macros:
+            sys.exit(f"floorplan: {len(slots)} slots for {macros} {args.macro} instances")
+        blocked_area = column_blocked_area(slots, macro_width, macro_height)
+    core_area = (width - 2 * margin) * (height - 2 * margin)
+    if args.outline == "L":
+        core_area -= width * height / 4
     free_area = core_area - blocked_area
     utilization = counted_area / free_area
-    check_slots(slots, width, height, macro_width, macro_height)
+    check_slots(slots, width, height, macro_width, macro_height, args.outline)
 
     values = [
         ("die_width", f"{width:.3f}"),
         ("die_height", f"{height:.3f}"),
         ("core_margin", f"{margin:.3f}"),
-        ("notch_x", f"{width / 2:.3f}"),
-        ("notch_y", f"{height / 2:.3f}"),
+        *([("notch_x", f"{width / 2:.3f}"), ("notch_y", f"{height / 2:.3f}")] if args.outline == "L"
+          else [("outline", args.outline)]),
+        *([("symbol_pins", f"{{{args.symbol_pins[0]:.3f} {args.symbol_pins[1]:.3f}}}")] if args.symbol_pins else []),
         ("macro_halo", f"{HALO:.3f}"),
         ("channel_width", f"{CHANNEL:.3f}"),
         ("macro_slots", "{" + " ".join(f"{{{x:.3f} {y:.3f} {o}}}" for x, y, o in slots) + "}"),

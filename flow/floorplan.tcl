@@ -41,30 +41,35 @@ source $make_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # NOTCH
-# The top-right quarter belongs to the neighbouring slice. Cells keep the core margin from its edges,
-# and wires keep out of the quarter itself on every layer.
-set keepout_x [expr {$notch_x - $core_margin}]
-set keepout_y [expr {$notch_y - $core_margin}]
-odb::dbBlockage_create $block [dbu $keepout_x] [dbu $keepout_y] [dbu $die_width] [dbu $die_height]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [regexp {^M[1-9]$} [$layer getName]]} {
-    odb::dbObstruction_create $block $layer [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
-  }
+# In the L the top-right quarter belongs to the neighbouring slice. Cells keep the core margin from its
+# edges, and wires keep out of the quarter itself on every layer.
+if {![info exists outline]} {
+  set outline L
 }
-
-# rows stop short of the keep-out
-foreach row [$block getRows] {
-  set origin [$row getOrigin]
-  if {[lindex $origin 1] + [[$row getSite] getHeight] <= [dbu $keepout_y]} {
-    continue
+if {$outline eq "L"} {
+  set keepout_x [expr {$notch_x - $core_margin}]
+  set keepout_y [expr {$notch_y - $core_margin}]
+  odb::dbBlockage_create $block [dbu $keepout_x] [dbu $keepout_y] [dbu $die_width] [dbu $die_height]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [regexp {^M[1-9]$} [$layer getName]]} {
+      odb::dbObstruction_create $block $layer [dbu $notch_x] [dbu $notch_y] [dbu $die_width] [dbu $die_height]
+    }
   }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set spacing [$row getSpacing]
-  set sites [expr {([dbu $keepout_x] - [lindex $origin 0]) / $spacing}]
-  odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+
+  # rows stop short of the keep-out
+  foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    if {[lindex $origin 1] + [[$row getSite] getHeight] <= [dbu $keepout_y]} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [expr {([dbu $keepout_x] - [lindex $origin 0]) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+  }
 }
 
 # SRAM CLUSTER
@@ -124,9 +129,14 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 
 set arm_bottom [expr {$core_margin + 2}]
-set arm_top [expr {$keepout_y - 2}]
-place_edge_pins $symbol_in west M4 $arm_bottom $arm_top
-place_edge_pins $symbol_out east M4 $arm_bottom $arm_top
+if {[info exists symbol_pins]} {
+  lassign $symbol_pins symbol_bottom symbol_top
+} else {
+  set symbol_bottom $arm_bottom
+  set symbol_top [expr {$keepout_y - 2}]
+}
+place_edge_pins $symbol_in west M4 $symbol_bottom $symbol_top
+place_edge_pins $symbol_out east M4 $symbol_bottom $symbol_top
 place_edge_pins $ring_and_scan south M5 $arm_bottom [expr {$die_width / 4}]
 place_edge_pins {clk rst_n} south M5 [expr {$die_width / 2 - 2}] [expr {$die_width / 2 + 2}]
 

@@ -1,7 +1,7 @@
 # SPARE CELLS
 # Sourced by place.tcl after global placement and before the scan stitch. Each cluster is one row
 # segment of small gates, a scan flop and a tie cell, at the points of a square grid that lie in the
-# standard-cell area of either arm, clear of the SRAMs' halos and channel and of the notch. The
+# standard-cell area, clear of the SRAMs' halos and channel and of the L's notch. The
 # specification's floorplan section gives the class of fix, the mix and the pitch.
 #
 # Every gate input and the flop's data input are tied low. The flop takes clk and scan_en here, and
@@ -33,7 +33,14 @@ proc spare_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-foreach name {die_width die_height core_margin notch_x notch_y macro_halo macro_slots} {
+if {![info exists outline]} {
+  set outline L
+}
+set spare_settings {die_width die_height core_margin macro_halo macro_slots}
+if {$outline eq "L"} {
+  lappend spare_settings notch_x notch_y
+}
+foreach name $spare_settings {
   if {![info exists $name]} {
     error "spares: the floorplan variables give no $name"
   }
@@ -70,8 +77,10 @@ set cluster_x1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 2}]]
 set cluster_y1 [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]
 set keepouts [list [list [expr {$cluster_x0 - $halo}] [expr {$cluster_y0 - $halo}] \
   [expr {$cluster_x1 + $halo}] [expr {$cluster_y1 + $halo}]]]
-lappend keepouts [list [spare_dbu [expr {$notch_x - $core_margin}]] [spare_dbu [expr {$notch_y - $core_margin}]] \
-  [spare_dbu $die_width] [spare_dbu $die_height]]
+if {$outline eq "L"} {
+  lappend keepouts [list [spare_dbu [expr {$notch_x - $core_margin}]] [spare_dbu [expr {$notch_y - $core_margin}]] \
+    [spare_dbu $die_width] [spare_dbu $die_height]]
+}
 
 proc overlaps {a b} {
   lassign $a ax0 ay0 ax1 ay1
@@ -89,14 +98,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc row_at {y} {
+# A row beside the SRAMs is cut into segments, so the one under the point is taken where there is one.
+proc row_at {x y} {
+  set found NULL
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     if {[$box yMin] <= $y && $y < [$box yMax]} {
-      return $row
+      if {[$box xMin] <= $x && $x < [$box xMax]} {
+        return $row
+      }
+      if {$found eq "NULL"} {
+        set found $row
+      }
     }
   }
-  return NULL
+  return $found
 }
 
 # Slides a span of the cluster's width along the row, a site at a time and up to a micron either way,
@@ -148,7 +164,7 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
     set x [expr {$origin + $pitch / 2 + $column * $pitch}]
     set y [expr {$origin + $pitch / 2 + $row_index * $pitch}]
     set tag [format "c%02d_r%02d" $column $row_index]
-    set row [row_at $y]
+    set row [row_at $x $y]
     if {$row eq "NULL"} {
       lappend skipped "$tag (no row)"
       continue

@@ -4,9 +4,9 @@ CHECK_START_DB ?= $(BASE_FLOW_DIR)/2_floorplan.odb
 CHECK_DB ?= $(FLOW_DIR)/3_place.odb
 CHECK_SPEF ?=
 CHECK_MODELS := tb/models/icg_asap7.sv $(MACRO_MODEL)
-# The released layouts' functional report keeps its set-up. The derivative's and the ECO's read
+# The released layouts' functional report keeps its set-up. The derivatives' and the ECO's read
 # sign-off's parasitics with the timer's settings that match sign-off (R33).
-LAYOUT_TIMING_HOOK := $(if $(DERIVATIVE)$(ECO),$(TIMING_HOOK))
+LAYOUT_TIMING_HOOK := $(if $(DERIVATIVE)$(ECO)$(OUTLINE),$(TIMING_HOOK))
 
 .PHONY: own_checks scan_shift reset_x layout_figures queue_probe scan_enable power_breakdown enable_registers clock_views
 
