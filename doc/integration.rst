@@ -879,8 +879,9 @@ Not signed off, or estimated
   the written constraints by no check.
 * The kit has no antenna rules, so no antenna check applies.
 * The RTL check passes with the five refine units listed as retimed, since it cannot pair their
-  registers. At R24, 1,535 of 33,688 compare points rest on random cycles. The equivalence check
-  proves the whole placed netlist equal to the RTL.
+  registers. At R24, 1,535 of 33,688 compare points rest on random cycles, and in the grade's
+  sign-off of R34 1,533 of 33,689. The equivalence check proves the whole placed netlist equal to
+  the RTL.
 * The design-rule deck passes at R24 on the 61 of the die's 304 windows that it ran on. Its 35,835
   markers in 13 rules that stock blocks of the kit break too are counted and not judged.
 * Four mutants survive at R24 (29 of 30 and 17 of 20 caught). The verification note explains each.
@@ -895,7 +896,52 @@ Not signed off, or estimated
   RTL check on random cycles, the same four surviving mutants and 36,478 stock markers of the
   design-rule deck. Its SRAMs have only a typical view as well, so its SRAM paths, its power and
   its drop are estimates. Its ``ring_clk`` pin capacitance (10.7 fF at SS, R36) is 9% below the
-  released layout's and is held by no check. Its Vt guard of 1 ps rests on the agreement of the
-  flow's timing with sign-off on R31's and R32's databases (R33), not on a bound. From release 1.6
-  its hand-off load and stage-slack reports also cover its own read-side registers
-  (``u_buffer.hold_*``, ``u_buffer.odd_hold`` and ``u_buffer.macro_*``).
+  released layout's and is held by no check, and only the ``clk`` root buffer is placed by hand
+  (D2). Its Vt guard of 1 ps rests on the agreement of the flow's timing with sign-off on R31's and
+  R32's databases (R33), not on a bound. On R32's 20 worst endpoints the flow never read above
+  sign-off. The stage's own sessions keep the tool's extraction, which reads about 12% more wire
+  capacitance than sign-off's, and the corrected reading's remaining gap of up to 0.90 ps on SRAM
+  read paths was not traced. From release 1.6 its hand-off load and stage-slack reports also cover
+  its own read-side registers (``u_buffer.hold_*``, ``u_buffer.odd_hold`` and
+  ``u_buffer.macro_*``).
+* The derivative's channel between the macros was judged at global route by the router's tightest
+  areas, not mapped gcell by gcell, and its route stage routes by length alone, without the timing
+  weights of the released layouts (R30). Its synthesis timing was read for the whole block only,
+  with no SRAM path group. Its leaf cluster width of 45 um (D4) was chosen over 35 um on the views'
+  power estimate, not on a sign-off run of each (R35). R31's strict equivalence ran on a database
+  rebuilt after the root setting, not on R31's own. R32's ran on its own.
+* The locked cell limit (100,000) is looser than the requirements' estimate of about 50,000 placed
+  cells. At six test phases, the fewest allowed, the metric and the window came out about twice
+  their estimates and the interpolator three times (R1 to R4), and many flops carry an inverter
+  behind their inverted scan-flop output, so R24 places 60,898 cells. The plan follows the measured
+  count (the specification, Sizes).
+* The released layout's hold at FF is +6.8 ps (+8.4 ps in release 1.2), on a scan hop between two
+  leaves of the tree (R23). Its Vt recovery moved most of the ``scan_en`` tree to RVT, and the
+  tree's slowest edge is 183.5 ps at SS (Scan).
+* The inverters behind the flops stay (7,183 cells, 0.50 mW at R24), since synthesis keeps every
+  register at its RTL polarity and the strict equivalence check cannot pair a register that stores
+  its complement.
+* Registers that seldom load still reload through their multiplexers. ``make enable_registers``
+  lists 41 groups (416 bits) whose gating through the clock-gate wrapper would save about 0.38 mW
+  (R23), as input to a later RTL change.
+* The grade's ``clk`` arrives about 20 ps later than the released layout's at SS, because its tree
+  has nine levels (The 1.125 GHz grade, Clocks). No attempt was made to lower it.
+* The released layouts' own functional reports keep their set-up, which holds ``scan_en`` at 0 and
+  so turns on the layout tool's joint-input model. On the arctangent's ``z_stage[26]`` they read
+  18.5 ps (941 ps) and 23.1 ps (grade) below what the same report reads with the model off, and with
+  sign-off's parasitics as well they come within 0.1 ps of sign-off (R33). Why the case analysis
+  turns the model on was not traced. Their Vt stages keep a 10 ps guard where 2 and 4 ps would have
+  served.
+* The ECO routes every touched net again whole, so the ``drained`` net alone re-cuts every routing
+  mask from V1 to M7 (Masks and views). Keeping the untouched parts of the touched nets' wiring
+  would re-cut fewer masks, and was not tried.
+* The ECO's database is read from its DEF, which the layout tool extracts with more nodes than the
+  released database. The ``clk`` insertion in the ECO's SS view reads 218.3/181.8 ps against
+  213.7/178.5 ps, and the released DEF read the same way gives 218.3/181.7 ps in a scratch views
+  run outside the flow (R37). The difference comes from the database's source and not from the
+  ECO's wires, and sign-off gives both layouts the same ``clk`` arrival (211.8 ps at SS).
+* A scratch run of the layout tool's own rule check (``drt::check_drc``) on the released DEF and on
+  a test ECO of six clusters reported violations that the router's own report does not list, the
+  same set on both and none on the test ECO's nets. Its report was not kept, and it was not run on
+  the ECO's DEF, whose router check (``detailed_route -check_only``) reads 0. Sign-off's
+  design-rule deck passes every layout.

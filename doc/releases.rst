@@ -6,36 +6,38 @@ SIGNOFF_ARGS=--release`` and ``make handoff`` in a fresh clone of that commit, a
 in ``runs/``. A release's own commit cannot name its run, so the entry gets the run in the commit
 that records it. Tags, where a copy of the repository has them, only repeat these hashes.
 
-=======  ========  ===========  ==========================================================
-release  commit    signed off   run and verdict
-=======  ========  ===========  ==========================================================
-1.0      d051a24   yes          R12: SIGNOFF PASS, 29 passed, 5 not applicable, hand-off
-                                set built and checked
-1.0.1    22e0901   no           R15: SIGNOFF FAIL, 28 passed, only the open hold miss of
-                                ``scan_en`` failed, record held; hand-off set built and
-                                checked
-1.1      3cc8f0c   ECO only     R17: SIGNOFF PASS for the ECO's database, 30 passed;
-                                the released database FAIL on its listed hold miss;
-                                hand-off set built from the ECO's database and checked
-1.2      be8d762   yes          R21: SIGNOFF PASS, 29 passed, 5 not applicable, record
-                                held; hand-off set built and checked
-1.3      5b99bae   yes          R25: SIGNOFF PASS, 29 passed, 5 not applicable, record
-                                and power goal held; hand-off set built and checked
-1.4      b42ee00   yes, both    R29: SIGNOFF PASS for the released layout and for the
-                   layouts      1.125 GHz grade, 29 passed each, 5 not applicable,
-                                record and power goals held; both hand-off sets built
-                                and checked, the grade's LEF the released one's
-1.5      e49f671   yes, three   R34: SIGNOFF PASS for the released layout, the grade and
-                   layouts      the derivative with two 256 x 128 SRAMs, 29 passed each,
-                                5 not applicable, records and power goals held; three
-                                hand-off sets built and checked, both other LEFs the
-                                released one's
-1.6      3c40a6c   yes, four    R39: SIGNOFF PASS for the released layout, the grade, the
-                   layouts      derivative (29 passed each) and the metal-only ECO (30
-                                passed, frozen and its goals held), records and power
-                                goals held; four hand-off sets built and checked, the
-                                other three LEFs the released one's
-=======  ========  ===========  ==========================================================
+=============  ========  ===========  ==========================================================
+release        commit    signed off   run and verdict
+=============  ========  ===========  ==========================================================
+1.7 (in work)  --        --           a derivative in a rectangular outline, the router's rule
+                                      check on every layout, a short README
+1.0            d051a24   yes          R12: SIGNOFF PASS, 29 passed, 5 not applicable, hand-off
+                                      set built and checked
+1.0.1          22e0901   no           R15: SIGNOFF FAIL, 28 passed, only the open hold miss of
+                                      ``scan_en`` failed, record held; hand-off set built and
+                                      checked
+1.1            3cc8f0c   ECO only     R17: SIGNOFF PASS for the ECO's database, 30 passed;
+                                      the released database FAIL on its listed hold miss;
+                                      hand-off set built from the ECO's database and checked
+1.2            be8d762   yes          R21: SIGNOFF PASS, 29 passed, 5 not applicable, record
+                                      held; hand-off set built and checked
+1.3            5b99bae   yes          R25: SIGNOFF PASS, 29 passed, 5 not applicable, record
+                                      and power goal held; hand-off set built and checked
+1.4            b42ee00   yes, both    R29: SIGNOFF PASS for the released layout and for the
+                         layouts      1.125 GHz grade, 29 passed each, 5 not applicable,
+                                      record and power goals held; both hand-off sets built
+                                      and checked, the grade's LEF the released one's
+1.5            e49f671   yes, three   R34: SIGNOFF PASS for the released layout, the grade and
+                         layouts      the derivative with two 256 x 128 SRAMs, 29 passed each,
+                                      5 not applicable, records and power goals held; three
+                                      hand-off sets built and checked, both other LEFs the
+                                      released one's
+1.6            3c40a6c   yes, four    R39: SIGNOFF PASS for the released layout, the grade, the
+                         layouts      derivative (29 passed each) and the metal-only ECO (30
+                                      passed, frozen and its goals held), records and power
+                                      goals held; four hand-off sets built and checked, the
+                                      other three LEFs the released one's
+=============  ========  ===========  ==========================================================
 
 1.0
 ---
@@ -136,7 +138,7 @@ the layout figures, the floorplan check and its cases give R21's lines.
 Power and area recovery on the layout of 1.2. The RTL, the testbench and its vectors, the outline,
 the SRAM slots, the pins and their order, both mode constraints, the refine latency and the spare
 pool are those of 1.2, and the LEF abstract is byte for byte that of 1.2. The power on the workload
-falls from 27.22 to 26.21 mW.
+falls from 27.22 to 26.21 mW, and the cell area from 9,562 to 9,387 um2.
 
 * The clock tree's leaf buffers take BUFx6f instead of BUFx12f. The ``clk`` insertion delay stays
   within 3 ps of 1.2's at SS and FF.
@@ -154,6 +156,14 @@ falls from 27.22 to 26.21 mW.
   multiplexer on an ungated clock, with their load rates on the workload.
 * The sign-off configuration holds a goal on ``power_mw`` at the figure of R24, and
   ``runs/signoff.csv`` holds only that configuration's rows, renewed from R24.
+
+R22 estimated each lever on R21's report, and R23, the first run with the three levers taken,
+measured them. The leaf buffers saved 0.67 mW (estimate 0.55 mW), the scan order 0.10 mW (0.06 to
+0.07 mW) and the Vt recovery 0.24 mW (0.05 mW). Register polarity (0.08 to 0.11 mW) was left out,
+and the registers that seldom load (about 0.38 mW) are only listed. The figures of 1.3 come from
+R24, ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of d7c31d2. The release run R25 gave
+SIGNOFF PASS under the release bars with the power goal held and every own check passing, built
+R24's routed DEF and the hand-off set, and ended with exit 0.
 
 Release 1.2 stays buildable from its own commit: ``git checkout be8d762`` in a clone, then ``make
 signoff`` and ``make handoff`` as for any release, which is how R21 built it. Its flow writes the
@@ -198,6 +208,16 @@ which stays as in 1.3.
 * The release run R29 built the released layout's routed DEF byte for byte R25's and the grade's
   byte for byte R28's, and passed the lock check before and after.
 
+R26 timed the routed database of 1.3 at 888 ps before its Vt stage and found 86 failing endpoints
+(WNS -21.2 ps) in the test rotator, the interpolator, the correlator and the window. The grade's
+first sign-off, R27 at 665c49c, met every target with placement, tree and repair timed at 888 ps,
+and failed only ``record``. Its first pass, at d068e37, had stopped in the tree stage on the clock
+slew limit, which the buffer distance of 60 um mends, and R27 gives the failing paths before and
+after. The record run R28, ``make signoff_layout GRADE=1g125 SIGNOFF_ARGS=--record`` on a fresh
+clone of 14a6a67, gave SIGNOFF PASS and built R27's routed DEF byte for byte. R29 held both power
+goals and records with every own check passing, built both hand-off sets and ended with exit 0. The
+commits after b42ee00 record R29 and correct the documents.
+
 How to build each release: clone the repository, check out the release's commit, make ``build/``
 a folder of its own (or a link to one), and run ``make signoff SIGNOFF_ARGS=--release`` and then
 ``make handoff``. From 1.4 on these build and sign off both layouts, and ``make signoff_layout``
@@ -221,9 +241,9 @@ grade, which stay as in 1.4.
   constraints (``constraints/cpr_slice_2x128_*.sdc``, the SRAM derate on ``fakeram_256x128``), its
   SRAM model and its power goal (20.29 mW, from R32). ``DERIVATIVE=2x128`` selects them and the
   build folder ``build/flow_2x128``.
-* Its symbol buffer and SRAM wrapper are in ``rtl_2x128/``, and every other unit, the testbench and
-  the locked vectors are shared. The bank schedule and its argument are in the specification
-  (Derivative with two 256 x 128 SRAMs).
+* Its symbol buffer and SRAM wrapper are in ``rtl_2x128/``. The buffer keeps its module name and
+  ports, so every other unit, the testbench and the locked vectors are shared. The bank schedule
+  and its argument are in the specification (Derivative with two 256 x 128 SRAMs).
 * The macro, its model, count and slots are make variables with the released values as defaults, and
   each layout's constraints name the macro that carries the SRAM derate. The derivative's layout
   settings (D1 global route by length, D2 the ``clk`` root at the released layout's place, D3 a Vt
@@ -240,6 +260,15 @@ grade, which stay as in 1.4.
 * The release run R34 built R25's, R28's and R32's routed DEFs byte for byte and passed the lock
   check before and after. The commits after e49f671 correct the release's documents after an
   independent read against R32's and R33's outputs and record R34.
+
+The derivative's first sign-off, R31, met every target but ``record``, which it had none of, and
+failed its own clock-view check, because the tree builder had put the ``clk`` root buffer 60 um
+from the pin. D2 puts it where the released layout's stands. The record run R32, ``make
+signoff_layout DERIVATIVE=2x128 SIGNOFF_ARGS=--record`` on a fresh clone of 3420ea0, passed. The
+correlation record R33 names the two causes that make the flow's timing, the project's functional
+report and sign-off disagree, which the derivative's reports correct, and explains the grade's
+lower drop on VSS. R34 held the three power goals and records with every own check passing, and
+ended with exit 0.
 
 How to build each layout from 1.5 on: clone the repository, check out the commit, make ``build/`` a
 folder of its own (or a link to one), and run ``make signoff SIGNOFF_ARGS=--release`` and then
@@ -284,6 +313,19 @@ grade and the derivative, and gives the derivative its own refine-path registers
 * The release run R39 built R25's, R28's, R36's and R38's routed DEFs byte for byte, passed the
   lock check before and after, and ran the ECO stage's check cases. The commit after 3c40a6c
   records R39.
+
+The ECO's first sign-off, R37, passed every check but ``record``, which it had none of. Its record
+run R38, ``make signoff_layout ECO=eco2 SIGNOFF_ARGS=--record`` on a clone of 3c86f5c, gave SIGNOFF
+PASS with R37's figures, and every own check, the strict equivalence and the GDS comparison passed.
+R35 measured the derivative's read-side registers on R32's database, where ``hold_load`` and
+``hold_macro`` drove 193 and 129 loads. Their copies now drive 21 at most. With 40 um leaf clusters
+the tree then came out a level deeper and ``clk``'s views failed their bounds, so the derivative
+takes 45 um (D4). Its record run R36, ``make signoff_layout DERIVATIVE=2x128 SIGNOFF_ARGS=--record``
+in main's build folder at 3c86f5c, passed every check and own check but R32's power goal (20.316
+against 20.29 mW), and the goal was then reset from R36. R39 held the four power goals and records,
+the ECO's frozen check and goals, every own check, the strict equivalences and the ECO's GDS
+comparison, and ended with exit 0. All four LEF abstracts are one file
+(7e1c8f06ae770666c19877598f8bebeb).
 
 How to build each layout from 1.6 on: as from 1.5, ``make signoff SIGNOFF_ARGS=--release`` and then
 ``make handoff`` in a fresh clone, which now also build and sign off the ECO (``ECO=eco2``,
