@@ -244,12 +244,15 @@ bench: $(if $(ECO),eco_sources)
 # files, proves the patched configuration unit against the released one, probes the setting's
 # application in its runs, and runs its bench, queue probe and an early sign-off of the patched RTL's
 # netlist. Its layout needs the released routed database, which CI does not build, so make signoff
-# takes the rest. After the shared synthesis the four lines run side by side.
-.PHONY: ci_941 ci_1g125 ci_2x128 ci_eco2
+# takes the rest. The rectangle's line checks its configuration and design, places the released
+# synthesis in its outline, checks the floorplan, proves the placed netlist and runs an early sign-off
+# of it. Its bench, coverage and mutants are those of the released line, which has the same design file
+# and vectors. After the shared synthesis the five lines run side by side.
+.PHONY: ci_941 ci_1g125 ci_2x128 ci_eco2 ci_rect design_checks
 
 ci:
 	$(MAKE) synth GRADE=
-	$(MAKE) -j4 ci_941 ci_1g125 ci_2x128 ci_eco2
+	$(MAKE) -j5 ci_941 ci_1g125 ci_2x128 ci_eco2 ci_rect
 
 ci_941: bench queue_probe place check check_cases equiv early
 
@@ -263,14 +266,21 @@ ci_eco2:
 	$(MAKE) eco_sources ECO=eco2
 	$(MAKE) eco_vectors eco_proof setting_probe bench queue_probe early ECO=eco2
 
+ci_rect:
+	$(MAKE) design_checks place check check_cases equiv early OUTLINE=rect
+
+design_checks:
+	signoff run $(SIGNOFF) --only lock,design --out build/signoff/design$(LAYOUT_SUFFIX)
+
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/placement.mk
 include formal/eco_proof.mk
 
 # SIGN-OFF
-# make signoff rebuilds and signs off the four layouts, the released one at 941 ps, the 1.125 GHz
-# grade, the derivative with two 256 x 128 SRAMs and the metal-only ECO of the released one, each in a
-# make of its own after the syntheses. make signoff_layout GRADE=..., DERIVATIVE=... or ECO=... signs
+# make signoff rebuilds and signs off the five layouts, the released one at 941 ps, the 1.125 GHz
+# grade, the derivative with two 256 x 128 SRAMs, the metal-only ECO of the released one and the
+# rectangle, each in a make of its own after the syntheses. make signoff_layout GRADE=..., DERIVATIVE=... or ECO=... signs
 # off one. For each layout the command runs first, then the own checks on the routed database, the
 # power breakdown of the command's report and the strict equivalence of the routed netlist with the
 # RTL, and for the ECO the comparison of its GDS with the base's. A miss in any of them fails the
@@ -280,12 +290,12 @@ SIGNOFF_MISSES := build/signoff/misses$(LAYOUT_SUFFIX).txt
 # of the views.
 REPORT_SPEF = $(if $(DERIVATIVE)$(ECO)$(OUTLINE),build/signoff/cpr_slice$(LAYOUT_SUFFIX)/parasitics/SS.spef,$(VIEWS_DIR)/$(TOP)_ss.spef)
 
-.PHONY: signoff_941 signoff_1g125 signoff_2x128 signoff_eco2 signoff_layout
+.PHONY: signoff_941 signoff_1g125 signoff_2x128 signoff_eco2 signoff_rect signoff_layout
 
 signoff:
 	$(MAKE) synth GRADE=
 	$(MAKE) synth ECO=eco2
-	$(MAKE) -k signoff_941 signoff_1g125 signoff_2x128 signoff_eco2
+	$(MAKE) -k signoff_941 signoff_1g125 signoff_2x128 signoff_eco2 signoff_rect
 
 signoff_941:
 	$(MAKE) signoff_layout GRADE=
@@ -298,6 +308,9 @@ signoff_2x128:
 
 signoff_eco2:
 	$(MAKE) signoff_layout ECO=eco2
+
+signoff_rect:
+	$(MAKE) signoff_layout OUTLINE=rect
 
 signoff_layout: final
 	@mkdir -p $(dir $(SIGNOFF_MISSES)) && rm -f $(SIGNOFF_MISSES)

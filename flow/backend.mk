@@ -193,10 +193,11 @@ ROUTED_STAGE := $(if $(ECO),eco,vt)
 define gds_stage
 $(STAMP) $(1)/6_final_gds.sha256 \
   --inputs $(1)/6_final.def flow/gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(CELL_GDS) \
+  $(if $(OUTLINE),--values "OUTLINE=$(OUTLINE)") \
   --outputs $(1)/6_final.gds --log $(1)/logs/6_gds.log \
   -- python3 flow/gds.py --def $(1)/6_final.def --technology $(KLAYOUT_TECH) \
     --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) --black-box $(MACRO) \
-    --output $(1)/6_final.gds
+    $(if $(OUTLINE),--outline $(OUTLINE)) --output $(1)/6_final.gds
 endef
 
 gds: $(ROUTED_STAGE)
@@ -286,13 +287,15 @@ HANDOFF_SPEF = $(if $(DERIVATIVE)$(ECO)$(OUTLINE),$(REPORT_SPEF),$(HANDOFF_SOURC
 
 .PHONY: handoff handoff_layout
 
-# The four sets, the released layout's, the grade's, the derivative's and the ECO's. The other three
-# LEFs must be the released layout's byte for byte, so that the top places any of them in the same slot.
+# The five sets, the released layout's, the grade's, the derivative's, the ECO's and the rectangle's.
+# The LEFs of the other L layouts must be the released layout's byte for byte, so that the top places
+# any of them in the same slot. The rectangle's abstract has its own check of shape and pins.
 handoff:
 	$(MAKE) handoff_layout GRADE=
 	$(MAKE) handoff_layout GRADE=1g125
 	$(MAKE) handoff_layout DERIVATIVE=2x128
 	$(MAKE) handoff_layout ECO=eco2
+	$(MAKE) handoff_layout OUTLINE=rect
 
 handoff_layout: final
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_SOURCE)/reports $(HANDOFF_SOURCE)/logs
@@ -312,7 +315,7 @@ handoff_layout: final
 	  2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_floorplan.log || status=1; \
 	python3 scripts/check_gds_quarter.py --gds $(HANDOFF_DIR)/$(TOP).gds --vars $(FLOORPLAN_VARS) \
 	  --technology $(KLAYOUT_TECH) 2>&1 | tee $(HANDOFF_SOURCE)/logs/handoff_gds.log || status=1; \
-	if [ -n "$(LAYOUT_SUFFIX)" ]; then \
+	if [ -n "$(LAYOUT_SUFFIX)" ] && [ -z "$(OUTLINE)" ]; then \
 	  if cmp $(RELEASED_FLOW_DIR)/views/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef; then \
 	    echo "handoff: $(HANDOFF_DIR)/$(TOP).lef is the released layout's LEF byte for byte"; \
 	  else echo "handoff: $(HANDOFF_DIR)/$(TOP).lef differs from $(RELEASED_FLOW_DIR)/views/$(TOP).lef"; status=1; fi; \

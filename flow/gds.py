@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the standard cells")
     parser.add_argument("--black-box", nargs="*", default=[], help="masters that have no layout, such as fakeram")
+    parser.add_argument("--outline", choices=["L", "rect"], default="L")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -62,9 +63,9 @@ def main():
         sys.exit("gds: no layout for " + " ".join(empty[:20]))
     boxes = sorted(name for name in masters if name in args.black_box)
 
-    # L OUTLINE
-    # The top-right quarter of the die belongs to the neighbouring slice. The reader draws the die as a
-    # rectangle, which is redrawn as the L, and the L goes on the kit's boundary layer too.
+    # OUTLINE
+    # In the L the top-right quarter of the die belongs to the neighbouring slice. The reader draws the
+    # die as a rectangle, which is redrawn as the L, and the outline goes on the kit's boundary layer too.
     config = options.lefdef_config
     die_layer = mapped_layer(result, config.layer_map, config.cell_outline_layer)
     boundary_layer = mapped_layer(result, config.layer_map, "BOUNDARY")
@@ -74,27 +75,30 @@ def main():
     if len(shapes) != 1 or not shapes[0].is_box():
         sys.exit("gds: the die area is not one rectangle")
     box = shapes[0].box
-    quarter = db.Box(box.center(), box.p2)
-    outline = db.Region(box) - db.Region(quarter)
-    die.clear()
-    die.insert(outline)
+    outline = db.Region(box)
+    if args.outline == "L":
+        quarter = db.Box(box.center(), box.p2)
+        outline -= db.Region(quarter)
+        die.clear()
+        die.insert(outline)
     hand_off.shapes(boundary_layer).insert(outline)
 
     # NOTCH
     # Nothing else of the block may reach into the quarter.
-    found = []
-    for index in result.layer_indexes():
-        inside = db.Region(hand_off.begin_shapes_rec_overlapping(index, quarter)) & db.Region(quarter)
-        labels = [text for text in db.Texts(hand_off.begin_shapes_rec_overlapping(index, quarter)).each()
-                  if text.position().x > quarter.left and text.position().y > quarter.bottom]
-        if not inside.is_empty() or labels:
-            found.append(f"{result.get_info(index)} ({inside.count()} shapes, {len(labels)} labels)")
-    if found:
-        sys.exit("gds: layout in the top-right quarter on " + ", ".join(found))
+    if args.outline == "L":
+        found = []
+        for index in result.layer_indexes():
+            inside = db.Region(hand_off.begin_shapes_rec_overlapping(index, quarter)) & db.Region(quarter)
+            labels = [text for text in db.Texts(hand_off.begin_shapes_rec_overlapping(index, quarter)).each()
+                      if text.position().x > quarter.left and text.position().y > quarter.bottom]
+            if not inside.is_empty() or labels:
+                found.append(f"{result.get_info(index)} ({inside.count()} shapes, {len(labels)} labels)")
+        if found:
+            sys.exit("gds: layout in the top-right quarter on " + ", ".join(found))
 
     result.write(args.output)
     print(f"gds: {len(masters)} masters, black boxes: {' '.join(boxes) or 'none'}, "
-          f"L outline on {result.get_info(boundary_layer)}, wrote {args.output}")
+          f"{args.outline} outline on {result.get_info(boundary_layer)}, wrote {args.output}")
 
 
 if __name__ == "__main__":

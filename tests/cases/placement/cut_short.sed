@@ -1,0 +1,2 @@
+# expect: ends early, so its session did not finish
+/^end$/d

@@ -1,0 +1,2 @@
+# expect: finds no read stream net on the SRAMs
+/^stream read /d

@@ -1,0 +1,2 @@
+# expect: group window_loop is missing
+/^path window_loop /d
