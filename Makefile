@@ -275,16 +275,19 @@ design_checks:
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/placement.mk
+include scripts/rule_check.mk
 include formal/eco_proof.mk
 
 # SIGN-OFF
 # make signoff rebuilds and signs off the five layouts, the released one at 941 ps, the 1.125 GHz
 # grade, the derivative with two 256 x 128 SRAMs, the metal-only ECO of the released one and the
-# rectangle, each in a make of its own after the syntheses. make signoff_layout GRADE=..., DERIVATIVE=... or ECO=... signs
-# off one. For each layout the command runs first, then the own checks on the routed database, the
-# power breakdown of the command's report and the strict equivalence of the routed netlist with the
-# RTL, and for the ECO the comparison of its GDS with the base's. A miss in any of them fails the
-# target. Each step is a line of its own, so that make -n only prints the sign-off run.
+# rectangle, each in a make of its own after the syntheses. make signoff_layout with GRADE,
+# DERIVATIVE, ECO or OUTLINE signs off one. For each layout the command runs first, then the own
+# checks on the routed database, the power breakdown of the command's report and the strict
+# equivalence of the routed netlist with the RTL, and for the ECO the comparison of its GDS with the
+# base's. A miss in any of them fails the target. The router's rule check of the routed database is
+# one of the rectangle's own checks, and a diagnostic of the four layouts signed off before it. Each
+# step is a line of its own, so that make -n only prints the sign-off run.
 SIGNOFF_MISSES := build/signoff/misses$(LAYOUT_SUFFIX).txt
 # The derivative's and the ECO's reports take sign-off's slow parasitics, the released layouts' those
 # of the views.
@@ -319,6 +322,8 @@ signoff_layout: final
 	  CHECK_SPEF=$(REPORT_SPEF) || echo "own checks of $(FLOW_DIR)" >> $(SIGNOFF_MISSES)
 	$(MAKE) power_breakdown CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v || echo "power breakdown" >> $(SIGNOFF_MISSES)
 	$(MAKE) final_equiv || echo "final_equiv" >> $(SIGNOFF_MISSES)
+	$(MAKE) rule_check || $(if $(OUTLINE),echo "rule_check" >> $(SIGNOFF_MISSES),echo "rule check of $(FLOW_DIR): \
+	  violations, an open item of this layout (see $(REPORTS)/rule_check.rpt)")
 	$(if $(ECO),$(MAKE) gds_compare || echo "gds_compare" >> $(SIGNOFF_MISSES))
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff $(SIGNOFF): misses in"; cat $(SIGNOFF_MISSES); exit 1; fi
 

@@ -1,0 +1,2 @@
+# expect: lacks its closing count line
+$d

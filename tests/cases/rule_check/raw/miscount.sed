@@ -1,0 +1,2 @@
+# expect: the router counted 3
+1,3d

@@ -1,0 +1,2 @@
+# expect: unparsed line
+2s/srcs:/sources:/
