@@ -190,8 +190,9 @@ check: place
 	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/3_place.def
 
 # Each case in tests/cases/floorplan is a sed script that spoils a copy of the placed DEF. The check
-# must fail on it with the line that its first comment names.
-FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/*.sed)
+# must fail on it with the line that its first comment names. The rectangle adds the cases of its own
+# outline in tests/cases/floorplan_rect.
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan/*.sed $(if $(OUTLINE),tests/cases/floorplan_$(OUTLINE)/*.sed))
 
 check_cases: place
 	@mkdir -p $(FLOW_DIR)/check_cases

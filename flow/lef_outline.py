@@ -7,9 +7,9 @@ import sys
 def read_vars(path):
     values = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\S+)\s+([-\d.]+)\s*$", line)
+        match = re.match(r"\s*set\s+(\S+)\s+(.*\S)\s*$", line)
         if match:
-            values[match.group(1)] = float(match.group(2))
+            values[match.group(1)] = match.group(2)
     return values
 
 
@@ -47,10 +47,14 @@ def main():
     dbu = int(units[0].group(1))
     um = lambda value: round(float(value) * dbu)
     width, height = um(settings["die_width"]), um(settings["die_height"])
-    quarter = (um(settings["notch_x"]), um(settings["notch_y"]), width, height)
+    outline = settings.get("outline", "L")
+    if outline not in ("L", "rect"):
+        sys.exit(f"lef outline: no rule for the outline '{outline}' of {args.vars}")
+    quarter = (um(settings["notch_x"]), um(settings["notch_y"]), width, height) if outline == "L" else None
 
     # REWRITE
-    # Obstructions are cut to the L. A pin shape in the quarter is a fault of the layout, never cut.
+    # Obstructions are cut to the L. A pin shape in the quarter is a fault of the layout, never cut. The
+    # rectangle keeps the whole box, and any shape outside it is a fault.
     output = []
     macro = None
     section = None
@@ -78,6 +82,11 @@ def main():
             if not match:
                 sys.exit(f"lef outline: {args.abstract}:{number}: cannot read '{line.strip()}'")
             box = tuple(um(value) for value in match.groups())
+            if outline == "rect":
+                if box[0] < 0 or box[1] < 0 or box[2] > width or box[3] > height:
+                    faults.append(f"{section} on {layer} at {line.split('RECT')[1].strip(' ;')}")
+                output.append(line)
+                continue
             pieces = outside_quarter(box, quarter)
             if section != "OBS":
                 if pieces != [box]:
@@ -91,6 +100,8 @@ def main():
                 continue
         elif keyword in ("POLYGON", "PATH", "VIA") and section:
             sys.exit(f"lef outline: {args.abstract}:{number}: no rule for '{keyword}' geometry")
+        elif keyword == "END" and section == "OBS" and len(words) == 1 and outline == "rect":
+            section = "done"
         elif keyword == "END" and section == "OBS" and len(words) == 1:
             output += ["    LAYER OVERLAP ;", "     POLYGON  " + " ".join(
                 microns(x, dbu) + " " + microns(y, dbu) for x, y in
@@ -104,16 +115,22 @@ def main():
 
     if size != (width, height):
         sys.exit(f"lef outline: SIZE {size} of {args.abstract} is not the die {width} x {height} of the settings")
-    if abs(2 * quarter[0] - width) > 1 or abs(2 * quarter[1] - height) > 1:
+    if outline == "L" and (abs(2 * quarter[0] - width) > 1 or abs(2 * quarter[1] - height) > 1):
         sys.exit("lef outline: the notch of the settings is not the top-right quarter")
-    if faults:
+    if faults and outline == "L":
         sys.exit("lef outline: pin shapes in the quarter:\n  " + "\n  ".join(faults[:20]))
+    if faults:
+        sys.exit("lef outline: shapes outside the rectangle:\n  " + "\n  ".join(faults[:20]))
     if section != "done":
         sys.exit(f"lef outline: {args.abstract} ends before its OBS section")
     with open(args.output, "w") as handle:
         handle.write("\n".join(output) + "\n")
-    print(f"lef outline: {macro} {microns(width, dbu)} x {microns(height, dbu)}, quarter from "
-          f"({microns(quarter[0], dbu)}, {microns(quarter[1], dbu)}) left open, {cut} obstructions cut, wrote {args.output}")
+    if outline == "rect":
+        print(f"lef outline: {macro} {microns(width, dbu)} x {microns(height, dbu)}, a rectangle, every shape inside "
+              f"the box, kept whole, wrote {args.output}")
+    else:
+        print(f"lef outline: {macro} {microns(width, dbu)} x {microns(height, dbu)}, quarter from "
+              f"({microns(quarter[0], dbu)}, {microns(quarter[1], dbu)}) left open, {cut} obstructions cut, wrote {args.output}")
 
 
 if __name__ == "__main__":

@@ -32,8 +32,7 @@ def main():
     top = tops[0]
     um = lambda value: round(float(value) / layout.dbu)
     width, height = um(settings["die_width"]), um(settings["die_height"])
-    quarter = db.Box(um(settings["notch_x"]), um(settings["notch_y"]), width, height)
-    outline = db.Region(db.Box(0, 0, width, height)) - db.Region(quarter)
+    outline = settings.get("outline", "L")
     failures = 0
 
     def check(ok, text):
@@ -41,32 +40,62 @@ def main():
         print(("ok    " if ok else "FAIL  ") + text)
         failures += not ok
 
-    check(top.bbox() == db.Box(0, 0, width, height),
-          f"{top.name} spans {top.dbbox()}, the bounding box {settings['die_width']} x {settings['die_height']}")
+    if outline == "L":
+        quarter = db.Box(um(settings["notch_x"]), um(settings["notch_y"]), width, height)
+        wanted = db.Region(db.Box(0, 0, width, height)) - db.Region(quarter)
+        check(top.bbox() == db.Box(0, 0, width, height),
+              f"{top.name} spans {top.dbbox()}, the bounding box {settings['die_width']} x {settings['die_height']}")
 
-    # QUARTER
-    # Shapes count by area inside the quarter, so that a wire that ends on its edge does not.
-    for layer in layout.layer_indexes():
-        shapes = db.Region(top.begin_shapes_rec_overlapping(layer, quarter)) & db.Region(quarter)
-        labels = [text for text in db.Texts(top.begin_shapes_rec_overlapping(layer, quarter)).each()
-                  if text.position().x > quarter.left and text.position().y > quarter.bottom]
-        if not shapes.is_empty() or labels:
-            area = shapes.area() * layout.dbu ** 2
-            check(False, f"layer {layout.get_info(layer)} has {shapes.count()} shapes ({area:.3f} um2) "
-                         f"and {len(labels)} labels in the quarter, first at "
-                         + str((shapes.bbox() if not shapes.is_empty() else labels[0].bbox()).to_dtype(layout.dbu)))
-    if not failures:
-        check(True, f"nothing on any of {len(layout.layer_indexes())} layers in the quarter above "
-                    f"({settings['notch_x']}, {settings['notch_y']})")
+        # QUARTER
+        # Shapes count by area inside the quarter, so that a wire that ends on its edge does not.
+        for layer in layout.layer_indexes():
+            shapes = db.Region(top.begin_shapes_rec_overlapping(layer, quarter)) & db.Region(quarter)
+            labels = [text for text in db.Texts(top.begin_shapes_rec_overlapping(layer, quarter)).each()
+                      if text.position().x > quarter.left and text.position().y > quarter.bottom]
+            if not shapes.is_empty() or labels:
+                area = shapes.area() * layout.dbu ** 2
+                check(False, f"layer {layout.get_info(layer)} has {shapes.count()} shapes ({area:.3f} um2) "
+                             f"and {len(labels)} labels in the quarter, first at "
+                             + str((shapes.bbox() if not shapes.is_empty() else labels[0].bbox()).to_dtype(layout.dbu)))
+        if not failures:
+            check(True, f"nothing on any of {len(layout.layer_indexes())} layers in the quarter above "
+                        f"({settings['notch_x']}, {settings['notch_y']})")
+    elif outline == "rect":
+        rectangle = db.Box(0, 0, width, height)
+        wanted = db.Region(rectangle)
+        check(top.bbox() == rectangle,
+              f"{top.name} spans {top.dbbox()}, the rectangle {settings['die_width']} x {settings['die_height']}")
+
+        # OUTSIDE
+        # Only the part of the top's extent beyond the rectangle is searched, and a shape that ends on
+        # the die edge does not count.
+        outside = db.Region(top.bbox()) - wanted
+        layers = layout.layer_indexes() if not outside.is_empty() else []
+        for layer in layers:
+            shapes = db.Region(top.begin_shapes_rec_overlapping(layer, outside.bbox())) & outside
+            labels = [text for text in db.Texts(top.begin_shapes_rec_overlapping(layer, outside.bbox())).each()
+                      if not rectangle.contains(text.position())]
+            if not shapes.is_empty() or labels:
+                area = shapes.area() * layout.dbu ** 2
+                check(False, f"layer {layout.get_info(layer)} has {shapes.count()} shapes ({area:.3f} um2) "
+                             f"and {len(labels)} labels outside the rectangle, first at "
+                             + str((shapes.bbox() if not shapes.is_empty() else labels[0].bbox()).to_dtype(layout.dbu)))
+        if not failures:
+            check(True, f"nothing on any of {len(layout.layer_indexes())} layers outside the rectangle")
+    else:
+        check(False, f"no rule for the outline '{outline}' of {args.vars}")
+        print(f"{failures} failed")
+        return 1
 
     # BOUNDARY
     found = layout.find_layer(boundary.layer, boundary.datatype)
     drawn = db.Region(top.shapes(found)) if found is not None else db.Region()
-    check(not drawn.is_empty() and (drawn ^ outline).is_empty(),
-          f"the boundary on {boundary.layer}/{boundary.datatype} is the L"
+    check(not drawn.is_empty() and (drawn ^ wanted).is_empty(),
+          f"the boundary on {boundary.layer}/{boundary.datatype} is the {'L' if outline == 'L' else 'rectangle'}"
           + ("" if found is not None else ", but the layer is empty"))
 
-    print(f"{failures} failed" if failures else "the layout keeps out of the quarter")
+    print(f"{failures} failed" if failures else
+          "the layout keeps out of the quarter" if outline == "L" else "the layout keeps inside the rectangle")
     return 1 if failures else 0
 
 

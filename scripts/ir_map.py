@@ -204,6 +204,11 @@ def build_regions(layout):
         split = notch[1]
         regions.append((f"rest of upper arm (y >= {split:.1f})", lambda name, x, y: y >= split))
         regions.append((f"lower arm (y < {split:.1f})", lambda name, x, y: True))
+    elif macros:
+        # A rectangle has no notch, so its core is cut at the bottom of the SRAM cluster's halo instead.
+        split = cluster[1]
+        regions.append((f"beside the cluster (y >= {split:.1f})", lambda name, x, y: y >= split))
+        regions.append((f"below the cluster (y < {split:.1f})", lambda name, x, y: True))
     else:
         regions.append(("core", lambda name, x, y: True))
     return regions
