@@ -63,3 +63,19 @@ cpr_slice_eco2,setup_slack_ns,0.040116
 cpr_slice_eco2,synth_cells,55585
 cpr_slice_eco2,timed_endpoints,55923
 cpr_slice_eco2,wire_length_um,268892
+cpr_slice_rect,bench_latency_spread_cycles,0
+cpr_slice_rect,bench_refine_latency_cycles,22
+cpr_slice_rect,bench_words_per_cycle,1
+cpr_slice_rect,cell_area_um2,9440.38
+cpr_slice_rect,core_area_um2,20188.6
+cpr_slice_rect,die_area_um2,20822.9
+cpr_slice_rect,excepted_endpoints,33471
+cpr_slice_rect,exceptions,19
+cpr_slice_rect,hold_slack_ns,0.006214
+cpr_slice_rect,max_delays_ns,10.941
+cpr_slice_rect,period_ns,0.941
+cpr_slice_rect,power_mw,26.336
+cpr_slice_rect,setup_slack_ns,0.032712
+cpr_slice_rect,synth_cells,56086
+cpr_slice_rect,timed_endpoints,55899
+cpr_slice_rect,wire_length_um,276201

@@ -55,3 +55,10 @@ reason = "the scan flops are swapped in after the floorplan and stitched after a
 [[retimed]]
 registers = ["u_test_rotator.*", "u_metric.*", "u_window.*", "u_min_select.*", "u_output.*"]
 reason = "the RTL check pairs the next states of none of these units' registers (R6, R7), while the equivalence check proves the whole placed netlist equal to the RTL and the bench passes on the synthesized and final netlists from random starts"
+
+# POWER
+# Set at the power of R42, the rectangle's record run (26.336 mW on the workload at 941 ps), as the
+# other layouts' goals were set.
+[[goal]]
+figure = "power_mw"
+max = 26.34
