@@ -25,8 +25,9 @@ cases raised in the review of its plan, and the rest are hazards met in the
 grade's runs. DR-61 to DR-69 come from release 1.5, which adds the derivative with two
 256 x 128 SRAMs: DR-61 and DR-62 are the open questions of release 1.4, DR-63 to DR-67 the cases
 raised in the review of the derivative's plan, and DR-68 and DR-69 hazards met in its runs. DR-70
-to DR-74 come from release 1.6, the metal-only ECO of the released layout. Bench
-runs are named by their ``+test=`` value and are described in the verification
+to DR-74 come from release 1.6, the metal-only ECO of the released layout. DR-75 to DR-80 come from
+release 1.7: the short README, the router's rule check and the derivative in a rectangular outline.
+Bench runs are named by their ``+test=`` value and are described in the verification
 note.
 
 .. list-table::
@@ -851,3 +852,77 @@ metal-only change.
      - ``make gds_compare ECO=eco2`` (in the ECO stage all twelve masks V1 to V6 and M2 to M7
        re-cut, every kept layer the same) and ``make gds_compare_cases`` (fails on a cell moved
        one site and on a moved VDD strap, and names M3 for an added M3 wire)
+
+Release 1.6 and the plan of release 1.7
+---------------------------------------
+
+DR-75 to DR-80 come from the review of release 1.6 and of the plan of release 1.7, which adds the
+released design in a rectangular outline (``cpr_slice_rect``), a rule check of every routed layout
+and a short README. DR-75 and DR-76 concern the documents and checks of the released layouts, and
+DR-77 to DR-80 the rectangle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-75
+     - The README was no longer short: 35,000 characters, with a paragraph for each release and four
+       tables.
+     - medium
+     - One table of targets with a column for each layout, each naming its record run and that
+       run's commit. The history moves to the release list, and the open items become a short list
+       that points to the notes, which hold each item.
+     - The README of release 1.7 (046c455, and the rectangle's column from R42)
+   * - DR-76
+     - The router's own rule check disagreed with the route stage's report, and the difference was
+       not traced. A scratch run of the check on the released final DEF and on a test ECO reported
+       violations that the route report (0) does not list, and its report was not kept.
+     - medium
+     - A scripted rule check of each routed database (``make rule_check``) keeps a summary by rule,
+       layer and place, and every class it or OpenROAD's check reports is traced. A violation of the
+       kit's rules would be fixed in the flow.
+     - R43: 0 violations on every routed database of the five layouts, and OpenROAD's 426 markers on
+       the released DEF traced to shapes that its check windows leave out. ``make
+       rule_check_cases``: a drawn short fails the check
+   * - DR-77
+     - The shared floorplan scripts could only make the L. The rule returned the L with no input for
+       another shape, the slot check kept the SRAMs in the west half, the free area always lost a
+       quarter of the box (77.4% utilization at W = 115.452 um), the symbol pins spanned up to the
+       notch's keep-out, and the hand-off compared every LEF with the released one.
+     - high
+     - The outline's shape and size, the slots, the free-area formula and the pin spans are inputs of
+       each configuration, with the L's values as defaults. The rectangle's width comes from a
+       rectangular form of the rule (the specification, Derivative in a rectangular outline), and the
+       LEF comparison covers the L layouts only.
+     - The L layouts' placements rebuilt byte for byte after the change (0e2eb4e), and their routed
+       DEFs and LEF in the release run R44 (release run, pending). The rectangle's floorplan figures
+       (W = 115.452 um, 52.98%) in CI's floorplan check
+   * - DR-78
+     - A ``clk`` root moved to the pin would fail the clock slew limit. It adds about 90 um to the
+       root net, and the grade's 173 um root net gave 60 to 68 ps at TT against 60 ps (R27).
+     - medium
+     - The rectangle keeps the tree builder's root, and the integration notes give the rectangle's
+       own insertion delay and pin capacitance of both clocks.
+     - R42: sign-off's clocks check (33.5 ps at the worst clock pin at TT) and electrical check, and
+       ``make clock_views`` on its views (``clk`` 11.3 fF and 216.5/176.8 ps at SS)
+   * - DR-79
+     - The rectangle's spare count was misstated as 65, the L's. The released rule gives 57 clusters
+       there, about 0.8% of the function's cell area. The flow first gave 47, because a grid point
+       beside the SRAMs took the first row segment at its height, west of the cluster.
+     - low
+     - State 57 and keep the pitch. A cluster takes the row segment under its grid point
+       (``flow/spares.tcl``).
+     - The floorplan check's spare count in CI's rectangle line (57 clusters for the 57 grid points
+       with room, of 7 x 11 with 20 in the keep-out), and R42's layout figures (684 spare cells,
+       78.1 um2)
+   * - DR-80
+     - An area of core was given as logic: the region above the east end of the data path is about
+       3,400 um2 of core and about 1,900 um2 of cells.
+     - low
+     - Give both the core and the cell area of a region.
+     - R40's density by region: the east strip holds 1,749.7 um2 of cells in 3,398.5 um2 of core

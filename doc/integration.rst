@@ -21,7 +21,8 @@ Outline
 The outline is an L inside a W x H bounding box. The top-right quarter (x above W/2 and y above
 H/2) belongs to the neighbouring slice's FEC staging (the specification, Floorplan). The block has
 no cell, wire, pin or supply strap there on any layer, so the top may place and route through the
-quarter freely, M8 and M9 included.
+quarter freely, M8 and M9 included. The rectangular derivative has an outline of its own (The
+rectangular derivative).
 
 =============================  ==========================  =====
 figure                         value                       run
@@ -727,15 +728,15 @@ two memory sets would have to be compared on their own views. The buffer's logic
 5% of the released layout's where they draw over 0.5 mW.
 
 The worst static drop moves to the top of the channel between the two SRAMs, beside the west
-SRAM's clock-tap buffer (R33). The power breakdown's corner sessions give the cells' leakage as
-0.718 mW at SS, 0.089 mW at TT and 0.053 mW at FF:
+SRAM's clock-tap buffer (R33). The corner sessions of R36's power breakdown give the cells' leakage
+as 0.728 mW at SS, 0.091 mW at TT and 0.054 mW at FF:
 
 ==========  ======  =========  =========  =========
 flavour     cells   SS (mW)    TT (mW)    FF (mW)
 ==========  ======  =========  =========  =========
-LVT         26,293  0.451      0.049      0.027
-SLVT        3,356   0.221      0.036      0.023
-RVT         32,312  0.046      0.003      0.002
+LVT         26,279  0.450      0.049      0.027
+SLVT        3,518   0.234      0.039      0.025
+RVT         31,655  0.044      0.003      0.002
 ==========  ======  =========  =========  =========
 
 The two SRAMs leak 0.258 mW at every corner.
@@ -772,15 +773,15 @@ largest slew in the tree               129.6 ps         81.0 ps
 Views and cells
 ~~~~~~~~~~~~~~~
 
-The derivative's final netlist holds 3,356 SLVT, 26,293 LVT and 32,312 RVT cells (5.4% SLVT), so a
-top that reads it needs the kit's three flavours' views, as for the released layout, and
+The derivative's final netlist holds 3,518 SLVT, 26,279 LVT and 31,655 RVT cells (5.7% SLVT, R36),
+so a top that reads it needs the kit's three flavours' views, as for the released layout, and
 ``fakeram_256x128``'s views in place of ``fakeram_256x64``'s. Other differences from the released
 layout:
 
-* 61,181 placed cells without spares (60,898) and 9,450 um2 of cell area (9,387), with 1,454 hold
-  buffers (1,142).
-* Setup at SS is +26.2 ps (released +40.1 ps), hold at FF +9.5 ps (+6.8 ps) and shift-mode setup
-  +720.0 ps (+706.5 ps) in sign-off.
+* 60,672 placed cells without spares (60,898) and 9,400 um2 of cell area (9,387), with 1,255 hold
+  buffers (1,142), in R36.
+* Setup at SS is +32.0 ps (released +40.1 ps), hold at FF +7.7 ps (+6.8 ps) and shift-mode setup
+  +726.0 ps (+706.5 ps) in R36's sign-off.
 * The spare pool is the same (780 cells on the same grid), and so are the refine latency (22
   cycles), the throughput (one word per cycle) and E = 4k + 26.
 
@@ -866,6 +867,180 @@ through the new cells keep 49.5 ps or more, and hold at FF is unchanged (13.27 p
 figures come from the ECO stage, and sign-off's are those of R37 and of R38, the ECO's record run.
 ``doc/images/cpr_slice_eco2_spares_detail.png`` marks the four cells.
 
+The rectangular derivative
+--------------------------
+
+Release 1.7 adds a fifth layout, the released 941 ps design in a plain rectangle, for a top whose slot
+for the slice has no notch. It is signed off as the configuration ``cpr_slice_rect`` and built with
+``OUTLINE=rect`` into ``build/flow_rect``. The cell is still ``cpr_slice``, with the released netlist,
+constraints, port budgets, scan ports and programming rules, and the sections above hold for it
+except for the outline, the abstract and the figures given here. These come from R42, its record
+run.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+=============================  ==========================  =====
+figure                         value                       run
+=============================  ==========================  =====
+W x H                          115.452 x 180.360 um        R42
+die area                       20,823 um2                  R42
+quarter left to a neighbour    none                        R42
+=============================  ==========================  =====
+
+The rectangle has the L's height, so it stands in the same row of the top as the L layouts, but it
+needs a slot of its own. Above H/2 it reaches past x = 77.274 um, where an L's slot leaves the quarter
+to the neighbouring slice, and an L is 39.096 um wider than the rectangle. The width and the SRAM
+cluster's place are derived in the specification, Derivative in a rectangular outline.
+
+=================  =====  ===========================================  =====
+pins               layer  place                                        run
+=================  =====  ===========================================  =====
+west, 66           M4     y from 3.708 to 86.460 um                    R42
+east, 106          M4     y from 3.468 to 86.700 um                    R42
+south, 26          M5     x from 3.564 to 28.380 um                    R42
+``clk``            M5     x 56.748 um                                  R42
+``rst_n``          M5     x 58.716 um                                  R42
+=================  =====  ===========================================  =====
+
+Each interface keeps its edge and its order (Pins). The symbol pins stand at the L's heights. The
+south-edge pins move with the width: the ring and scan ports span the west quarter of the edge
+(W/4 = 28.863 um), and ``clk`` and ``rst_n`` sit within 2 um of W/2 = 57.726 um. The north edge has
+no pin. The supply pins are the released M8 and M9 straps (Power), over the whole rectangle.
+
+The rectangle has an abstract of its own (MD5 04bcabdc... in R42), not the released one. Its SIZE is
+the die, it gives no OVERLAP polygon, and one obstruction on each layer covers the whole rectangle on
+M1 to M9, so the top routes over the block on no layer. The GDS draws the rectangle on the kit's
+boundary layer (100/0) and on the die-area layer.
+
+Which top takes which layout:
+
+=====================  ========================  ==========================  ==========================
+layout                 slot                      abstract                    ``clk`` balanced to
+=====================  ========================  ==========================  ==========================
+released, 941 ps       L, 154.548 x 180.360 um   released (7e1c8f06...)      released views
+1.125 GHz grade        the same L                released                    the grade's views
+derivative 2x128       the same L                released                    released views (within
+                                                                             6 ps)
+metal-only ECO         the same L                released                    released views
+rectangle              rectangle, 115.452 x      its own (04bcabdc...)       its own views
+                       180.360 um
+=====================  ========================  ==========================  ==========================
+
+Clocks
+~~~~~~
+
+The clock-tree paths of the rectangle's timing models, for a 20 ps transition at the pin, and the pins'
+input capacitance (``make clock_views`` in R42):
+
+============  ======  =======  =======  ==========  =====
+clock         corner  max      min      pin         run
+============  ======  =======  =======  ==========  =====
+``clk``       SS      216.5    176.8    11.3 fF     R42
+``clk``       TT      162.7    131.7    11.5 fF     R42
+``clk``       FF      131.9    105.7    11.7 fF     R42
+``ring_clk``  SS      111.0    96.3     2.5 fF      R42
+``ring_clk``  TT      84.1     73.8     2.7 fF      R42
+``ring_clk``  FF      68.6     60.6     3.0 fF      R42
+============  ======  =======  =======  ==========  =====
+
+Insertion is in ps. A top that places the rectangle balances its tree to these views, and no check
+holds them to the released layout's. The tree builder put the ``clk`` root buffer about 71 um from
+the pin, and it is left there, because a root moved to the pin would lengthen the root net and risk
+the clock slew limit (the specification, Derivative in a rectangular outline). Sign-off read 33.5 ps
+of slew at the worst clock pin at TT, against 60 ps. The ``ring_clk`` root buffer stands beside its
+pin, so that pin reads 2.5 fF at SS, against 11.8 fF on the released layout, and the ring's tree is
+23 ps later there (111.0 against 88 ps).
+
+Power
+~~~~~
+
+The power is taken on the same workload at TT at 941 ps.
+
+===========================================  ===================  ===================  =====
+figure                                       rectangle (R42)      released (R24)       run
+===========================================  ===================  ===================  =====
+power, workload at TT                        26.34 mW             26.21 mW             R42
+of which the four SRAMs                      12.02 mW             12.02 mW             R42
+clock network                                2.51 mW              2.48 mW              R42
+registers                                    7.48 mW              7.47 mW              R42
+combinational logic                          4.33 mW              4.23 mW              R42
+leakage (in the rows above)                  0.61 mW              0.61 mW              R42
+mean current per rail (power / 0.70 V)       37.6 mA              37.4 mA              R42
+static drop, VDD                             1.20% (8.41 mV)      1.23% (8.63 mV)      R42
+static drop, VSS                             1.26% (8.81 mV)      1.17% (8.18 mV)      R42
+left to the top, VDD                         1.80% (12.59 mV)     1.77% (12.37 mV)     R42
+left to the top, VSS                         1.74% (12.19 mV)     1.83% (12.82 mV)     R42
+===========================================  ===================  ===================  =====
+
+Both worst points lie on the rail between the SRAM columns at y = 133.92 um, as in the L layouts:
+VDD at (55.134, 134.19) um and VSS at the clock-tap buffer of bank 1 at (55.026, 133.92) um. A top
+that places the rectangle should check its grid against 37.6 mA a rail and the VSS drop left to it.
+The cells leak 0.763 mW at SS, 0.095 mW at TT and 0.057 mW at FF, and the four SRAMs 0.516 mW at
+every corner:
+
+==========  ======  =========  =========  =========
+flavour     cells   SS (mW)    TT (mW)    FF (mW)
+==========  ======  =========  =========  =========
+LVT         28,613  0.473      0.051      0.029
+SLVT        3,722   0.249      0.041      0.026
+RVT         30,020  0.042      0.003      0.002
+==========  ======  =========  =========  =========
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The chains and ports are the same nine, ordered by the rectangle's own tree. The core holds 57 spare
+clusters (684 cells, 78.1 um2) on the released grid, so 57 spare flops sit in the chains instead of
+65, and 11,018 scan flops in all.
+
+=======  ============  =======  =======================  =====
+chain    clock         flops    released layout (R24)    run
+=======  ============  =======  =======================  =====
+0        ``clk``       1,314    1,315                    R42
+1        ``clk``       1,324    1,325                    R42
+2        ``clk``       1,317    1,338                    R42
+3        ``clk``       1,355    1,422                    R42
+4        ``clk``       1,514    1,448                    R42
+5        ``clk``       1,338    1,320                    R42
+6        ``clk``       1,383    1,331                    R42
+7        ``clk``       1,325    1,379                    R42
+8        ``ring_clk``  148      148                      R42
+=======  ============  =======  =======================  =====
+
+=====================================  ===============  ===============
+path from ``scan_en``, rectangle       SS, R42          FF, R42
+=====================================  ===============  ===============
+setup to a flop's SE                   +4,567.0 ps      +4,739.8 ps
+setup to a clock gate's SE             +4,572.6 ps      +4,741.5 ps
+hold to a flop's SE                    +47.6 ps         +30.7 ps
+hold to a clock gate's SE              +139.3 ps        +79.5 ps
+largest slew in the tree               159.5 ps         75.1 ps
+=====================================  ===============  ===============
+
+Views and cells
+~~~~~~~~~~~~~~~
+
+``make handoff`` builds the rectangle's set into ``build/flow_rect/handoff/`` with the same thirteen
+files and names. Its LEF is its own, so the target holds the abstract to the rectangle instead of
+comparing it with the released LEF: SIZE the die, no obstruction or pin shape outside it,
+obstructions over it on M1 to M9, no outline but the rectangle, and every signal pin on its edge and
+span. The GDS check fails on any shape or label outside the rectangle and on a boundary that is not
+the rectangle. The target still fails unless the other three L layouts' LEFs are the released one
+byte for byte. As for the derivative, the two refine-path reports read sign-off's slow parasitics
+with the timer setting of R33.
+
+The rectangle's final netlist holds 3,722 SLVT, 28,613 LVT and 30,020 RVT cells (6.0% SLVT). Other
+differences from the released layout:
+
+* 61,671 placed cells without spares (60,898) and 9,440 um2 of cell area (9,387), with 1,431 hold
+  buffers (1,142).
+* Setup at SS is +32.7 ps (released +40.1 ps), hold at FF +6.2 ps (+6.8 ps) and shift-mode setup
+  +725.6 ps (+706.5 ps) in sign-off. The worst setup path is the SRAM read into the derotator, which
+  the rectangle places mostly in the strip east of the SRAMs (R41).
+* The refine latency (22 cycles), the throughput (one word per cycle) and E = 4k + 26 are the
+  released layout's.
+
 Not signed off, or estimated
 ----------------------------
 
@@ -940,8 +1115,24 @@ Not signed off, or estimated
   213.7/178.5 ps, and the released DEF read the same way gives 218.3/181.7 ps in a scratch views
   run outside the flow (R37). The difference comes from the database's source and not from the
   ECO's wires, and sign-off gives both layouts the same ``clk`` arrival (211.8 ps at SS).
-* A scratch run of the layout tool's own rule check (``drt::check_drc``) on the released DEF and on
-  a test ECO of six clusters reported violations that the router's own report does not list, the
-  same set on both and none on the test ECO's nets. Its report was not kept, and it was not run on
-  the ECO's DEF, whose router check (``detailed_route -check_only``) reads 0. Sign-off's
-  design-rule deck passes every layout.
+* The router's own rule check (``make rule_check``) reads 0 violations on the routed databases of
+  all five layouts (R43). OpenROAD's ``drt::check_drc`` on a DEF reports markers that the route
+  stage does not (426 in 22 classes on the released DEF). R43 traces every class to a wire segment,
+  a router patch or a pin rectangle that the check's windows leave out, and none is a violation of
+  the kit's rules. Why the windows drop these shapes was not traced inside OpenROAD. OpenROAD's
+  check ran on the whole released DEF and on the grade's, the derivative's and the ECO's in quadrant
+  boxes, and not on the rectangle or the test ECO of six clusters. Sign-off's design-rule deck passes
+  every layout.
+* The rectangle (R42): each item above holds for it too, with 1,535 of 33,687 compare points of its
+  RTL check on random cycles, the same four surviving mutants and 29,490 stock markers of the
+  design-rule deck, which ran on 46 of its 228 windows. Its worst setup path is an SRAM read, so its
+  setup margin, like its power and drop, rests on the SRAM's typical-only view.
+* No numbered run has built the rectangle's hand-off set yet. The release run R44 (pending) builds
+  it and runs its checks. No check holds its clock views, and its ``ring_clk`` pin (2.5 fF at
+  SS, with the root buffer beside the pin) reads far below the L layouts'.
+* R40 chose the rectangle's cluster position on one placement of each candidate, at placement and
+  global route. The placer's spread over seeds and the centred position after a repaired global
+  route were not measured.
+* After the outline became an input of each configuration, the L layouts' placements were rebuilt
+  byte for byte (0e2eb4e). Their routed DEFs and LEF are rebuilt and signed off again only in the
+  release run R44 (pending).

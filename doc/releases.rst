@@ -9,8 +9,6 @@ that records it. Tags, where a copy of the repository has them, only repeat thes
 =============  ========  ===========  ==========================================================
 release        commit    signed off   run and verdict
 =============  ========  ===========  ==========================================================
-1.7 (in work)  --        --           a derivative in a rectangular outline, the router's rule
-                                      check on every layout, a short README
 1.0            d051a24   yes          R12: SIGNOFF PASS, 29 passed, 5 not applicable, hand-off
                                       set built and checked
 1.0.1          22e0901   no           R15: SIGNOFF FAIL, 28 passed, only the open hold miss of
@@ -37,6 +35,9 @@ release        commit    signed off   run and verdict
                                       passed, frozen and its goals held), records and power
                                       goals held; four hand-off sets built and checked, the
                                       other three LEFs the released one's
+1.7            --        pending      R44 (release run, pending) for the five layouts. The
+                                      rectangle's record run R42 gave SIGNOFF PASS, 28 passed,
+                                      record written
 =============  ========  ===========  ==========================================================
 
 1.0
@@ -332,3 +333,60 @@ How to build each layout from 1.6 on: as from 1.5, ``make signoff SIGNOFF_ARGS=-
 ``build/flow_eco2``) after the released layout, from its routed database. ``make signoff_layout
 ECO=eco2`` builds the released layout's database first if it is not built. The lock of 1.6 is that
 of 1.5.
+
+1.7
+---
+
+Adds the released 941 ps design in a rectangular outline beside the four L layouts, the router's rule
+check of every routed database and a short README. The four L layouts keep the RTL, constraints and
+settings of 1.6.
+
+* The rectangle lays the released design, netlist and constraints out in 115.452 x 180.360 um, the
+  L's height, with the SRAM cluster at the released slots (the specification, Derivative in a
+  rectangular outline). Its configuration is ``signoff/cpr_slice_rect.toml`` with the locked limits
+  ``signoff/cpr_slice_rect.limits.toml``, the released layout's with the die area at most 20,823 um2,
+  and its power goal (26.34 mW, from R42). ``OUTLINE=rect`` selects it and the build folder
+  ``build/flow_rect``. It has no design file, constraint or layout setting of its own.
+* The outline's shape and size, the SRAM slots, the free-area formula and the symbol pin span are
+  inputs of each configuration (``flow/floorplan.py --outline``, ``--slots`` and ``--symbol-pins``,
+  and the Makefile's ``OUTLINE_ARGS`` and ``MACRO_SLOTS``), with the L's values as defaults. The L's
+  floorplan variables are written byte for byte as before, and the released, grade and derivative
+  placements were rebuilt byte for byte after the change (0e2eb4e).
+* A spare cluster takes the row segment under its grid point, which the rows beside the rectangle's
+  cluster need.
+* The GDS stage takes the outline. ``make handoff`` builds five sets, fails unless the other three L
+  layouts' LEFs are the released one byte for byte, and checks the rectangle's own abstract and GDS
+  against its rectangle (the integration notes, The rectangular derivative).
+* ``make rule_check`` runs the router's rule check on a routed database and keeps a summary by rule,
+  layer and place, and ``make rule_check_cases`` shows it failing. It is one of the rectangle's own
+  checks in ``make signoff``, and a reported diagnostic for the four L layouts.
+* ``make signoff`` signs off the five layouts in turn, and CI gains the rectangle's line (the
+  verification notes, The rectangular derivative).
+* ``runs/signoff.csv`` holds the five configurations' rows, the rectangle's from R42.
+* The README is one table of targets with a column for each layout and a short list of what is closed
+  and open. The release history moved into this list and the README's open items into the notes.
+
+R40 placed the rectangle's cluster at the released slots and centred. The released slots were kept,
+since that placement met setup where the centred one missed by 39.9 ps, and its route stage ran clean
+where the centred one stopped. The first sign-off, R41 at 046c455, passed every check but
+``record``. The record run R42, ``make signoff_layout OUTLINE=rect SIGNOFF_ARGS=--record`` in main's
+build folder at 67f3c65, gave SIGNOFF PASS on R41's routed DEF (6e77c27b39a8283000f5749855e50621),
+with every own check, the power breakdown and the strict equivalence passing, and the power goal was
+set from it. R43 ran the router's rule check on the routed databases of the five layouts, with 0
+violations on each, and traced the markers of OpenROAD's own check on the released DEF to shapes that
+its check windows leave out. The release run is R44 (release run, pending).
+
+How to build each layout from 1.7 on: clone the repository, check out the commit, make ``build/`` a
+folder of its own (or a link to one), and run ``make signoff SIGNOFF_ARGS=--release`` and then ``make
+handoff``, which build and sign off all five layouts. One layout is built and signed off with one of
+these, and ``make handoff_layout`` with the same variable builds its set::
+
+  make signoff_layout SIGNOFF_ARGS=--release                    # released, build/flow
+  make signoff_layout GRADE=1g125 SIGNOFF_ARGS=--release        # grade, build/flow_1g125
+  make signoff_layout DERIVATIVE=2x128 SIGNOFF_ARGS=--release   # derivative, build/flow_2x128
+  make signoff_layout ECO=eco2 SIGNOFF_ARGS=--release           # metal-only ECO, build/flow_eco2
+  make signoff_layout OUTLINE=rect SIGNOFF_ARGS=--release       # rectangle, build/flow_rect
+
+The ECO builds the released layout's database first if it is not built, and the derivative's own
+checks need the released layout built first. The lock of 1.7 holds the rectangle's limits file as
+well, 52 locked files in all (01c24a4). The releases before 1.7 were not checked against it.

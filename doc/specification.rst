@@ -468,9 +468,10 @@ An update crosses into the core by a request and acknowledge handshake.
   occupancy bound above leaves an entry free with any traffic, so this cannot
   happen and the bit only guards the queue.
 
-These rules hold for the released layout, the 1.125 GHz grade and the
-derivative with two 256 x 128 SRAMs. The metal-only ECO of the released layout
-(sign-off level ``cpr_slice_eco2``) changes one of them.
+These rules hold for the released layout, the 1.125 GHz grade, the
+derivative with two 256 x 128 SRAMs and the rectangular derivative. The
+metal-only ECO of the released layout (sign-off level ``cpr_slice_eco2``)
+changes one of them.
 
 On the ECO layout, a same-k setting that waits for a block start is also applied
 as soon as the slice is drained and no start is taken, as a change of k is. The
@@ -616,9 +617,12 @@ correlator and the refine pipeline when no valid word is in it.
 Floorplan
 ---------
 
-The outline is an L. Its bounding box is W wide and H tall, and the top-right
-quarter (x above W/2 and y above H/2) belongs to the neighbouring slice's FEC
-staging. It is closed to cells and to wires on every layer.
+The outline of the released layout, the 1.125 GHz grade, the derivative with
+two 256 x 128 SRAMs and the ECO is an L. Its bounding box is W wide and H tall,
+and the top-right quarter (x above W/2 and y above H/2) belongs to the
+neighbouring slice's FEC staging. It is closed to cells and to wires on every
+layer. The rectangular derivative keeps the cluster, the pins and the rules of
+this section in a plain rectangle (Derivative in a rectangular outline).
 
 * The four SRAMs form a 2 x 2 cluster in the upper-left arm. The west column is
   mirrored, so that every SRAM's pin edge faces a 14 um vertical channel
@@ -671,7 +675,10 @@ and only reports the starting utilization it gives. The utilization was set at
 figure, which may be at most 53.5% for the function's cells. Area that a later
 release recovers is margin for later fixes, and nothing is added to fill it. A few square microns more would otherwise
 move the die, the SRAM slots and the clock and reset pins. The floorplan step
-still prints what the rule would give.
+still prints what the rule would give. From release 1.7 the outline's shape
+and size, the SRAM slots, the free-area formula and the symbol pin span are
+inputs of each configuration, with the L's values as defaults, and the L's
+floorplan is built from them byte for byte as before.
 
 =========================  ==================  ==================  ==================
 quantity                   release 1.0 (R11)   release 1.2 (R20)   release 1.3 (R24)
@@ -718,10 +725,10 @@ of the window rework of release 1.1 still needs new base layers.
   arm no function cell is then more than about 15 um (along x and y) from a
   cluster. In the upper arm's strip west of the SRAMs and in their channel,
   where no cluster may sit, the distance reaches about 40 um.
-* That gives 65 clusters (60 in the lower arm and 5 in the upper arm west of
-  the SRAMs), 780 cells and 89.1 um2, 1.0% of the function's placed cell
-  area. The spare cells count neither in the starting utilization nor in the
-  function's cells of the layout figures, which give them apart.
+* In the L that gives 65 clusters (60 in the lower arm and 5 in the upper
+  arm west of the SRAMs), 780 cells and 89.1 um2, 1.0% of the function's
+  placed cell area. The spare cells count neither in the starting utilization
+  nor in the function's cells of the layout figures, which give them apart.
 * They are placed after global placement and fixed. Every input of a gate and
   the flop's D are tied to the cluster's tie cell, and gate outputs are left
   open. Gates, tie cells and tie nets are dont_touch; the flop is not, since
@@ -894,3 +901,95 @@ What differs
   macro still takes one write and one read every four cycles, as each 64-bit bank did. A compiler
   memory charges by access and by width, and would not give that saving. Static IR analysis takes
   3 mW per SRAM, as for the released layout.
+
+Derivative in a rectangular outline
+-----------------------------------
+
+The rectangular derivative (configuration ``cpr_slice_rect``, selected with ``OUTLINE=rect``) lays the
+released 941 ps design out in a plain rectangle, for a top whose slot for the slice has no notch. It
+is a layout of its own and nothing else. The RTL, the testbench and its vectors, the synthesized
+netlist of release 1.3, both modes' constraints, the refine-path list and every layout setting are
+the released layout's: the tree builder places its own root, the global route keeps its default
+setting and the Vt guard is 10 ps. Every target and limit is the released layout's but the die area,
+which its locked limits hold to 20,823 um2.
+
+No constraint depends on the outline. The budgets are counted at the ports from the clock edge at the
+block's registers, and each interface keeps its edge and its order, so the rectangle reads
+``design.json`` and ``constraints/cpr_slice_{func,shift,flow}.sdc`` unchanged.
+
+Outline
+~~~~~~~
+
+The rectangle keeps the L's height, which the cluster sets (Sizes), so that it stands in the same row
+of the top as the L. Its width follows from the rule of Sizes in a rectangular form:
+
+* The counted area is the released netlist's, 8,743.0 um2.
+* The free area is the core (the rectangle less the 1.08 um margin) less the SRAM cluster, whose two
+  columns of 20.72 x 88.96 um with their halos take 3,686.5 um2. No quarter is taken off.
+* W is the smallest width on the grid of two sites (0.108 um) at which the counted area fills at most
+  53% of the free area.
+
+==========================  ================================
+quantity                    rectangle
+==========================  ================================
+counted area                8,743.0 um2
+free area needed at 53%     16,496.1 um2
+SRAM cluster with halos     3,686.5 um2
+H                           180.360 um, the L's
+core                        113.292 x 178.2 um, 660 rows
+free area                   16,502.1 um2
+W                           115.452 um (2,138 sites)
+starting utilization        52.98%
+die area                    20,823 um2
+==========================  ================================
+
+One step narrower, at 115.344 um, the counted area would fill 53.04%. The core is about the L's
+(20,188.6 against 20,187.0 um2), and the die is 83 um2 smaller than the L's own area of 20,905.7 um2,
+because the rectangle's shorter edge carries less of the margin.
+
+Floorplan
+~~~~~~~~~
+
+* The SRAM cluster is the released 2 x 2 cluster moved as one piece: the west column mirrored, the
+  east column R0, 14 um between the pin edges, the 0.96 um stacking gap and 2 um halos. It stands at
+  the released slots (x 26.730 and 57.456 um, y 92.304 and 135.264 um), flush with the top of the
+  core, and its channel opens downward into the data path at x = 43.5 to 57.5 um, as in the L.
+* West of the cluster lies a strip of 23.65 um, as in the L, and east of it a strip of 38.20 um where
+  the L has its notch. At placement that strip was 3,398.5 um2 of core holding 1,749.7 um2 of cells,
+  most of the derotator and the upper part of the output stage (R40).
+* Symbols enter on the west edge and leave on the east edge at the released heights and order, on M4
+  from y = 3.08 to 87.10 um. ``clk`` and ``rst_n`` sit within 2 um of W/2 on the south edge, and the
+  ring and scan ports run from the west corner over the west quarter of that edge (x = 3.08 um to
+  W/4), all on M5. The north edge has no pin.
+* Signals route on M2 to M7, and the grid runs up to M9 at the released pitch over the whole
+  rectangle, with the block's supply pins on M8 and M9.
+* The spare cells follow the released rule: the same cluster on the same 15.12 um grid, half a pitch
+  inside the core. The core holds 7 x 11 grid points, and 20 of them lie in the cluster's keep-out
+  (the SRAMs, their halos and the channel), so the rectangle has 57 clusters, 684 cells and 78.1 um2
+  (R42), 0.83% of the function's routed cell area. The L's 65 clusters do not carry over (DR-79).
+  Rows beside the cluster are cut into segments, and a cluster takes the segment under its grid
+  point. Taking the first segment at that height, as the flow first did, dropped the ten points east
+  of the cluster and left 47 clusters.
+* The tree builder places the ``clk`` root itself, about 71 um from the pin in R42, where the L's
+  stands 79 um from its own. A root at the pin would lengthen the root net by about 90 um, and the
+  grade's 173 um root net broke the clock slew limit at TT (R27), so the root is not moved (DR-78).
+
+Position of the cluster
+~~~~~~~~~~~~~~~~~~~~~~~
+
+R40 placed and routed the cluster at the released slots (north-west) and centred (x 33.966 and
+64.692 um, the same y). The rectangle takes the north-west slots, which the Makefile gives as its
+``MACRO_SLOTS``:
+
+* At placement with ideal clocks the north-west cluster meets setup by 5.1 ps, and the centred one
+  misses by 39.9 ps.
+* The north-west route stage ran clean in one round. The centred one stopped with one gcell edge a
+  track over its capacity among the derotator's register copies, and would need a layout setting of
+  its own.
+* At the released slots the channel and its mouth stand where they stand in the L, so the streams
+  that the L has proven keep their lengths: the read streams are shorter than the L's (4,146.1
+  against 4,862.9 um placed), and the write streams lie within 1% of them.
+
+The centred cluster was ahead on three figures at placement: a write stream 2% shorter, and 4 and
+19 ps more slack on the SRAM read and the selected test phase. We weighed the block's timing and the
+route above them, since the group slacks of both positions were well positive there.

@@ -618,7 +618,8 @@ target                     scripts                                   limit
                                                                      run
 ``make scan_enable``       ``report_scan_enable.tcl``                none, reported at SS and FF
 ``make clock_views``       ``clock_views.py``                        the derivative's ``clk`` within 10 ps and
-                                                                     10% of the released views
+                                                                     10% of the released views, the
+                                                                     rectangle's printed alone
 =========================  ========================================  ==========================================
 
 ``make own_checks`` runs all of them on ``build/flow``. ``CHECK_NETLIST``,
@@ -1161,3 +1162,65 @@ Not checked
   reloaded before they are read. Units whose registers power up differently are not covered. The
   open clock gate is argued from the unit's code and was not run with the kit's latch model.
 * The proof covers ``TEST_PHASES`` = 6 only, and its target fails if the slice's value changes.
+
+The rectangular derivative
+--------------------------
+
+The rectangle (``cpr_slice_rect``) runs the released design file, ``design.json``, so its RTL,
+testbench, SRAM model, twelve runs and synthesized netlist are the released layout's. Only the layout
+differs. Sign-off still runs its bench on the rectangle's configuration, and its gate-level
+simulation covers the rectangle's own routed netlist. In R42 every item passed:
+
+==============================  ==================================================
+check                           result (R42)
+==============================  ==================================================
+bench on the RTL                16 of 16
+gate-level simulation           24 of 24, the twelve runs on the synthesized and on
+                                the routed netlist, from three random starts and
+                                from all ones
+coverage, lines                 99.416% (1,022 of 1,028)
+coverage, branches              98.485% (520 of 528)
+mutants, all modules            29 of 30 caught
+mutants, control logic          17 of 20 caught
+RTL against the final netlist   7 of 7, with 1,535 of 33,687 compare points on
+                                random cycles
+==============================  ==================================================
+
+R41 passed the same checks. The four survivors are those explained under Coverage and mutants.
+
+After sign-off, ``make signoff_layout OUTLINE=rect`` runs the own checks on the routed database and
+its views, the power breakdown and the strict equivalence of the routed netlist with the RTL. In R42
+the scan shift traced and shifted nine chains of 11,018 flops at their traced lengths, reset X found
+no unknown control output on the RTL or the netlist, the layout figures read 8,535 refine-path
+registers with no miss, the queue probe stayed within its bound in all twelve runs, and ``make
+final_equiv`` proved the routed netlist equal to the RTL with 360 register copies merged. ``make
+clock_views`` prints the rectangle's views and compares them with nothing, since a top balanced to
+the released views cannot take the rectangle in any case.
+
+The router's rule check is one of the rectangle's own checks, and a miss fails its sign-off target.
+The Makefile of R42 did not have it yet, and R43 ran it on R42's database afterwards: 0 violations on
+68,060 routed nets. On the four L layouts the target runs it too, but only reports a miss, since
+they were signed off before the check existed. ``make rule_check_cases`` fails the check on a copy of the
+released DEF with a short drawn into it, and stops the summary on raw reports that are empty, cut
+short, miscounted or unparsed (R43).
+
+CI's rectangle line runs sign-off's lock and design checks (``make design_checks``), places the
+released netlist in the rectangle, runs the floorplan check on the placed DEF with the released
+spare-cell cases and the nine of ``tests/cases/floorplan_rect``, proves the placed netlist equal to
+the RTL and runs an early sign-off of the placed DEF. The floorplan check holds the rectangle's
+figures: the die at 115.452 x 180.360 um with no notch, 115.452 um as the smallest width of the rule
+(52.98%), 660 rows across the core, the cluster's orientation, channel and halos, the pins by side,
+and 57 spare clusters for the 57 grid points with room. The rectangle's cases spoil a copy of the
+placed DEF: a wider channel, a wider die, an obstruction and a placement blockage where an L's
+notch would be, a symbol pin moved to the north edge, a pin renamed out of its bus order, a short
+row, a spare cluster removed and an SRAM rotated. In a run of ``make check_cases OUTLINE=rect`` on a
+scratch copy of the rectangle's placement, each of the thirteen cases failed with its line. The
+rectangle's bench, coverage and mutants in CI are those of the released line, which runs the same
+design file and vectors.
+
+Not checked
+~~~~~~~~~~~
+
+* CI runs no bench, coverage or mutants on the rectangle's configuration. Sign-off runs them on it.
+* No check compares the rectangle's clock views with anything, and the hand-off checks of its
+  abstract and GDS ran in no numbered run before the release run R44 (pending).

@@ -3,8 +3,9 @@ Runs
 
 Every run of the flow that decided something, in order. Timing is at SS with 5% OCV and 30 ps
 uncertainty (hold at FF), from the flow's own reports unless the run is a sign-off run. From R26 on,
-a row of the 1.125 GHz grade says so and is timed at 888 ps, and from R30 on a row of the derivative
-with two 256 x 128 SRAMs says so. The other rows are the released layout at 941 ps. Cell area counts
+a row of the 1.125 GHz grade says so and is timed at 888 ps, from R30 on a row of the derivative
+with two 256 x 128 SRAMs says so, and from R40 on a row of the rectangular derivative says so. The
+other rows are the released layout at 941 ps. Cell area counts
 standard cells without taps, fill and SRAMs. A dash means the stage was not reached or the figure
 was not taken.
 
@@ -56,6 +57,11 @@ R39     release 1.6, clean checkout         3c40a6c    sign-off     +40.1      0
 R39     release 1.6, grade 1g125            3c40a6c    sign-off     +24.7      0        +9.3     0         0      9,432
 R39     release 1.6, derivative 2x128       3c40a6c    sign-off     +32.0      0        +7.7     0         0      9,400
 R39     release 1.6, ECO eco2               3c40a6c    sign-off     +40.1      0        +6.8     0         0      9,387
+R40     rectangle, cluster north-west       0e2eb4e    global rte   +18.9      --       --       0         --     --
+R40     rectangle, cluster centred          0e2eb4e    global rte   +16.6      --       --       1         --     --
+R41     rectangle, first sign-off           046c455    sign-off     +32.7      0        +6.2     0         0      9,440
+R42     rectangle, record                   67f3c65    sign-off     +32.7      0        +6.2     0         0      9,440
+R43     router rule check, five layouts     046c455    analysis     --         --       --       --        0      --
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -100,11 +106,18 @@ Records
 * R37: "First layout and sign-off of the metal-only ECO"
 * R38: "Record run of the metal-only ECO"
 * R39: "Release 1.6, release run from a clean checkout" (four layouts)
+* R40: "Placement of the rectangular derivative with the SRAM cluster north-west or centred" (the
+  route stage's worst slack on its own routes, repaired north-west and unrepaired centred, whose
+  route stopped on one overflowing gcell)
+* R41: "First sign-off of the rectangular derivative"
+* R42: "Record run of the rectangular derivative"
+* R43: "Router rule check of the five layouts" (the step on every routed database, and the trace of
+  OpenROAD's markers on the released DEF)
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
-wrote them, and its ``record`` check holds later runs to them. It holds the rows of the four
-configurations: ``cpr_slice`` from R24, ``cpr_slice_1g125`` from R28, ``cpr_slice_2x128`` from R36
-and ``cpr_slice_eco2`` from R38. The rows of the ECO's configuration of release 1.1 (R16) were taken
-out before R24, since that configuration no longer exists. From R13 on, the hold column is the
-worst of both modes at any corner, since the shift mode times ``scan_en``. From R37 on, a row of the
-metal-only ECO says so.
+wrote them, and its ``record`` check holds later runs to them. It holds the rows of the five
+configurations: ``cpr_slice`` from R24, ``cpr_slice_1g125`` from R28, ``cpr_slice_2x128`` from R36,
+``cpr_slice_eco2`` from R38 and ``cpr_slice_rect`` from R42. The rows of the ECO's configuration
+of release 1.1 (R16) were taken out before R24, since that configuration no longer exists. From R13
+on, the hold column is the worst of both modes at any corner, since the shift mode times
+``scan_en``. From R37 on, a row of the metal-only ECO says so.
