@@ -900,7 +900,7 @@ DR-77 to DR-80 the rectangle.
        rectangular form of the rule (the specification, Derivative in a rectangular outline), and the
        LEF comparison covers the L layouts only.
      - The L layouts' placements rebuilt byte for byte after the change (0e2eb4e), and their routed
-       DEFs and LEF in the release run R44 (release run, pending). The rectangle's floorplan figures
+       DEFs and LEF in the release run R44. The rectangle's floorplan figures
        (W = 115.452 um, 52.98%) in CI's floorplan check
    * - DR-78
      - A ``clk`` root moved to the pin would fail the clock slew limit. It adds about 90 um to the

@@ -1127,12 +1127,11 @@ Not signed off, or estimated
   RTL check on random cycles, the same four surviving mutants and 29,490 stock markers of the
   design-rule deck, which ran on 46 of its 228 windows. Its worst setup path is an SRAM read, so its
   setup margin, like its power and drop, rests on the SRAM's typical-only view.
-* No numbered run has built the rectangle's hand-off set yet. The release run R44 (pending) builds
-  it and runs its checks. No check holds its clock views, and its ``ring_clk`` pin (2.5 fF at
+* The release run R44 built the rectangle's hand-off set and passed its checks, but no top has
+  read its abstract yet. No check holds its clock views, and its ``ring_clk`` pin (2.5 fF at
   SS, with the root buffer beside the pin) reads far below the L layouts'.
 * R40 chose the rectangle's cluster position on one placement of each candidate, at placement and
   global route. The placer's spread over seeds and the centred position after a repaired global
   route were not measured.
 * After the outline became an input of each configuration, the L layouts' placements were rebuilt
-  byte for byte (0e2eb4e). Their routed DEFs and LEF are rebuilt and signed off again only in the
-  release run R44 (pending).
+  byte for byte (0e2eb4e), and the release run R44 rebuilt their routed DEFs and LEF byte for byte.

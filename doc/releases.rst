@@ -35,9 +35,11 @@ release        commit    signed off   run and verdict
                                       passed, frozen and its goals held), records and power
                                       goals held; four hand-off sets built and checked, the
                                       other three LEFs the released one's
-1.7            --        pending      R44 (release run, pending) for the five layouts. The
-                                      rectangle's record run R42 gave SIGNOFF PASS, 28 passed,
-                                      record written
+1.7            db98335   yes, five    R44: SIGNOFF PASS for the released layout, the grade,
+                         layouts      the derivative and the rectangle (29 passed each) and the
+                                      ECO (30 passed), records and power goals held; five
+                                      hand-off sets built and checked, the L's other three
+                                      LEFs the released one's
 =============  ========  ===========  ==========================================================
 
 1.0
@@ -374,7 +376,10 @@ build folder at 67f3c65, gave SIGNOFF PASS on R41's routed DEF (6e77c27b39a82830
 with every own check, the power breakdown and the strict equivalence passing, and the power goal was
 set from it. R43 ran the router's rule check on the routed databases of the five layouts, with 0
 violations on each, and traced the markers of OpenROAD's own check on the released DEF to shapes that
-its check windows leave out. The release run is R44 (release run, pending).
+its check windows leave out. Release 1.7 is db98335. Its release run R44, from a clean checkout,
+gave SIGNOFF PASS for the five layouts under the release bars with every own check passing, rebuilt
+the five routed DEFs byte for byte (the rectangle's is R42's, 6e77c27b...), built the five hand-off
+sets and ended with exit 0. The commits after db98335 record R44.
 
 How to build each layout from 1.7 on: clone the repository, check out the commit, make ``build/`` a
 folder of its own (or a link to one), and run ``make signoff SIGNOFF_ARGS=--release`` and then ``make

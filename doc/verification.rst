@@ -1223,4 +1223,4 @@ Not checked
 
 * CI runs no bench, coverage or mutants on the rectangle's configuration. Sign-off runs them on it.
 * No check compares the rectangle's clock views with anything, and the hand-off checks of its
-  abstract and GDS ran in no numbered run before the release run R44 (pending).
+  abstract and GDS ran first in the release run R44.

@@ -62,6 +62,11 @@ R40     rectangle, cluster centred          0e2eb4e    global rte   +16.6      -
 R41     rectangle, first sign-off           046c455    sign-off     +32.7      0        +6.2     0         0      9,440
 R42     rectangle, record                   67f3c65    sign-off     +32.7      0        +6.2     0         0      9,440
 R43     router rule check, five layouts     046c455    analysis     --         --       --       --        0      --
+R44     release 1.7, clean checkout         db98335    sign-off     +40.1      0        +6.8     0         0      9,387
+R44     release 1.7, grade 1g125            db98335    sign-off     +24.7      0        +9.3     0         0      9,432
+R44     release 1.7, derivative 2x128       db98335    sign-off     +32.0      0        +7.7     0         0      9,400
+R44     release 1.7, ECO eco2               db98335    sign-off     +40.1      0        +6.8     0         0      9,387
+R44     release 1.7, rectangle              db98335    sign-off     +32.7      0        +6.2     0         0      9,440
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -113,6 +118,7 @@ Records
 * R42: "Record run of the rectangular derivative"
 * R43: "Router rule check of the five layouts" (the step on every routed database, and the trace of
   OpenROAD's markers on the released DEF)
+* R44: "Release 1.7, release run from a clean checkout" (five layouts)
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of the five
