@@ -40,6 +40,18 @@ def main():
         print(("ok    " if ok else "FAIL  ") + text)
         failures += not ok
 
+    # Shapes count by area inside the region searched, so that a wire that ends on its edge does not.
+    def stray_shapes(search, region, stray_label, where):
+        for layer in layout.layer_indexes():
+            shapes = db.Region(top.begin_shapes_rec_overlapping(layer, search)) & region
+            labels = [text for text in db.Texts(top.begin_shapes_rec_overlapping(layer, search)).each()
+                      if stray_label(text.position())]
+            if not shapes.is_empty() or labels:
+                area = shapes.area() * layout.dbu ** 2
+                check(False, f"layer {layout.get_info(layer)} has {shapes.count()} shapes ({area:.3f} um2) "
+                             f"and {len(labels)} labels {where}, first at "
+                             + str((shapes.bbox() if not shapes.is_empty() else labels[0].bbox()).to_dtype(layout.dbu)))
+
     if outline == "L":
         quarter = db.Box(um(settings["notch_x"]), um(settings["notch_y"]), width, height)
         wanted = db.Region(db.Box(0, 0, width, height)) - db.Region(quarter)
@@ -47,16 +59,8 @@ def main():
               f"{top.name} spans {top.dbbox()}, the bounding box {settings['die_width']} x {settings['die_height']}")
 
         # QUARTER
-        # Shapes count by area inside the quarter, so that a wire that ends on its edge does not.
-        for layer in layout.layer_indexes():
-            shapes = db.Region(top.begin_shapes_rec_overlapping(layer, quarter)) & db.Region(quarter)
-            labels = [text for text in db.Texts(top.begin_shapes_rec_overlapping(layer, quarter)).each()
-                      if text.position().x > quarter.left and text.position().y > quarter.bottom]
-            if not shapes.is_empty() or labels:
-                area = shapes.area() * layout.dbu ** 2
-                check(False, f"layer {layout.get_info(layer)} has {shapes.count()} shapes ({area:.3f} um2) "
-                             f"and {len(labels)} labels in the quarter, first at "
-                             + str((shapes.bbox() if not shapes.is_empty() else labels[0].bbox()).to_dtype(layout.dbu)))
+        stray_shapes(quarter, db.Region(quarter),
+                     lambda point: point.x > quarter.left and point.y > quarter.bottom, "in the quarter")
         if not failures:
             check(True, f"nothing on any of {len(layout.layer_indexes())} layers in the quarter above "
                         f"({settings['notch_x']}, {settings['notch_y']})")
@@ -67,19 +71,11 @@ def main():
               f"{top.name} spans {top.dbbox()}, the rectangle {settings['die_width']} x {settings['die_height']}")
 
         # OUTSIDE
-        # Only the part of the top's extent beyond the rectangle is searched, and a shape that ends on
-        # the die edge does not count.
+        # Only the part of the top's extent beyond the rectangle is searched.
         outside = db.Region(top.bbox()) - wanted
-        layers = layout.layer_indexes() if not outside.is_empty() else []
-        for layer in layers:
-            shapes = db.Region(top.begin_shapes_rec_overlapping(layer, outside.bbox())) & outside
-            labels = [text for text in db.Texts(top.begin_shapes_rec_overlapping(layer, outside.bbox())).each()
-                      if not rectangle.contains(text.position())]
-            if not shapes.is_empty() or labels:
-                area = shapes.area() * layout.dbu ** 2
-                check(False, f"layer {layout.get_info(layer)} has {shapes.count()} shapes ({area:.3f} um2) "
-                             f"and {len(labels)} labels outside the rectangle, first at "
-                             + str((shapes.bbox() if not shapes.is_empty() else labels[0].bbox()).to_dtype(layout.dbu)))
+        if not outside.is_empty():
+            stray_shapes(outside.bbox(), outside, lambda point: not rectangle.contains(point),
+                         "outside the rectangle")
         if not failures:
             check(True, f"nothing on any of {len(layout.layer_indexes())} layers outside the rectangle")
     else:
