@@ -1085,11 +1085,13 @@ Not signed off, or estimated
   with no SRAM path group. Its leaf cluster width of 45 um (D4) was chosen over 35 um on the views'
   power estimate, not on a sign-off run of each (R35). R31's strict equivalence ran on a database
   rebuilt after the root setting, not on R31's own. R32's ran on its own.
-* The locked cell limit (100,000) is looser than the requirements' estimate of about 50,000 placed
-  cells. At six test phases, the fewest allowed, the metric and the window came out about twice
-  their estimates and the interpolator three times (R1 to R4), and many flops carry an inverter
-  behind their inverted scan-flop output, so R24 places 60,898 cells. The plan follows the measured
-  count (the specification, Sizes).
+* The block is larger than the requirements' estimate of about 50,000 cells. The locked limits plan
+  50,000, so sign-off's size check allows at most 75,000 synthesized cells, and it counts 55,945 in
+  the shared netlist, 55,740 in the derivative's and 55,393 in the ECO's (R45). At six test
+  phases, the fewest allowed, the metric and the window came out about twice their estimates and
+  the interpolator three times (R1 to R4), and many flops carry an inverter behind their inverted
+  scan-flop output, so R24 places 60,898 cells. The outline follows the measured count (the
+  specification, Sizes).
 * The released layout's hold at FF is +6.8 ps (+8.4 ps in release 1.2), on a scan hop between two
   leaves of the tree (R23). Its Vt recovery moved most of the ``scan_en`` tree to RVT, and the
   tree's slowest edge is 183.5 ps at SS (Scan).

@@ -695,8 +695,9 @@ W x H (um)                 154.548 x 180.360   154.548 x 180.360   154.548 x 180
 bounding-box area          27,874 um2          27,874 um2          27,874 um2
 =========================  ==================  ==================  ==================
 
-The planned size follows the measured count: about 56,000 synthesized and
-61,000 placed cells, with 10,601 flops. Release 1.3 keeps the netlist of 1.2,
+The outline follows the measured count: about 56,000 synthesized and 61,000
+placed cells, with 10,601 flops, against the requirements' estimate of about
+50,000. Release 1.3 keeps the netlist of 1.2,
 so its starting utilization is the same, and the area that it recovers in the
 layout (175 um2 of placed cells) is margin for later fixes.
 

@@ -67,6 +67,7 @@ R44     release 1.7, grade 1g125            db98335    sign-off     +24.7      0
 R44     release 1.7, derivative 2x128       db98335    sign-off     +32.0      0        +7.7     0         0      9,400
 R44     release 1.7, ECO eco2               db98335    sign-off     +40.1      0        +6.8     0         0      9,387
 R44     release 1.7, rectangle              db98335    sign-off     +32.7      0        +6.2     0         0      9,440
+R45     cell limit 50,000, lock and size    6c86e06    synthesis    --         --       --       --        --     --
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -119,6 +120,7 @@ Records
 * R43: "Router rule check of the five layouts" (the step on every routed database, and the trace of
   OpenROAD's markers on the released DEF)
 * R44: "Release 1.7, release run from a clean checkout" (five layouts)
+* R45: "Cell limit of 50,000" (sign-off's lock and size checks on the five configurations)
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of the five
