@@ -122,11 +122,19 @@ transition at the pin. Release 1.3 sizes the leaf buffers of the tree down, and 
 insertion stays within 3 ps of release 1.2's at every corner, so a top balanced to 1.2 needs no
 change. The input capacitance of ``clk`` is 12.0 fF at SS (11.5 fF in release 1.2).
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a two-flop synchronizer
-on its own clock, and every flop resets synchronously (the specification, Clocks, resets and modes).
-A port accepts its first word or ring command on the third edge of its clock after its reset is
-released and ignores one on the second. The DSP sends from the fourth edge, because the
-synchronizer of one slice may release an edge later than the next slice's.
+``rst_n`` and ``ring_rst_n`` are active low and need no timing relation to their clocks. Each is
+sampled on its own clock, which must run, by a two-flop synchronizer, and every flop resets
+synchronously (the specification, Clocks, resets and modes). A reset must stay low for at least two
+rising edges of its clock and acts on the third edge after it falls, or the fourth with a late
+synchronizer. A port accepts its first word or ring command on the third edge of its clock after
+its reset is released and ignores one on the second. The DSP sends from the fourth edge, because
+the synchronizer of one slice may release an edge later than the next slice's.
+
+At power-up both clocks run and both resets are asserted, and ``ring_rst_n`` is sampled low by a
+``ring_clk`` edge at least 3 ring cycles before the core's hold-off ends, on the 66th ``clk`` edge
+after ``rst_n`` rises. Otherwise the core can take the ring's power-up contents as a setting. At the
+func periods the hold-off ends at least 61 ns after ``rst_n`` rises, so a ring reset sampled low
+before ``rst_n`` rises meets this.
 
 =================  ==========================================================================
 reset alone        effect

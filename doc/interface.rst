@@ -49,7 +49,8 @@ back-pressure.
 
 * ``sym_in_start`` is only read with ``sym_in_valid`` high.
 * Between blocks ``sym_out_valid`` is low, and ``sym_out_data`` and
-  ``sym_out_phase`` are not specified.
+  ``sym_out_phase`` are not specified. ``sym_out_start`` is low whenever
+  ``sym_out_valid`` is low.
 * A malformed block leaves as the specification states: valid from its start to
   its last pilot word, low after it. A block that ends before its second pilot
   (shorter than P + 1 words) leaves with valid low throughout.
@@ -76,7 +77,7 @@ REQUEST         a copied setting is waiting for the core              0
 
 HOLD has no reset, because a ring reset must keep it. It is unknown from
 power-up until the first ``ring_update``, and the core runs on its own defaults
-until then.
+until then if the resets keep the power-up order in Resets.
 
 The setting fields, in SR and HOLD:
 
@@ -105,7 +106,9 @@ bit     name           meaning
 65      short_block    sticky, a malformed block or a word outside any block
 66      refused        sticky, a setting outside the envelope, or an update
                        while a request was open
-67      pending        REQUEST is set
+67      pending        REQUEST is set. Blocks that end before their second
+                       pilot do not clear it (the specification, Applying a
+                       setting)
 68      defaults       the defaults are applied (after a core reset) and no
                        setting has been applied since
 ======  =============  =======================================================
@@ -141,8 +144,13 @@ Where requests meet
   HOLD and REQUEST do not change, and ``refused`` is set in the ring.
 * ``ring_capture`` on the edge where a status bit is being set: the capture
   holds the bit's value before that edge. A sticky bit is then seen at the next
-  capture. The core's bits cross two ring-clock synchronizer stages, so a bit
-  set in the core shows in a capture at most four ring cycles later.
+  capture. The core sets ``short_block`` by the second ``clk`` edge after the
+  last word of a malformed block, or a stray word, is sampled, and ``refused``
+  for a setting outside the envelope on the sixth ``clk`` edge after the
+  ``ring_update`` edge, the first edge after it being the first (the seventh
+  with a late synchronizer), once the hold-off has ended and no earlier setting
+  is in flight. The core's bits cross two ring-clock synchronizer stages, so a
+  bit set in the core shows in a capture at most four ring cycles later.
 * A setting and a block start: a same-k setting takes effect at a block start,
   never inside a block. Blocks that start shortly after the ``ring_update``
   edge, or after the end of the core's hold-off where a core reset came
@@ -188,10 +196,20 @@ event                      outcome
                            are kept
 =========================  =================================================
 
-Each reset is released through a two-flop synchronizer. A port takes its first
-transfer on the third edge of its clock after the reset is released, and ignores
-one on the second. The DSP sends its first word or ring command on the fourth
-edge, which leaves one edge for a synchronizer that releases late.
+Each reset is sampled on its own clock, which must run, through a two-flop
+synchronizer. It must stay low for at least two rising edges, and acts on the
+third edge after it falls, or the fourth with a late synchronizer: from that
+edge the core holds ``sym_out_valid`` low and the ring has cleared SR and
+REQUEST. Words taken on the first two edges belong to blocks in flight and are
+dropped. A port takes its first transfer on the third edge of its clock after
+the reset is released, and ignores one on the second. The DSP sends its first
+word or ring command on the fourth edge, which leaves one edge for a
+synchronizer that releases late.
+
+At power-up both clocks run and both resets are asserted, and ``ring_rst_n`` is
+sampled low by a ``ring_clk`` edge at least 3 ring cycles before the core's
+hold-off ends. Otherwise the core can take the ring's power-up contents as a
+setting.
 
 * A core reset alone in mid-traffic drops the blocks in flight. Any block that
   has words in the slice when the reset is asserted leaves as a prefix or not at

@@ -34,7 +34,8 @@ Number formats
 * ``sat8(x)`` clamps to -128 to 127, and ``sat9(x)`` to -256 to 255.
 
 Every product in the slice rounds with ``rnd`` and saturates to its output
-width. Squared distances and sums are exact.
+width, and a rotation sums its two products exactly and rounds once per axis.
+Squared distances and sums are exact.
 
 Sine and cosine table
 ~~~~~~~~~~~~~~~~~~~~~
@@ -64,8 +65,7 @@ Every rotation in the slice derotates a symbol ``(i, q)`` by a phase p:
 * ``i' = sat8(rnd8(i * COS[p] + q * SIN[p]))``
 * ``q' = sat8(rnd8(q * COS[p] - i * SIN[p]))``
 
-This is written ``rot(s, p)`` below. The sum of the two products is rounded
-once.
+This is written ``rot(s, p)`` below.
 
 Stream and blocks
 -----------------
@@ -442,23 +442,26 @@ An update crosses into the core by a request and acknowledge handshake.
   it in the RTL falls at most B + 9 edges after the ``ring_update`` edge and at
   most B + 6 edges after the end of the hold-off, so the rule leaves at least 43
   cycles at B = 12.
-* A setting that changes k waits until the slice is drained, with no valid word
-  in the input registers, the buffer or the refine pipeline, because the read
-  address jumps. Blocks that start while it waits use the old setting. Once the
-  slice is drained, the 64-cycle rule above holds for it too. A block that
-  starts within those 64 cycles may still take the old setting, and the slice
-  is then no longer drained, so the setting waits for the next drain.
-* The request is acknowledged once the setting has reached every unit, when
-  the first word of the first block that uses it leaves the output registers or
-  the slice has drained. Every word under the setting before has then left the
-  refine path. The core takes no new request before its last applied setting
-  has reached every unit, so that at most two settings are in flight at any
-  time, one for each setting bank. An update that follows the acknowledge at
-  once is therefore applied only after the blocks under the setting before the
-  last have left, however many blocks the buffer holds. A request that
-  falls and rises again meanwhile (a ring reset, then a new update) is taken as
-  a new request afterwards, and its 64 cycles count from the moment the core
-  takes it.
+* A setting that changes k waits until the slice is drained, with no block
+  arriving and no word that will leave with ``sym_out_valid`` high in the input
+  registers, the buffer or the refine pipeline, because the read address jumps.
+  Blocks that start while it waits use the old setting. Once the slice is
+  drained, the 64-cycle rule above holds for it too. A block that starts within
+  those 64 cycles may still take the old setting, and the slice is then no
+  longer drained, so the setting waits for the next drain.
+* The request is acknowledged once the setting has reached every unit, when the
+  first word of the first block that uses it leaves the output registers or the
+  slice has drained. Only a block that reaches its second pilot counts as the
+  first block that uses the setting, so a run of shorter blocks keeps the
+  request open until a longer block's first word leaves or the slice drains.
+  Every word under the setting before has then left the refine path. The core
+  takes no new request before its last applied setting has reached every unit,
+  so that at most two settings are in flight at any time, one for each setting
+  bank. An update that follows the acknowledge at once is therefore applied only
+  after the blocks under the setting before the last have left, however many
+  blocks the buffer holds. A request that falls and rises again meanwhile (a
+  ring reset, then a new update) is taken as a new request afterwards, and its
+  64 cycles count from the moment the core takes it.
 * A request that falls before the core has applied it (by a ring reset) is
   dropped, and the setting is not applied. The fall reaches the core through its
   synchronizer, so a block that starts within 3 core cycles of it may still take
@@ -499,6 +502,9 @@ setting applied on the drained slice     B + 8
 old setting's bank released              B + 9
 acknowledge raised                       B + 10
 =======================================  ===================
+
+On every layout a change of k written to a drained slice is applied on edge
+B + 7 and acknowledged on B + 9, so ``pending`` clears within the bound below.
 
 The acknowledge therefore rises at most B + 11 core cycles after U, which is 17
 cycles (16.0 ns) at B = 6 and 23 cycles (21.6 ns) at B = 12. The ring's first
@@ -554,8 +560,13 @@ update on an idle slice, ``pending`` then clears within the bound given in
 Applying a setting, ``defaults`` clears, and the next ``ring_update`` is
 accepted.
 
-The core bits reach the ring through synchronizers, so a bit that the core sets
-can be captured up to four ring cycles later. After a ring reset the
+The core sets ``short_block`` by the second ``clk`` edge after the last word of
+a malformed block, or a stray word, is sampled, and ``refused`` for a setting
+outside the envelope on the sixth ``clk`` edge after the ``ring_update`` edge,
+the first edge after it being the first (the seventh with a late
+synchronizer), once the hold-off has ended and no earlier setting is in
+flight. The core bits reach the ring through synchronizers, so a bit that the
+core sets can be captured up to four ring cycles later. After a ring reset the
 synchronizers start empty, so a capture on the third or fourth edge after its
 release reads the core's bits as 0.
 
@@ -569,10 +580,13 @@ core       ``clk``       941 ps        10 ns
 ring       ``ring_clk``  10 ns, async  10 ns
 =========  ============  ============  =========
 
-* ``rst_n`` and ``ring_rst_n`` are asynchronous inputs, active low. Each passes a
-  two-flop synchronizer on its own clock, and every flop resets synchronously,
-  because the kit's scan flops have no asynchronous reset. The synchronized
-  reset is also ORed into every clock-gate enable, so that gated flops see it.
+* ``rst_n`` and ``ring_rst_n`` are active low and need no timing relation to
+  their clocks. Each is sampled on its own clock, which must run, by a two-flop
+  synchronizer, and every flop resets synchronously, because the kit's scan
+  flops have no asynchronous reset. A reset must stay low for at least two
+  rising edges of its clock, and acts on the third edge after it falls, or the
+  fourth with a late synchronizer. The synchronized reset is also ORed into
+  every clock-gate enable, so that gated flops see it.
 * No port accepts a transfer while the logic behind it is in reset. A word or
   ring command is accepted from the third edge after its reset is released and
   ignored on the second. The DSP sends nothing until the fourth edge, because a
@@ -871,11 +885,10 @@ only 1,024 edges after its write, after both its words have been read. The even 
 edge later than in the released buffer, the odd word on the same edge, and ``rd_word`` is the
 released buffer's on every cycle whose word was written valid, so E = 4k + 26 holds.
 
-* A change of k waits for the slice to drain (Applying a setting), with no valid word in the input
-  registers, the buffer or the refine pipeline. The read address then jumps, and no word written
-  before the change is read as valid afterwards, the odd word that the hold register may carry
-  across the change among them. Words written after it are read 4k + 2 cycles later under the new k,
-  as above.
+* A change of k waits for the slice to drain (Applying a setting). The read address then jumps, and
+  no word written before the change is read as valid afterwards, the odd word that the hold register
+  may carry across the change among them. Words written after it are read 4k + 2 cycles later under
+  the new k, as above.
 * A core reset clears the write address, the macros' enables and the registered read address
   bits, and the pilot queue and the interpolator with them, so no word written before it is read as valid.
   If the reset falls in the cycle of an odd word, the pair is not written: the staged even word is
