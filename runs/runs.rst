@@ -68,6 +68,11 @@ R44     release 1.7, derivative 2x128       db98335    sign-off     +32.0      0
 R44     release 1.7, ECO eco2               db98335    sign-off     +40.1      0        +6.8     0         0      9,387
 R44     release 1.7, rectangle              db98335    sign-off     +32.7      0        +6.2     0         0      9,440
 R45     cell limit 50,000, lock and size    6c86e06    synthesis    --         --       --       --        --     --
+R46     cell limit 50,000, clean checkout   6c86e06    sign-off     +40.1      0        +6.8     0         0      9,387
+R46     cell limit 50,000, grade 1g125      6c86e06    sign-off     +24.7      0        +9.3     0         0      9,432
+R46     cell limit 50,000, derivative       6c86e06    sign-off     +32.0      0        +7.7     0         0      9,400
+R46     cell limit 50,000, ECO eco2         6c86e06    sign-off     +40.1      0        +6.8     0         0      9,387
+R46     cell limit 50,000, rectangle        6c86e06    sign-off     +32.7      0        +6.2     0         0      9,440
 ======  ==================================  =========  ===========  =========  =======  =======  ========  =====  ==========
 
 Records
@@ -121,6 +126,7 @@ Records
   OpenROAD's markers on the released DEF)
 * R44: "Release 1.7, release run from a clean checkout" (five layouts)
 * R45: "Cell limit of 50,000" (sign-off's lock and size checks on the five configurations)
+* R46: "Sign-off of the five layouts under the cell limit of 50,000" (clean checkout, release bars)
 
 ``runs/signoff.csv`` holds the main figures of the last ``--record`` run as the sign-off command
 wrote them, and its ``record`` check holds later runs to them. It holds the rows of the five
