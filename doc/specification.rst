@@ -711,9 +711,9 @@ bounding-box area          27,874 um2          27,874 um2          27,874 um2
 
 The outline follows the measured count: about 56,000 synthesized and 61,000
 placed cells, with 10,601 flops, against the requirements' estimate of about
-50,000. Release 1.3 keeps the netlist of 1.2,
-so its starting utilization is the same, and the area that it recovers in the
-layout (175 um2 of placed cells) is margin for later fixes.
+50,000. Release 1.3 keeps the netlist of 1.2, so its starting utilization is
+the same, and the area that it recovers in the layout (175 um2 of placed cells)
+is margin for later fixes.
 
 The RTL is frozen. A later RTL change needs a reason from a report, a review or
 a failing test, written in its commit.

@@ -21,7 +21,7 @@ figure                               released         grade            derivativ
 ===================================  ===============  ===============  ===============  ===============  ===============
 verdict under the release bars       SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,    SIGNOFF PASS,
                                      29 passed        29 passed        29 passed        30 passed        29 passed
-size (synth_cells, at most 75,000)   pass (56,086)    pass (56,086)    pass (55,954)    pass (55,585)    pass (56,086)
+size (bar 75,000), synth_cells       pass, 56,086     pass, 56,086     pass, 55,954     pass, 55,585     pass, 56,086
 power (mW)                           26.207           27.981           20.316           26.207           26.336
 goals / record                       5 of 5 / 18      5 of 5 / 18      5 of 5 / 18      10 of 10 / 18    5 of 5 / 18
                                      of 18            of 18            of 18            of 18            of 18
